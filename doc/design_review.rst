@@ -1,0 +1,171 @@
+=============
+Design review
+=============
+
+The plan was worked through with concrete cases before design work, to find
+faults that could be shown with a failing case. Each row gives the case, the
+fix the design adopted or the reason for none, and the bench run or check
+that covers it. Bench runs are selected with ``test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - RREADY is held low during a long read and a partial write follows.
+       Host lines fill the shared stages, the old line cannot pass, and B
+       never comes to a master that waits for B before raising RREADY. A
+       reserved slot pinned by sharing blocks the same way.
+     - high
+     - Host lines enter the assembler only with an R buffer credit. The
+       reserved old-line slots take no part in sharing.
+     - ``test=backpressure``
+   * - R2
+     - Core reset in mid-traffic. Bursts accepted before the reset return
+       afterwards under reissued tags as the new line with OKAY, and old
+       write-data requests write from cleared slots.
+     - high
+     - The core reset is the channel reset. Scheduler and DFI read path
+       reset with ``rst_n`` and drop their queues. Unannounced DFI data is
+       ignored.
+     - ``test=core_reset``
+   * - R3
+     - Partial write to a line with five bad bytes, then a read. The slot is
+       freed without a write and the read waits forever, which stops R. A
+       full rewrite in two halves is refused as well.
+     - high
+     - A waiting read is released whenever the slot is freed. A slot with
+       all 64 strobes set is encoded without the old line, with OKAY.
+     - ``test=errors``
+   * - R4
+     - At P = 8 with two codeword buffers, the search buffer is also held
+       through Forney and the root-count decision, so corrected codewords
+       take 10 to 11 cycles instead of 9.
+     - high
+     - Three codeword contexts (solver, search, apply) and Forney in two
+       stages behind the search.
+     - ``test=workload`` (``corrected_cycles_per_line``)
+   * - R5
+     - Line k + 1's shared burst is written while line k waits in a raw
+       read-modify-write slot. Raw bytes and strobes are merged over line
+       k's bytes, check bytes included.
+     - medium
+     - Only an encoded neighbour is merged, otherwise its bytes are masked.
+     - ``test=partial``
+   * - R6
+     - An 8-byte store (AWSIZE 3) is refused with SLVERR.
+     - medium
+     - Narrow beats are 32-byte beats with strobes from address and size.
+       Only FIXED bursts get SLVERR.
+     - ``test=narrow_wrap``
+   * - R7
+     - Sequential writes were claimed at 8 lines per 18 cycles, but each
+       staging bank needs 24 accesses per group.
+     - medium
+     - The rate is stated as 8 lines per 24 cycles. DFI reads have priority
+       over encoder writes.
+     - ``test=workload`` (``write_cycles_per_8_lines``)
+   * - R8
+     - A 4 KiB row holds seven groups and a spare burst, so capacity is 7/8,
+       not 8/9.
+     - medium
+     - Groups stay within one row. The specification states both losses.
+     - model test
+   * - R9
+     - ``rst_n`` falls mid-cycle with AWREADY high. The handshake completes
+       on the edge that clears the AW queue, and the write and its B are
+       lost.
+     - medium
+     - Handshake outputs are gated by the domain's internal reset.
+     - ``test=core_reset``, ``test=ring_reset``
+   * - R10
+     - A short core reset hits a ring read between acknowledge and sample.
+       The reset core serves the request again, and every later read returns
+       the previous register's data.
+     - medium
+     - Core reset reaches the ring domain through its own synchronizer. The
+       core side ignores a request until it has seen it low, and the ring
+       side waits for acknowledge low after an error completion.
+     - ``test=core_reset``
+   * - R11
+     - Random read with k = 4 and back-to-back bursts. The second burst's
+       first beat is written on the edge where it would be read, so the
+       clean path takes 8 cycles with no room for a bank conflict.
+     - low
+     - The assembler takes both beats of the second burst from the DFI input
+       stage.
+     - ``test=latency``
+   * - R12
+     - A WRAP write starting at byte 32 sends the upper half first into the
+       beat-serial encoder.
+     - low
+     - Each beat is weighted by its place in the line.
+     - ``test=narrow_wrap``
+   * - R13
+     - The AXI output budget of 889 - 480 - 27 ps leaves about 227 ps once
+       clock insertion at SS is charged.
+     - low
+     - None. Port budgets count from the mean clock arrival at the port
+       registers, and their skew is held to 5% of the period.
+     - sign-off timing, port skew
+   * - R14
+     - Two interleaved sequential read streams defeat the single sharing
+       candidate, so each line costs two bursts.
+     - low
+     - None. Sharing follows one stream, as the specification states.
+     - ``test=workload`` (reported only)
+   * - R15
+     - Error pattern g(x) / (x + 1) gives S0 nonzero and S1 to S7 zero. The
+       locator has degree 0 and no roots, so comparing roots with the
+       degree passes the line as correctable.
+     - high
+     - The solver outputs its register length L. A line is uncorrectable
+       unless L <= 4 and the search finds exactly L roots in the 72 valid
+       positions. The model uses the same rule.
+     - ``test=errors``, model test
+   * - R16
+     - A read of line 1 keeps shared burst 1 and refetches burst 2 after a
+       write of line 1 has passed between them, so it returns a mixed
+       codeword.
+     - high
+     - A read reserves its slots first. From its sharing decision or first
+       burst request until its last burst request is accepted, write
+       requests to that line's bursts wait.
+     - ``test=hazards``
+   * - R17
+     - A line whose bytes were merged into its neighbour's burst request
+       still accepts a new write, which then reaches one of its bursts and
+       not the other.
+     - high
+     - The merge is decided when the shared burst's request is accepted and
+       kept for its data fetch. The neighbour counts as issued from then,
+       and later writes wait until its slot is freed.
+     - ``test=hazards``
+   * - R18
+     - An old-line read left over from a freed read-modify-write slot
+       returns into the slot after it was reused.
+     - high
+     - A slot is freed only after its old-line read was withdrawn before any
+       request, or has fully returned and been discarded.
+     - ``test=hazards``
+   * - R19
+     - An asynchronously asserted reset reaches running logic and the other
+       domain directly, so logic, ports and the neighbour see it on
+       different edges.
+     - medium
+     - Each reset synchronizer is followed by two flops on the receiving
+       clock. Their output drives the synchronous resets, the handshake
+       gates and the other domain's indication.
+     - ``test=core_reset``, ``test=ring_reset``, crossings check
+   * - R20
+     - Three R buffer credits, each held about 8 to 10 cycles, cannot carry
+       8 lines per 18 cycles.
+     - high
+     - R buffer of R_LINES = 6 lines. The credit loop of 10 to 11 cycles at
+       2.25 cycles a line needs 5, and the sixth covers a bank conflict.
+     - ``test=workload`` (``read_cycles_per_8_lines``)

@@ -1,0 +1,873 @@
+=====================
+ibecc specification
+=====================
+
+The ``ibecc`` block is the in-band ECC engine of one 32-bit LPDDR5X channel.
+It sits between a 256-bit AXI4 port of the network-on-chip and the channel
+scheduler, and it stores every 64-byte host line in DRAM as a Reed-Solomon
+(72,64) codeword over GF(2^8). Eight codewords are packed into nine
+consecutive 64-byte bursts of one DRAM row, so there is no separate check
+region and no ECC cache. The block is hardened once as a flat ASAP7 block at
+1.125 GHz, and all eight channels of the SoC use the same GDS. Nothing that
+differs between channels is a parameter. The ring node number is a strap.
+
+This document is the plan of the block. What is seen at the ports and
+registers is specified in ``interface.rst``, and the SoC view is in
+``integration.rst``.
+
+
+Code and data layout
+====================
+
+Field and code
+--------------
+
+* GF(2^8) with field polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and
+  primitive element alpha = 0x02.
+* Systematic RS(72,64) with generator g(x) = (x + alpha^0)(x + alpha^1) ...
+  (x + alpha^7). The minimum distance is 9, so t = 4 byte errors are
+  corrected.
+* The check bytes are the remainder of m(x) x^8 divided by g(x), as in
+  *Error Control Codes for Memories*, slide "ECC: BCH Code Encoding". The
+  syndromes are S_j = r(alpha^j) for j = 0 to 7, and the decoding steps
+  follow slide "ECC: BCH Code Decoding" of the same document.
+* The generator follows slide "ECC: BCH/RS Code" of the same document with
+  first root alpha^0 and 2t = 8 roots.
+* The usual side-band arrangement, a ninth DRAM device that holds the check
+  bits, is described in *Error-Correction Techniques for Data Transmission
+  and Storage*, Section 6.2. This engine needs no ninth device, because the
+  check bytes share the rows with the data.
+
+Byte order
+----------
+
+Codeword byte i (i = 0 to 71) is the coefficient of x^(71 - i).
+
+* Bytes 0 to 63 are host line bytes 0 to 63, where byte 0 has the lowest host
+  address. The message polynomial is m(x) = sum of line[i] x^(63 - i).
+* Bytes 64 to 71 are the check bytes, the coefficients of x^7 down to x^0 of
+  (m(x) x^8) mod g(x).
+* The error locator of codeword byte i is X = alpha^(71 - i). The 72 valid
+  positions are alpha^0 to alpha^71.
+* On internal buses codeword byte i is at bits [8i+7:8i] of the 576-bit word.
+
+Decoder outcome
+---------------
+
+Decoding is bounded-distance. A line is correctable exactly when a codeword
+lies within four byte errors of the received word, and it is then returned as
+that codeword. The key-equation solver reports its register length L, which
+is the degree of the locator as the algorithm tracks it. We declare a line
+uncorrectable unless L <= 4 and the Chien search finds exactly L distinct
+roots among the 72 valid positions.
+
+Comparing the root count with the degree of the final locator is not enough.
+The error pattern g(x) / (x + 1) gives S_0 != 0 and S_1 to S_7 = 0, the
+locator ends with degree 0 and no roots, yet L = 1. With the L rule this line
+is uncorrectable. The reference model applies the same rule.
+
+Errors in check bytes are corrected as well. They count as corrected bytes,
+although the host never sees those bytes. A read returns corrected data to
+the host but does not write it back to DRAM.
+
+Address remap
+-------------
+
+The AXI address is a 34-bit byte address. Host line number L is addr[33:6]
+(28 bits), group g = L / 8 and position k = L mod 8. A 4 KiB DRAM row holds 64
+bursts, which is seven groups of nine bursts and one spare burst.
+
+* row = g / 7 (integer division)
+* b = 9 (g mod 7) + k, the first burst of the line within its row
+* burst address = {row[22:0], b[5:0]}, in units of 64-byte bursts
+
+A line uses bursts b and b + 1. Codeword k occupies bytes 72k to 72k + 71 of
+the 576 bytes of its group, which are bytes 8k to 8k + 71 of its burst pair.
+Burst b + 1 is therefore shared with line k + 1 of the same group (for
+k < 7), and burst b with line k - 1 (for k > 0). Burst 63 of every row is
+never used. Because b + 1 <= 62, a line never crosses a row.
+
+Every codeword touches exactly three of the four 32-byte beats of its burst
+pair: beats 0 to 2 for k < 4 and beats 1 to 3 for k >= 4.
+
+Visible capacity
+----------------
+
+One row stores 7 x 8 = 56 host lines of 64 bytes, 3,584 bytes of 4,096. The
+visible capacity is therefore 7/8 of the raw channel. The loss is one ninth
+for the check bytes (63 bursts carry 56 lines) and then 1/64 for burst 63,
+since 8/9 x 63/64 = 7/8. Nine divides no power-of-two row, and we keep every
+group in one row so that a line never needs two row activations.
+
+Host line L lives in row L / 56. The SoC address map must not give the
+engine more than 56 lines per row of the attached devices.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - module
+     - job
+   * - ``axi_slave``
+     - AW, W, AR, R and B channels. Splits INCR and WRAP bursts into line
+       accesses, turns narrow beats into 32-byte beats with limited strobes,
+       answers FIXED bursts without a DRAM access, keeps R in AR order and B
+       in AW order.
+   * - ``addr_remap``
+     - Line to burst pair, and read burst sharing. A read whose first burst
+       is the previous read's second burst, still held or in flight and not
+       written since, requests only its second burst.
+   * - ``rs_encoder``
+     - Beat-serial parallel encoder. Each cycle it takes 256 data bits and
+       64 bits of state and gives 64 check bits, two cycles a line. Each beat
+       is weighted by its place in the line, because a WRAP burst can send
+       the upper half first.
+   * - ``write_staging``
+     - Two SRAM banks of encoded line images, packing and byte masks,
+       read-modify-write merge, read-after-write lookup, DFI write data.
+   * - ``read_reorder``
+     - Four SRAM banks of returned bursts, read tags, reference counts,
+       codeword assembly and alignment.
+   * - ``syndrome``
+     - Eight syndromes of each codeword in two tree stages, then a zero test
+       that sends clean lines to the fast path.
+   * - ``ribm_solver``
+     - Reformulated inversionless Berlekamp-Massey solver with 3t + 1 = 13
+       processing elements, one iteration a cycle, 2t = 8 cycles a codeword.
+       Outputs the locator, the evaluator and the register length L.
+   * - ``chien_forney``
+     - Chien search over the 72 valid positions, P positions a cycle, and
+       Forney error values in two stages behind the search. Applies the L
+       rule.
+   * - ``read_output``
+     - Applies error values, merges the fast and corrected streams in line
+       order, holds the R buffer, forms RRESP and RLAST, returns old lines to
+       staging and reports error events.
+   * - ``register_ring``
+     - Ring node on ``ring_clk``, registers, counters, last-error log and the
+       crossing to the core clock.
+   * - ``sched_request``
+     - Arbitrates host read, write and read-modify-write burst requests to
+       the scheduler and holds the write hazard checks at the request port.
+
+The wrappers are one module each: ``sram_64x256`` around
+``fakeram7_64x256``, ``clock_gate`` around ``ICGx1_ASAP7_75t_R``,
+``sync_cell`` (two-flop synchronizer) and ``reset_sync``. Shared sizes are in
+``rtl/ibecc_pkg.sv``.
+
+Read path
+---------
+
+A host line read allocates its reorder slots when its descriptor is pushed,
+so DFI read data is never refused. The scheduler announces each returning
+burst with its tag two cycles ahead of the first beat. This warning lets the
+reorder buffer fetch the stored beats of a line before its last beat
+arrives. The assembler reads one beat a cycle and keeps the shared beat of
+the previous line in a register.
+
+A host line enters the assembler only when it holds a credit for one line of
+the R buffer. Lines held back by RREADY therefore wait in their reorder
+slots and never in the shared stages, so read-modify-write old lines can
+always pass.
+
+Clean read, cycle by cycle
+--------------------------
+
+Cycle 0 is the cycle in which the last beat of the line's second burst is on
+the DFI pins. The second burst is the later of the two to arrive, or the only
+one requested when the first is shared. The latency runs to the cycle in
+which the line's first R beat is on the AXI pins, with no earlier line
+waiting for R and RREADY high. The assembler takes both beats of the second
+burst from the DFI input stage, so the table holds for every k with
+back-to-back or split bursts.
+
+=====  ========================================================================
+cycle  stage
+=====  ========================================================================
+0      beat captured in the DFI input register
+1      beat written to its bank, the assembler takes it and the previous DFI
+       beat from the input stage, other beats were read earlier
+2      codeword aligned (byte shift by 8k)
+3      syndrome tree, first stage
+4      syndrome tree, second stage
+5      zero test, fast or corrected path chosen
+6      R output register loaded
+7      first beat at the AXI pins
+=====  ========================================================================
+
+This gives 7 cycles against the bound of 8. The spare cycle is taken by a
+bank conflict between the assembler and a DFI write. No other stage may be
+added on this path. The syndrome module has exactly three register stages
+from its codeword input to its fast outputs.
+
+Correction path
+---------------
+
+Lines with a nonzero syndrome go to the solver, then to the search and
+Forney stages, and then to the apply stage in ``read_output``. The data bytes
+of three codewords are held in flops, one in each of the solver, the search
+and the apply stage. Forney runs in two stages behind the search. An order
+FIFO records, for every line that leaves the zero test, whether it took the
+fast or the corrected path, and ``read_output`` merges the two streams in
+that order. Lines behind a corrected line wait, because R returns in AR
+order.
+
+Write path
+----------
+
+A full line write (all 64 strobes set) is encoded straight into a staging
+slot. A partial write is kept as raw bytes with their 64 strobes in a staging
+slot until its old line has been read, corrected and merged, and is then
+encoded. Old lines use their own order queue and the two reorder slots 126
+and 127, which take no part in burst sharing and need no R buffer credit.
+
+When a line's bursts are requested, the bytes of a neighbour that shares a
+burst are merged only if the neighbour is encoded in staging. Otherwise they
+are masked on DFI.
+
+
+Throughput
+==========
+
+===============================  =======================  =====================
+traffic                          rate                     limited by
+===============================  =======================  =====================
+sequential read                  8 lines per 18 cycles    DFI beats, assembler
+random read                      2 bursts, 3 beat reads   line layout
+corrected codewords              1 per max(8, 72/P)       solver, search
+sequential write                 8 lines per 24 cycles    staging banks
+partial write                    1 old line in flight     reserved slots
+===============================  =======================  =====================
+
+* Sequential read. Eight lines return 9 bursts, 18 beats at one beat a
+  cycle. The assembler reads one beat a cycle and reuses the shared beat from
+  a register, so eight lines leave every 18 cycles.
+* Random read. A line costs its two bursts and three beat reads. Sharing
+  follows one stream, so two interleaved sequential streams also cost two
+  bursts a line.
+* Corrected codewords. The solver takes 2t = 8 cycles a codeword and the
+  search 72/P cycles. With three codeword contexts the slower of the two sets
+  the rate, one per 9 cycles at P = 8.
+* Sequential write. Per group of eight lines each staging bank holds four
+  lines of three beats, so it sees 12 encoder writes and 12 DFI reads. The
+  single-port banks need 24 cycles per eight lines, while DFI needs only 18.
+  DFI reads have priority over encoder writes, because the scheduler's
+  write-data timing cannot wait.
+* Partial write. Both reserved reorder slots serve one old-line read, so
+  partial writes proceed at one line per DRAM read round trip. Further
+  partial writes to the same line merge into the waiting slot.
+
+Figures the testbench measures are listed under *Verification*.
+
+
+Memories
+========
+
+All six macros are ``fakeram7_64x256`` (64 words of 256 bits, one port)
+behind the wrapper ``sram_64x256``. Read data appears after the rising edge
+that samples ``ce_in = 1`` and ``we_in = 0`` and holds until the next read.
+The macro has no bit mask. The kit ships only an abstract view of this
+macro, so the project keeps its own behavioural model for simulation and
+sign-off. Timing, power and IR figures that rest on that model are
+estimates.
+
+Reorder banks
+-------------
+
+Four banks hold 128 burst slots of two beats. Beat e = 2 x slot + beat lives
+in bank e mod 4 at entry e / 4, which is slot / 2. Each cycle one beat is
+written from DFI and one is read for the assembler. A read that meets the
+bank being written waits one cycle. DFI writes are never stalled.
+
+* Slots 0 to 125 serve host reads, and slots 126 and 127 serve
+  read-modify-write old lines.
+* At full rate a burst returns every 2 cycles, so 128 slots cover 256 cycles
+  (228 ns) from request to assembly, and the 126 host slots cover 252 cycles.
+  A longer round trip lowers the read rate but is otherwise correct.
+* A slot has one reference for each line that uses it. The sharing candidate
+  adds one. The assembler drops a line's reference once it has read every
+  beat it needs from that slot, and the slot is free at zero.
+
+R buffer
+--------
+
+The R buffer holds R_LINES = 6 lines with one credit each. A credit is taken
+when a host line enters the assembler and returned when the line leaves the
+R buffer. The loop from assembler entry through align, syndrome, zero test,
+R buffer and R output back to the credit count takes about 10 to 11 cycles.
+At 2.25 cycles per line (8 lines per 18 cycles) the loop needs
+10.5 / 2.25 = 4.7, so 5 credits. The sixth covers a bank conflict. With
+three credits the stream would fall to about three lines per 10 cycles.
+
+Staging banks
+-------------
+
+Two banks hold encoded line images. Line k of a group goes to bank k mod 2,
+so the two lines that share a burst are read in the same cycle for a merged
+DFI beat.
+
+* A line image is the three beats of its burst pair that the codeword
+  touches, so a bank holds 21 slots of 3 beats in 63 of its 64 words, and the
+  two banks hold 42 lines.
+* At the sequential write rate of 3 cycles a line, 42 slots cover 126 cycles
+  from encoding to the write-data fetch. A longer scheduler delay holds back
+  AW and W.
+* A slot waiting for its old line holds raw bytes and the 64 byte strobes.
+  Its bytes are never merged into a neighbour's burst.
+
+
+Hazards and their rules
+=======================
+
+Each rule below closes a hazard of the shared bursts, the staging buffer or
+the resets. The port-visible outcomes are stated in ``interface.rst``.
+
+Reads and writes of one line
+----------------------------
+
+* B is returned once every line of the burst is encoded in staging.
+* A read that hits a staged line waits until that line's bursts have been
+  accepted by the scheduler, which keeps the order of requests to one burst
+  address. The read then takes its data from DRAM.
+* A waiting read is released when the slot is freed for any reason, for
+  example when an uncorrectable old line frees it without a write.
+* A read reserves all its reorder slots before its first request. From its
+  sharing decision, or from its first burst request, until its last burst
+  request is accepted, write requests to the bursts of that line wait. The
+  request port compares the pending read bursts with each write burst.
+  Otherwise a write of line k + 1 could pass between the two bursts of a read
+  of line k + 1 that reuses the shared burst held for line k, and the read
+  would combine an old and a new burst.
+* Any write request to a burst clears it as a sharing candidate.
+
+Writes of one line and its neighbours
+-------------------------------------
+
+* A write to a line that is staged and not yet issued is merged into its
+  slot. A write to a line that is issued waits until the slot is free.
+* Only an encoded neighbour is merged into a shared burst. A raw
+  read-modify-write slot's bytes are masked, because merging them would put
+  raw data over the neighbour's check bytes.
+* The merge of an encoded neighbour is decided when the shared burst's
+  request is accepted and kept for its data fetch. From then on the
+  neighbour counts as issued, and later writes to it wait until its slot is
+  freed. Otherwise a new write merged into the neighbour after the decision
+  would be written in one burst and not the other.
+
+Read-modify-write
+-----------------
+
+* Old lines have their own order queue and the two reserved reorder slots.
+  With the R buffer credits, no write response waits for RREADY.
+* An uncorrectable old line gives BRESP SLVERR for every write merged into
+  the slot, and the line is not written.
+* A slot whose 64 strobes are all set is encoded without waiting for its old
+  line, and every write merged into it gets OKAY. A later return of the old
+  line is discarded.
+* A staging slot is freed only after its old-line read was withdrawn before
+  any request was made, or has fully returned and been discarded. Otherwise
+  a late old line could fill a reused slot.
+
+Resets
+------
+
+* The core reset is the channel reset. The scheduler and the DFI read path
+  reset with ``rst_n`` and drop their queues, so no tag or write-data request
+  from before a reset reaches the engine after it. DFI data without an
+  announced tag is ignored.
+* Each handshake output is gated by its domain's internal reset, so no
+  transfer completes on the edge at which the logic behind it enters reset.
+* After its own reset the core side of the ring crossing ignores a request
+  until it has seen it low. After an error completion the ring side waits for
+  the acknowledge to read low before it starts the next request.
+
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+==============  ==========  ===========  ==========  ===============
+clock           func        shift        setup unc.  hold unc.
+==============  ==========  ===========  ==========  ===============
+``clk``         0.889 ns    10 ns        27 ps       8 ps
+``ring_clk``    5.0 ns      10 ns        150 ps      8 ps
+==============  ==========  ===========  ==========  ===============
+
+The two clocks are asynchronous. The only crossings are the ring register
+handshake (request and acknowledge through ``sync_cell``, with data held
+stable while they are in flight) and the reset indications. Setup and hold
+are met in both modes at SS (0.63 V, 100 C) and at FF, with 5% OCV.
+
+Clock gates (``clock_gate``, enable forced by ``scan_mode``) stop three
+groups when they are idle: the encoder and staging side, the syndrome side,
+and the solver and search.
+
+Modes
+-----
+
+* ``func``: ``scan_mode = 0``, ``scan_en = 0``.
+* ``shift``: ``scan_mode = 1``, ``scan_en = 1``, both clocks at 100 MHz.
+  Capture cycles also run at the shift clock.
+
+Full scan uses 16 chains, chains 0 to 13 on ``clk`` and 14 and 15 on
+``ring_clk``, so no chain crosses a domain. ``scan_mode`` bypasses the reset
+synchronizers and forces the clock gates on.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous active-low
+inputs. Each passes through ``reset_sync`` (asynchronous assertion, release
+after two flops) and then two ordinary flops on its own clock. The output of
+those two flops is the domain's synchronous active-high ``rst``. It resets
+the domain's logic, gates the domain's handshake outputs and forms the reset
+indication for the other domain. Each domain takes the other's indication
+through its own ``reset_sync`` and two flops. Because the logic, the port
+gates and the indication are driven by one signal, the logic and its ports
+enter reset on the same edge.
+
+No ASAP7 scan flop has an asynchronous reset, so every unit uses synchronous
+reset behind the synchronizers. Data registers have no reset.
+
+Core reset alone
+  All queues, reorder and staging state, counters and the log are cleared.
+  AXI ready and valid outputs, scheduler requests and DFI write enables are
+  low. Transactions in flight are dropped without a response. The ring node
+  keeps forwarding, and ring accesses to registers 1 to 6 complete with a
+  fixed error value, while the ID register reads normally.
+
+Ring reset alone
+  The ring node drops its packets and its output is empty. The core keeps
+  running and counting, and the core side of the ring handshake is cleared.
+  AXI, scheduler and DFI traffic are not affected.
+
+No port accepts a transfer while the logic behind it is in reset. The edge
+counts at each port are given in ``interface.rst``.
+
+
+Unit interfaces
+===============
+
+Every unit has ``clk`` (possibly gated) and the synchronous active-high
+``rst``. Valid and ready pairs follow the usual rule, data stable while valid
+is high and ready is low.
+
+Descriptors into ``read_reorder``
+---------------------------------
+
+``read_reorder`` owns the slot state: free list, arrival flags, reference
+counts and the sharing candidate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``free_two``
+     - out
+     - 1
+     - at least two free host slots
+   * - ``free_slot0``, ``free_slot1``
+     - out
+     - 7
+     - next two free slots, valid with ``free_two``
+   * - ``hdesc_valid`` / ``hdesc_ready``
+     - in / out
+     - 1
+     - host line descriptor, one a cycle, in AR order
+   * - ``hdesc_share``
+     - in
+     - 1
+     - first burst reuses the candidate slot (then slot0 is the candidate)
+   * - ``hdesc_slot0``, ``hdesc_slot1``
+     - in
+     - 7
+     - slots of bursts b and b + 1
+   * - ``hdesc_alloc``
+     - in
+     - 2
+     - free slots taken, 1 if shared, 2 if not, 0 for no access
+   * - ``hdesc_noaccess``
+     - in
+     - 1
+     - FIXED burst, no data, SLVERR beats
+   * - ``hdesc_pos``
+     - in
+     - 3
+     - k
+   * - ``hdesc_line``
+     - in
+     - 28
+     - line number, for the error log
+   * - ``hdesc_meta``
+     - in
+     - 34
+     - R beat information, see below
+   * - ``cand_drop``
+     - in
+     - 1
+     - drop the candidate's reference now
+   * - ``rmw_slots_free``
+     - out
+     - 1
+     - both reserved slots free
+   * - ``rdesc_valid`` / ``rdesc_ready``
+     - in / out
+     - 1
+     - old-line read descriptor
+   * - ``rdesc_pos``, ``rdesc_line``, ``rdesc_id``
+     - in
+     - 3, 28, 6
+     - position, line and staging entry of the old line
+
+After each host push with an access, slot1 becomes the candidate and gains a
+reference. A push without sharing first drops the old candidate's reference.
+A line whose bursts are not yet requested is still fine, because the
+assembler waits for the arrival flags.
+
+``read_reorder`` takes ``sch_rtag_valid``, ``sch_rtag``, ``dfi_rddata`` and
+``dfi_rddata_valid`` from the port registers. The DFI input register lives
+inside ``read_reorder``.
+
+R meta
+------
+
+The R meta word (RMETA_W = 34) travels with a host line to ``read_output``.
+
+========  =============  ===================================================
+bits      field          meaning
+========  =============  ===================================================
+7:0       id             AXI ID
+13:8      addr_lo        byte address within the line of the first beat
+16:14     size           AXI size
+25:17     count          beats from this access, 1 to 256
+31:26     wrap_mask      address bits that advance within the line
+32        last           the access ends the burst
+33        noaccess       FIXED, count beats of zeros with SLVERR
+========  =============  ===================================================
+
+The next beat's address is ``(lo & ~mask) | ((lo + (1 << size)) & mask)``, and
+a beat's half of the line is bit 5 of its address.
+
+Codeword and correction path
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - interface
+     - signals
+   * - ``read_reorder`` to ``syndrome``
+     - ``cw_valid``, ``cw_ready``, ``cw_data[575:0]`` (aligned codeword),
+       ``cw_rmw`` (old line for staging), ``cw_meta`` (host: line and R
+       meta, old line: line and staging entry)
+   * - ``syndrome`` out
+     - fast stream (all syndromes zero): ``fast_valid``, ``fast_ready``,
+       ``fast_data``, ``fast_rmw``, ``fast_meta``. Slow stream:
+       ``slow_valid``, ``slow_ready``, ``slow_data``, ``slow_synd[63:0]``
+       (S_j at [8j+7:8j]), ``slow_rmw``, ``slow_meta``. Order: ``order_valid``
+       and ``order_slow``, one pulse per line leaving the zero test, in line
+       order.
+   * - ``ribm_solver`` out
+     - ``sol_valid``, ``sol_ready``, ``sol_lambda[39:0]`` (lambda_0 to
+       lambda_4), ``sol_omega[31:0]`` (omega_0 to omega_3),
+       ``sol_length[3:0]`` (L), ``sol_data``, ``sol_rmw``, ``sol_meta``
+   * - ``chien_forney`` out
+     - ``cf_valid``, ``cf_ready``, ``cf_data[575:0]`` (received),
+       ``cf_errors[575:0]`` (error value per codeword byte),
+       ``cf_uncorrectable``, ``cf_nerrors[2:0]``, ``cf_rmw``, ``cf_meta``
+   * - ``read_output`` to ``write_staging``
+     - ``rmw_ret_valid``, ``rmw_ret_data[511:0]`` (corrected line bytes),
+       ``rmw_ret_uncorrectable``, ``rmw_ret_id[5:0]``, always accepted
+   * - ``read_output`` to ``register_ring``
+     - ``err_valid``, ``err_uncorrectable``, ``err_nbytes[2:0]``,
+       ``err_line[27:0]``
+   * - ``read_output`` to ``read_reorder``
+     - ``credit_return``, one pulse per host line leaving the R buffer.
+       ``read_reorder`` holds the count, initially R_LINES.
+   * - ``register_ring`` core side
+     - ``clk``, ``rst``, ``ring_clk``, ``ring_rst``, ``core_rst_in_ring``,
+       ``ring_rst_in_core``, the error events and the ring ports
+
+On the clean path the DFI input register is followed by at most seven
+register stages to the R output flops. The plan uses six: assemble, align,
+two syndrome stages, zero test and R output.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is an L, a 2:1 rectangle of W x W/2 with its north-east quarter
+notched out for the channel scheduler. Die and core are drawn as rectilinear
+shapes. The trial outline is W = 320 um (320 x 160 um with a 160 x 80 um
+notch).
+
+At RTL freeze the outline is set so that the synthesized standard cells and
+macros fill 46% of the L-shaped core, as OpenROAD reports utilization. The L
+has area 3W^2/8, so W = sqrt(8 A / (3 x 0.46)) for a placed area A of cells
+and macros, plus the core margin. The bounding box then becomes the goal on
+``die_area_um2``.
+
+* The trial L is 38,400 um^2. The six macros take 6 x 33.25 x 46.8 =
+  9,337 um^2, so 46% leaves about 8,330 um^2 for standard cells. That is
+  what we expect from about 48,000 cells (an estimate until synthesis).
+* The macro row needs W >= 248 um plus the core margin, and the band above
+  the macros needs W/4 >= 12 + 46.8 + about 10 um, so W >= 280 um. Both hold
+  for any outline that the 46% rule gives at the expected area.
+
+Macro row and channels
+----------------------
+
+The six macros form one row 12 um above the south core edge. Each pair is
+mirrored so that the pin edges (the macro's west edge in R0) face a 16 um
+channel between the two macros, and neighbouring pairs abut back to back.
+Staging bank S0 is flush with the west core edge.
+
+::
+
+   y=160 +--------------------------------+
+         | AXI W, AW   encoder    solver, |   notch: scheduler
+         | ring        R output   search  |   (pins on both inner edges)
+         | AXI AR, R   remap, requests    |
+   y=80  |                                +--------------------------------+
+         |   band above the macros: syndrome, assembler, reorder control   |
+         | [S0>|<S1][R0>|<R1][R2>|<R3]            tags, read return        |
+         |  DFI write regs     DFI read regs                               |
+   y=0   +-----------------------------------------------------------------+
+         x=0                             x=160                       x=320
+
+* x positions from the core edge: S0 0 to 33.25, channel, S1 49.25 to 82.5,
+  R0 82.5 to 115.75, channel, R1 131.75 to 165, R2 165 to 198.25, channel,
+  R3 214.25 to 247.5. The row spans 247.5 um and its top is at 58.8 um.
+* The staging channel carries write data from the encoder to the banks and
+  merged beats down to the DFI write registers. The reorder channels carry
+  DFI read data up into the banks and bank beats north to the assembler.
+* The DFI input register sits under the back-to-back edge of R1 and R2,
+  between the two reorder channels.
+* The encoder sits next to the west AXI W pins and drives the staging
+  channel. The syndrome unit and assembler sit above the reorder channels,
+  and the solver and search between them and the R output.
+* S0, R0 and R2 are placed MY and S1, R1 and R3 in R0, which puts every pin
+  edge on a channel.
+
+Pin edges
+---------
+
+=================  ====================================  ======  ========
+edge               signals                               pins    layers
+=================  ====================================  ======  ========
+west               ``axi_*``, ``ring_*``, ``scan_*``,    830     M4, M6
+                   clocks, resets
+south              ``dfi_*``                             546     M5, M7
+notch, west edge   ``sch_req_*``, ``sch_wdata_*``        47      M4, M6
+notch, south edge  ``sch_rtag*``                         8       M5, M7
+=================  ====================================  ======  ========
+
+* On the west edge the order from north to south is ring and strap, AW, W
+  and B, then AR and R, then scan, clocks and resets. The 830 pins over
+  160 um give an average pitch of 0.19 um, 0.39 um on each of two layers.
+* DFI write pins (289) sit under the staging pair, 82.5 um wide, and DFI
+  read pins (257) under the two reorder pairs.
+* Request and write-data request pins run along the notch's west edge next to
+  remap. Read-return tag pins run along the notch's south edge next to the
+  reorder control. On both edges the order follows the scheduler pin order
+  file ``floorplan/scheduler_pins.txt``.
+
+Layers
+------
+
+Signals route on M2 to M7. M8 and M9 carry only power, and the block's power
+pins are on M9. M1 is used inside cells and for the cell rails.
+
+Port budgets
+------------
+
+Every port is driven from or captured by a flop next to its pin. Port
+drivers are modelled as ``BUFx2_ASAP7_75t_R`` and loads as 4 fF. The budget
+left inside the block is the period less the external delay and the setup
+uncertainty.
+
+==========  ============  ==============  ======================================
+ports       clock         external delay  left inside the block
+==========  ============  ==============  ======================================
+``axi_*``   ``clk``       480 ps          889 - 480 - 27 = 382 ps
+``sch_*``   ``clk``       355 ps          889 - 355 - 27 = 507 ps
+``dfi_*``   ``clk``       400 ps          889 - 400 - 27 = 462 ps
+``ring_*``  ``ring_clk``  2.5 ns          5000 - 2500 - 150 = 2350 ps
+==========  ============  ==============  ======================================
+
+The same figure holds in and out. Port budgets count from the mean clock
+arrival at the port registers, so clock insertion delay is not charged to
+them. Instead the skew among the port registers of one clock is held to 5%
+of the period (44 ps on ``clk``). With 382 ps, an AXI port flop must sit
+within a buffered stub of its pin, which is why the AXI flops are placed in
+a column along the west edge. Hold is met with zero external delay and 8 ps
+of uncertainty at FF.
+
+
+Power grid
+==========
+
+Intent
+------
+
+The block has one supply, VDD and VSS, without power gating.
+
+* M1 and M2 followpin rails on every standard cell row.
+* M5 vertical straps over the standard cell area, connected down to M2.
+  Over each macro the M5 straps cross the macro's M4 supply pins and connect
+  to them.
+* M8 horizontal and M9 vertical straps over the whole die, power only. The
+  M9 straps are the block's power pins.
+* M5 is joined to M8 by via stacks at the strap crossings only, so M6 and M7
+  stay free for signals apart from the via landings.
+
+Feed points
+-----------
+
+Every VDD and VSS strap on M9 is a feed point, and the SoC grid connects to
+all of them. The pitch, width and position of the M9 straps are set by the
+power-grid script, and the list of feed points is entered here with the
+first routed grid.
+
+IR budget
+---------
+
+Static IR drop is held to 3% of the supply per rail at the typical corner,
+21 mV at 0.7 V, measured from the M9 feed points to every cell and macro
+pin. Every SRAM macro is taken as active at 3 mW, 18 mW for the six, and the
+logic power comes from the activity of the workload run. The SoC's own grid
+down to the M9 straps has its own share of the chip budget, since the drops
+of the two levels add.
+
+
+Budgets to hold
+===============
+
+* Clean read latency 7 cycles, 8 allowed. No stage may be added on the clean
+  path.
+* Solver iteration in one cycle, one general GF multiply and add after the
+  discrepancy broadcast to 13 elements.
+* Static IR drop 3% per rail at 3 mW per macro.
+* Vt mix: SLVT at most 28% and RVT at least 35% of standard cells, not
+  counting tap, fill and decap cells. The flow closes with RVT first and
+  SLVT kept near 20%, so that the recovery ECO has room. The encoder and
+  syndrome trees and the solver iteration are where SLVT is expected.
+* About 48,000 placed cells, against a ceiling of 96,000 synthesized cells.
+
+
+Sizing parameter P
+==================
+
+P (``CHIEN_POSITIONS`` in ``rtl/ibecc_pkg.sv``) is the number of positions the
+Chien search covers per cycle. It sets the size of the correction path more
+than anything else. The legal values divide 72.
+
+====  ==================  ===============================
+P     search cycles       corrected codeword every
+====  ==================  ===============================
+4     18                  18 cycles
+6     12                  12 cycles
+8     9                   9 cycles
+9     8                   8 cycles
+12    6                   8 cycles (solver bound)
+====  ==================  ===============================
+
+P is chosen after trial synthesis from the area it gives. P = 8 is the
+planned value.
+
+
+Verification
+============
+
+The reference model in ``model/`` is bit-exact for encoding, remap,
+decoding (with the L rule) and group packing, and ``model/test_model.py``
+tests it. The testbench is self-checking against it and is written from
+this document and ``interface.rst``. Its runs are selected as ``test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it must exercise
+   * - ``workload``
+     - Sustained sequential and random reads and writes with checked data.
+       Prints the throughput figures and gives the activity for power. Also
+       runs two interleaved read streams and reports their bursts per line.
+   * - ``errors``
+     - Lines with 1 to 4 byte errors in data and check bytes, 5 or more
+       errors, and the g(x) / (x + 1) pattern. Uncorrectable old lines of
+       partial writes followed by a read of the line, and a full rewrite of
+       an uncorrectable line in two halves.
+   * - ``partial``
+     - Partial and narrow writes as read-modify-writes, including a partial
+       write to line k pending while line k + 1's shared burst is written.
+   * - ``backpressure``
+     - RREADY held low on long reads while a partial write waits for B,
+       BREADY held low, and scheduler ready held low.
+   * - ``core_reset``
+     - ``rst_n`` asserted between edges in mid-traffic with valid high, the
+       scheduler model reset with it, ring reads running across short core
+       reset pulses, and an access in the first cycle after release.
+   * - ``ring_reset``
+     - ``ring_rst_n`` asserted in mid-traffic and during a ring access while
+       the core keeps counting, and a ring access in the first cycle after
+       release.
+   * - ``ring``
+     - Every register, forwarding, requests to other nodes, a request while
+       the node is busy, invalid addresses, counter saturation and writes.
+   * - ``hazards``
+     - A write passing between the two bursts of a read, writes to a line
+       whose bytes were merged into a neighbour's burst, leftover old-line
+       reads and staging slot reuse, and reads after B.
+   * - ``latency``
+     - Clean read latency for k = 0 to 7 with back-to-back and split
+       bursts.
+   * - ``narrow_wrap``
+     - Narrow reads and writes of every size, WRAP bursts at both half-line
+       offsets and visiting a line twice, and FIXED bursts.
+
+Figures
+-------
+
+The workload and latency runs print these lines, and the specification's
+limits hold the first five as goals under ``bench_`` names.
+
+=================================  ====================================
+figure                             target
+=================================  ====================================
+``read_cycles_per_8_lines``        18 or less
+``random_read_bursts_per_line``    2 or less
+``clean_read_latency``             8 or less (planned 7)
+``corrected_cycles_per_line``      max(8, 72/P) or less
+``chien_positions``                P
+``write_cycles_per_8_lines``       24 expected
+=================================  ====================================
+
+The write rate, cell count, utilization, port-register skew and Vt mix are
+measured by the project's own scripts.
+
+Protocol models
+---------------
+
+The Murphi models in ``model/murphi`` are run by ``make model`` outside CI.
+The message model covers lines 0 and 1 of one group (bursts 0 to 2 with
+burst 1 shared), two writes, two reads and a small scheduler queue, with line
+data abstracted to the version of the last write. It leaves out R credits
+and RREADY. Each adopted rule of *Hazards and their rules* is a switch in the
+model, so that turning it off gives its counterexample. Their results are
+recorded here once they have been run.
