@@ -865,9 +865,53 @@ Protocol models
 ---------------
 
 The Murphi models in ``model/murphi`` are run by ``make model`` outside CI.
+Both finish in under 20 s (run on this machine with rumur 2025.02.02 and
+four threads):
+
+=============  ===========  ============  ========
+model          states       rules fired   result
+=============  ===========  ============  ========
+``messages``   3,784,057    13,575,459    no error
+``pipeline``   1,457,046    5,149,841     no error
+=============  ===========  ============  ========
+
 The message model covers lines 0 and 1 of one group (bursts 0 to 2 with
 burst 1 shared), two writes, two reads and a small scheduler queue, with line
-data abstracted to the version of the last write. It leaves out R credits
-and RREADY. Each adopted rule of *Hazards and their rules* is a switch in the
-model, so that turning it off gives its counterexample. Their results are
-recorded here once they have been run.
+data abstracted to the version of the last write. It runs one
+read-modify-write at a time and leaves out R credits and RREADY. The pipeline
+model adds staging slots, reorder slots with reference counts and the sharing
+candidate, the read-modify-write order queue (two entries) and the R-buffer
+credits. It shortens the read-return and write-data latencies to zero and one
+cycle with one write-data request in flight, treats the correction path as
+one stage that may hold a line for any number of cycles, and leaves out bank
+conflicts, narrow and WRAP bursts and resets.
+
+Each adopted rule of *Hazards and their rules* is a switch in the models, and
+``make counterexample MODEL=pipeline RULE=NAME`` in ``model/`` rebuilds a
+model with that rule off and expects its error trace. Writing the models
+settled these points, which the RTL follows:
+
+* An old-line read can be withdrawn only before its first burst request is
+  presented. Once the request is valid it cannot be taken back, so the read
+  must then return in full and be discarded.
+* Writes enter staging in AW order. A write to an issued slot holds up every
+  write behind it.
+* Host reads are looked up in AR order, and a read that waits on a staged line
+  holds up the lookups behind it.
+* Request-port priority is read-modify-write reads, then writes, then host
+  reads.
+* Every host read makes its second slot the sharing candidate.
+* The read window blocks writes to every burst of the read line. Only writes
+  that carry the line's bytes need to wait, so the rule is wider than needed
+  but safe.
+
+The pipeline model found one case that the review rules did not close. A
+write to a shared burst is presented, waits with ready low, and is accepted
+inside the request window of a read of line k+1, just after a full write of
+line k+1 was encoded. If the merge is decided at acceptance, it takes in the
+new line k+1, and the read gets one new and one old burst. We adopted this
+rule: a neighbour whose read is inside its request window is not merged. Its
+bytes in that burst are masked, and its own burst requests write them later.
+
+Every counterexample is a directed case of ``test=hazards`` or
+``test=partial`` (see *Verification*).
