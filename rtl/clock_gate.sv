@@ -1,0 +1,18 @@
+// Integrated clock gate built from the library cell.
+module clock_gate
+  import ibecc_pkg::*;
+(
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

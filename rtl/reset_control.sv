@@ -1,0 +1,75 @@
+// Reset synchronizers and reset pipelines of the core and ring clock domains.
+module reset_control
+  import ibecc_pkg::*;
+(
+  input  logic clk,
+  input  logic ring_clk,
+  input  logic rst_n,
+  input  logic ring_rst_n,
+  input  logic scan_mode,
+  output logic core_rst,           // on clk
+  output logic ring_rst,           // on ring_clk
+  output logic core_rst_in_ring,   // on ring_clk
+  output logic ring_rst_in_core    // on clk
+);
+
+  logic core_sync_n;
+  logic ring_sync_n;
+  logic core_in_ring_sync_n;
+  logic ring_in_core_sync_n;
+  logic core_rst_stage;
+  logic ring_rst_stage;
+  logic core_in_ring_stage;
+  logic ring_in_core_stage;
+
+  // SYNCHRONIZERS
+  // Each domain has its own synchronizer for each reset pin, so a short
+  // pulse on either pin is seen in both domains.
+  reset_sync u_core_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_sync_n)
+  );
+
+  reset_sync u_ring_in_core_sync (
+    .clk       (clk),
+    .rst_n_in  (ring_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (ring_in_core_sync_n)
+  );
+
+  reset_sync u_ring_sync (
+    .clk       (ring_clk),
+    .rst_n_in  (ring_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (ring_sync_n)
+  );
+
+  reset_sync u_core_in_ring_sync (
+    .clk       (ring_clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_in_ring_sync_n)
+  );
+
+  // CORE CLOCK PIPELINE
+  // Two plain flops behind each synchronizer. Their output is the
+  // synchronous reset of the logic and also gates the handshake outputs, so
+  // the logic and its ports enter reset on the same edge.
+  always_ff @(posedge clk) begin
+    core_rst_stage <= ~core_sync_n;
+    core_rst <= core_rst_stage;
+    ring_in_core_stage <= ~ring_in_core_sync_n;
+    ring_rst_in_core <= ring_in_core_stage;
+  end
+
+  // RING CLOCK PIPELINE
+  always_ff @(posedge ring_clk) begin
+    ring_rst_stage <= ~ring_sync_n;
+    ring_rst <= ring_rst_stage;
+    core_in_ring_stage <= ~core_in_ring_sync_n;
+    core_rst_in_ring <= core_in_ring_stage;
+  end
+
+endmodule
