@@ -1,0 +1,318 @@
+// Read output: merges clean and corrected lines in order and drives AXI R.
+module read_output
+  import ibecc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // CLEAN LINES
+  input  logic                  fast_valid,
+  output logic                  fast_ready,
+  input  logic [575:0]          fast_data,
+  input  logic                  fast_rmw,
+  input  logic [CMETA_W-1:0]    fast_meta,
+
+  // CORRECTED LINES
+  input  logic                  cf_valid,
+  output logic                  cf_ready,
+  input  logic [575:0]          cf_data,
+  input  logic [575:0]          cf_errors,
+  input  logic                  cf_uncorrectable,
+  input  logic [2:0]            cf_nerrors,
+  input  logic                  cf_rmw,
+  input  logic [CMETA_W-1:0]    cf_meta,
+
+  // LINE ORDER
+  input  logic                  order_valid,
+  input  logic                  order_slow,
+
+  // AXI R
+  output logic                  axi_rvalid,
+  input  logic                  axi_rready,
+  output logic [255:0]          axi_rdata,
+  output logic [AXI_ID_W-1:0]   axi_rid,
+  output logic [1:0]            axi_rresp,
+  output logic                  axi_rlast,
+
+  // READ-MODIFY-WRITE RETURN
+  output logic                  rmw_ret_valid,
+  output logic [511:0]          rmw_ret_data,
+  output logic                  rmw_ret_uncorrectable,
+  output logic [RMW_ID_W-1:0]   rmw_ret_id,
+
+  // ERROR EVENTS
+  output logic                  err_valid,
+  output logic                  err_uncorrectable,
+  output logic [2:0]            err_nbytes,
+  output logic [LINE_W-1:0]     err_line,
+
+  // R BUFFER CREDITS
+  output logic                  credit_return
+);
+
+  localparam int ORDER_DEPTH = 8;
+  localparam int ORDER_PTR_W = $clog2(ORDER_DEPTH);
+  localparam int BUF_PTR_W = $clog2(R_LINES);
+  localparam int BUF_COUNT_W = $clog2(R_LINES + 1);
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // Check bytes are not returned, and a clean line never reports its line number.
+  logic unused_inputs;
+
+  assign unused_inputs = ^{fast_data[575:512], cf_data[575:512], cf_errors[575:512], fast_meta[CMETA_W-1:RMETA_W]};
+
+  // LINE ORDER
+  // Host lines never outnumber the R buffer credits, and at most two
+  // read-modify-write lines are in flight, so eight entries cannot overflow.
+  logic [ORDER_DEPTH-1:0] order_slow_q;
+  logic [ORDER_PTR_W-1:0] order_write;
+  logic [ORDER_PTR_W-1:0] order_read;
+  logic [ORDER_PTR_W:0]   order_count;
+  logic                   order_empty;
+  logic                   next_valid;
+  logic                   next_slow;
+  logic                   take_fast;
+  logic                   take_slow;
+  logic                   take;
+  logic                   order_push;
+  logic                   order_pop;
+
+  assign order_empty = order_count == '0;
+  assign next_valid = !order_empty || order_valid;
+  assign next_slow = order_empty ? order_slow : order_slow_q[order_read];
+  assign fast_ready = next_valid && !next_slow;
+  assign cf_ready = next_valid && next_slow;
+  assign take_fast = fast_ready && fast_valid;
+  assign take_slow = cf_ready && cf_valid;
+  assign take = take_fast || take_slow;
+  assign order_push = order_valid && !(order_empty && take);
+  assign order_pop = take && !order_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+    end else begin
+      if (order_push) begin
+        order_write <= order_write + 1'b1;
+      end
+      if (order_pop) begin
+        order_read <= order_read + 1'b1;
+      end
+      order_count <= order_count + (ORDER_PTR_W + 1)'(order_push) - (ORDER_PTR_W + 1)'(order_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_slow_q[order_write] <= order_slow;
+    end
+  end
+
+  // MERGE AND CORRECTION
+  logic [RMETA_W-1:0] line_meta;
+  logic               line_rmw;
+  logic               line_bad;
+  logic [511:0]       line_data;
+  logic               host_in;
+
+  assign line_meta = take_slow ? cf_meta[RMETA_W-1:0] : fast_meta[RMETA_W-1:0];
+  assign line_rmw = take_slow ? cf_rmw : fast_rmw;
+  assign line_bad = take_slow && cf_uncorrectable;
+  assign line_data = !take_slow ? fast_data[511:0]
+                   : cf_uncorrectable ? cf_data[511:0]
+                   : cf_data[511:0] ^ cf_errors[511:0];
+  assign host_in = take && !line_rmw;
+
+  // R META FIELDS
+  logic [AXI_ID_W-1:0] in_id;
+  logic [5:0]          in_lo;
+  logic [2:0]          in_size;
+  logic [8:0]          in_count;
+  logic [5:0]          in_mask;
+  logic                in_last;
+  logic                in_zero;
+
+  assign in_id = line_meta[7:0];
+  assign in_lo = line_meta[13:8];
+  assign in_size = line_meta[16:14];
+  assign in_count = line_meta[25:17];
+  assign in_mask = line_meta[31:26];
+  assign in_last = line_meta[32];
+  assign in_zero = line_meta[33];
+
+  // R BUFFER
+  logic [511:0]         buf_data [R_LINES];
+  logic [AXI_ID_W-1:0]  buf_id [R_LINES];
+  logic [2:0]           buf_size [R_LINES];
+  logic [5:0]           buf_mask [R_LINES];
+  logic [R_LINES-1:0]   buf_last;
+  logic [R_LINES-1:0]   buf_zero;
+  logic [R_LINES-1:0]   buf_bad;
+  logic [5:0]           buf_lo [R_LINES];     // address of the next beat
+  logic [8:0]           buf_left [R_LINES];   // beats still to send
+  logic [BUF_PTR_W-1:0] buf_write;
+  logic [BUF_PTR_W-1:0] buf_read;
+  logic [BUF_COUNT_W-1:0] buf_count;
+
+  // NEXT BEAT
+  // The oldest buffered line goes first. With the buffer empty, an arriving
+  // host line sends its first beat straight to the output register.
+  logic                from_buffer;
+  logic                src_valid;
+  logic [511:0]        src_data;
+  logic [AXI_ID_W-1:0] src_id;
+  logic [2:0]          src_size;
+  logic [5:0]          src_mask;
+  logic                src_last;
+  logic                src_zero;
+  logic                src_bad;
+  logic [5:0]          src_lo;
+  logic [8:0]          src_left;
+  logic [5:0]          step;
+  logic [5:0]          next_lo;
+  logic                src_final;
+  logic                out_load;
+  logic                advance;
+  logic                buf_pop;
+  logic [255:0]        beat_data;
+
+  assign from_buffer = buf_count != '0;
+  assign src_valid = from_buffer || host_in;
+  assign src_data = from_buffer ? buf_data[buf_read] : line_data;
+  assign src_id = from_buffer ? buf_id[buf_read] : in_id;
+  assign src_size = from_buffer ? buf_size[buf_read] : in_size;
+  assign src_mask = from_buffer ? buf_mask[buf_read] : in_mask;
+  assign src_last = from_buffer ? buf_last[buf_read] : in_last;
+  assign src_zero = from_buffer ? buf_zero[buf_read] : in_zero;
+  assign src_bad = from_buffer ? buf_bad[buf_read] : line_bad;
+  assign src_lo = from_buffer ? buf_lo[buf_read] : in_lo;
+  assign src_left = from_buffer ? buf_left[buf_read] : in_count;
+
+  assign step = 6'd1 << src_size;
+  assign next_lo = (src_lo & ~src_mask) | ((src_lo + step) & src_mask);
+  assign src_final = src_left == 9'd1;
+  assign beat_data = src_zero ? '0 : src_lo[5] ? src_data[511:256] : src_data[255:0];
+
+  // RREADY only enables the output register and the buffer pointers.
+  assign out_load = !axi_rvalid || axi_rready;
+  assign advance = out_load && src_valid;
+  assign buf_pop = advance && src_final;
+
+  always_ff @(posedge clk) begin
+    if (host_in) begin
+      buf_data[buf_write] <= line_data;
+      buf_id[buf_write] <= in_id;
+      buf_size[buf_write] <= in_size;
+      buf_mask[buf_write] <= in_mask;
+      buf_last[buf_write] <= in_last;
+      buf_zero[buf_write] <= in_zero;
+      buf_bad[buf_write] <= line_bad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_in) begin
+      if (advance && !from_buffer) begin
+        buf_lo[buf_write] <= next_lo;
+        buf_left[buf_write] <= in_count - 9'd1;
+      end else begin
+        buf_lo[buf_write] <= in_lo;
+        buf_left[buf_write] <= in_count;
+      end
+    end
+    if (advance && from_buffer) begin
+      buf_lo[buf_read] <= next_lo;
+      buf_left[buf_read] <= src_left - 9'd1;
+    end
+  end
+
+  function automatic logic [BUF_PTR_W-1:0] buf_next(input logic [BUF_PTR_W-1:0] ptr);
+    if (ptr == BUF_PTR_W'(R_LINES - 1)) begin
+      return '0;
+    end
+    return ptr + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buf_write <= '0;
+      buf_read <= '0;
+      buf_count <= '0;
+    end else begin
+      if (host_in) begin
+        buf_write <= buf_next(buf_write);
+      end
+      if (buf_pop) begin
+        buf_read <= buf_next(buf_read);
+      end
+      buf_count <= buf_count + BUF_COUNT_W'(host_in) - BUF_COUNT_W'(buf_pop);
+    end
+  end
+
+  // R OUTPUT REGISTER
+  logic out_final;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_rvalid <= 1'b0;
+    end else if (out_load) begin
+      axi_rvalid <= src_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      axi_rdata <= beat_data;
+      axi_rid <= src_id;
+      axi_rresp <= src_zero || src_bad ? RESP_SLVERR : 2'b00;
+      axi_rlast <= src_final && src_last;
+      out_final <= src_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= axi_rvalid && axi_rready && out_final;
+    end
+  end
+
+  // READ-MODIFY-WRITE RETURN
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rmw_ret_valid <= 1'b0;
+    end else begin
+      rmw_ret_valid <= take && line_rmw;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && line_rmw) begin
+      rmw_ret_data <= line_data;
+      rmw_ret_uncorrectable <= line_bad;
+      rmw_ret_id <= line_meta[RMW_ID_W-1:0];
+    end
+  end
+
+  // ERROR EVENTS
+  // Corrections in check bytes alone still count as a corrected line.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_valid <= 1'b0;
+    end else begin
+      err_valid <= take_slow && (cf_uncorrectable || cf_nerrors != 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_slow) begin
+      err_uncorrectable <= cf_uncorrectable;
+      err_nbytes <= cf_uncorrectable ? 3'd0 : cf_nerrors;
+      err_line <= cf_meta[CMETA_W-1:RMETA_W];
+    end
+  end
+
+endmodule

@@ -1,0 +1,339 @@
+// Codeword assembly: gathers the three beats of a line and aligns the codeword.
+module rob_assembler
+  import ibecc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // HOST LINES
+  input  logic                  host_valid,
+  output logic                  host_pop,
+  input  logic                  host_share,
+  input  logic [TAG_W-1:0]      host_slot0,
+  input  logic [TAG_W-1:0]      host_slot1,
+  input  logic [LINE_W-1:0]     host_line,
+  input  logic [RMETA_W-1:0]    host_meta,
+
+  // READ-MODIFY-WRITE LINES
+  input  logic                  rmw_valid,
+  output logic                  rmw_pop,
+  input  logic [LINE_W-1:0]     rmw_line,
+  input  logic [RMW_ID_W-1:0]   rmw_id,
+
+  // R BUFFER CREDITS
+  input  logic                  credit_return,
+
+  // DFI INPUT STAGE
+  input  logic                  dfi_valid,
+  input  logic [TAG_W:0]        dfi_beat,
+  input  logic [255:0]          dfi_data,
+
+  // BANKS
+  input  logic [2*ROB_SLOTS-1:0] arrived,
+  output logic                  read_valid,
+  output logic [1:0]            read_bank,
+  output logic [5:0]            read_entry,
+  input  logic [1023:0]         bank_rdata,
+
+  // SLOT RELEASE
+  output logic                  drop_valid,
+  output logic                  drop_rmw,
+  output logic [TAG_W-1:0]      drop_slot0,
+  output logic [TAG_W-1:0]      drop_slot1,
+
+  // CODEWORD
+  output logic                  cw_valid,
+  input  logic                  cw_ready,
+  output logic [575:0]          cw_data,
+  output logic                  cw_rmw,
+  output logic [CMETA_W-1:0]    cw_meta
+);
+
+  localparam int CREDIT_W = $clog2(R_LINES + 1);
+
+  // HEAD LINE
+  logic                  head_valid;
+  logic                  head_rmw;
+  logic                  head_zero;
+  logic [LINE_W-1:0]     head_line;
+  logic [RMETA_W-1:0]    head_meta;
+  logic [TAG_W-1:0]      head_slot0;
+  logic [TAG_W-1:0]      head_slot1;
+  logic [2:0][TAG_W:0]   head_tag;      // beat of each window position
+  logic [2:0]            head_arrived;
+  logic [2:0]            head_filled;
+  logic [2:0]            head_pending;  // bank read issued last cycle
+  logic                  head_copy;     // position 0 repeats the last window beat
+
+  // WINDOW AND CODEWORD REGISTERS
+  logic [2:0][255:0]     window;
+  logic                  window_full;
+  logic                  window_zero;
+  logic                  window_rmw;
+  logic [1:0]            window_shift;
+  logic [CMETA_W-1:0]    window_meta;
+  logic                  last_valid;
+  logic [TAG_W:0]        last_tag;
+
+  logic [CREDIT_W-1:0]   credits;
+
+  // HANDOFF
+  logic cw_take;
+  logic handoff;
+  logic fill_enable;
+
+  assign cw_take = !cw_valid || cw_ready;
+  assign handoff = window_full && cw_take;
+  assign fill_enable = !window_full || cw_take;
+
+  // FILL SOURCES
+  logic [2:0]          dfi_hit;
+  logic [2:0]          copy_now;
+  logic [2:0]          fill_now;
+  logic [2:0][255:0]   fill_data;
+  logic                head_done;
+  logic [1:0]          read_bank_q;
+  logic [255:0]        read_data;
+
+  assign read_data = bank_rdata[256*read_bank_q +: 256];
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      dfi_hit[p] = dfi_valid && dfi_beat == head_tag[p];
+      copy_now[p] = p == 0 && head_copy;
+      fill_now[p] = head_valid && fill_enable && !head_filled[p]
+                 && (copy_now[p] || head_pending[p] || dfi_hit[p]);
+      if (copy_now[p]) begin
+        fill_data[p] = window[2];
+      end else if (head_pending[p]) begin
+        fill_data[p] = read_data;
+      end else begin
+        fill_data[p] = dfi_data;
+      end
+    end
+  end
+
+  assign head_done = head_valid && fill_enable && &(head_filled | fill_now);
+
+  // BANK READ
+  // One read a cycle for the lowest position whose beat is stored, never into
+  // the bank that the DFI stage writes in the same cycle.
+  logic [2:0] read_ok;
+  logic [2:0] read_pick;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      read_ok[p] = head_valid && head_arrived[p] && !head_filled[p] && !head_pending[p]
+                && !copy_now[p]
+                && !(dfi_valid && dfi_beat[1:0] == head_tag[p][1:0]);
+    end
+    read_pick[0] = read_ok[0];
+    read_pick[1] = read_ok[1] && !read_ok[0];
+    read_pick[2] = read_ok[2] && !read_ok[1] && !read_ok[0];
+  end
+
+  assign read_valid = |read_ok;
+
+  always_comb begin
+    read_bank = head_tag[0][1:0];
+    read_entry = head_tag[0][TAG_W:2];
+    if (read_pick[1]) begin
+      read_bank = head_tag[1][1:0];
+      read_entry = head_tag[1][TAG_W:2];
+    end else if (read_pick[2]) begin
+      read_bank = head_tag[2][1:0];
+      read_entry = head_tag[2][TAG_W:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_bank_q <= read_bank;
+    end
+  end
+
+  // NEXT LINE
+  // Read-modify-write lines go first and need no credit.
+  logic                  head_free;
+  logic                  pick_rmw;
+  logic                  pick_host;
+  logic                  load;
+  logic                  new_zero;
+  logic                  new_share;
+  logic [TAG_W-1:0]      new_slot0;
+  logic [TAG_W-1:0]      new_slot1;
+  logic [LINE_W-1:0]     new_line;
+  logic [RMETA_W-1:0]    new_meta;
+  logic [2:0][TAG_W:0]   new_tag;
+  logic [2:0]            new_arrived;
+  logic                  recent_valid;
+  logic [TAG_W:0]        recent_tag;
+  logic                  new_copy;
+
+  assign head_free = !head_valid || head_done;
+  assign pick_rmw = rmw_valid;
+  assign pick_host = !rmw_valid && host_valid && credits != '0;
+  assign load = head_free && (pick_rmw || pick_host);
+  assign rmw_pop = load && pick_rmw;
+  assign host_pop = load && pick_host;
+
+  assign new_zero = !pick_rmw && host_meta[RMETA_W-1];
+  assign new_share = !pick_rmw && host_share;
+  assign new_slot0 = pick_rmw ? TAG_W'(ROB_RMW_SLOT0) : host_slot0;
+  assign new_slot1 = pick_rmw ? TAG_W'(ROB_RMW_SLOT1) : host_slot1;
+  assign new_line = pick_rmw ? rmw_line : host_line;
+  assign new_meta = pick_rmw ? RMETA_W'(rmw_id) : host_meta;
+
+  // Positions: k < 4 takes beats 0, 1 of burst k and beat 0 of burst k+1,
+  // k >= 4 takes beat 1 of burst k and both beats of burst k+1.
+  assign new_tag[0] = {new_slot0, new_line[2]};
+  assign new_tag[1] = new_line[2] ? {new_slot1, 1'b0} : {new_slot0, 1'b1};
+  assign new_tag[2] = {new_slot1, new_line[2]};
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      new_arrived[p] = arrived[new_tag[p]] || (dfi_valid && dfi_beat == new_tag[p]);
+    end
+  end
+
+  assign recent_valid = head_done && !head_zero ? 1'b1 : last_valid;
+  assign recent_tag = head_done && !head_zero ? head_tag[2] : last_tag;
+  assign new_copy = new_share && recent_valid && recent_tag == new_tag[0];
+
+  // HEAD STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_filled <= '0;
+      head_pending <= '0;
+      head_copy <= 1'b0;
+    end else if (load) begin
+      head_valid <= 1'b1;
+      head_filled <= {3{new_zero}};
+      head_pending <= '0;
+      head_copy <= new_copy;
+    end else begin
+      if (head_done) begin
+        head_valid <= 1'b0;
+      end
+      head_filled <= head_filled | fill_now;
+      head_pending <= read_pick;
+      if (fill_now[0]) begin
+        head_copy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      head_rmw <= pick_rmw;
+      head_zero <= new_zero;
+      head_line <= new_line;
+      head_meta <= new_meta;
+      head_slot0 <= new_slot0;
+      head_slot1 <= new_slot1;
+      head_tag <= new_tag;
+      head_arrived <= new_arrived;
+    end else begin
+      head_arrived <= head_arrived | dfi_hit;
+    end
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= CREDIT_W'(R_LINES);
+    end else begin
+      credits <= credits - CREDIT_W'(host_pop) + CREDIT_W'(credit_return);
+    end
+  end
+
+  // WINDOW
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 3; p++) begin
+      if (fill_now[p]) begin
+        window[p] <= fill_data[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_full <= 1'b0;
+      last_valid <= 1'b0;
+    end else begin
+      if (head_done) begin
+        window_full <= 1'b1;
+      end else if (handoff) begin
+        window_full <= 1'b0;
+      end
+      if (head_done && !head_zero) begin
+        last_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_done) begin
+      window_zero <= head_zero;
+      window_rmw <= head_rmw;
+      window_shift <= head_line[1:0];
+      window_meta <= {head_line, head_meta};
+      if (!head_zero) begin
+        last_tag <= head_tag[2];
+      end
+    end
+  end
+
+  // SLOT RELEASE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= head_done && !head_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_done) begin
+      drop_rmw <= head_rmw;
+      drop_slot0 <= head_slot0;
+      drop_slot1 <= head_slot1;
+    end
+  end
+
+  // ALIGNMENT
+  // Codeword byte i is window byte 8 x (k mod 4) + i.
+  logic [767:0] window_flat;
+  logic [575:0] aligned;
+
+  assign window_flat = window;
+
+  always_comb begin
+    case (window_shift)
+      2'd0: aligned = window_flat[575:0];
+      2'd1: aligned = window_flat[639:64];
+      2'd2: aligned = window_flat[703:128];
+      default: aligned = window_flat[767:192];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cw_valid <= 1'b0;
+    end else if (handoff) begin
+      cw_valid <= 1'b1;
+    end else if (cw_ready) begin
+      cw_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handoff) begin
+      cw_data <= window_zero ? '0 : aligned;
+      cw_rmw <= window_rmw;
+      cw_meta <= window_meta;
+    end
+  end
+
+endmodule

@@ -1,0 +1,85 @@
+// Descriptor queue with a registered head entry.
+module rob_desc_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4        // entries behind the head register
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             push_valid,
+  output logic             push_ready,
+  input  logic [WIDTH-1:0] push_data,
+
+  output logic             head_valid,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head_data
+);
+
+  localparam int PTR_W = DEPTH > 1 ? $clog2(DEPTH) : 1;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]   store [DEPTH];
+  logic [PTR_W-1:0]   write_ptr;
+  logic [PTR_W-1:0]   read_ptr;
+  logic [COUNT_W-1:0] count;
+  logic               accept;
+  logic               refill;
+  logic               from_store;
+  logic               bypass;
+  logic               store_write;
+
+  function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] ptr);
+    if (DEPTH == 1 || ptr == PTR_W'(DEPTH - 1)) begin
+      return '0;
+    end
+    return ptr + 1'b1;
+  endfunction
+
+  assign push_ready = count != COUNT_W'(DEPTH);
+  assign accept = push_valid && push_ready;
+  assign refill = !head_valid || pop;
+  assign from_store = refill && count != '0;
+  assign bypass = refill && count == '0 && accept;
+  assign store_write = accept && !bypass;
+
+  // HEAD REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else if (refill) begin
+      head_valid <= from_store || bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (from_store) begin
+      head_data <= store[read_ptr];
+    end else if (bypass) begin
+      head_data <= push_data;
+    end
+  end
+
+  // STORE
+  always_ff @(posedge clk) begin
+    if (store_write) begin
+      store[write_ptr] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (store_write) begin
+        write_ptr <= advance(write_ptr);
+      end
+      if (from_store) begin
+        read_ptr <= advance(read_ptr);
+      end
+      count <= count + COUNT_W'(store_write) - COUNT_W'(from_store);
+    end
+  end
+
+endmodule

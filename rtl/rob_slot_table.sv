@@ -1,0 +1,285 @@
+// Slot state of the read reorder buffer: references, arrival flags and free slots.
+module rob_slot_table
+  import ibecc_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+
+  // ARRIVALS
+  input  logic               write_valid,
+  input  logic [TAG_W:0]     write_beat,     // 2 x slot + beat
+  output logic [2*ROB_SLOTS-1:0] arrived,
+
+  // HOST PUSH
+  input  logic               push_valid,
+  input  logic [1:0]         push_alloc,
+  input  logic               push_share,
+  input  logic               push_noaccess,
+  input  logic [TAG_W-1:0]   push_slot0,
+  input  logic [TAG_W-1:0]   push_slot1,
+  input  logic               cand_drop,
+
+  // READ-MODIFY-WRITE SLOTS
+  input  logic               rmw_push,
+  output logic               rmw_slots_free,
+
+  // RELEASE BY THE ASSEMBLER
+  input  logic               drop_valid,
+  input  logic               drop_rmw,
+  input  logic [TAG_W-1:0]   drop_slot0,
+  input  logic [TAG_W-1:0]   drop_slot1,
+
+  // FREE SLOTS
+  output logic               free_two,
+  output logic [TAG_W-1:0]   free_slot0,
+  output logic [TAG_W-1:0]   free_slot1
+);
+
+  localparam int HOST_SLOTS = ROB_RMW_SLOT0;
+  localparam int HALF = HOST_SLOTS / 2;
+  localparam int HALF_W = $clog2(HALF);
+
+  logic [HOST_SLOTS-1:0] first_ref;     // held by the line that uses the slot as burst b+1
+  logic [HOST_SLOTS-1:0] second_ref;    // held by the candidate or the line that uses it as burst b
+  logic [HOST_SLOTS-1:0] idle;
+  logic [HOST_SLOTS-1:0] freed;
+  logic [2*ROB_SLOTS-1:0] arrived_q;
+  logic                  cand_valid;
+  logic [TAG_W-1:0]      cand_slot;
+  logic                  rmw_busy;
+
+  function automatic logic [ROB_SLOTS-1:0] decode(input logic [TAG_W-1:0] slot);
+    logic [7:0]  high;
+    logic [15:0] low;
+    high = '0;
+    low = '0;
+    high[slot[6:4]] = 1'b1;
+    low[slot[3:0]] = 1'b1;
+    for (int i = 0; i < ROB_SLOTS; i++) begin
+      decode[i] = high[i / 16] && low[i % 16];
+    end
+  endfunction
+
+  // CANDIDATE
+  // A push that shares the candidate takes over its reference, so only a push
+  // without sharing (or an explicit drop) releases the old candidate.
+  logic access_push;
+  logic cand_release;
+  logic take_slot0;
+  logic take_slot1;
+  logic drop_host;
+
+  assign access_push = push_valid && !push_noaccess;
+  assign cand_release = cand_valid && (access_push ? !push_share : cand_drop);
+  assign take_slot1 = push_valid && push_alloc != 2'd0;
+  assign take_slot0 = push_valid && push_alloc == 2'd2;
+  assign drop_host = drop_valid && !drop_rmw;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cand_valid <= 1'b0;
+    end else if (access_push) begin
+      cand_valid <= 1'b1;
+    end else if (cand_drop) begin
+      cand_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_push) begin
+      cand_slot <= push_slot1;
+    end
+  end
+
+  // REFERENCES
+  // A slot has at most two references, so each is kept as its own flag.
+  logic [ROB_SLOTS-1:0]  alloc_first;
+  logic [ROB_SLOTS-1:0]  alloc_second;
+  logic [ROB_SLOTS-1:0]  release_first;
+  logic [ROB_SLOTS-1:0]  release_second;
+  logic [HOST_SLOTS-1:0] first_next;
+  logic [HOST_SLOTS-1:0] second_next;
+
+  assign alloc_first = decode(push_slot1) & {ROB_SLOTS{take_slot1}};
+  assign alloc_second = alloc_first | (decode(push_slot0) & {ROB_SLOTS{take_slot0}});
+  assign release_first = decode(drop_slot1) & {ROB_SLOTS{drop_host}};
+  assign release_second = (decode(drop_slot0) & {ROB_SLOTS{drop_host}})
+                        | (decode(cand_slot) & {ROB_SLOTS{cand_release}});
+  assign first_next = alloc_first[HOST_SLOTS-1:0] | (first_ref & ~release_first[HOST_SLOTS-1:0]);
+  assign second_next = alloc_second[HOST_SLOTS-1:0] | (second_ref & ~release_second[HOST_SLOTS-1:0]);
+  assign freed = (first_ref | second_ref) & ~(first_next | second_next);
+
+  // Read-modify-write slots are released as a pair by the busy flag below.
+  logic [1:0] unused_release;
+
+  assign unused_release = release_first[ROB_RMW_SLOT1:ROB_RMW_SLOT0] | release_second[ROB_RMW_SLOT1:ROB_RMW_SLOT0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_ref <= '0;
+      second_ref <= '0;
+    end else begin
+      first_ref <= first_next;
+      second_ref <= second_next;
+    end
+  end
+
+  // ARRIVAL FLAGS
+  // Flags are cleared when a slot is allocated, not when it is freed: the
+  // unused last beat of a burst can still arrive after its line has finished.
+  logic [ROB_SLOTS-1:0] allocated;
+  logic [ROB_SLOTS-1:0] write_slot;
+
+  always_comb begin
+    allocated = alloc_second;
+    allocated[ROB_RMW_SLOT0] = rmw_push;
+    allocated[ROB_RMW_SLOT1] = rmw_push;
+  end
+
+  assign write_slot = decode(write_beat[TAG_W:1]) & {ROB_SLOTS{write_valid}};
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2 * ROB_SLOTS; e++) begin
+      if (rst) begin
+        arrived_q[e] <= 1'b0;
+      end else if (allocated[e / 2]) begin
+        arrived_q[e] <= 1'b0;
+      end else if (write_slot[e / 2] && write_beat[0] == e[0]) begin
+        arrived_q[e] <= 1'b1;
+      end
+    end
+  end
+
+  assign arrived = arrived_q;
+
+  // READ-MODIFY-WRITE SLOTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rmw_busy <= 1'b0;
+    end else if (rmw_push) begin
+      rmw_busy <= 1'b1;
+    end else if (drop_valid && drop_rmw) begin
+      rmw_busy <= 1'b0;
+    end
+  end
+
+  assign rmw_slots_free = !rmw_busy;
+
+  // FREE SLOT SEARCH
+  // Two finders, one per half of the host slots, each hand one idle slot a
+  // cycle to a holding register.
+  logic [HALF-1:0]   low_idle;
+  logic [HALF-1:0]   high_idle;
+  logic [HALF-1:0]   low_first;
+  logic [HALF-1:0]   high_first;
+  logic [HALF_W-1:0] low_index;
+  logic [HALF_W-1:0] high_index;
+
+  assign low_idle = idle[HALF-1:0];
+  assign high_idle = idle[HOST_SLOTS-1:HALF];
+  assign low_first = low_idle & (~low_idle + 1'b1);
+  assign high_first = high_idle & (~high_idle + 1'b1);
+
+  always_comb begin
+    low_index = '0;
+    high_index = '0;
+    for (int i = 0; i < HALF; i++) begin
+      if (low_first[i]) begin
+        low_index = low_index | HALF_W'(i);
+      end
+      if (high_first[i]) begin
+        high_index = high_index | HALF_W'(i);
+      end
+    end
+  end
+
+  // HOLDING AND OUTPUT SLOTS
+  logic             low_valid;
+  logic [TAG_W-1:0] low_slot;
+  logic             high_valid;
+  logic [TAG_W-1:0] high_slot;
+  logic             out0_valid;
+  logic [TAG_W-1:0] out0_slot;
+  logic             out1_valid;
+  logic [TAG_W-1:0] out1_slot;
+  logic             use_out0;
+  logic             use_out1;
+  logic             need_out0;
+  logic             need_out1;
+  logic             out0_from_low;
+  logic             out0_from_high;
+  logic             out1_from_low;
+  logic             out1_from_high;
+  logic             low_load;
+  logic             high_load;
+
+  assign use_out0 = take_slot0 || (take_slot1 && push_slot1 == out0_slot);
+  assign use_out1 = take_slot0 || (take_slot1 && push_slot1 != out0_slot);
+  assign need_out0 = !out0_valid || use_out0;
+  assign need_out1 = !out1_valid || use_out1;
+  assign out0_from_low = need_out0 && low_valid;
+  assign out0_from_high = need_out0 && !low_valid && high_valid;
+  assign out1_from_low = need_out1 && low_valid && !out0_from_low;
+  assign out1_from_high = need_out1 && !out1_from_low && high_valid && !out0_from_high;
+  assign low_load = !low_valid || out0_from_low || out1_from_low;
+  assign high_load = !high_valid || out0_from_high || out1_from_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_valid <= 1'b0;
+      high_valid <= 1'b0;
+      out0_valid <= 1'b0;
+      out1_valid <= 1'b0;
+    end else begin
+      if (low_load) begin
+        low_valid <= |low_idle;
+      end
+      if (high_load) begin
+        high_valid <= |high_idle;
+      end
+      if (need_out0) begin
+        out0_valid <= out0_from_low || out0_from_high;
+      end
+      if (need_out1) begin
+        out1_valid <= out1_from_low || out1_from_high;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (low_load) begin
+      low_slot <= TAG_W'(low_index);
+    end
+    if (high_load) begin
+      high_slot <= TAG_W'(high_index) + TAG_W'(HALF);
+    end
+    if (out0_from_low) begin
+      out0_slot <= low_slot;
+    end else if (out0_from_high) begin
+      out0_slot <= high_slot;
+    end
+    if (out1_from_low) begin
+      out1_slot <= low_slot;
+    end else if (out1_from_high) begin
+      out1_slot <= high_slot;
+    end
+  end
+
+  // IDLE SLOTS
+  logic [HOST_SLOTS-1:0] taken;
+
+  assign taken = {high_first & {HALF{high_load}}, low_first & {HALF{low_load}}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= '1;
+    end else begin
+      idle <= (idle & ~taken) | freed;
+    end
+  end
+
+  assign free_two = out0_valid && out1_valid;
+  assign free_slot0 = out0_slot;
+  assign free_slot1 = out1_slot;
+
+endmodule

@@ -1,0 +1,31 @@
+#!/bin/sh
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build}/unit_read
+mkdir -p "$build"
+
+model=""
+for candidate in "$root/rtl/fakeram7_64x256.sv" "$root/tb/fakeram7_64x256.sv"; do
+  if [ -f "$candidate" ]; then
+    model=$candidate
+  fi
+done
+if [ -z "$model" ] || [ ! -f "$root/rtl/sram_64x256.sv" ]; then
+  echo "FAIL read units: sram_64x256 wrapper or fakeram7_64x256 model missing"
+  exit 1
+fi
+
+rtl="$root/rtl"
+flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style"
+
+verilator $flags --top-module read_output_tb -Mdir "$build/read_output" \
+  "$rtl/ibecc_pkg.sv" "$rtl/read_output.sv" "$root/tests/unit/read_output_tb.sv"
+"$build/read_output/Vread_output_tb" | tee "$build/read_output.log"
+grep -q "^PASS read_output_tb" "$build/read_output.log"
+
+verilator $flags --top-module read_reorder_tb -Mdir "$build/read_reorder" \
+  "$rtl/ibecc_pkg.sv" "$rtl/sram_64x256.sv" "$model" \
+  "$rtl/rob_desc_queue.sv" "$rtl/rob_slot_table.sv" "$rtl/rob_assembler.sv" \
+  "$rtl/read_reorder.sv" "$rtl/read_output.sv" "$root/tests/unit/read_reorder_tb.sv"
+"$build/read_reorder/Vread_reorder_tb" | tee "$build/read_reorder.log"
+grep -q "^PASS read_reorder_tb" "$build/read_reorder.log"
