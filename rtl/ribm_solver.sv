@@ -1,0 +1,192 @@
+// Key-equation solver, reformulated inversionless Berlekamp-Massey over 13 elements.
+module ribm_solver
+  import ibecc_pkg::*;
+  import gf_pkg::*;
+#(
+  parameter int META_W = CMETA_W
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              slow_valid,
+  output logic              slow_ready,
+  input  logic [575:0]      slow_data,
+  input  logic [63:0]       slow_synd,
+  input  logic              slow_rmw,
+  input  logic [META_W-1:0] slow_meta,
+
+  output logic              sol_valid,
+  input  logic              sol_ready,
+  output logic [39:0]       sol_lambda,
+  output logic [31:0]       sol_omega,
+  output logic [3:0]        sol_length,
+  output logic [575:0]      sol_data,
+  output logic              sol_rmw,
+  output logic [META_W-1:0] sol_meta,
+
+  output logic              busy
+);
+
+  localparam int T = CHECK_BYTES / 2;
+  localparam int ELEMENTS = 3 * T + 1;
+  localparam int STEPS = 2 * T;
+
+  // CONTROL
+  // The first step is taken while loading, from the syndrome flops, so a codeword
+  // needs seven more steps and the solver turns over every eight cycles.
+  logic       active;
+  logic [2:0] step;
+  logic       load;
+
+  assign slow_ready = !active && (!sol_valid || sol_ready);
+  assign load = slow_valid && slow_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      sol_valid <= 1'b0;
+      step <= '0;
+    end else if (load) begin
+      active <= 1'b1;
+      sol_valid <= 1'b0;
+      step <= 3'd1;
+    end else if (active) begin
+      step <= step + 3'd1;
+      if (step == 3'(STEPS - 1)) begin
+        active <= 1'b0;
+        sol_valid <= 1'b1;
+      end
+    end else if (sol_ready) begin
+      sol_valid <= 1'b0;
+    end
+  end
+
+  assign busy = active || sol_valid;
+
+  // FIRST STEP
+  // With gamma = 1 and theta = delta = syndromes, step 0 gives S[i+1] + S[0] * S[i].
+  logic [7:0] start [ELEMENTS + 1];
+  logic [7:0] first_delta [ELEMENTS];
+  logic [7:0] first_theta [ELEMENTS];
+  logic       first_swap;
+
+  for (genvar i = 0; i <= ELEMENTS; i++) begin : g_start
+    if (i < STEPS) begin : g_syndrome
+      assign start[i] = slow_synd[8 * i +: 8];
+    end else if (i == 3 * T) begin : g_one
+      assign start[i] = 8'h01;
+    end else begin : g_zero
+      assign start[i] = 8'h00;
+    end
+  end
+
+  for (genvar i = 0; i < ELEMENTS; i++) begin : g_first
+    if (i < STEPS) begin : g_product
+      logic [7:0] removed;
+
+      gf_mul u_remove (
+        .a       (start[0]),
+        .b       (start[i]),
+        .product (removed)
+      );
+
+      assign first_delta[i] = start[i + 1] ^ removed;
+    end else if (i == 3 * T) begin : g_one
+      assign first_delta[i] = start[0];
+    end else begin : g_shift
+      assign first_delta[i] = start[i + 1];
+    end
+
+    assign first_theta[i] = first_swap ? start[i + 1] : start[i];
+  end
+
+  assign first_swap = (start[0] != 8'h00);
+
+  // PROCESSING ELEMENTS
+  // Element i computes gamma * delta[i+1] + delta[0] * theta[i], with both broadcast
+  // operands straight from flops.
+  logic [7:0]        delta [ELEMENTS];
+  logic [7:0]        theta [ELEMENTS];
+  logic [7:0]        delta_next [ELEMENTS];
+  logic [7:0]        gamma;
+  logic signed [5:0] order;            // k = r - 2L of the ordinary algorithm
+  logic              swap;             // delta[0] != 0 and k >= 0
+  logic signed [5:0] order_next;
+  logic [3:0]        length;
+
+  for (genvar i = 0; i < ELEMENTS; i++) begin : g_element
+    logic [7:0] shifted;
+    logic [7:0] scaled;
+    logic [7:0] removed;
+
+    if (i < ELEMENTS - 1) begin : g_inner
+      assign shifted = delta[i + 1];
+    end else begin : g_last
+      assign shifted = 8'h00;
+    end
+
+    gf_mul u_scale (
+      .a       (gamma),
+      .b       (shifted),
+      .product (scaled)
+    );
+
+    gf_mul u_remove (
+      .a       (delta[0]),
+      .b       (theta[i]),
+      .product (removed)
+    );
+
+    assign delta_next[i] = scaled ^ removed;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        delta[i] <= first_delta[i];
+        theta[i] <= first_theta[i];
+      end else if (active) begin
+        delta[i] <= delta_next[i];
+        if (swap) begin
+          theta[i] <= shifted;
+        end
+      end
+    end
+  end
+
+  assign swap = (delta[0] != 8'h00) && (order >= 0);
+  assign order_next = swap ? -order - 6'sd1 : order + 6'sd1;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      gamma <= first_swap ? start[0] : 8'h01;
+      order <= first_swap ? -6'sd1 : 6'sd1;
+      length <= first_swap ? 4'd1 : 4'd0;
+    end else if (active) begin
+      if (swap) begin
+        gamma <= delta[0];
+        length <= 4'(step) + 4'd1 - length;
+      end
+      order <= order_next;
+    end
+  end
+
+  // RESULT
+  for (genvar i = 0; i <= T; i++) begin : g_lambda
+    assign sol_lambda[8 * i +: 8] = delta[T + i];
+  end
+
+  for (genvar i = 0; i < T; i++) begin : g_omega
+    assign sol_omega[8 * i +: 8] = delta[i];
+  end
+
+  assign sol_length = length;
+
+  // CODEWORD CONTEXT
+  always_ff @(posedge clk) begin
+    if (load) begin
+      sol_data <= slow_data;
+      sol_rmw <= slow_rmw;
+      sol_meta <= slow_meta;
+    end
+  end
+
+endmodule
