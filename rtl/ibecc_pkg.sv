@@ -31,6 +31,7 @@ package ibecc_pkg;
   // METADATA
   localparam int RMETA_W = 34;               // id, addr_lo, size, count, wrap_mask, last, noaccess
   localparam int RMW_ID_W = 6;
+  localparam int CMETA_W = LINE_W + RMETA_W; // codeword meta: line, then R meta or read-modify-write id
 
   // RING
   localparam int RING_W = 48;
