@@ -287,7 +287,12 @@ bank being written waits one cycle. DFI writes are never stalled.
   read-modify-write old lines.
 * At full rate a burst returns every 2 cycles, so 128 slots cover 256 cycles
   (228 ns) from request to assembly, and the 126 host slots cover 252 cycles.
-  A longer round trip lowers the read rate but is otherwise correct.
+* The host descriptor queue, not the slots, bounds the reads in flight. It
+  holds 33 lines (32 entries and the head register) of 77 bits in flops. At
+  2.25 cycles a line of a sequential stream that covers 74 cycles (66 ns)
+  from request to assembly. A longer round trip lowers the read rate but is
+  otherwise correct. A queue of 64 lines cost about 15,000 cells, a third of
+  the planned size of the whole block, so the depth was halved.
 * A slot has one reference for each line that uses it. The sharing candidate
   adds one. The assembler drops a line's reference once it has read every
   beat it needs from that slot, and the slot is free at zero.

@@ -48,7 +48,7 @@ module read_reorder
   output logic [CMETA_W-1:0]    cw_meta
 );
 
-  localparam int HOST_QUEUE_DEPTH = 64;
+  localparam int HOST_QUEUE_DEPTH = 32;         // 33 lines with the head: 74 cycles of read latency at 2.25 cycles a line
   localparam int HOST_DESC_W = 1 + 2 * TAG_W + LINE_W + RMETA_W;
   localparam int RMW_DESC_W = LINE_W + RMW_ID_W;
 

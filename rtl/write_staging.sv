@@ -63,60 +63,65 @@ module write_staging
 );
 
   localparam int SLOTS = STAGING_SLOTS_PER_BANK;
-  localparam int BUFFERS = 4;
-  localparam int ISSUE_DEPTH = 64;
+  localparam int QUEUE = 4;                      // encoded lines waiting for their requests
   localparam logic [3:0] MERGE_WAIT = 4'd12;     // cycles a second burst waits for its neighbour
 
-  localparam logic [1:0] SLOT_FREE = 2'd0;
-  localparam logic [1:0] SLOT_RAW = 2'd1;        // line in a buffer, not encoded
-  localparam logic [1:0] SLOT_IMAGE = 2'd2;      // encoded image being written to the bank
-  localparam logic [1:0] SLOT_ENCODED = 2'd3;
+  function automatic logic [4:0] slot_up(input logic [4:0] slot);
+    return (slot == 5'(SLOTS - 1)) ? 5'd0 : slot + 5'd1;
+  endfunction
+
+  function automatic logic [4:0] slot_down(input logic [4:0] slot);
+    return (slot == 5'd0) ? 5'(SLOTS - 1) : slot - 5'd1;
+  endfunction
+
+  function automatic logic [5:0] slot_word(input logic [4:0] slot);
+    return 6'({slot, 1'b0}) + 6'(slot);
+  endfunction
+
+  function automatic logic [BURST_ADDR_W-1:0] burst_step(input logic [BURST_ADDR_W-1:0] addr,
+                                                          input logic up);
+    return {addr[BURST_ADDR_W-1:6], up ? addr[5:0] + 6'd1 : addr[5:0] - 6'd1};
+  endfunction
 
   // SLOT TABLE
-  logic [1:0]              slot_state [2][SLOTS];
-  logic [BURST_ADDR_W-1:0] slot_addr [2][SLOTS];
-  logic [2:0]              slot_pos [2][SLOTS];
-  logic [1:0]              slot_buffer [2][SLOTS];
-  logic [1:0]              slot_issued [2][SLOTS];
-  logic [1:0]              slot_fetched [2][SLOTS];
-  logic                    slot_old_out [2][SLOTS];      // old-line read not yet returned
-  logic [1:0]              merge_valid [2][SLOTS];       // per burst of the pair
-  logic [4:0]              merge_slot [2][SLOTS][2];
+  // Each line has one slot of its bank, chosen by the line number, so a second write to a
+  // staged line or to a line sharing its slot finds it busy and waits.
+  logic                    slot_used [2][SLOTS];
+  logic [1:0]              slot_high [2][SLOTS];      // k[2:1], k[0] is the bank
+  logic [1:0]              slot_done [2][SLOTS];      // burst data fetched, own or merged
+  logic [1:0]              slot_merged [2][SLOTS];    // neighbour merged into own request
 
   // LINE BUFFERS
-  logic [7:0]              buffer_data [BUFFERS][64];
-  logic [63:0]             buffer_strobe [BUFFERS];
-  logic                    buffer_used [BUFFERS];
-  logic                    buffer_encoding [BUFFERS];
-  logic [1:0]              buffer_fill [BUFFERS];        // accesses still sending beats
-  logic [1:0]              buffer_writes [BUFFERS];      // accesses merged into the line
-  logic [2:0]              buffer_btag [BUFFERS][2];
-  logic                    buffer_old_requested [BUFFERS];
-  logic                    buffer_old_bad [BUFFERS];
-  logic                    buffer_bank [BUFFERS];
-  logic [4:0]              buffer_slot [BUFFERS];
-  logic [2:0]              buffer_pos [BUFFERS];
-  logic [LINE_W-1:0]       buffer_line [BUFFERS];
-  logic [BURST_ADDR_W-1:0] buffer_addr [BUFFERS];
+  // One buffer per bank collects the beats of a line and holds a partial line until its old
+  // line returns.
+  logic [255:0]            buffer_data [2][2];        // [bank][half]
+  logic [63:0]             buffer_strobe [2];
+  logic                    buffer_used [2];
+  logic                    buffer_draining [2];       // image beat 1 of the last line pending
+  logic [1:0]              buffer_fill [2];           // accesses still sending beats
+  logic [1:0]              buffer_writes [2];         // accesses merged into the line
+  logic [2:0]              buffer_btag [2][2];
+  logic                    buffer_old_requested [2];
+  logic                    buffer_old_bad [2];
+  logic [4:0]              buffer_slot [2];
+  logic [2:0]              buffer_pos [2];
+  logic [LINE_W-1:0]       buffer_line [2];
+  logic [BURST_ADDR_W-1:0] buffer_addr [2];
+  logic                    buffer_older;              // buffer 1 was placed before buffer 0
 
-  logic                    buffer_full [BUFFERS];
-  logic                    buffer_ready [BUFFERS];       // complete line, waiting for the encoder
-  logic                    buffer_waiting [BUFFERS];     // partial line, needs the old line
-  logic                    buffer_failed [BUFFERS];      // partial line over an uncorrectable one
+  logic                    buffer_full [2];
+  logic                    buffer_complete [2];
+  logic                    buffer_waiting [2];
+  logic                    buffer_failed [2];
 
   always_comb begin
-    for (int n = 0; n < BUFFERS; n++) begin
-      logic idle;
-      idle = buffer_used[n] & ~buffer_encoding[n] & (buffer_fill[n] == 2'd0);
-      buffer_full[n] = &buffer_strobe[n];
-      buffer_ready[n] = idle & buffer_full[n];
-      buffer_waiting[n] = idle & ~buffer_full[n] & ~buffer_old_bad[n];
-      buffer_failed[n] = idle & ~buffer_full[n] & buffer_old_bad[n];
+    for (int b = 0; b < 2; b++) begin
+      buffer_full[b] = &buffer_strobe[b];
+      buffer_complete[b] = buffer_used[b] & (buffer_fill[b] == 2'd0);
+      buffer_waiting[b] = buffer_complete[b] & ~buffer_full[b] & ~buffer_old_bad[b];
+      buffer_failed[b] = buffer_complete[b] & ~buffer_full[b] & buffer_old_bad[b];
     end
   end
-
-  logic                    encode_start;
-  logic [1:0]              encode_select;
 
   // HEADER REMAP
   logic                    remap_enable;
@@ -124,119 +129,90 @@ module write_staging
   logic [BURST_ADDR_W-1:0] remap_addr;
   logic [LINE_W-1:0]       remap_line;
   logic [2:0]              remap_btag;
+  logic [8:0]              remap_sum;
   logic                    place_load;
 
-  line_remap #(.PAYLOAD_W(3)) remap (
+  // SLOT INDEX
+  // The slot is (line >> 1) mod 21. Because 64 mod 21 = 1, the sum of the base-64 digits
+  // keeps the residue. The sum travels with the header and is reduced when it is placed.
+  logic [8:0]              header_sum;
+  logic [6:0]              remap_fold;
+  logic [4:0]              remap_slot;
+
+  always_comb begin
+    logic [26:0] number;
+    number = whdr_line[LINE_W-1:1];
+    header_sum = 9'(number[5:0]) + 9'(number[11:6]) + 9'(number[17:12]) + 9'(number[23:18])
+                 + 9'(number[26:24]);
+  end
+
+  line_remap #(.PAYLOAD_W(12)) remap (
     .clk         (clk),
     .rst         (rst),
     .enable      (remap_enable),
     .in_valid    (whdr_valid),
     .in_line     (whdr_line),
-    .in_payload  (whdr_btag),
+    .in_payload  ({whdr_btag, header_sum}),
     .out_valid   (remap_valid),
     .out_addr    (remap_addr),
     .out_line    (remap_line),
-    .out_payload (remap_btag)
+    .out_payload ({remap_btag, remap_sum})
   );
 
   assign remap_enable = ~remap_valid | place_load;
   assign whdr_ready = remap_enable;
 
+  assign remap_fold = 7'(remap_sum[5:0]) + 7'(remap_sum[8:6]);
+
+  always_comb begin
+    if (remap_fold >= 7'd63) begin
+      remap_slot = 5'(remap_fold - 7'd63);
+    end else if (remap_fold >= 7'd42) begin
+      remap_slot = 5'(remap_fold - 7'd42);
+    end else if (remap_fold >= 7'd21) begin
+      remap_slot = 5'(remap_fold - 7'd21);
+    end else begin
+      remap_slot = 5'(remap_fold);
+    end
+  end
+
   // PLACEMENT
-  // A header spends one cycle matching its burst address against the slots and decides in the
-  // next one. Only this stage allocates slots, so the match stays valid while it waits.
   logic                    place_valid;
-  logic                    place_decide;
   logic [BURST_ADDR_W-1:0] place_addr;
   logic [LINE_W-1:0]       place_line;
   logic [2:0]              place_btag;
-  logic [SLOTS-1:0]        place_match [2];
-  logic                    place_hit;
-  logic                    place_hit_bank;
-  logic [4:0]              place_hit_slot;
+  logic [4:0]              place_slot;
+  logic                    place_bank;
+  logic                    place_busy;
+  logic                    place_match;
   logic                    place_merge;
   logic                    place_new;
   logic                    place_done;
-  logic                    free_slot_found;
-  logic [4:0]              free_slot;
-  logic                    free_buffer_found;
-  logic [1:0]              free_buffer;
   logic                    access_space;
-  logic                    new_bank;
+  logic                    encode_start [2];
 
-  logic [1:0]              access_buffer [4];
-  logic [1:0]              access_head;
-  logic [1:0]              access_tail;
-  logic [2:0]              access_used;
-  logic                    access_push;
-  logic                    access_pop;
-  logic [1:0]              access_push_buffer;
+  assign place_bank = place_line[0];
+  assign place_busy = slot_used[place_bank][place_slot];
+  assign place_match = buffer_used[place_bank] & (buffer_addr[place_bank] == place_addr);
 
-  assign new_bank = place_line[0];
-  assign access_space = (access_used != 3'd4);
-
-  always_comb begin
-    place_hit = 1'b0;
-    place_hit_bank = 1'b0;
-    place_hit_slot = 5'd0;
-    for (int b = 0; b < 2; b++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (place_match[b][s] && (slot_state[b][s] != SLOT_FREE)) begin
-          place_hit = 1'b1;
-          place_hit_bank = 1'(b);
-          place_hit_slot = 5'(s);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    free_slot_found = 1'b0;
-    free_slot = 5'd0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_state[new_bank][s] == SLOT_FREE) begin
-        free_slot_found = 1'b1;
-        free_slot = 5'(s);
-      end
-    end
-    free_buffer_found = 1'b0;
-    free_buffer = 2'd0;
-    for (int n = BUFFERS - 1; n >= 0; n--) begin
-      if (!buffer_used[n]) begin
-        free_buffer_found = 1'b1;
-        free_buffer = 2'(n);
-      end
-    end
-  end
-
-  // A write to a line whose slot still holds raw data is merged into its buffer. A write to a
-  // line that is already encoded waits until its slot is free.
-  logic [1:0]              hit_buffer;
-
-  assign hit_buffer = slot_buffer[place_hit_bank][place_hit_slot];
-  assign place_merge = place_valid & place_decide & place_hit & access_space
-                       & (slot_state[place_hit_bank][place_hit_slot] == SLOT_RAW)
-                       & ~buffer_encoding[hit_buffer] & ~buffer_failed[hit_buffer]
-                       & ~(encode_start & (encode_select == hit_buffer))
-                       & (buffer_writes[hit_buffer] != 2'd2);
-  assign place_new = place_valid & place_decide & ~place_hit & access_space & free_slot_found
-                     & free_buffer_found;
+  // A write merges into its line while the line is still in the buffer. Otherwise it waits
+  // until the slot is free and the bank buffer is empty.
+  assign place_merge = place_valid & access_space & place_match & ~buffer_old_bad[place_bank]
+                       & ~encode_start[place_bank] & (buffer_writes[place_bank] != 2'd2);
+  assign place_new = place_valid & access_space & ~place_busy
+                     & ~buffer_used[place_bank];
   assign place_done = place_merge | place_new;
   assign place_load = remap_valid & (~place_valid | place_done);
-  assign access_push = place_done;
-  assign access_push_buffer = place_merge ? hit_buffer : free_buffer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       place_valid <= 1'b0;
-      place_decide <= 1'b0;
     end else begin
       if (place_load) begin
         place_valid <= 1'b1;
       end else if (place_done) begin
         place_valid <= 1'b0;
       end
-      place_decide <= place_valid & ~place_load & ~place_done;
     end
   end
 
@@ -245,21 +221,28 @@ module write_staging
       place_addr <= remap_addr;
       place_line <= remap_line;
       place_btag <= remap_btag;
-    end
-    for (int b = 0; b < 2; b++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        place_match[b][s] <= (slot_addr[b][s] == place_addr);
-      end
+      place_slot <= remap_slot;
     end
   end
 
   // ACCESS QUEUE
-  assign wbeat_ready = (access_used != 3'd0);
-  assign access_pop = wbeat_valid & wbeat_ready & wbeat_last;
+  logic                    access_bank [4];
+  logic [1:0]              access_head;
+  logic [1:0]              access_tail;
+  logic [2:0]              access_used;
+  logic                    access_pop;
+  logic                    beat_take;
+  logic                    beat_bank;
+
+  assign access_space = (access_used != 3'd4);
+  assign wbeat_ready = (access_used != 3'd0) & ~buffer_draining[beat_bank];
+  assign beat_take = wbeat_valid & wbeat_ready;
+  assign beat_bank = access_bank[access_head];
+  assign access_pop = beat_take & wbeat_last;
 
   always_ff @(posedge clk) begin
-    if (access_push) begin
-      access_buffer[access_tail] <= access_push_buffer;
+    if (place_done) begin
+      access_bank[access_tail] <= place_bank;
     end
   end
 
@@ -269,344 +252,366 @@ module write_staging
       access_tail <= 2'd0;
       access_used <= 3'd0;
     end else begin
-      if (access_push) begin
+      if (place_done) begin
         access_tail <= access_tail + 2'd1;
       end
       if (access_pop) begin
         access_head <= access_head + 2'd1;
       end
-      access_used <= access_used + {2'd0, access_push} - {2'd0, access_pop};
+      access_used <= access_used + {2'd0, place_done} - {2'd0, access_pop};
+    end
+  end
+
+  // BANK ACCESS SCHEDULE
+  // A line is written as three image beats. Beats 0 and 1 go to the bank while the encoder
+  // takes the two halves. The line moves to the tail register with image beat 0, so the next
+  // line can be placed at once. Its beats wait until image beat 1 has left the buffer, and
+  // image beat 2, which holds the check bytes, is written from the tail.
+  logic                    bank_read [2];             // DFI fetch owns the bank this cycle
+  logic                    encoder_busy;              // half 0 of a line is in the encoder
+  logic                    encoder_bank;
+  logic                    tail_valid [2];
+  logic                    tail_checked [2];
+  logic [63:0]             tail_word [2][4];
+  logic [1:0]              tail_offset [2];
+  logic [4:0]              tail_slot [2];
+  logic [2:0]              tail_pos [2];
+  logic [BURST_ADDR_W-1:0] tail_addr [2];
+  logic [2:0]              tail_btag [2][2];
+  logic                    tail_two [2];
+  logic                    check_pipe_valid [2];
+  logic                    check_pipe_bank [2];
+  logic                    encoder_out_valid;
+  logic [63:0]             encoder_out_check;
+  logic                    queue_space;
+  logic                    first_ready [2];
+  logic                    first_pick;
+  logic                    image_first [2];
+  logic                    image_second [2];
+  logic                    image_tail [2];
+  logic                    check_here [2];
+
+  always_comb begin
+    check_here[0] = encoder_out_valid & (check_pipe_bank[1] == 1'b0);
+    check_here[1] = encoder_out_valid & (check_pipe_bank[1] == 1'b1);
+
+    image_tail[0] = tail_valid[0] & ~buffer_draining[0] & (tail_checked[0] | check_here[0])
+                    & ~bank_read[0] & queue_space;
+    image_tail[1] = tail_valid[1] & ~buffer_draining[1] & (tail_checked[1] | check_here[1])
+                    & ~bank_read[1] & queue_space & ~image_tail[0];
+
+    for (int b = 0; b < 2; b++) begin
+      image_second[b] = encoder_busy & (encoder_bank == 1'(b)) & buffer_draining[b] & ~bank_read[b];
+      first_ready[b] = buffer_complete[b] & buffer_full[b] & ~encoder_busy & ~bank_read[b]
+                       & ~tail_valid[b];
+    end
+    first_pick = first_ready[1] & (~first_ready[0] | buffer_older);
+    image_first[0] = first_ready[0] & ~first_pick;
+    image_first[1] = first_ready[1] & first_pick;
+    for (int b = 0; b < 2; b++) begin
+      encode_start[b] = image_first[b];
     end
   end
 
   // ENCODER
-  logic                    encode_second;      // second beat of the line goes in this cycle
-  logic [1:0]              encode_buffer;
-  logic                    encode_found;
-  logic                    image_free [2];
-  logic                    check_bank [2];        // banks waiting for check bytes, oldest first
-  logic                    check_head;
-  logic                    check_tail;
-  logic                    check_target;
   logic                    encoder_in_valid;
   logic [255:0]            encoder_in_data;
-  logic                    encoder_out_valid;
-  logic [63:0]             encoder_out_check;
+  logic                    encoder_in_bank;
+  logic                    encode_end;
 
-  // Lines are encoded oldest first, so a line is never passed over for long by later ones.
-  logic                    buffer_older [BUFFERS][BUFFERS];   // row buffer placed before column
-  logic                    encode_eligible [BUFFERS];
-
-  always_comb begin
-    for (int n = 0; n < BUFFERS; n++) begin
-      encode_eligible[n] = buffer_ready[n] & image_free[buffer_bank[n]];
-    end
-    encode_found = 1'b0;
-    encode_select = 2'd0;
-    for (int n = 0; n < BUFFERS; n++) begin
-      logic oldest;
-      oldest = encode_eligible[n];
-      for (int m = 0; m < BUFFERS; m++) begin
-        if (m != n && encode_eligible[m] && buffer_older[m][n]) begin
-          oldest = 1'b0;
-        end
-      end
-      if (oldest) begin
-        encode_found = 1'b1;
-        encode_select = 2'(n);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < BUFFERS; n++) begin
-      for (int m = 0; m < BUFFERS; m++) begin
-        if (place_new && (free_buffer == 2'(n))) begin
-          buffer_older[n][m] <= 1'b0;
-        end else if (place_new && (free_buffer == 2'(m))) begin
-          buffer_older[n][m] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  assign encode_start = ~encode_second & encode_found;
-  assign encoder_in_valid = encode_start | encode_second;
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      if (encode_second) begin
-        encoder_in_data[8*i +: 8] = buffer_data[encode_buffer][32 + i];
-      end else begin
-        encoder_in_data[8*i +: 8] = buffer_data[encode_select][i];
-      end
-    end
-  end
+  assign encode_end = image_second[0] | image_second[1];
+  assign encoder_in_valid = image_first[0] | image_first[1] | encode_end;
+  assign encoder_in_bank = encode_end ? encoder_bank : image_first[1];
+  assign encoder_in_data = buffer_data[encoder_in_bank][encode_end];
 
   rs_encoder encoder (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (encoder_in_valid),
     .in_data   (encoder_in_data),
-    .in_half   (encode_second),
-    .in_first  (encode_start),
-    .in_last   (encode_second),
+    .in_half   (encode_end),
+    .in_first  (~encode_end),
+    .in_last   (encode_end),
     .out_valid (encoder_out_valid),
     .out_check (encoder_out_check)
   );
 
-  // The encoder latency is not assumed here. Each finished line queues its bank, and the check
-  // bytes go to the oldest queued bank when the encoder presents them.
-  assign check_target = check_bank[check_head];
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      encode_second <= 1'b0;
-      check_head <= 1'b0;
-      check_tail <= 1'b0;
+      encoder_busy <= 1'b0;
+      check_pipe_valid[0] <= 1'b0;
+      check_pipe_valid[1] <= 1'b0;
     end else begin
-      encode_second <= encode_start;
-      if (encode_second) begin
-        check_tail <= ~check_tail;
+      if (image_first[0] || image_first[1]) begin
+        encoder_busy <= 1'b1;
+      end else if (encode_end) begin
+        encoder_busy <= 1'b0;
       end
-      if (encoder_out_valid) begin
-        check_head <= ~check_head;
-      end
+      check_pipe_valid[0] <= encode_end;
+      check_pipe_valid[1] <= check_pipe_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (encode_start) begin
-      encode_buffer <= encode_select;
+    if (image_first[0] || image_first[1]) begin
+      encoder_bank <= image_first[1];
     end
-    if (encode_second) begin
-      check_bank[check_tail] <= buffer_bank[encode_buffer];
-    end
+    check_pipe_bank[0] <= encoder_bank;
+    check_pipe_bank[1] <= check_pipe_bank[0];
   end
 
-  // IMAGE REGISTERS
-  // Codeword k sits at byte 8 (k mod 4) of a three-beat window of its burst pair, so the window
-  // is built from the line bytes once and the check bytes are added when the encoder has them.
-  logic [7:0]              window [96];
-  logic [7:0]              image [2][96];
-  logic [2:0]              image_pending [2];
-  logic                    image_checked [2];
-  logic [4:0]              image_slot [2];
-  logic [1:0]              image_offset [2];
-  logic                    bank_read [2];                 // DFI fetch owns the bank this cycle
-  logic                    image_write [2];
-  logic [1:0]              image_beat [2];
-  logic                    image_done [2];
-  logic [5:0]              image_addr [2];
+  // IMAGE BEATS
+  // Codeword word i sits at window word i + q with q = k mod 4, so image beat j takes words
+  // 4j - q to 4j + 3 - q of the line. Beat 0 shifts half 0 in behind zeros, beat 1 shifts half 1
+  // in behind the top of half 0.
   logic [255:0]            image_data [2];
-
-  always_comb begin
-    for (int n = 0; n < 96; n++) begin
-      window[n] = 8'd0;
-      for (int o = 0; o < 4; o++) begin
-        if ((buffer_pos[encode_select][1:0] == 2'(o)) && (n >= 8 * o) && (n < 8 * o + 64)) begin
-          window[n] = buffer_data[encode_select][n - 8 * o];
-        end
-      end
-    end
-  end
+  logic [255:0]            shift_data [2];
+  logic [5:0]              image_addr [2];
+  logic                    image_write [2];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [1:0] beat;
-      logic       writable;
-      beat = 2'd0;
-      writable = 1'b0;
-      if (image_pending[b][0]) begin
-        beat = 2'd0;
-        writable = 1'b1;
-      end else if (image_pending[b][1]) begin
-        beat = 2'd1;
-        writable = 1'b1;
-      end else if (image_pending[b][2] && image_checked[b]) begin
-        beat = 2'd2;
-        writable = 1'b1;
+      logic [63:0] joined [8];
+      logic [1:0]  offset;
+      offset = buffer_draining[b] ? tail_offset[b] : buffer_pos[b][1:0];
+      for (int p = 0; p < 4; p++) begin
+        joined[4 + p] = buffer_data[b][buffer_draining[b]][64*p +: 64];
+        joined[p] = buffer_draining[b] ? buffer_data[b][0][64*p +: 64] : 64'd0;
       end
-      image_beat[b] = beat;
-      image_write[b] = writable & ~bank_read[b];
-      image_done[b] = image_write[b] & ((image_pending[b] & ~(3'd1 << beat)) == 3'd0);
-      image_addr[b] = 6'({image_slot[b], 1'b0}) + 6'(image_slot[b]) + 6'(beat);
-      image_free[b] = (image_pending[b] == 3'd0);
-      for (int i = 0; i < 32; i++) begin
-        image_data[b][8*i +: 8] = image[b][32 * int'(beat) + i];
+      for (int p = 0; p < 4; p++) begin
+        case (offset)
+          2'd0: shift_data[b][64*p +: 64] = joined[4 + p];
+          2'd1: shift_data[b][64*p +: 64] = joined[3 + p];
+          2'd2: shift_data[b][64*p +: 64] = joined[2 + p];
+          default: shift_data[b][64*p +: 64] = joined[1 + p];
+        endcase
+      end
+      image_write[b] = image_first[b] | image_second[b] | image_tail[b];
+      if (image_tail[b]) begin
+        image_addr[b] = slot_word(tail_slot[b]) + 6'd2;
+        for (int p = 0; p < 4; p++) begin
+          if ((p == int'(tail_offset[b])) && !tail_checked[b]) begin
+            image_data[b][64*p +: 64] = encoder_out_check;
+          end else begin
+            image_data[b][64*p +: 64] = tail_word[b][p];
+          end
+        end
+      end else if (buffer_draining[b]) begin
+        image_addr[b] = slot_word(tail_slot[b]) + 6'd1;
+        image_data[b] = shift_data[b];
+      end else begin
+        image_addr[b] = slot_word(buffer_slot[b]);
+        image_data[b] = shift_data[b];
       end
     end
-    // Only one slot enters the issue queue per cycle.
-    if (image_done[0]) begin
-      image_write[1] = image_write[1] & ~image_done[1];
-      image_done[1] = 1'b0;
+  end
+
+  // TAIL REGISTERS
+  // Image beat 2 starts with the top q words of half 1.
+  logic [63:0]             tail_load [2][4];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      tail_load[b][3] = 64'd0;
+      case (tail_offset[b])
+        2'd1: begin
+          tail_load[b][0] = buffer_data[b][1][64*3 +: 64];
+          tail_load[b][1] = 64'd0;
+          tail_load[b][2] = 64'd0;
+        end
+        2'd2: begin
+          tail_load[b][0] = buffer_data[b][1][64*2 +: 64];
+          tail_load[b][1] = buffer_data[b][1][64*3 +: 64];
+          tail_load[b][2] = 64'd0;
+        end
+        2'd3: begin
+          tail_load[b][0] = buffer_data[b][1][64*1 +: 64];
+          tail_load[b][1] = buffer_data[b][1][64*2 +: 64];
+          tail_load[b][2] = buffer_data[b][1][64*3 +: 64];
+        end
+        default: begin
+          tail_load[b][0] = 64'd0;
+          tail_load[b][1] = 64'd0;
+          tail_load[b][2] = 64'd0;
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (rst) begin
-        image_pending[b] <= 3'd0;
-      end else if (encode_start && (buffer_bank[encode_select] == 1'(b))) begin
-        image_pending[b] <= 3'b111;
-      end else if (image_write[b]) begin
-        image_pending[b] <= image_pending[b] & ~(3'd1 << image_beat[b]);
-      end
-
-      if (encode_start && (buffer_bank[encode_select] == 1'(b))) begin
-        image[b] <= window;
-        image_slot[b] <= buffer_slot[encode_select];
-        image_offset[b] <= buffer_pos[encode_select][1:0];
-        image_checked[b] <= 1'b0;
-      end else if (encoder_out_valid && (check_target == 1'(b))) begin
-        for (int j = 0; j < 8; j++) begin
-          image[b][64 + 8 * int'(image_offset[b]) + j] <= encoder_out_check[8*j +: 8];
+        tail_valid[b] <= 1'b0;
+        buffer_draining[b] <= 1'b0;
+      end else begin
+        if (image_first[b]) begin
+          tail_valid[b] <= 1'b1;
+        end else if (image_tail[b]) begin
+          tail_valid[b] <= 1'b0;
         end
-        image_checked[b] <= 1'b1;
+        if (image_first[b]) begin
+          buffer_draining[b] <= 1'b1;
+        end else if (image_second[b]) begin
+          buffer_draining[b] <= 1'b0;
+        end
+      end
+
+      if (image_first[b]) begin
+        tail_offset[b] <= buffer_pos[b][1:0];
+        tail_slot[b] <= buffer_slot[b];
+        tail_pos[b] <= buffer_pos[b];
+        tail_addr[b] <= buffer_addr[b];
+        tail_btag[b][0] <= buffer_btag[b][0];
+        tail_btag[b][1] <= buffer_btag[b][1];
+        tail_two[b] <= (buffer_writes[b] == 2'd2);
+      end
+
+      if (image_second[b]) begin
+        tail_checked[b] <= 1'b0;
+        for (int p = 0; p < 4; p++) begin
+          tail_word[b][p] <= tail_load[b][p];
+        end
+      end else if (check_here[b] && tail_valid[b] && !tail_checked[b]) begin
+        tail_checked[b] <= 1'b1;
+        for (int p = 0; p < 4; p++) begin
+          if (p == int'(tail_offset[b])) begin
+            tail_word[b][p] <= encoder_out_check;
+          end
+        end
       end
     end
   end
 
-  // ISSUE QUEUE
-  logic [5:0]              issue_slot [ISSUE_DEPTH];
-  logic [5:0]              issue_head;
-  logic [5:0]              issue_tail;
-  logic                    issue_push;
-  logic [5:0]              issue_push_slot;
-  logic                    issue_pop;
+  // REQUEST QUEUE
+  // Encoded lines wait here for their burst requests, oldest at the head.
+  logic                    queue_valid [QUEUE];
+  logic [BURST_ADDR_W-1:0] queue_addr [QUEUE];
+  logic [2:0]              queue_pos [QUEUE];
+  logic [4:0]              queue_slot [QUEUE];
+  logic [1:0]              queue_issued [QUEUE];
+  logic [1:0]              queue_head;
+  logic [1:0]              queue_tail;
+  logic [2:0]              queue_used;
+  logic                    queue_push;
+  logic                    queue_pop;
+  logic                    push_bank;
 
-  assign issue_push = image_done[0] | image_done[1];
-  assign issue_push_slot = image_done[0] ? {1'b0, image_slot[0]} : {1'b1, image_slot[1]};
-
-  always_ff @(posedge clk) begin
-    if (issue_push) begin
-      issue_slot[issue_tail] <= issue_push_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      issue_head <= 6'd0;
-      issue_tail <= 6'd0;
-    end else begin
-      if (issue_push) begin
-        issue_tail <= issue_tail + 6'd1;
-      end
-      if (issue_pop) begin
-        issue_head <= issue_head + 6'd1;
-      end
-    end
-  end
+  assign queue_space = (queue_used != 3'(QUEUE));
+  assign queue_push = image_tail[0] | image_tail[1];
+  assign push_bank = image_tail[1];
 
   // WRITE CANDIDATE
-  // The head slot and the one behind it are read into registers each cycle, and the slot's
-  // neighbour is looked up in the next cycle. After a pop the registered second entry is used,
-  // so a new candidate follows every other cycle. A second burst waits a few cycles for the
-  // next line to be encoded so that the shared burst is written once with both lines.
-  logic                    current_valid;
-  logic                    current_bank;
-  logic [4:0]              current_slot;
-  logic [BURST_ADDR_W-1:0] current_addr;
-  logic [2:0]              current_pos;
-  logic                    next_valid;
-  logic                    next_bank;
-  logic [4:0]              next_slot;
-  logic [BURST_ADDR_W-1:0] next_addr;
-  logic [2:0]              next_pos;
-  logic                    popped;
-  logic [5:0]              issue_count;
-  logic [5:0]              issue_second;
-
+  // The head line requests its bursts in order. Before its second burst it waits a few cycles
+  // for line k + 1 to be encoded, so that the shared burst is written once for both lines.
   logic                    head_valid;
-  logic                    head_bank;
-  logic [4:0]              head_slot;
   logic [BURST_ADDR_W-1:0] head_addr;
   logic [2:0]              head_pos;
-  logic [3:0]              head_wait;
-  logic                    head_need0;
-  logic                    head_need1;
-  logic                    head_ready;
-  logic                    head_empty;
+  logic [4:0]              head_slot;
+  logic [1:0]              head_issued;
   logic                    head_which;
-  logic [BURST_ADDR_W-1:0] neighbour_addr;
-  logic                    neighbour_found;
-  logic [4:0]              neighbour_slot;
+  logic                    head_empty;
   logic                    head_hold;
   logic                    head_candidate;
+  logic [3:0]              head_wait;
+  logic [BURST_ADDR_W-1:0] neighbour_addr;
+  logic                    neighbour_found;
+  logic [1:0]              neighbour_entry;
   logic                    candidate_merge;
-  logic [4:0]              candidate_partner;
+  logic [1:0]              candidate_entry;
   logic                    candidate_finish;
+  logic                    candidate_bank;
+  logic [4:0]              candidate_slot;
+  logic                    candidate_which;
 
-  assign issue_count = issue_tail - issue_head;
-  assign issue_second = issue_head + 6'd1;
-  assign head_valid = popped ? next_valid : current_valid;
-  assign head_bank = popped ? next_bank : current_bank;
-  assign head_slot = popped ? next_slot : current_slot;
-  assign head_addr = popped ? next_addr : current_addr;
-  assign head_pos = popped ? next_pos : current_pos;
-
-  assign head_need0 = ~slot_issued[head_bank][head_slot][0];
-  assign head_need1 = ~slot_issued[head_bank][head_slot][1];
-  assign head_ready = head_valid & (slot_state[head_bank][head_slot] == SLOT_ENCODED);
-  // Both bursts of a slot can be placed by its neighbours, and the slot can then be freed before
-  // its queue entry comes up, so such an entry is dropped.
-  assign head_empty = head_valid & (~head_ready | (~head_need0 & ~head_need1));
-  assign head_which = ~head_need0;
-  assign neighbour_addr = head_which ? {head_addr[BURST_ADDR_W-1:6], head_addr[5:0] + 6'd1}
-                                     : {head_addr[BURST_ADDR_W-1:6], head_addr[5:0] - 6'd1};
+  assign head_valid = queue_valid[queue_head];
+  assign head_addr = queue_addr[queue_head];
+  assign head_pos = queue_pos[queue_head];
+  assign head_slot = queue_slot[queue_head];
+  assign head_issued = queue_issued[queue_head];
+  assign head_which = head_issued[0];
+  assign head_empty = head_valid & (head_issued == 2'b11);
+  assign neighbour_addr = burst_step(head_addr, head_which);
 
   always_comb begin
     neighbour_found = 1'b0;
-    neighbour_slot = 5'd0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if ((slot_state[~head_bank][s] == SLOT_ENCODED) && (slot_addr[~head_bank][s] == neighbour_addr)
-          && !slot_issued[~head_bank][s][~head_which]) begin
+    neighbour_entry = 2'd0;
+    for (int e = 0; e < QUEUE; e++) begin
+      if (queue_valid[e] && (queue_addr[e] == neighbour_addr) && !queue_issued[e][~head_which]) begin
         neighbour_found = 1'b1;
-        neighbour_slot = 5'(s);
+        neighbour_entry = 2'(e);
       end
     end
   end
 
   assign head_hold = head_which & (head_pos != 3'd7) & ~neighbour_found & (head_wait != MERGE_WAIT);
-  assign head_candidate = head_ready & (head_need0 | head_need1) & ~head_hold
-                          & ~(mreq_valid & (mreq_addr == head_addr));
-
-  assign issue_pop = head_empty | (wcommit & candidate_finish);
+  assign head_candidate = head_valid & ~head_empty & ~head_hold;
+  assign queue_pop = head_empty | (wcommit & candidate_finish);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      current_valid <= 1'b0;
-      next_valid <= 1'b0;
-      popped <= 1'b0;
-      head_wait <= 4'd0;
       wcand_valid <= 1'b0;
+      head_wait <= 4'd0;
     end else begin
-      current_valid <= (issue_count != 6'd0);
-      next_valid <= (issue_count > 6'd1);
-      popped <= issue_pop;
-      if (issue_pop || !head_valid) begin
+      wcand_valid <= head_candidate & ~wcommit;
+      if (queue_pop || !head_valid || wcommit) begin
         head_wait <= 4'd0;
       end else if (head_hold) begin
         head_wait <= head_wait + 4'd1;
       end
-      wcand_valid <= head_candidate & ~wcommit;
     end
   end
 
   always_ff @(posedge clk) begin
-    current_bank <= issue_slot[issue_head][5];
-    current_slot <= issue_slot[issue_head][4:0];
-    current_addr <= slot_addr[issue_slot[issue_head][5]][issue_slot[issue_head][4:0]];
-    current_pos <= slot_pos[issue_slot[issue_head][5]][issue_slot[issue_head][4:0]];
-    next_bank <= issue_slot[issue_second][5];
-    next_slot <= issue_slot[issue_second][4:0];
-    next_addr <= slot_addr[issue_slot[issue_second][5]][issue_slot[issue_second][4:0]];
-    next_pos <= slot_pos[issue_slot[issue_second][5]][issue_slot[issue_second][4:0]];
-    wcand_addr <= head_which ? {head_addr[BURST_ADDR_W-1:6], head_addr[5:0] + 6'd1} : head_addr;
-    wcand_tag <= {head_which, head_bank, head_slot};
+    wcand_addr <= head_which ? burst_step(head_addr, 1'b1) : head_addr;
+    wcand_tag <= {head_which, head_pos[0], head_slot};
     candidate_merge <= neighbour_found;
-    candidate_partner <= neighbour_slot;
-    candidate_finish <= head_which | ~head_need1;
+    candidate_entry <= neighbour_entry;
+    candidate_finish <= head_which | head_issued[1];
+    candidate_which <= head_which;
+    candidate_bank <= head_pos[0];
+    candidate_slot <= head_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE; e++) begin
+      if (rst) begin
+        queue_valid[e] <= 1'b0;
+      end else if (queue_push && (queue_tail == 2'(e))) begin
+        queue_valid[e] <= 1'b1;
+      end else if (queue_pop && (queue_head == 2'(e))) begin
+        queue_valid[e] <= 1'b0;
+      end
+
+      if (queue_push && (queue_tail == 2'(e))) begin
+        queue_addr[e] <= tail_addr[push_bank];
+        queue_pos[e] <= tail_pos[push_bank];
+        queue_slot[e] <= tail_slot[push_bank];
+        queue_issued[e] <= 2'b00;
+      end else if (wcommit) begin
+        if (queue_head == 2'(e)) begin
+          queue_issued[e][candidate_which] <= 1'b1;
+        end
+        if (candidate_merge && (candidate_entry == 2'(e))) begin
+          queue_issued[e][~candidate_which] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_used <= 3'd0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_used <= queue_used + {2'd0, queue_push} - {2'd0, queue_pop};
+    end
   end
 
   // FETCH FOR DFI WRITE DATA
@@ -618,14 +623,13 @@ module write_staging
   logic                    fetch_bank;
   logic [4:0]              fetch_slot;
   logic [2:0]              fetch_pos;
+  logic                    partner_upper;             // neighbour window starts at pair beat 1
+  logic [4:0]              partner_slot;
   logic                    fetch_merge;
-  logic [4:0]              fetch_partner;
-  logic                    fetch_partner_upper;   // partner window starts at pair beat 1
-  logic [3:0]              fetch_burst;
   logic                    fetch_read [2][2];         // [beat][bank]
   logic [5:0]              fetch_addr [2][2];
-  logic [31:0]             fetch_from_odd [2];        // byte comes from bank 1
-  logic [31:0]             fetch_mask [2];
+  logic [3:0]              fetch_from_odd [2];        // per 8-byte word
+  logic [3:0]              fetch_mask [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -642,63 +646,76 @@ module write_staging
   assign fetch_which = fetch_tag[6];
   assign fetch_bank = fetch_tag[5];
   assign fetch_slot = fetch_tag[4:0];
-  assign fetch_pos = slot_pos[fetch_bank][fetch_slot];
-  assign fetch_merge = merge_valid[fetch_bank][fetch_slot][fetch_which];
-  assign fetch_partner = merge_slot[fetch_bank][fetch_slot][fetch_which];
-  assign fetch_partner_upper = fetch_which ? (fetch_pos >= 3'd3) : (fetch_pos >= 3'd5);
-  assign fetch_burst = {1'b0, fetch_pos} + {3'd0, fetch_which};
+  assign fetch_pos = {slot_high[fetch_bank][fetch_slot], fetch_bank};
+  assign fetch_merge = slot_merged[fetch_bank][fetch_slot][fetch_which];
+  assign partner_upper = fetch_which ? (fetch_pos >= 3'd3) : (fetch_pos >= 3'd5);
 
   always_comb begin
+    if (fetch_which) begin
+      partner_slot = fetch_bank ? slot_up(fetch_slot) : fetch_slot;
+    end else begin
+      partner_slot = fetch_bank ? fetch_slot : slot_down(fetch_slot);
+    end
+  end
+
+  // Pair word w (8 bytes) belongs to line k when k <= w <= k + 8, and the other words of the
+  // burst to the neighbour.
+  always_comb begin
     for (int h = 0; h < 2; h++) begin
+      logic [1:0] pair_beat;
+      logic [1:0] partner_beat;
       logic       own_any;
       logic       partner_any;
-      logic [1:0] own_beat;
-      logic [1:0] partner_beat;
       logic [5:0] own_addr;
       logic [5:0] partner_addr;
+      pair_beat = {fetch_which, 1'(h)};
+      partner_beat = {~fetch_which, 1'(h)};
       own_any = 1'b0;
       partner_any = 1'b0;
-      for (int n = 0; n < 32; n++) begin
-        logic low;
-        logic own;
-        logic partner;
-        low = ((32 * h + n) < 8 * int'(fetch_burst));
-        own = fetch_which ? low : ~low;
+      for (int p = 0; p < 4; p++) begin
+        logic [4:0] word;
+        logic       own;
+        logic       partner;
+        word = 5'({pair_beat, 2'(p)});
+        own = (word >= 5'(fetch_pos)) && (word <= 5'(fetch_pos) + 5'd8);
         partner = ~own & fetch_merge;
         own_any = own_any | own;
         partner_any = partner_any | partner;
-        fetch_mask[h][n] = ~(own | partner);
-        fetch_from_odd[h][n] = own ? fetch_bank : ~fetch_bank;
+        fetch_mask[h][p] = ~(own | partner);
+        fetch_from_odd[h][p] = own ? fetch_bank : ~fetch_bank;
       end
-      own_beat = 2'({fetch_which, 1'(h)}) - 2'(fetch_pos[2]);
-      partner_beat = 2'({~fetch_which, 1'(h)}) - 2'(fetch_partner_upper);
-      own_addr = 6'({fetch_slot, 1'b0}) + 6'(fetch_slot) + 6'(own_beat);
-      partner_addr = 6'({fetch_partner, 1'b0}) + 6'(fetch_partner) + 6'(partner_beat);
-      fetch_read[h][fetch_bank] = fetch_valid & own_any;
-      fetch_read[h][~fetch_bank] = fetch_valid & partner_any;
-      fetch_addr[h][fetch_bank] = own_addr;
-      fetch_addr[h][~fetch_bank] = partner_addr;
+      own_addr = slot_word(fetch_slot) + 6'(pair_beat) - 6'(fetch_pos[2]);
+      partner_addr = slot_word(partner_slot) + 6'(partner_beat) - 6'(partner_upper);
+      for (int b = 0; b < 2; b++) begin
+        if (fetch_bank == 1'(b)) begin
+          fetch_read[h][b] = fetch_valid & own_any;
+          fetch_addr[h][b] = own_addr;
+        end else begin
+          fetch_read[h][b] = fetch_valid & partner_any;
+          fetch_addr[h][b] = partner_addr;
+        end
+      end
     end
   end
 
   logic                    beat0_valid;
   logic                    beat0_read [2];
   logic [5:0]              beat0_addr [2];
-  logic [31:0]             beat0_from_odd;
-  logic [31:0]             beat0_mask;
+  logic [3:0]              beat0_from_odd;
+  logic [3:0]              beat0_mask;
   logic                    beat1_valid;
   logic                    beat1_read [2];
   logic [5:0]              beat1_addr [2];
-  logic [31:0]             beat1_from_odd;
-  logic [31:0]             beat1_mask;
+  logic [3:0]              beat1_from_odd;
+  logic [3:0]              beat1_mask;
   logic                    late_read [2];
   logic [5:0]              late_addr [2];
   logic                    data0_valid;
-  logic [31:0]             data0_from_odd;
-  logic [31:0]             data0_mask;
+  logic [3:0]              data0_from_odd;
+  logic [3:0]              data0_mask;
   logic                    data1_valid;
-  logic [31:0]             data1_from_odd;
-  logic [31:0]             data1_mask;
+  logic [3:0]              data1_from_odd;
+  logic [3:0]              data1_mask;
   logic [255:0]            bank_rdata [2];
 
   always_ff @(posedge clk) begin
@@ -707,18 +724,20 @@ module write_staging
       beat1_valid <= 1'b0;
       data0_valid <= 1'b0;
       data1_valid <= 1'b0;
+      late_read[0] <= 1'b0;
+      late_read[1] <= 1'b0;
     end else begin
       beat0_valid <= fetch_valid;
       beat1_valid <= beat0_valid;
       data0_valid <= beat0_valid;
       data1_valid <= beat1_valid;
+      for (int b = 0; b < 2; b++) begin
+        late_read[b] <= beat0_valid & beat1_read[b];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      late_read[b] <= beat0_valid & beat1_read[b];
-    end
     if (fetch_valid) begin
       for (int b = 0; b < 2; b++) begin
         beat0_read[b] <= fetch_read[0][b];
@@ -744,8 +763,8 @@ module write_staging
     end
   end
 
-  // late_* repeat the beat 1 read one cycle after beat 0; the bank that serves the DFI fetch
-  // skips its encoder write in that cycle.
+  // late_* repeat the beat 1 read one cycle after beat 0. The bank that serves the DFI fetch
+  // skips its image write in that cycle.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_read[b] = (beat0_valid & beat0_read[b]) | late_read[b];
@@ -757,7 +776,7 @@ module write_staging
     sram_64x256 memory (
       .clk   (clk),
       .ce    (bank_read[b] | image_write[b]),
-      .we    (~bank_read[b] & image_write[b]),
+      .we    (~bank_read[b]),
       .addr  (bank_read[b] ? ((beat0_valid & beat0_read[b]) ? beat0_addr[b] : late_addr[b])
                            : image_addr[b]),
       .wdata (image_data[b]),
@@ -766,23 +785,24 @@ module write_staging
   end
 
   // DFI PORT REGISTERS
-  logic [31:0]             out_from_odd;
-  logic [31:0]             out_mask;
+  logic [3:0]              out_from_odd;
+  logic [3:0]              out_mask;
   logic                    out_valid;
   logic [255:0]            out_data;
+  logic [3:0]              port_mask;
 
   assign out_valid = data0_valid | data1_valid;
   assign out_from_odd = data0_valid ? data0_from_odd : data1_from_odd;
   assign out_mask = data0_valid ? data0_mask : data1_mask;
 
   always_comb begin
-    for (int n = 0; n < 32; n++) begin
-      if (out_mask[n]) begin
-        out_data[8*n +: 8] = 8'd0;
-      end else if (out_from_odd[n]) begin
-        out_data[8*n +: 8] = bank_rdata[1][8*n +: 8];
+    for (int p = 0; p < 4; p++) begin
+      if (out_mask[p]) begin
+        out_data[64*p +: 64] = 64'd0;
+      end else if (out_from_odd[p]) begin
+        out_data[64*p +: 64] = bank_rdata[1][64*p +: 64];
       end else begin
-        out_data[8*n +: 8] = bank_rdata[0][8*n +: 8];
+        out_data[64*p +: 64] = bank_rdata[0][64*p +: 64];
       end
     end
   end
@@ -797,32 +817,47 @@ module write_staging
 
   always_ff @(posedge clk) begin
     dfi_wrdata <= out_data;
-    dfi_wrdata_mask <= out_valid ? out_mask : 32'hFFFF_FFFF;
+    port_mask <= out_valid ? out_mask : 4'hF;
   end
 
-  // READ-MODIFY-WRITE
-  logic                    old_found;
-  logic [1:0]              old_select;
-  logic                    old_start;
-  logic [1:0]              old_buffer;
-
   always_comb begin
-    old_found = 1'b0;
-    old_select = 2'd0;
-    for (int n = BUFFERS - 1; n >= 0; n--) begin
-      if (buffer_waiting[n] && !buffer_old_requested[n]) begin
-        old_found = 1'b1;
-        old_select = 2'(n);
-      end
+    for (int n = 0; n < 32; n++) begin
+      dfi_wrdata_mask[n] = port_mask[n / 8];
     end
   end
 
-  assign old_start = old_found & ~rdesc_valid & ~mreq_valid & rmw_slots_free;
+  // READ-MODIFY-WRITE
+  // One old-line read is outstanding at a time. Once its descriptor is pushed it is never
+  // withdrawn, and its slot stays allocated until the line has returned.
+  logic                    old_found;
+  logic                    old_select;
+  logic                    old_start;
+  logic                    old_busy;
+  logic [RMW_ID_W-1:0]     old_id;
+  logic                    returned [2];
+
+  always_comb begin
+    old_found = 1'b0;
+    old_select = 1'b0;
+    for (int b = 1; b >= 0; b--) begin
+      if (buffer_waiting[b] && !buffer_old_requested[b]) begin
+        old_found = 1'b1;
+        old_select = 1'(b);
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      returned[b] = rmw_ret_valid & buffer_used[b] & buffer_old_requested[b]
+                    & (rmw_ret_id == {1'(b), buffer_slot[b]});
+    end
+  end
+
+  assign old_start = old_found & ~old_busy & ~rdesc_valid & ~mreq_valid & rmw_slots_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rdesc_valid <= 1'b0;
       mreq_valid <= 1'b0;
+      old_busy <= 1'b0;
     end else begin
       if (old_start) begin
         rdesc_valid <= 1'b1;
@@ -834,210 +869,167 @@ module write_staging
       end else if (mreq_done) begin
         mreq_valid <= 1'b0;
       end
+      if (old_start) begin
+        old_busy <= 1'b1;
+      end else if (rmw_ret_valid) begin
+        old_busy <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (old_start) begin
-      old_buffer <= old_select;
       rdesc_pos <= buffer_pos[old_select];
       rdesc_line <= buffer_line[old_select];
-      rdesc_id <= {buffer_bank[old_select], buffer_slot[old_select]};
-    end
-    if (rdesc_valid && rdesc_ready) begin
-      mreq_addr <= buffer_addr[old_buffer];
+      rdesc_id <= {old_select, buffer_slot[old_select]};
+      old_id <= {old_select, buffer_slot[old_select]};
+      mreq_addr <= buffer_addr[old_select];
     end
   end
 
   // COMPLETIONS
-  logic                    fail_found;
-  logic [1:0]              fail_select;
   logic                    fail_now;
-  logic [1:0]              done_buffer;
+  logic                    fail_bank;
+  logic                    done_bank;
 
-  always_comb begin
-    fail_found = 1'b0;
-    fail_select = 2'd0;
-    for (int n = BUFFERS - 1; n >= 0; n--) begin
-      if (buffer_failed[n]) begin
-        fail_found = 1'b1;
-        fail_select = 2'(n);
-      end
-    end
-  end
-
-  assign fail_now = fail_found & ~encode_second;
-  assign done_buffer = encode_second ? encode_buffer : fail_select;
+  assign fail_bank = ~buffer_failed[0];
+  assign fail_now = (buffer_failed[0] | buffer_failed[1]) & ~encode_end;
+  assign done_bank = encode_end ? encoder_bank : fail_bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wdone_valid <= 1'b0;
     end else begin
-      wdone_valid <= encode_second | fail_now;
+      wdone_valid <= encode_end | fail_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    wdone_btag0 <= buffer_btag[done_buffer][0];
-    wdone_btag1 <= buffer_btag[done_buffer][1];
-    wdone_two <= (buffer_writes[done_buffer] == 2'd2);
-    wdone_error <= ~encode_second;
+    if (encode_end) begin
+      wdone_btag0 <= tail_btag[done_bank][0];
+      wdone_btag1 <= tail_btag[done_bank][1];
+      wdone_two <= tail_two[done_bank];
+    end else begin
+      wdone_btag0 <= buffer_btag[done_bank][0];
+      wdone_btag1 <= buffer_btag[done_bank][1];
+      wdone_two <= (buffer_writes[done_bank] == 2'd2);
+    end
+    wdone_error <= ~encode_end;
   end
 
   // BUFFER UPDATE
-  logic                    beat_take;
-  logic [1:0]              beat_buffer;
-
-  assign beat_take = wbeat_valid & wbeat_ready;
-  assign beat_buffer = access_buffer[access_head];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_older <= 1'b0;
+    end else if (place_new) begin
+      buffer_older <= buffer_used[~place_bank] ? ~place_bank : place_bank;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int n = 0; n < BUFFERS; n++) begin
+    for (int b = 0; b < 2; b++) begin
       logic allocate;
       logic merge;
       logic beat;
-      logic returned;
-      logic [1:0] fill;
+      logic take_old;
 
-      allocate = place_new & (free_buffer == 2'(n));
-      merge = place_merge & (hit_buffer == 2'(n));
-      beat = beat_take & (beat_buffer == 2'(n));
-      returned = rmw_ret_valid & buffer_used[n] & ~buffer_encoding[n]
-                 & ({buffer_bank[n], buffer_slot[n]} == rmw_ret_id);
+      allocate = place_new & (place_bank == 1'(b));
+      merge = place_merge & (place_bank == 1'(b));
+      beat = beat_take & (beat_bank == 1'(b));
+      take_old = returned[b] & ~rmw_ret_uncorrectable;
 
       if (rst) begin
-        buffer_used[n] <= 1'b0;
+        buffer_used[b] <= 1'b0;
       end else if (allocate) begin
-        buffer_used[n] <= 1'b1;
-      end else if ((encode_second && (encode_buffer == 2'(n)))
-                   || (fail_now && (fail_select == 2'(n)))) begin
-        buffer_used[n] <= 1'b0;
+        buffer_used[b] <= 1'b1;
+      end else if (image_first[b] || (fail_now && (fail_bank == 1'(b)))) begin
+        buffer_used[b] <= 1'b0;
       end
 
-      fill = buffer_fill[n] + {1'b0, merge} - {1'b0, beat & wbeat_last};
       if (allocate) begin
-        buffer_encoding[n] <= 1'b0;
-        buffer_fill[n] <= 2'd1;
-        buffer_writes[n] <= 2'd1;
-        buffer_btag[n][0] <= place_btag;
-        buffer_old_requested[n] <= 1'b0;
-        buffer_old_bad[n] <= 1'b0;
-        buffer_bank[n] <= new_bank;
-        buffer_slot[n] <= free_slot;
-        buffer_pos[n] <= place_line[2:0];
-        buffer_line[n] <= place_line;
-        buffer_addr[n] <= place_addr;
-        buffer_strobe[n] <= 64'd0;
+        buffer_fill[b] <= 2'd1;
+        buffer_writes[b] <= 2'd1;
+        buffer_btag[b][0] <= place_btag;
+        buffer_old_requested[b] <= 1'b0;
+        buffer_old_bad[b] <= 1'b0;
+        buffer_slot[b] <= place_slot;
+        buffer_pos[b] <= place_line[2:0];
+        buffer_line[b] <= place_line;
+        buffer_addr[b] <= place_addr;
+        buffer_strobe[b] <= 64'd0;
       end else begin
-        buffer_fill[n] <= fill;
+        buffer_fill[b] <= buffer_fill[b] + {1'b0, merge} - {1'b0, beat & wbeat_last};
         if (merge) begin
-          buffer_writes[n] <= buffer_writes[n] + 2'd1;
-          buffer_btag[n][buffer_writes[n][0]] <= place_btag;
+          buffer_writes[b] <= buffer_writes[b] + 2'd1;
+          buffer_btag[b][buffer_writes[b][0]] <= place_btag;
         end
-        if (encode_start && (encode_select == 2'(n))) begin
-          buffer_encoding[n] <= 1'b1;
+        if (old_start && (old_select == 1'(b))) begin
+          buffer_old_requested[b] <= 1'b1;
         end
-        if (old_start && (old_select == 2'(n))) begin
-          buffer_old_requested[n] <= 1'b1;
-        end
-        if (returned) begin
-          buffer_old_requested[n] <= 1'b0;
+        if (returned[b]) begin
+          buffer_old_requested[b] <= 1'b0;
           if (rmw_ret_uncorrectable) begin
-            buffer_old_bad[n] <= 1'b1;
+            buffer_old_bad[b] <= 1'b1;
           end
         end
         for (int i = 0; i < 64; i++) begin
           logic host;
           host = beat & (wbeat_half == 1'(i / 32)) & wbeat_strb[i % 32];
-          if (host) begin
-            buffer_data[n][i] <= wbeat_data[8 * (i % 32) +: 8];
-          end else if (returned && !rmw_ret_uncorrectable && !buffer_strobe[n][i]) begin
-            buffer_data[n][i] <= rmw_ret_data[8*i +: 8];
+          buffer_strobe[b][i] <= buffer_strobe[b][i] | host | take_old;
+        end
+      end
+
+      for (int h = 0; h < 2; h++) begin
+        for (int n = 0; n < 32; n++) begin
+          if (beat && (wbeat_half == 1'(h)) && wbeat_strb[n]) begin
+            buffer_data[b][h][8*n +: 8] <= wbeat_data[8*n +: 8];
+          end else if (take_old && !buffer_strobe[b][32 * h + n]) begin
+            buffer_data[b][h][8*n +: 8] <= rmw_ret_data[256 * h + 8 * n +: 8];
           end
-          buffer_strobe[n][i] <= buffer_strobe[n][i] | host
-                                 | (returned & ~rmw_ret_uncorrectable);
         end
       end
     end
   end
 
   // SLOT UPDATE
-  logic                    commit_which;
-  logic                    commit_bank;
-  logic [4:0]              commit_slot;
-
-  assign commit_which = wcand_tag[6];
-  assign commit_bank = wcand_tag[5];
-  assign commit_slot = wcand_tag[4:0];
-
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       for (int s = 0; s < SLOTS; s++) begin
         logic allocate;
-        logic image_start;
-        logic image_end;
         logic failed;
         logic commit_own;
-        logic commit_partner;
         logic fetch_own;
-        logic fetch_other;
+        logic fetch_partner;
+        logic held;
 
-        allocate = place_new & (new_bank == 1'(b)) & (free_slot == 5'(s));
-        image_start = encode_start & (buffer_bank[encode_select] == 1'(b))
-                      & (buffer_slot[encode_select] == 5'(s));
-        image_end = image_done[b] & (image_slot[b] == 5'(s));
-        failed = fail_now & (buffer_bank[fail_select] == 1'(b)) & (buffer_slot[fail_select] == 5'(s));
-        commit_own = wcommit & (commit_bank == 1'(b)) & (commit_slot == 5'(s));
-        commit_partner = wcommit & candidate_merge & (commit_bank != 1'(b))
-                         & (candidate_partner == 5'(s));
+        allocate = place_new & (place_bank == 1'(b)) & (place_slot == 5'(s));
+        failed = fail_now & (fail_bank == 1'(b)) & (buffer_slot[b] == 5'(s));
+        commit_own = wcommit & (candidate_bank == 1'(b)) & (candidate_slot == 5'(s));
         fetch_own = fetch_valid & (fetch_bank == 1'(b)) & (fetch_slot == 5'(s));
-        fetch_other = fetch_valid & fetch_merge & (fetch_bank != 1'(b)) & (fetch_partner == 5'(s));
+        fetch_partner = fetch_valid & fetch_merge & (fetch_bank != 1'(b)) & (partner_slot == 5'(s));
+        held = old_busy & (old_id == {1'(b), 5'(s)});
 
         if (rst) begin
-          slot_state[b][s] <= SLOT_FREE;
+          slot_used[b][s] <= 1'b0;
         end else if (allocate) begin
-          slot_state[b][s] <= SLOT_RAW;
-        end else if (image_start) begin
-          slot_state[b][s] <= SLOT_IMAGE;
-        end else if (image_end) begin
-          slot_state[b][s] <= SLOT_ENCODED;
-        end else if (failed) begin
-          slot_state[b][s] <= SLOT_FREE;
-        end else if ((slot_state[b][s] == SLOT_ENCODED) && (slot_fetched[b][s] == 2'b11)
-                     && !slot_old_out[b][s]) begin
-          slot_state[b][s] <= SLOT_FREE;
-        end
-
-        if (rst) begin
-          slot_old_out[b][s] <= 1'b0;
-        end else if (old_start && (buffer_bank[old_select] == 1'(b))
-                     && (buffer_slot[old_select] == 5'(s))) begin
-          slot_old_out[b][s] <= 1'b1;
-        end else if (rmw_ret_valid && (rmw_ret_id == {1'(b), 5'(s)})) begin
-          slot_old_out[b][s] <= 1'b0;
+          slot_used[b][s] <= 1'b1;
+        end else if (failed || ((slot_done[b][s] == 2'b11) && !held)) begin
+          slot_used[b][s] <= 1'b0;
         end
 
         if (allocate) begin
-          slot_addr[b][s] <= place_addr;
-          slot_pos[b][s] <= place_line[2:0];
-          slot_buffer[b][s] <= free_buffer;
-          slot_issued[b][s] <= 2'b00;
-          slot_fetched[b][s] <= 2'b00;
-          merge_valid[b][s] <= 2'b00;
+          slot_high[b][s] <= place_line[2:1];
+          slot_done[b][s] <= 2'b00;
+          slot_merged[b][s] <= 2'b00;
         end else begin
           if (commit_own) begin
-            slot_issued[b][s][commit_which] <= 1'b1;
-            merge_valid[b][s][commit_which] <= candidate_merge;
-            merge_slot[b][s][commit_which] <= candidate_partner;
-          end
-          if (commit_partner) begin
-            slot_issued[b][s][~commit_which] <= 1'b1;
+            slot_merged[b][s][candidate_which] <= candidate_merge;
           end
           if (fetch_own) begin
-            slot_fetched[b][s][fetch_which] <= 1'b1;
+            slot_done[b][s][fetch_which] <= 1'b1;
           end
-          if (fetch_other) begin
-            slot_fetched[b][s][~fetch_which] <= 1'b1;
+          if (fetch_partner) begin
+            slot_done[b][s][~fetch_which] <= 1'b1;
           end
         end
       end
@@ -1045,28 +1037,33 @@ module write_staging
   end
 
   // READ-AFTER-WRITE LOOKUP
+  // Every line that is staged and not yet requested in full is in a buffer, a tail register
+  // or the request queue.
   always_comb begin
     raw_hit = 1'b0;
     for (int b = 0; b < 2; b++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if ((slot_state[b][s] != SLOT_FREE) && (slot_issued[b][s] != 2'b11)
-            && (slot_addr[b][s] == raw_addr)) begin
-          raw_hit = raw_valid;
-        end
+      if ((buffer_used[b] && (buffer_addr[b] == raw_addr))
+          || (tail_valid[b] && (tail_addr[b] == raw_addr))) begin
+        raw_hit = raw_valid;
+      end
+    end
+    for (int e = 0; e < QUEUE; e++) begin
+      if (queue_valid[e] && (queue_issued[e] != 2'b11) && (queue_addr[e] == raw_addr)) begin
+        raw_hit = raw_valid;
       end
     end
   end
 
   // ACTIVITY
   always_comb begin
-    busy = remap_valid | place_valid | (access_used != 3'd0) | encode_second
-           | (issue_head != issue_tail) | current_valid | wcand_valid | fetch_valid | beat0_valid
+    busy = remap_valid | place_valid | (access_used != 3'd0) | encoder_busy | check_pipe_valid[0]
+           | check_pipe_valid[1] | (queue_used != 3'd0) | wcand_valid | fetch_valid | beat0_valid
            | beat1_valid | data0_valid | data1_valid | dfi_wrdata_en | rdesc_valid | mreq_valid
-           | wdone_valid;
+           | old_busy | wdone_valid;
     for (int b = 0; b < 2; b++) begin
-      busy = busy | (image_pending[b] != 3'd0);
+      busy = busy | buffer_used[b] | tail_valid[b];
       for (int s = 0; s < SLOTS; s++) begin
-        busy = busy | (slot_state[b][s] != SLOT_FREE);
+        busy = busy | slot_used[b][s];
       end
     end
   end

@@ -143,10 +143,13 @@ module ctrl_staging_tb;
   end
 
   int last_beat_cycle;
+  int first_beat_cycle = -1;
   always @(posedge clk) begin
-    if (verbose && dut.encode_start) $display("cycle %0d encode line %0d", cycle, dut.buffer_line[dut.encode_select]);
-    if (verbose && dut.issue_push) $display("cycle %0d encoded slot %0h", cycle, dut.issue_push_slot);
-    if (verbose && dut.place_new) $display("cycle %0d place line %0d slot %0d", cycle, dut.place_line, dut.free_slot);
+    for (int b = 0; b < 2; b++) begin
+      if (verbose && dut.encode_start[b]) $display("cycle %0d encode line %0d", cycle, dut.buffer_line[b]);
+    end
+    if (verbose && dut.queue_push) $display("cycle %0d encoded slot %0d/%0d", cycle, dut.push_bank, dut.tail_slot[dut.push_bank]);
+    if (verbose && dut.place_new) $display("cycle %0d place line %0d slot %0d", cycle, dut.place_line, dut.place_slot);
     if (verbose && dut.place_merge) $display("cycle %0d merge line %0d", cycle, dut.place_line);
   end
   bit verbose = $test$plusargs("verbose");
@@ -156,6 +159,7 @@ module ctrl_staging_tb;
     if (wbeat_valid && wbeat_ready) begin
       void'(beats.pop_front());
       last_beat_cycle <= cycle;
+      if (first_beat_cycle < 0) first_beat_cycle <= cycle;
     end
     if (wdone_valid) begin
       if (verbose) $display("cycle %0d done btag %0d two %0d btag1 %0d error %0d", cycle, wdone_btag0, wdone_two, wdone_btag1, wdone_error);
@@ -361,6 +365,21 @@ module ctrl_staging_tb;
       errors++;
     end
     check_lines("sequential");
+
+    // Long sequential stream, measured from its first beat to its last DFI write.
+    first_beat_cycle = -1;
+    for (int n = 0; n < 160; n++) begin
+      data = random_line();
+      expect_line[2240 + n] = data;
+      write_full(2240 + n, 7, data, 1'b0);
+    end
+    settle();
+    $display("FIGURE write_cycles_per_8_lines %0.1f", real'(last_capture_cycle - first_beat_cycle) / 20.0);
+    if (done_count[7] != 160 || error_count[7] != 0) begin
+      $display("ERROR stream completions %0d errors %0d", done_count[7], error_count[7]);
+      errors++;
+    end
+    check_lines("stream");
     random_ready = 1;
 
     // Single line and its neighbours absent: neighbour bytes stay masked.
@@ -451,18 +470,14 @@ module ctrl_staging_tb;
     #2000000;
     $display("FAIL ctrl_staging timeout: headers %0d beats %0d captures %0d busy %0d", headers.size(),
              beats.size(), capture_at.size(), busy);
-    for (int n = 0; n < 4; n++)
-      $display("buffer %0d used %0d enc %0d fill %0d writes %0d full %0d bank %0d slot %0d", n, dut.buffer_used[n],
-               dut.buffer_encoding[n], dut.buffer_fill[n], dut.buffer_writes[n], dut.buffer_full[n],
-               dut.buffer_bank[n], dut.buffer_slot[n]);
-    $display("image pending %b %b checked %0d %0d access_used %0d place %0d %0d", dut.image_pending[0],
-             dut.image_pending[1], dut.image_checked[0], dut.image_checked[1], dut.access_used,
-             dut.place_valid, dut.place_decide);
-    $display("issue head %0d tail %0d head valid %0d slot %0d/%0d popped %0d wcand %0d", dut.issue_head, dut.issue_tail,
-             dut.head_valid, dut.head_bank, dut.head_slot, dut.popped, dut.wcand_valid);
-    for (int b = 0; b < 2; b++) for (int t = 0; t < 21; t++) if (dut.slot_state[b][t] != 0)
-      $display("slot %0d/%0d state %0d issued %b fetched %b old %0d addr %0h", b, t, dut.slot_state[b][t],
-               dut.slot_issued[b][t], dut.slot_fetched[b][t], dut.slot_old_out[b][t], dut.slot_addr[b][t]);
+    for (int b = 0; b < 2; b++)
+      $display("buffer %0d used %0d draining %0d fill %0d writes %0d full %0d slot %0d tail %0d checked %0d", b,
+               dut.buffer_used[b], dut.buffer_draining[b], dut.buffer_fill[b], dut.buffer_writes[b],
+               dut.buffer_full[b], dut.buffer_slot[b], dut.tail_valid[b], dut.tail_checked[b]);
+    $display("access_used %0d place %0d %0d queue used %0d head %0d wcand %0d", dut.access_used,
+             dut.place_valid, dut.place_slot, dut.queue_used, dut.queue_head, dut.wcand_valid);
+    for (int b = 0; b < 2; b++) for (int t = 0; t < 21; t++) if (dut.slot_used[b][t])
+      $display("slot %0d/%0d done %b merged %b", b, t, dut.slot_done[b][t], dut.slot_merged[b][t]);
     $finish;
   end
 
