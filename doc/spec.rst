@@ -251,7 +251,7 @@ partial write                    1 old line in flight     reserved slots
   bursts a line.
 * Corrected codewords. The solver takes 2t = 8 cycles a codeword and the
   search 72/P cycles. With three codeword contexts the slower of the two sets
-  the rate, one per 9 cycles at P = 8.
+  the rate, one per 18 cycles at the chosen P = 4 (9 cycles at P = 8).
 * Sequential write. Per group of eight lines each staging bank holds four
   lines of three beats, so it sees 12 encoder writes and 12 DFI reads. The
   single-port banks need 24 cycles per eight lines, while DFI needs only 18.
@@ -791,8 +791,23 @@ P     search cycles       corrected codeword every
 12    6                   8 cycles (solver bound)
 ====  ==================  ===============================
 
-P is chosen after trial synthesis from the area it gives. P = 8 is the
-planned value.
+P was planned at 8 and is chosen after trial synthesis, as the value that
+brings the placed cells nearest the planned 48,000. The first synthesis of
+the whole block (ORFS, P = 8) gave 180,737 ASAP7 cells, 15,663 of them
+buffers, so every legal P leaves the block above the plan and the smallest
+one comes nearest. The search and Forney unit alone, synthesized to generic
+gates, gives:
+
+====  ==============
+P     generic cells
+====  ==============
+4     6,753
+8     10,562
+12    14,390
+====  ==============
+
+We set P = 4. Corrected codewords then run at one per 18 cycles, which meets
+the specification's bound of max(8, 72/P). Clean lines are not affected.
 
 
 Verification

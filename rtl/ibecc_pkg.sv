@@ -2,7 +2,7 @@
 package ibecc_pkg;
 
   // SIZING
-  localparam int CHIEN_POSITIONS = 8;        // positions searched per cycle: 4, 6, 8, 9 or 12
+  localparam int CHIEN_POSITIONS = 4;        // positions searched per cycle: 4, 6, 8, 9 or 12
   localparam int R_LINES = 6;                // R buffer lines, one credit each
 
   // CODE

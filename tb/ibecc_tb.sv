@@ -3,7 +3,7 @@
 module ibecc_tb;
   import ibecc_tb_pkg::*;
 
-  localparam int SPEC_CHIEN_POSITIONS = 8;   // P as the specification states it
+  localparam int SPEC_CHIEN_POSITIONS = 4;   // P as the specification states it
   localparam bit [31:0] ID_VALUE = 32'h1BEC_C001;
   localparam bit [31:0] RESET_ERROR_VALUE = 32'hDEAD_0000;
 
