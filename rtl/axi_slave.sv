@@ -159,6 +159,15 @@ module axi_slave
     .acc_payload (wacc_id)
   );
 
+  // The split aligns the start address, so the byte offset of an unaligned first beat is kept here.
+  logic [4:0]            aw_offset;
+
+  always_ff @(posedge clk) begin
+    if (aw_valid && aw_ready) begin
+      aw_offset <= aw_addr[4:0];
+    end
+  end
+
   // RESPONSE TABLE
   logic                  entry_valid [B_ENTRIES];
   logic                  entry_error [B_ENTRIES];
@@ -174,6 +183,7 @@ module axi_slave
   logic [2:0]            wdesc_size [WDESC_ENTRIES];
   logic [8:0]            wdesc_count [WDESC_ENTRIES];
   logic [5:0]            wdesc_mask [WDESC_ENTRIES];
+  logic [4:0]            wdesc_offset [WDESC_ENTRIES];    // first beat starts at this lane
   logic                  wdesc_discard [WDESC_ENTRIES];
   logic [2:0]            wdesc_btag [WDESC_ENTRIES];
   logic [1:0]            wdesc_head;
@@ -222,6 +232,7 @@ module axi_slave
       wdesc_size[wdesc_tail] <= wacc_size;
       wdesc_count[wdesc_tail] <= wacc_count;
       wdesc_mask[wdesc_tail] <= wacc_mask;
+      wdesc_offset[wdesc_tail] <= wacc_first ? aw_offset : 5'd0;
       wdesc_discard[wdesc_tail] <= wacc_fixed;
       wdesc_btag[wdesc_tail] <= b_tail;
     end
@@ -234,6 +245,7 @@ module axi_slave
   logic [5:0]            beat_lo_next;
   logic [2:0]            beat_size;
   logic [31:0]           beat_lanes;
+  logic [31:0]           beat_start;
   logic                  beat_final;
   logic                  beat_discard;
   logic                  wbeat_free;
@@ -262,6 +274,9 @@ module axi_slave
     endcase
   end
 
+  // unaligned first beat
+  assign beat_start = (beat_index == 9'd0) ? (32'hFFFF_FFFF << wdesc_offset[wdesc_head]) : 32'hFFFF_FFFF;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_index <= 9'd0;
@@ -288,7 +303,7 @@ module axi_slave
     if (wbeat_free) begin
       wbeat_half <= beat_lo[5];
       wbeat_data <= w_data;
-      wbeat_strb <= w_strb & beat_lanes;
+      wbeat_strb <= w_strb & beat_lanes & beat_start;
       wbeat_last <= beat_final;
     end
   end

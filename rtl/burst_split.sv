@@ -29,7 +29,7 @@ module burst_split
   output logic [PAYLOAD_W-1:0]  acc_payload
 );
 
-  localparam logic [1:0] BURST_FIXED = 2'd0;
+  localparam logic [1:0] BURST_INCR = 2'd1;
   localparam logic [1:0] BURST_WRAP = 2'd2;
 
   logic                  active;
@@ -41,6 +41,8 @@ module burst_split
   logic [11:0]           region;      // wrap region size minus one
   logic [PAYLOAD_W-1:0]  payload;
 
+  logic                  start_wrap;
+  logic                  start_refused;
   logic [AXI_ADDR_W-1:0] start_address;
   logic [11:0]           start_region;
   logic [6:0]            line_span;
@@ -53,6 +55,11 @@ module burst_split
   logic                  advance;
 
   // BURST LOAD
+  // Burst type 3, sizes above 5 and WRAP of other than 2, 4, 8 or 16 beats are refused like FIXED.
+  assign start_wrap = (in_burst == BURST_WRAP)
+                      & ((in_len == 8'd1) | (in_len == 8'd3) | (in_len == 8'd7) | (in_len == 8'd15));
+  assign start_refused = (~start_wrap & (in_burst != BURST_INCR)) | (in_size > 3'd5);
+
   always_comb begin
     start_address = in_addr;
     for (int b = 0; b < 6; b++) begin
@@ -108,8 +115,8 @@ module burst_split
       address <= start_address;
       left <= {1'b0, in_len} + 9'd1;
       size <= (in_size > 3'd5) ? 3'd5 : in_size;
-      fixed <= (in_burst == BURST_FIXED);
-      wrap <= (in_burst == BURST_WRAP);
+      fixed <= start_refused;
+      wrap <= start_wrap & ~start_refused;
       region <= start_region;
       payload <= in_payload;
     end else if (advance) begin

@@ -125,7 +125,7 @@ module rob_assembler
     for (int p = 0; p < 3; p++) begin
       read_ok[p] = head_valid && head_arrived[p] && !head_filled[p] && !head_pending[p]
                 && !copy_now[p]
-                && !(dfi_valid && dfi_beat[1:0] == head_tag[p][1:0]);
+                && !(dfi_valid && dfi_beat[1:0] == 2'(head_tag[p]));
     end
     read_pick[0] = read_ok[0];
     read_pick[1] = read_ok[1] && !read_ok[0];
