@@ -1532,14 +1532,18 @@ module ibecc_tb;
     settle("corrected old lines");
 
     // uncorrectable old line: SLVERR, line not written, later read SLVERR
+    // Lines 151 and 152 are preloaded here too, before any read of their neighbours: a read of line
+    // 150 leaves burst 0xAB as the sharing candidate, and a later preload of line 151 would change
+    // DRAM under the held copy, which no write of the engine ever does.
     preload_vector(150, uncorrectable_vector(0));
+    preload_vector(151, uncorrectable_vector(1));
+    preload_vector(152, uncorrectable_vector(2));
     write_line(150, shadow::random_line(), {32'd0, 32'hFFFF_FFFF});
     settle("uncorrectable read-modify-write");
     read_line(150);
     settle("read of uncorrectable line");
 
     // memset in halves, one after the other: both refused
-    preload_vector(151, uncorrectable_vector(1));
     first = line_write(151, shadow::random_line(), {32'd0, 32'hFFFF_FFFF});
     issue(first);
     wait_done(first, "first half");
@@ -1549,7 +1553,6 @@ module ibecc_tb;
     settle("read after memset refused");
 
     // memset in halves while the old line is held: the slot fills and both halves are taken
-    preload_vector(152, uncorrectable_vector(2));
     sch_ready_pct = 0;
     data = shadow::random_line();
     first = line_write(152, data, {32'd0, 32'hFFFF_FFFF});
@@ -2217,11 +2220,13 @@ module ibecc_tb;
     settle("read after write");
 
     // R3: reads of a line whose read-modify-write failed
+    // Both lines are preloaded before the first read, which leaves line 401's first burst held as
+    // the sharing candidate.
     preload_vector(400, uncorrectable_vector(0));
+    preload_vector(401, uncorrectable_vector(1));
     write_line(400, shadow::random_line(), {32'd0, 32'hFFFF_FFFF});
     read_line(400);
     settle("read right behind a failed read-modify-write");
-    preload_vector(401, uncorrectable_vector(1));
     t = line_write(401, shadow::random_line(), {32'hFFFF_0000, 32'd0});
     issue(t);
     wait_done(t, "failed read-modify-write");
