@@ -2,10 +2,10 @@ SHELL := /bin/bash
 CONFIG := signoff/ibecc.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci check-model bench-fast function early floorplan-check model signoff views clean
+.PHONY: ci check-model function early xprop-rtl model signoff views clean
 
 # CI
-ci: check-model function place early floorplan-check
+ci: check-model function xprop-rtl flow-ci early
 
 check-model:
 	python3 model/test_model.py
@@ -13,22 +13,25 @@ check-model:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
+xprop-rtl:
+	$(MAKE) --no-print-directory xprop
+
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
-
-floorplan-check: place
-	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
 # PROTOCOL MODELS
 model:
 	$(MAKE) -C model model
 
-# FLOW
+# FLOW AND OWN CHECKS
 include flow/flow.mk
+include scripts/checks.mk
 
 # SIGN-OFF
-signoff: final views
+signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_FINAL_NETLIST) XPROP_STITCHED=1
+	$(MAKE) --no-print-directory scan-shift own-checks
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/checks

@@ -169,3 +169,18 @@ that covers it. Bench runs are selected with ``test=NAME``.
      - R buffer of R_LINES = 6 lines. The credit loop of 10 to 11 cycles at
        2.25 cycles a line needs 5, and the sixth covers a bank conflict.
      - ``test=workload`` (``read_cycles_per_8_lines``)
+   * - R21
+     - Found by the pipeline model. A write to a shared burst waits with
+       ready low and is accepted inside the request window of a read of the
+       neighbour, just after a full write of that neighbour was encoded. A
+       merge decided at acceptance takes in the new neighbour, and the read
+       gets one new and one old burst.
+     - high
+     - A neighbour whose read is inside its request window is not merged.
+       Write staging has no logic of its own for this rule. It rests on the
+       request port, which holds a write to any burst of a line from that
+       line's sharing decision or first read request until its last read
+       request is accepted. That this closes the case in the RTL is not
+       shown yet.
+     - model check (``pipeline``), ``test=hazards`` (40 timings of the
+       shared-burst race); listed as open
