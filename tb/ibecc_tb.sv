@@ -1211,6 +1211,17 @@ module ibecc_tb;
     return t;
   endfunction
 
+  function automatic txn long_write(bit [33:0] address, int len, int size, bit random_strobes);
+    txn t;
+    t = shadow::make(1'b1, address, len, size, INCR);
+    for (int i = 0; i <= len; i++) begin
+      t.wdata[i] = {8{$urandom}};
+      t.wstrb[i] = random_strobes ? $urandom : '1;
+    end
+    shadow::finish_write(t);
+    return t;
+  endfunction
+
   function automatic txn wrap_txn(bit write, bit [27:0] line, int len, int start_beat);
     txn t;
     bit [33:0] base;
@@ -1355,7 +1366,10 @@ module ibecc_tb;
     read_span(384, 48, 8);
     wait_master("corrected reads");
     record_r = 1'b0;
-    figure("corrected_cycles_per_line", per_lines(r_times, 8, 40, 2, 1));
+    value = per_lines(r_times, 8, 40, 2, 1);
+    figure("corrected_cycles_per_line", value);
+    if (value > real'(72 / SPEC_CHIEN_POSITIONS > 8 ? 72 / SPEC_CHIEN_POSITIONS : 8))
+      fail($sformatf("corrected reads take %0.2f cycles per line, more than max(8, 72/P)", value));
     settle("corrected reads");
 
     // mixed traffic
@@ -1381,6 +1395,9 @@ module ibecc_tb;
     int v;
     bit [31:0] data;
     bit error;
+    bit [27:0] high_lines[2] = '{28'h9A5_A5A5, 28'h65A_5A5A};
+    bit [31:0] logged;
+    int log_samples;
     corrected = 0;
     uncorrectable = 0;
     bytes = 0;
@@ -1442,6 +1459,72 @@ module ibecc_tb;
     if (error || (data & 32'hC000_0007) != 32'hC000_0000)
       fail($sformatf("LAST_ERROR_INFO %08x after uncorrectable line %0d", data, v));
     ring_expect(5, 32'(v), "LAST_ERROR_LINE uncorrectable");
+
+    // error log at line numbers with every bit set in one of them
+    foreach (high_lines[i]) begin
+      shadow::preload_random(high_lines[i], 1);
+      preload_vector(high_lines[i] + 1, uncorrectable_vector(6 + i));
+      shadow::inject_correctable(high_lines[i], 1 + i, 0, 72);
+      ring_write(6, 0);
+      read_line(high_lines[i]);
+      settle("log at a high line");
+      ring_read(6, data, error);
+      if (error || (data & 32'hC000_0007) != 32'h8000_0000 + 32'(1 + i))
+        fail($sformatf("LAST_ERROR_INFO %08x after line %07x with %0d bytes corrected", data, high_lines[i], 1 + i));
+      ring_expect(5, 32'(high_lines[i]), "LAST_ERROR_LINE of a high line");
+
+      ring_write(6, 0);
+      issue(shadow::make(1'b0, {high_lines[i] + 28'd1, 6'd32}, 0, 5, INCR));
+      settle("log uncorrectable at a high line");
+      ring_read(6, data, error);
+      if (error || (data & 32'hC000_0007) != 32'hC000_0000)
+        fail($sformatf("LAST_ERROR_INFO %08x after uncorrectable line %07x", data, high_lines[i] + 1));
+      ring_expect(5, 32'(high_lines[i] + 1), "LAST_ERROR_LINE of an uncorrectable high line");
+
+      shadow::inject_correctable(high_lines[i], 2, 0, 72);
+      ring_write(6, 0);
+      write_line(high_lines[i], shadow::random_line(), {32'hFFFF_FFFF, 32'h0000_FFFF});
+      settle("log old line at a high line");
+      ring_expect(5, 32'(high_lines[i]), "LAST_ERROR_LINE of a high old line");
+      read_line(high_lines[i]);
+      settle("read back at a high line");
+    end
+
+    // log samples from a stream of corrected lines
+    // Single-line reads come 11 to 25 cycles apart, 18 on average, so that many codewords wait in
+    // the correction path for the search, each for a different time. The log is cleared over and
+    // over, and each line it then holds must be one of the stream with its own count of corrected bytes.
+    scheduler_fast();
+    shadow::preload_random(1024, 96);
+    for (int n = 0; n < 96; n++) shadow::inject_correctable(28'(1024 + n), 1 + n % 4, 0, 72);
+    log_samples = 0;
+    fork
+      begin
+        traffic_running = 1'b1;
+        for (int n = 0; n < 288; n++) begin
+          throttle(4);
+          read_line(28'(1024 + (5 * n) % 96));
+          cycles(n % 2 ? 25 - n / 2 % 7 : 11 + n / 2 % 7);
+        end
+        wait_master("stream of corrected lines");
+        traffic_running = 1'b0;
+      end
+      begin
+        while (traffic_running) begin
+          ring_write(6, 0);
+          ring_read(6, data, error);
+          if (!error && data[31]) begin
+            ring_read(5, logged, error);
+            log_samples++;
+            if (error || logged < 1024 || logged >= 1024 + 96 || data[30] || data[2:0] != 3'(1 + logged % 4))
+              fail($sformatf("log holds line %07x with info %08x during a stream of corrected lines 400 to 45f",
+                             logged, data));
+          end
+        end
+      end
+    join
+    settle("stream of corrected lines");
+    if (log_samples < 8) fail($sformatf("only %0d log samples during a stream of corrected lines", log_samples));
 
     // errors in data and check bytes of lines the engine wrote
     scheduler_fast();
@@ -1662,8 +1745,36 @@ module ibecc_tb;
     settle("fixed");
     if (rd_req_count != reads || wr_req_count != writes)
       fail($sformatf("FIXED bursts made %0d reads and %0d writes to DRAM", rd_req_count - reads, wr_req_count - writes));
+
+    // bursts of more than 64 beats inside one 4 KiB page
+    shadow::preload_random(320, 64);
+    shadow::preload_random(400, 32);
+    issue(shadow::make(1'b0, {28'd320, 6'd0}, 127, 5, INCR));
+    issue(shadow::make(1'b0, {28'd400, 6'd0}, 255, 2, INCR));
+    issue(shadow::make(1'b0, {28'd420, 6'd7}, 255, 0, INCR));
+    issue(long_write({28'd448, 6'd0}, 127, 5, 1'b0));
+    issue(long_write({28'd416, 6'd0}, 255, 2, 1'b1));
+    issue(shadow::make(1'b0, {28'd448, 6'd0}, 127, 5, INCR));
+    issue(shadow::make(1'b0, {28'd416, 6'd4}, 254, 2, INCR));
+    settle("long bursts");
+
     read_all("narrow read back");
     check_dram("narrow_wrap");
+
+    // INCR bursts that cross 4 KiB continue into the next page
+    shadow::preload_random(576, 64);
+    issue(shadow::make(1'b0, {28'd511, 6'd0}, 255, 5, INCR));
+    issue(shadow::make(1'b0, {28'd639, 6'd32}, 3, 5, INCR));
+    issue(long_write({28'd575, 6'd32}, 2, 5, 1'b0));
+    issue(shadow::make(1'b0, {28'd575, 6'd0}, 5, 5, INCR));
+    issue(shadow::make(1'b0, {28'd767, 6'd60}, 3, 2, INCR));
+    settle("bursts across 4 KiB");
+    read_span(511, 2, 2);
+    read_span(575, 3, 3);
+    read_span(638, 4, 4);
+    read_span(767, 2, 2);
+    settle("read back across 4 KiB");
+    check_dram("narrow_wrap across 4 KiB");
   endtask
 
   // BACKPRESSURE
@@ -1834,6 +1945,10 @@ module ibecc_tb;
     if (!error || data != RESET_ERROR_VALUE)
       fail($sformatf("ring read of LAST_ERROR_INFO in core reset: error %0d data %08x", error, data));
     ring_expect(0, ID_VALUE, "ID in core reset");
+    ring_behind_traffic(1'b0, 2, 1'b1, RESET_ERROR_VALUE);
+    ring_behind_traffic(1'b1, 4, 1'b1, RESET_ERROR_VALUE, 12, 1'b1);
+    ring_behind_traffic(1'b1, 1, 1'b1, RESET_ERROR_VALUE, 0, 1'b1);
+    ring_behind_traffic(1'b0, 0, 1'b0, ID_VALUE, 12);
     rst_n = 1'b1;
     ring_cycles(20);
     ring_expect(1, 1, "CONTROL after core reset");
@@ -1939,6 +2054,34 @@ module ibecc_tb;
     end
   endtask
 
+  // One request followed by a train of packets, so that the response waits for an empty slot.
+  // With busy set a second request to this node follows the first and must come back unchanged.
+  task automatic ring_behind_traffic(input bit write, input bit [4:0] address, input bit error,
+                                     input bit [31:0] data, input int train = 30, input bit busy = 1'b0);
+    bit [47:0] expected;
+    bit [47:0] second;
+    int waited;
+    expected = {1'b1, write, error, ring_node_id, address, data};
+    second = {2'b00, 1'b0, ring_node_id, 5'd0, 32'd0};
+    ring_rx.delete();
+    ring_back.delete();
+    ring_tx.push_back({1'b0, write, 1'b0, ring_node_id, address, write ? 32'h5A5A_0000 : 32'd0});
+    if (busy) ring_tx.push_back(second);
+    for (int n = 0; n < train; n++) ring_tx.push_back(foreign_packet());
+    while (ring_tx.size() != 0) @(posedge ring_clk);
+    waited = 0;
+    while (ring_rx.size() == 0 && waited < 60) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_rx.size() == 0) fail($sformatf("no response to register %0d after %0d packets", address, train));
+    else if (ring_rx[0] != expected)
+      fail($sformatf("response %012x to register %0d after %0d packets, expected %012x", ring_rx[0], address, train,
+                     expected));
+    if (busy && (ring_back.size() != 1 || ring_back[0] != second))
+      fail($sformatf("request behind register %0d not passed on unchanged (%0d seen)", address, ring_back.size()));
+  endtask
+
   task automatic test_ring();
     bit [31:0] data;
     bit error;
@@ -2004,6 +2147,11 @@ module ibecc_tb;
     if (ring_rx.size() == 0) fail("no response after a full ring");
     else if (ring_rx[0][31:0] != 32'h3333 || ring_rx[0][36:32] != 5'd4)
       fail($sformatf("response %012x after a full ring", ring_rx[0]));
+    ring_behind_traffic(1'b0, 3, 1'b0, 32'h2222);
+    ring_behind_traffic(1'b0, 9, 1'b1, 32'h0);
+    ring_behind_traffic(1'b1, 30, 1'b1, 32'h0);
+    ring_behind_traffic(1'b1, 5, 1'b0, 32'h0);
+    ring_behind_traffic(1'b0, 0, 1'b0, ID_VALUE);
 
     // a second request while the first is served comes back unchanged
     ring_rx.delete();
@@ -2020,7 +2168,15 @@ module ibecc_tb;
     if (ring_back.size() != 1 || ring_back[0] != second) fail("request to a busy node not passed on unchanged");
     if (ring_rx.size() == 0 || ring_rx[0][31:0] != 32'h1111 || ring_rx[0][36:32] != 5'd2)
       fail("first request of two not answered");
+    else if (ring_rx[0][47:45] != 3'b100 || ring_rx[0][44:37] != ring_node_id)
+      fail($sformatf("first request of two answered %012x", ring_rx[0]));
     ring_expect(3, 32'h2222, "UNCORRECTABLE_LINES after a bounce");
+    for (int train = 0; train < 24; train += 6) begin
+      ring_behind_traffic(1'b0, 2, 1'b0, 32'h1111, train, 1'b1);
+      ring_behind_traffic(1'b0, 5'(12 + train), 1'b1, 32'h0, train, 1'b1);
+      ring_behind_traffic(1'b1, 5'(7 + train), 1'b1, 32'h0, train, 1'b1);
+      ring_behind_traffic(1'b0, 0, 1'b0, ID_VALUE, train, 1'b1);
+    end
 
     // saturation
     for (int n = 0; n < 2; n++) shadow::inject_correctable(28'(n), 2, 0, 72);
@@ -2289,6 +2445,7 @@ module ibecc_tb;
         cycles(10);
       end
     figure("clean_read_latency", real'(worst));
+    if (worst > 8) fail($sformatf("clean read latency %0d cycles, more than 8", worst));
     settle("latency");
   endtask
 
