@@ -50,7 +50,7 @@ module burst_split
   logic                  wrap_in_line;
   logic [8:0]            count;
   logic [11:0]           step;
-  logic [11:0]           sum;
+  logic [12:0]           sum;          // carry out of bit 11 moves an INCR burst into the next page
   logic [11:0]           next_low;
   logic                  advance;
 
@@ -85,8 +85,8 @@ module burst_split
 
   // NEXT ADDRESS
   assign step = 12'(count) << size;
-  assign sum = address[11:0] + step;
-  assign next_low = wrap ? ((address[11:0] & ~region) | (sum & region)) : sum;
+  assign sum = {1'b0, address[11:0]} + {1'b0, step};
+  assign next_low = wrap ? ((address[11:0] & ~region) | (sum[11:0] & region)) : sum[11:0];
 
   assign acc_valid = active;
   assign acc_line = address[AXI_ADDR_W-1:6];
@@ -121,6 +121,9 @@ module burst_split
       payload <= in_payload;
     end else if (advance) begin
       address[11:0] <= next_low;
+      if (!wrap && sum[12]) begin
+        address[AXI_ADDR_W-1:12] <= address[AXI_ADDR_W-1:12] + 1'b1;
+      end
       left <= left - count;
     end
   end
