@@ -1,0 +1,101 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# MODE
+# Shift mode: reset synchronizers are bypassed and every clock gate is open.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift mode: every scan flop takes its SI input.
+set_case_analysis 1 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# AXI
+# Functional ports keep their functional budgets while the chains shift.
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$core -max 480 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 480 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# SCHEDULER
+set sch_inputs [get_ports -filter "direction == input" sch_*]
+set sch_outputs [get_ports -filter "direction == output" sch_*]
+set_input_delay {*}$core -max 355 $sch_inputs
+set_input_delay {*}$core -min 0 $sch_inputs
+set_output_delay {*}$core -max 355 $sch_outputs
+set_output_delay {*}$core -min 0 $sch_outputs
+
+# DFI
+set dfi_inputs [get_ports -filter "direction == input" dfi_*]
+set dfi_outputs [get_ports -filter "direction == output" dfi_*]
+set_input_delay {*}$core -max 400 $dfi_inputs
+set_input_delay {*}$core -min 0 $dfi_inputs
+set_output_delay {*}$core -max 400 $dfi_outputs
+set_output_delay {*}$core -min 0 $dfi_outputs
+
+# REGISTER RING
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring -max 2500 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 2500 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# SCAN
+# The tester drives and samples the chains with 40% of the shift period on each side.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set scan_ring_inputs [get_ports {scan_in[14] scan_in[15]}]
+set scan_ring_outputs [get_ports {scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 4000 $scan_core_inputs
+set_input_delay {*}$core -min 0 $scan_core_inputs
+set_output_delay {*}$core -max 4000 $scan_core_outputs
+set_output_delay {*}$core -min 0 $scan_core_outputs
+set_input_delay {*}$ring -max 4000 $scan_ring_inputs
+set_input_delay {*}$ring -min 0 $scan_ring_inputs
+set_output_delay {*}$ring -max 4000 $scan_ring_outputs
+set_output_delay {*}$ring -min 0 $scan_ring_outputs
+
+# RESETS AND STRAPS
+# The reset synchronizers are bypassed in this mode, so the tester drives rst_n
+# and ring_rst_n straight into the reset registers like any other input.
+set_input_delay {*}$core -max 4000 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+# ring_node_id is a strap that is static while the block runs. It is bounded
+# to one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_node_id[*]]
+# The strap never changes while the ring runs, so it has no hold requirement.
+set_false_path -hold -from [get_ports ring_node_id[*]]
+
+# CLOCK CROSSINGS
+# Both clocks run at 100 MHz from one tester timing set while shifting, but
+# the chains never cross between them. Functional crossings stay bounded to
+# one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The held data of a core to ring crossing cannot race its own capture edge.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Ring to core: the same bound in the other direction.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The held data of a ring to core crossing cannot race its own capture edge.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

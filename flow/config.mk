@@ -1,0 +1,61 @@
+DESIGN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(DESIGN_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = ibecc
+export DESIGN_NICKNAME = ibecc
+export WORK_HOME ?= $(DESIGN_ROOT)/build/flow
+export FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan
+
+# SOURCES
+RTL_PACKAGE = $(DESIGN_ROOT)/rtl/ibecc_pkg.sv
+export VERILOG_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(DESIGN_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(DESIGN_ROOT)/constraints/func.sdc
+export IBECC_SDC = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# SYNTHESIS
+# The stock adder map (FAx1, HAxp5) and ABC inside the coarse pass gave
+# slow carry chains on this kit, so both are left out.
+export CORNER = WC
+export ASAP7_USE_VT = RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export SYNTH_HIERARCHICAL = 0
+# Queues of up to 64 x 77 bits are kept in flops by design; the flow's
+# guard against arrays that should be macros stops at 4096 bits.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# TIMING CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/lib/fakeram7_64x256_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# FLOORPLAN
+-include $(FLOORPLAN_DIR)/geometry.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+

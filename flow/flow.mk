@@ -1,0 +1,113 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/ibecc/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/ibecc/base
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Eight threads for every stage, never more. The platform overwrites
+# DONT_USE_CELLS, so it is given on the command line; DFFHQx4 has no scan twin.
+FLOW_THREADS = 8
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOORPLAN_WIDTH ?=
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_PYTHON = $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -python -exit
+
+# STAGE HASHES
+# A stage is redone when the content of its inputs changes. Each stamp is
+# named by a hash of the stage's own inputs and of the stage before it.
+stage_hash = $(shell { printf '%s\n' '$(1)'; cat $(sort $(2)) /dev/null; } | sha256sum | cut -c1-16)
+
+RTL_SOURCES := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+FAKERAM_FAST = $(FLOW_BUILD)/lib/fakeram7_64x256_fast.lib
+
+SYNTH_SETTINGS := $(shell grep -E '^(export +)?(VERILOG_FILES|SYNTH_|ABC_|ADDER_|CORNER |ASAP7_USE_VT|SDC_FILE|ADDITIONAL_)' \
+	$(FLOW_ROOT)/flow/config.mk)
+SYNTH_HASH := $(call stage_hash,$(FLOW_DONT_USE) $(SYNTH_SETTINGS),$(RTL_SOURCES) $(FLOW_ROOT)/constraints/func.sdc)
+FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH) $(FLOORPLAN_WIDTH),$(addprefix $(FLOW_ROOT)/, \
+	flow/config.mk flow/floorplan.py floorplan/scheduler_pins.txt flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+	flow/scan_swap.tcl flow/parasitics.tcl))
+PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),$(FLOW_ROOT)/flow/scan_stitch.tcl)
+DETAIL_PLACE_HASH := $(call stage_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/resize_post.tcl)
+CTS_HASH := $(call stage_hash,$(DETAIL_PLACE_HASH),$(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl)
+ROUTE_HASH := $(call stage_hash,$(CTS_HASH),)
+FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),)
+
+define stage_done
+	rm -f $(FLOW_STAMPS)/$(1)-*
+	touch $(FLOW_STAMPS)/$(1)-$(2)
+endef
+
+.PHONY: synth floorplan place detail_place cts route final flow-ci flow-clean
+
+synth: $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
+floorplan: $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
+place: $(FLOW_STAMPS)/place-$(PLACE_HASH)
+detail_place: $(FLOW_STAMPS)/detail_place-$(DETAIL_PLACE_HASH)
+cts: $(FLOW_STAMPS)/cts-$(CTS_HASH)
+route: $(FLOW_STAMPS)/route-$(ROUTE_HASH)
+final: $(FLOW_STAMPS)/final-$(FINAL_HASH)
+
+# RUN-TIME VIEWS
+# Both corners read the macro's only Liberty view, which OpenSTA refuses to
+# load twice under one library name.
+$(FAKERAM_FAST): $(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+	mkdir -p $(dir $@)
+	sed 's/^library *( *fakeram7_64x256 *)/library(fakeram7_64x256_fast)/' $< > $@
+
+# SYNTHESIS
+$(FLOW_STAMPS)/synth-$(SYNTH_HASH): | $(FAKERAM_FAST)
+	mkdir -p $(FLOW_STAMPS)
+	rm -f $(FLOW_RESULTS)/1_* $(FLOW_STAMPS)/*
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call stage_done,synth,$(SYNTH_HASH))
+
+# FLOORPLAN
+# FLOORPLAN_WIDTH=320 gives the trial outline; left empty, the outline is
+# sized from the synthesized area.
+$(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
+	python3 $(FLOW_ROOT)/flow/floorplan.py geometry --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+		$(if $(FLOORPLAN_WIDTH),--width $(FLOORPLAN_WIDTH),--stat $(FLOW_REPORTS)/synth_stat.txt \
+		--macro-liberty $(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x256.lib) \
+		--scheduler-pins $(FLOW_ROOT)/floorplan/scheduler_pins.txt --out $(FLOW_BUILD)/floorplan
+	$(ORFS) do-floorplan
+	$(ORFS_PYTHON) $(FLOW_ROOT)/flow/floorplan.py sources --odb $(FLOW_RESULTS)/2_floorplan.odb \
+		--out $(FLOW_BUILD)/floorplan/power_sources.toml
+	$(call stage_done,floorplan,$(FLOORPLAN_HASH))
+
+# PLACEMENT
+# place ends after global placement, where CI stops; detail_place goes on
+# through repair and legalization.
+$(FLOW_STAMPS)/place-$(PLACE_HASH): | $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call stage_done,place,$(PLACE_HASH))
+
+$(FLOW_STAMPS)/detail_place-$(DETAIL_PLACE_HASH): | $(FLOW_STAMPS)/place-$(PLACE_HASH)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call stage_done,detail_place,$(DETAIL_PLACE_HASH))
+
+# CLOCK TREE
+$(FLOW_STAMPS)/cts-$(CTS_HASH): | $(FLOW_STAMPS)/detail_place-$(DETAIL_PLACE_HASH)
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call stage_done,cts,$(CTS_HASH))
+
+# ROUTING
+$(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_done,route,$(ROUTE_HASH))
+
+$(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call stage_done,final,$(FINAL_HASH))
+
+# CI
+flow-ci: place
+	$(FLOW_ROOT)/scripts/flow_ci_check.sh $(PLACED_ODB)
+	FLOW_BUILD=$(FLOW_BUILD) python3 $(FLOW_ROOT)/scripts/check_floorplan.py $(PLACED_ODB)
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,10 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on
+# M5 and above with about 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# The platform leaves M8 and M9 without resistance, which stops the grid
+# analysis (PSM-0021). Values are the extraction rules' own.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
