@@ -98,6 +98,7 @@ module write_staging
   logic [63:0]             buffer_strobe [2];
   logic                    buffer_used [2];
   logic                    buffer_draining [2];       // image beat 1 of the last line pending
+  logic                    first_written [2];         // image beat 0 of the draining line written
   logic [1:0]              buffer_fill [2];           // accesses still sending beats
   logic [1:0]              buffer_writes [2];         // accesses merged into the line
   logic [2:0]              buffer_btag [2][2];
@@ -235,7 +236,8 @@ module write_staging
   logic                    beat_bank;
 
   assign access_space = (access_used != 3'd4);
-  assign wbeat_ready = (access_used != 3'd0) & ~buffer_draining[beat_bank];
+  assign wbeat_ready = (access_used != 3'd0)
+                       & (~buffer_draining[beat_bank] | (first_written[beat_bank] & ~wbeat_half));
   assign beat_take = wbeat_valid & wbeat_ready;
   assign beat_bank = access_bank[access_head];
   assign access_pop = beat_take & wbeat_last;
@@ -263,12 +265,14 @@ module write_staging
   end
 
   // BANK ACCESS SCHEDULE
-  // A line is written as three image beats. Beats 0 and 1 go to the bank while the encoder
-  // takes the two halves. The line moves to the tail register with image beat 0, so the next
-  // line can be placed at once. Its beats wait until image beat 1 has left the buffer, and
-  // image beat 2, which holds the check bytes, is written from the tail.
+  // A line is written as three image beats. When it is complete its header moves to the tail
+  // register and the encoder takes its two halves in the next two cycles, whatever the bank
+  // does, so a DFI read never holds the encoder or delays the check bytes. Image beats 0 and 1
+  // follow whenever the bank is free of DFI reads. A beat of the next line may enter half 0 once
+  // image beat 0 is written and half 1 once image beat 1 is written. Image beat 2, which holds
+  // the check bytes, is written from the tail.
   logic                    bank_read [2];             // DFI fetch owns the bank this cycle
-  logic                    encoder_busy;              // half 0 of a line is in the encoder
+  logic                    encoder_busy;              // half 1 of a line enters the encoder
   logic                    encoder_bank;
   logic                    tail_valid [2];
   logic                    tail_checked [2];
@@ -301,15 +305,15 @@ module write_staging
                     & ~bank_read[1] & queue_space & ~image_tail[0];
 
     for (int b = 0; b < 2; b++) begin
-      image_second[b] = encoder_busy & (encoder_bank == 1'(b)) & buffer_draining[b] & ~bank_read[b];
-      first_ready[b] = buffer_complete[b] & buffer_full[b] & ~encoder_busy & ~bank_read[b]
-                       & ~tail_valid[b];
+      first_ready[b] = buffer_complete[b] & buffer_full[b] & ~encoder_busy & ~tail_valid[b];
     end
     first_pick = first_ready[1] & (~first_ready[0] | buffer_older);
-    image_first[0] = first_ready[0] & ~first_pick;
-    image_first[1] = first_ready[1] & first_pick;
+    encode_start[0] = first_ready[0] & ~first_pick;
+    encode_start[1] = first_ready[1] & first_pick;
+
     for (int b = 0; b < 2; b++) begin
-      encode_start[b] = image_first[b];
+      image_first[b] = (encode_start[b] | (buffer_draining[b] & ~first_written[b])) & ~bank_read[b];
+      image_second[b] = buffer_draining[b] & first_written[b] & ~bank_read[b];
     end
   end
 
@@ -319,9 +323,9 @@ module write_staging
   logic                    encoder_in_bank;
   logic                    encode_end;
 
-  assign encode_end = image_second[0] | image_second[1];
-  assign encoder_in_valid = image_first[0] | image_first[1] | encode_end;
-  assign encoder_in_bank = encode_end ? encoder_bank : image_first[1];
+  assign encode_end = encoder_busy;
+  assign encoder_in_valid = encode_start[0] | encode_start[1] | encode_end;
+  assign encoder_in_bank = encode_end ? encoder_bank : encode_start[1];
   assign encoder_in_data = buffer_data[encoder_in_bank][encode_end];
 
   rs_encoder encoder (
@@ -342,19 +346,15 @@ module write_staging
       check_pipe_valid[0] <= 1'b0;
       check_pipe_valid[1] <= 1'b0;
     end else begin
-      if (image_first[0] || image_first[1]) begin
-        encoder_busy <= 1'b1;
-      end else if (encode_end) begin
-        encoder_busy <= 1'b0;
-      end
+      encoder_busy <= encode_start[0] | encode_start[1];
       check_pipe_valid[0] <= encode_end;
       check_pipe_valid[1] <= check_pipe_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (image_first[0] || image_first[1]) begin
-      encoder_bank <= image_first[1];
+    if (encode_start[0] || encode_start[1]) begin
+      encoder_bank <= encode_start[1];
     end
     check_pipe_bank[0] <= encoder_bank;
     check_pipe_bank[1] <= check_pipe_bank[0];
@@ -362,28 +362,38 @@ module write_staging
 
   // IMAGE BEATS
   // Codeword word i sits at window word i + q with q = k mod 4, so image beat j takes words
-  // 4j - q to 4j + 3 - q of the line. Beat 0 shifts half 0 in behind zeros, beat 1 shifts half 1
-  // in behind the top of half 0.
+  // 4j - q to 4j + 3 - q of the line. Each of the first two image beats shifts one half up by q
+  // words, and the q words shifted out wait in the tail register for the next image beat.
+  // Image beat 0 starts with zeros, image beat 1 with the top of half 0.
   logic [255:0]            image_data [2];
   logic [255:0]            shift_data [2];
+  logic [63:0]             shift_out [2][4];
+  logic [1:0]              shift_offset [2];
+  logic                    image_two [2];             // image beat 1, else image beat 0
   logic [5:0]              image_addr [2];
   logic                    image_write [2];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [63:0] joined [8];
-      logic [1:0]  offset;
-      offset = buffer_draining[b] ? tail_offset[b] : buffer_pos[b][1:0];
+      image_two[b] = buffer_draining[b] & first_written[b];
+      shift_offset[b] = buffer_draining[b] ? tail_offset[b] : buffer_pos[b][1:0];
       for (int p = 0; p < 4; p++) begin
-        joined[4 + p] = buffer_data[b][buffer_draining[b]][64*p +: 64];
-        joined[p] = buffer_draining[b] ? buffer_data[b][0][64*p +: 64] : 64'd0;
+        joined[4 + p] = buffer_data[b][image_two[b]][64*p +: 64];
+        joined[p] = image_two[b] ? tail_word[b][p] : 64'd0;
       end
       for (int p = 0; p < 4; p++) begin
-        case (offset)
+        case (shift_offset[b])
           2'd0: shift_data[b][64*p +: 64] = joined[4 + p];
-          2'd1: shift_data[b][64*p +: 64] = joined[3 + p];
-          2'd2: shift_data[b][64*p +: 64] = joined[2 + p];
-          default: shift_data[b][64*p +: 64] = joined[1 + p];
+          2'd1: shift_data[b][64*p +: 64] = (p < 1) ? joined[p] : joined[3 + p];
+          2'd2: shift_data[b][64*p +: 64] = (p < 2) ? joined[p] : joined[2 + p];
+          default: shift_data[b][64*p +: 64] = (p < 3) ? joined[p] : joined[1 + p];
+        endcase
+        case (shift_offset[b])
+          2'd0: shift_out[b][p] = 64'd0;
+          2'd1: shift_out[b][p] = (p < 1) ? joined[7 + p] : 64'd0;
+          2'd2: shift_out[b][p] = (p < 2) ? joined[6 + p] : 64'd0;
+          default: shift_out[b][p] = (p < 3) ? joined[5 + p] : 64'd0;
         endcase
       end
       image_write[b] = image_first[b] | image_second[b] | image_tail[b];
@@ -396,8 +406,11 @@ module write_staging
             image_data[b][64*p +: 64] = tail_word[b][p];
           end
         end
-      end else if (buffer_draining[b]) begin
+      end else if (image_two[b]) begin
         image_addr[b] = slot_word(tail_slot[b]) + 6'd1;
+        image_data[b] = shift_data[b];
+      end else if (buffer_draining[b]) begin
+        image_addr[b] = slot_word(tail_slot[b]);
         image_data[b] = shift_data[b];
       end else begin
         image_addr[b] = slot_word(buffer_slot[b]);
@@ -407,56 +420,31 @@ module write_staging
   end
 
   // TAIL REGISTERS
-  // Image beat 2 starts with the top q words of half 1.
-  logic [63:0]             tail_load [2][4];
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      tail_load[b][3] = 64'd0;
-      case (tail_offset[b])
-        2'd1: begin
-          tail_load[b][0] = buffer_data[b][1][64*3 +: 64];
-          tail_load[b][1] = 64'd0;
-          tail_load[b][2] = 64'd0;
-        end
-        2'd2: begin
-          tail_load[b][0] = buffer_data[b][1][64*2 +: 64];
-          tail_load[b][1] = buffer_data[b][1][64*3 +: 64];
-          tail_load[b][2] = 64'd0;
-        end
-        2'd3: begin
-          tail_load[b][0] = buffer_data[b][1][64*1 +: 64];
-          tail_load[b][1] = buffer_data[b][1][64*2 +: 64];
-          tail_load[b][2] = buffer_data[b][1][64*3 +: 64];
-        end
-        default: begin
-          tail_load[b][0] = 64'd0;
-          tail_load[b][1] = 64'd0;
-          tail_load[b][2] = 64'd0;
-        end
-      endcase
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (rst) begin
         tail_valid[b] <= 1'b0;
         buffer_draining[b] <= 1'b0;
+        first_written[b] <= 1'b0;
       end else begin
-        if (image_first[b]) begin
+        if (encode_start[b]) begin
           tail_valid[b] <= 1'b1;
         end else if (image_tail[b]) begin
           tail_valid[b] <= 1'b0;
         end
-        if (image_first[b]) begin
+        if (encode_start[b]) begin
           buffer_draining[b] <= 1'b1;
         end else if (image_second[b]) begin
           buffer_draining[b] <= 1'b0;
         end
+        if (image_first[b]) begin
+          first_written[b] <= 1'b1;
+        end else if (encode_start[b]) begin
+          first_written[b] <= 1'b0;
+        end
       end
 
-      if (image_first[b]) begin
+      if (encode_start[b]) begin
         tail_offset[b] <= buffer_pos[b][1:0];
         tail_slot[b] <= buffer_slot[b];
         tail_pos[b] <= buffer_pos[b];
@@ -466,17 +454,18 @@ module write_staging
         tail_two[b] <= (buffer_writes[b] == 2'd2);
       end
 
-      if (image_second[b]) begin
+      // The check bytes can arrive before image beat 0 or 1 when DFI reads hold the bank, so
+      // word q is written only by the encoder.
+      if (encode_start[b]) begin
         tail_checked[b] <= 1'b0;
-        for (int p = 0; p < 4; p++) begin
-          tail_word[b][p] <= tail_load[b][p];
-        end
-      end else if (check_here[b] && tail_valid[b] && !tail_checked[b]) begin
+      end else if (check_here[b] && tail_valid[b]) begin
         tail_checked[b] <= 1'b1;
-        for (int p = 0; p < 4; p++) begin
-          if (p == int'(tail_offset[b])) begin
-            tail_word[b][p] <= encoder_out_check;
-          end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (check_here[b] && tail_valid[b] && !tail_checked[b] && (p == int'(tail_offset[b]))) begin
+          tail_word[b][p] <= encoder_out_check;
+        end else if ((image_first[b] || image_second[b]) && (p != int'(shift_offset[b]))) begin
+          tail_word[b][p] <= shift_out[b][p];
         end
       end
     end
@@ -840,7 +829,7 @@ module write_staging
     old_found = 1'b0;
     old_select = 1'b0;
     for (int b = 1; b >= 0; b--) begin
-      if (buffer_waiting[b] && !buffer_old_requested[b]) begin
+      if (buffer_waiting[b] && !buffer_old_requested[b] && !buffer_draining[b]) begin
         old_found = 1'b1;
         old_select = 1'(b);
       end
@@ -942,7 +931,7 @@ module write_staging
         buffer_used[b] <= 1'b0;
       end else if (allocate) begin
         buffer_used[b] <= 1'b1;
-      end else if (image_first[b] || (fail_now && (fail_bank == 1'(b)))) begin
+      end else if (encode_start[b] || (fail_now && (fail_bank == 1'(b)))) begin
         buffer_used[b] <= 1'b0;
       end
 

@@ -206,7 +206,7 @@ module ctrl_staging_tb;
         rmw_reads++;
       end
     end
-    if (accepted.size() != 0 && cycle - last_wdata >= 2 && (!random_ready || $urandom_range(0, 1) == 0)) begin
+    if (accepted.size() != 0 && cycle + 1 - last_wdata >= 2 && (!random_ready || $urandom_range(0, 1) == 0)) begin
       int pick;
       write_t w;
       pick = $urandom_range(0, accepted.size() - 1);

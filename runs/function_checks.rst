@@ -1,0 +1,52 @@
+Bench and mutant runs
+=====================
+
+``signoff run signoff/ibecc.toml --only lock,design,bench`` on the first
+integrated RTL passed five of the eleven bench runs. The failures led to
+these fixes, each with its own commit:
+
+* An unaligned narrow first beat kept the lanes below its start address
+  (``narrow_wrap``, ``workload``, ``backpressure``). The AXI slave now masks
+  the first beat of a burst from its start offset.
+* Only FIXED bursts were refused, while the interface also refuses burst
+  type 3, sizes 6 and 7 and WRAP lengths other than 2, 4, 8 and 16.
+* ``partial`` and ``hazards`` changed DRAM through the bench's backdoor under
+  a burst that the engine still held as its sharing candidate. The bench
+  now preloads those lines before their neighbours are read.
+* The bench's strict reset run expected no transfer on the first edge after
+  a reset asserts. The specification puts the handshake gates behind the
+  same two flops as the logic's reset (review row R19), so ports close on
+  the third edge. The run now checks those exact edges.
+
+After the fixes all eleven runs passed (120 s for the whole ``bench`` check,
+build included). The first mutant run then caught 22 of 30 (73%, bar 85%)
+and 17 of 20 in control logic (bar 70%), in 500 s at six threads:
+
+::
+
+   fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent, 1 set aside)
+
+New bench steps for bursts of more than 64 beats, ring error bits behind a
+train of foreign packets and the error log under a stream of corrected lines
+caught three survivors. Writing them showed that INCR bursts crossing 4 KiB
+wrapped inside their page, which was fixed. The second run:
+
+::
+
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+
+======================  ========  ========
+run                     all       control
+======================  ========  ========
+first                   22 of 30  passed
+after the new steps     24 of 30  passed
+======================  ========  ========
+
+Of the six survivors, two sit in logic that no input reaches. The
+read-modify-write descriptor queue never holds an entry behind its head,
+because only one old-line read exists at a time, and reorder slot 41 is never
+allocated, because the 33-line host queue keeps at most 37 slots of each half
+in use. Two change only clock-gate enables. One makes writes wait behind reads
+of other rows and one delays the assembler by a cycle after a stall; the
+specification states no rate that shows either. The item stays open in
+``signoff/pending``.
