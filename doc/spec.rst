@@ -220,9 +220,9 @@ Write path
 ----------
 
 A full line write (all 64 strobes set) is encoded straight into a staging
-slot. A partial write is kept as raw bytes with their 64 strobes in a staging
-slot until its old line has been read, corrected and merged, and is then
-encoded. Old lines use their own order queue and the two reorder slots 126
+slot. A partial write is kept as raw bytes with their 64 strobes in its
+bank's line buffer until its old line has been read, corrected and merged,
+and is then encoded. Old lines use their own order queue and the two reorder slots 126
 and 127, which take no part in burst sharing and need no R buffer credit.
 
 When a line's bursts are requested, the bytes of a neighbour that shares a
@@ -318,12 +318,24 @@ DFI beat.
 * A line image is the three beats of its burst pair that the codeword
   touches, so a bank holds 21 slots of 3 beats in 63 of its 64 words, and the
   two banks hold 42 lines.
-* At the sequential write rate of 3 cycles a line, 42 slots cover 126 cycles
-  from encoding to the write-data fetch. A longer scheduler delay holds back
-  AW and W.
-* A slot waiting for its old line holds raw bytes and the 64 byte strobes.
-  Its bytes are never merged into a neighbour's burst.
-
+* Each line has exactly one slot, slot (line / 2) mod 21 of its bank, so the
+  slot table holds no line address. A write to a line whose slot is busy,
+  with the same line or another, waits until the slot is free.
+* Two line buffers in flops, one per bank, collect a line's beats and hold a
+  partial line, its raw bytes and its 64 strobes, until the old line
+  returns. The bytes of a line in a buffer are never merged into a
+  neighbour's burst.
+* A complete line goes to the encoder in the next two cycles, whatever the
+  bank does. Its image beats are built one at a time by a shift of whole
+  8-byte words and written whenever DFI reads leave the bank free. A tail
+  register per bank keeps the words of the line that the next image beat
+  still needs and the check bytes, so the next line can enter the buffer as
+  soon as image beat 0 is written.
+* A request queue of four encoded lines holds their addresses and which
+  bursts have been requested, and finds the neighbour to merge. The
+  read-after-write lookup compares eight addresses: the two buffers, the two
+  tails and the four queue entries.
+* In the workload run, sequential writes take 24.0 cycles per 8 lines.
 
 Hazards and their rules
 =======================
