@@ -52,7 +52,9 @@ set_output_delay {*}$core -max 400 $dfi_outputs
 set_output_delay {*}$core -min 0 $dfi_outputs
 
 # REGISTER RING
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+# ring_node_id is a strap, static in operation. It is timed as a ring input so
+# that the node number register has a constrained path.
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_node_id[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring -max 2500 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
@@ -75,7 +77,7 @@ set_input_delay {*}$ring -min 0 $scan_ring_inputs
 set_output_delay {*}$ring -max 2500 $scan_ring_outputs
 set_output_delay {*}$ring -min 0 $scan_ring_outputs
 
-# RESETS AND STRAPS
+# RESETS
 # rst_n asserts asynchronously and is released through its reset synchronizer.
 # Its arrival at the synchronizer flops is bounded to one core period, and the
 # removal check is left to the synchronizer, which retimes the release.
@@ -86,11 +88,6 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # Removal of the asynchronous ring_rst_n is retimed by its synchronizer.
 set_false_path -hold -from [get_ports ring_rst_n]
-# ring_node_id is a strap that is static while the block runs. It is bounded
-# to one ring period so that a late strap still settles within a ring cycle.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_node_id[*]]
-# The strap never changes while the ring runs, so it has no hold requirement.
-set_false_path -hold -from [get_ports ring_node_id[*]]
 
 # CLOCK CROSSINGS
 # Core to ring: every crossing is a synchronized request with data held until

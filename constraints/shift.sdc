@@ -53,7 +53,9 @@ set_output_delay {*}$core -max 400 $dfi_outputs
 set_output_delay {*}$core -min 0 $dfi_outputs
 
 # REGISTER RING
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+# ring_node_id is a strap, static in operation. It is timed as a ring input so
+# that the node number register has a constrained path.
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_node_id[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring -max 2500 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
@@ -75,18 +77,13 @@ set_input_delay {*}$ring -min 0 $scan_ring_inputs
 set_output_delay {*}$ring -max 4000 $scan_ring_outputs
 set_output_delay {*}$ring -min 0 $scan_ring_outputs
 
-# RESETS AND STRAPS
+# RESETS
 # The reset synchronizers are bypassed in this mode, so the tester drives rst_n
 # and ring_rst_n straight into the reset registers like any other input.
 set_input_delay {*}$core -max 4000 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
-# ring_node_id is a strap that is static while the block runs. It is bounded
-# to one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_node_id[*]]
-# The strap never changes while the ring runs, so it has no hold requirement.
-set_false_path -hold -from [get_ports ring_node_id[*]]
 
 # CLOCK CROSSINGS
 # Both clocks run at 100 MHz from one tester timing set while shifting, but

@@ -70,7 +70,13 @@ set ::clock_tree_built 1
 read_sdc $::env(IBECC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+# Every input port has a minimum delay of 0 at the mean clock arrival, and
+# every chain link is a flop-to-flop wire, so hold repair needs more buffers
+# than the stock cap of a fifth of the instances. The platform's delay cells
+# (HB*, barred by its *xp* pattern) are freed for it, which takes fewer cells.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -max_buffer_percent 40
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

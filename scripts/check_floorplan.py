@@ -288,11 +288,12 @@ def clock_root(iterm):
 
 def behind_buffers(net):
     """Every net that net reaches through buffers and inverters alone."""
-    found, pending = [], [net]
-    while pending and len(found) < 64:
-        net = pending.pop()
-        if net is None or net in found:
+    found, seen, pending = [], set(), [net]
+    while pending and len(found) < 4096:
+        net = pending.pop(0)
+        if net is None or net.getId() in seen:
             continue
+        seen.add(net.getId())
         found.append(net)
         for term in net.getITerms():
             inst = term.getInst()
