@@ -1,0 +1,71 @@
+First placement of the whole block
+==================================
+
+The first run through global placement used the RTL of commit ``fd744f6``
+(P = 8, the first write staging unit) with 8 threads. Synthesis gave 167,327
+cells, 25,340 of them flops. ``flow/floorplan.py`` sized the L-shaped outline
+from the synthesized area at 46% of the L-shaped core: die 436.32 x 218.16 um
+with the north-east quarter notched, core 68,582 um2, macros 9,337 um2.
+
+Stage times: synthesis 16.5 min, floorplan 8 min (6.6 of them in the scan
+flop swap of 25,340 flops), scan stitch 10.3 min, global placement 43.7 min.
+
+Figures at global placement (SS, placement parasitics, ideal clocks)
+----------------------------------------------------------------------
+
+::
+
+   worst slack max -446.77
+   worst slack min 19.93
+   tns max -3218523.50
+   Number of overflowed tiles: 64498 (22.07%)
+
+* 173,534 placed standard cells, utilization 49.7% with the scan flops.
+  Vt mix 93.4% RVT and 6.6% SLVT.
+* About 19,500 endpoints fail setup. The worst paths all end at the staging
+  unit's image registers. The worst starts at a line buffer strobe and runs
+  through an OR tree over the 64 strobes, then a select with a fanout of 28,
+  then the image mux.
+* Scan: chains 0 to 13 on ``clk`` hold 1,801 or 1,802 flops each, chains 14
+  and 15 on ``ring_clk`` 60 and 62. The eight asynchronous-reset flops of the
+  reset synchronizers have no scan twin and stay off the chains.
+* ``flow check: PASS`` and ``check_floorplan: PASS`` on this database.
+
+=========================  =========  =========  ==========
+unit                       failing    worst      
+                           endpoints  (ps)       
+=========================  =========  =========  ==========
+staging                    6,662      -447
+reorder                    4,642      -359
+output_stage               4,074      -289
+syndromes                  1,945      -267
+search                     867        -223
+slave                      551        -293
+remap                      412        -108
+solver                     301        -99
+requests                   102        -212
+=========================  =========  =========  ==========
+
+Diagnosis
+---------
+
+The placement picture shows the logic packed into the west two thirds of the
+block. Little pulls cells into the east end of the south band: only the 8
+read-tag pins of the notch's south edge are there, while the AXI pins are on
+the west edge and the DFI pins under the macros. Local density there is well
+above the 60% target, which the 22% of overflowed tiles reflects.
+
+The staging unit's worst path is a structure problem of the RTL (a wide OR
+tree and a high-fanout select in one cycle), not of placement. The other
+units' paths of 200 to 360 ps are the RTL's to shorten before the clock tree.
+
+What follows
+------------
+
+* The staging unit was reworked for area (commit ``ffb2d93`` and after) and
+  P set to 4. A rehearsal of the CI run on commit ``dcc2e7b`` synthesized
+  135,660 cells.
+* Timing is not within 5% of the period, which the next RTL changes must
+  bring. The macro row and pin plan should spread logic over the east end
+  of the south band.
+* The clock tree, routing and IR drop were not run on the real design.
