@@ -27,3 +27,30 @@ figure.
      - \-
      - 180,737 cells, 32,624 um2
      - `trial_synthesis.rst`
+   * - first placement, RTL ``fd744f6``, P = 8
+     - global placement
+     - -447
+     - -3,219
+     - +20 (ideal clocks)
+     - 22% of tiles
+     - \-
+     - 173,534 cells, 27,785 um2, 49.7%
+     - `placement_trial.rst`
+   * - CI rehearsal, commit ``dcc2e7b``, P = 4
+     - global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 135,660 cells synthesized, 26,812 um2
+     - flow check failed on the unconstrained strap register, fixed in ``4f9bd48``
+   * - function checks
+     - bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11 of 11 runs, 24 of 30 mutants
+     - `function_checks.rst`
