@@ -9,8 +9,8 @@ the same GDS and views. The only thing that differs between them is the
 L-shaped space left by the scheduler, which sits in the notch at the block's
 north-east corner.
 
-The ports and their protocols are specified in ``interface.rst``, and the
-floorplan, power grid and port budgets in ``spec.rst``.
+The ports and their protocols are specified in *ibecc interface*, and the
+floorplan, power grid and port budgets in *ibecc specification*.
 
 
 Hand-off views
@@ -83,7 +83,7 @@ The scheduler is part of the engine's correctness. It must:
 * place its matching pins in the order of ``floorplan/scheduler_pins.txt``
   along the notch edges.
 
-The exact cycle rules are in ``interface.rst`` under *Scheduler port*.
+The exact cycle rules are in *ibecc interface* under *Scheduler port*.
 
 
 Address map
@@ -125,7 +125,7 @@ Power
 * One supply, VDD and VSS, without power gating or retention.
 * The block's power pins are its M9 straps. The SoC grid must connect to
   every VDD and VSS strap on M9. The feed points are listed in the
-  power-grid section of ``spec.rst``.
+  power-grid section of *ibecc specification*.
 * The block holds static IR drop to 3% per rail measured from its M9 straps.
   The drop of the SoC grid down to those straps is the SoC's share and adds
   to it.

@@ -10,7 +10,7 @@ before any deep logic. Handshake inputs such as a ready may feed the enable of
 the register they control.
 
 This document gives what the testbench checks at the ports. The layout of
-lines in DRAM and the reasons behind the rules are in ``spec.rst``.
+lines in DRAM and the reasons behind the rules are in *ibecc specification*.
 
 
 Ports
@@ -260,7 +260,7 @@ R responses
   lines, whose beats carry the data bytes as received from DRAM without
   correction.
 * A line is uncorrectable when no codeword lies within four byte errors of
-  what was read. The rule the decoder uses is given in ``spec.rst``.
+  what was read. The rule the decoder uses is given in *ibecc specification*.
 
 Accesses that meet on one line
 ------------------------------

@@ -12,8 +12,8 @@ region and no ECC cache. The block is hardened once as a flat ASAP7 block at
 differs between channels is a parameter. The ring node number is a strap.
 
 This document is the plan of the block. What is seen at the ports and
-registers is specified in ``interface.rst``, and the SoC view is in
-``integration.rst``.
+registers is specified in *ibecc interface*, and the SoC view is in
+*ibecc integration notes*.
 
 
 Code and data layout
@@ -341,7 +341,7 @@ Hazards and their rules
 =======================
 
 Each rule below closes a hazard of the shared bursts, the staging buffer or
-the resets. The port-visible outcomes are stated in ``interface.rst``.
+the resets. The port-visible outcomes are stated in *ibecc interface*.
 
 Reads and writes of one line
 ----------------------------
@@ -465,7 +465,7 @@ Ring reset alone
   AXI, scheduler and DFI traffic are not affected.
 
 No port accepts a transfer while the logic behind it is in reset. The edge
-counts at each port are given in ``interface.rst``.
+counts at each port are given in *ibecc interface*.
 
 
 Unit interfaces
@@ -828,7 +828,7 @@ Verification
 The reference model in ``model/`` is bit-exact for encoding, remap,
 decoding (with the L rule) and group packing, and ``model/test_model.py``
 tests it. The testbench is self-checking against it and is written from
-this document and ``interface.rst``. Its runs are selected as ``test=NAME``.
+this document and *ibecc interface*. Its runs are selected as ``test=NAME``.
 
 .. list-table::
    :header-rows: 1
