@@ -38,9 +38,9 @@ figure.
      - `placement_trial.rst`
    * - CI rehearsal, commit ``dcc2e7b``, P = 4
      - global placement
-     - \-
-     - \-
-     - \-
+     - -240
+     - -1,179
+     - +21 (ideal clocks)
      - \-
      - \-
      - 135,660 cells synthesized, 26,812 um2

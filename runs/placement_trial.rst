@@ -69,3 +69,41 @@ What follows
   bring. The macro row and pin plan should spread logic over the east end
   of the south band.
 * The clock tree, routing and IR drop were not run on the real design.
+
+Second placement, in the CI rehearsal
+-------------------------------------
+
+A rehearsal of the CI run on a clean clone of commit ``dcc2e7b`` (P = 4,
+reworked staging) synthesized 135,660 cells (26,812 um2, 20,684 flops,
+11,615 buffers) in 9.3 minutes. Global placement took 23.7 minutes. Timed
+afterwards at SS with placement parasitics and ideal clocks:
+
+::
+
+   worst slack max -239.81
+   tns max -1179157.00
+   worst slack min 20.55
+
+=========================  =========  =========
+unit                       failing    worst
+                           endpoints  (ps)
+=========================  =========  =========
+staging                    1,210      -240
+syndromes                  1,225      -240
+reorder                    4,195      -227
+output_stage               4,019      -209
+slave                      507        -203
+solver                     235        -166
+remap                      374        -95
+requests                   14         -4
+=========================  =========  =========
+
+* staging: a line buffer's strobe reduction (OR4, OR5, OR4, OR4) decides the
+  encoder's input select in the same cycle as the encoder's first XOR tree.
+* syndromes: the solver's ``active`` flag gates the syndrome pipeline's
+  stall enable, which reaches about 2,300 flops through a chain of five
+  repeaters of 110 to 146 ps each. A pipeline that never stalls, with its
+  launches held by credits, removes the enable.
+* The rehearsal's flow check failed on the eight node-number strap registers,
+  which the strap's exceptions left unconstrained. That was fixed in commit
+  ``4f9bd48`` by timing the strap as a ring input.

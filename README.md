@@ -20,7 +20,7 @@ it. `signoff/pending` lists every open item.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -447 ps, TNS -3,219 ns at global placement (SS, func, ideal clocks); no clock tree or routing yet | first placement, [record](runs/placement_trial.rst) |
+| setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -240 ps, TNS -1,179 ns at global placement (SS, func, ideal clocks, placement parasitics); no clock tree or routing yet | CI rehearsal at `dcc2e7b`; the first placement gave -447 ps, [record](runs/placement_trial.rst) |
 | static IR drop | 3% per rail | not run | |
 | Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 6.6% SLVT, 93.4% RVT at global placement, before any closure or ECO | first placement |
 | clean read latency | <= 8 cycles | 7 cycles | bench `test=latency` |
@@ -80,9 +80,11 @@ synthesis and global placement of the full-size block.
 
 ## Open points
 
-- Timing: the first placement missed by 447 ps, with the worst paths in the
-  staging unit's strobe OR tree and 200 to 360 ps in the other units. The RTL
-  must shorten them before the clock tree is built.
+- Timing: global placement misses by 240 ps. The worst paths are the staging
+  unit's strobe test ahead of the encoder and the syndrome unit's stall
+  enable, which reaches 2,300 flops through a chain of repeaters; the reorder
+  buffer, R output and AXI slave miss by 200 to 227 ps. The RTL must shorten
+  them before the clock tree is built.
 - The clock tree, routing, GDS, hand-off views (`make signoff`), IR drop and
   the Vt recovery ECO have not been run.
 - Placement packs the logic into the west two thirds of the block, with 22%
