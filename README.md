@@ -22,15 +22,15 @@ it. `signoff/pending` lists every open item.
 |---|---|---|---|
 | setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -240 ps, TNS -1,179 ns at global placement (SS, func, ideal clocks, placement parasitics); no clock tree or routing yet | CI rehearsal at `dcc2e7b`; the first placement gave -447 ps, [record](runs/placement_trial.rst) |
 | static IR drop | 3% per rail | not run | |
-| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 6.6% SLVT, 93.4% RVT at global placement, before any closure or ECO | first placement |
+| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 7.1% SLVT, 92.9% RVT at global placement, before any closure or ECO | CI rehearsal at `dcc2e7b`, `scripts/block_figures.tcl` |
 | clean read latency | <= 8 cycles | 7 cycles | bench `test=latency` |
 | sequential read rate | 8 lines per 18 cycles | 18.0 cycles | bench `test=workload` |
 | random read | 2 bursts a line | 2.0 bursts | bench `test=workload` |
 | corrected codewords | one per max(8, 72/P) = 18 cycles at P = 4 | 18.0 cycles | bench `test=workload` |
 | sequential write rate | 8 lines per 24 cycles | 24.0 cycles | bench `test=workload` |
 | key-equation iterations | one per cycle | 8 cycles for the 8 iterations of a codeword | `tests/unit/check_units.py` |
-| placed cells (an estimate) | about 48,000 | 135,660 synthesized at P = 4; 173,534 placed in the first placement at P = 8 | CI rehearsal at `dcc2e7b`; first placement |
-| utilization of the L-shaped core | 46% at floorplan | 45.4% at synthesis, 49.7% placed with scan flops | first placement |
+| placed cells (an estimate) | about 48,000 | 138,589 placed, 135,660 synthesized, at P = 4 | CI rehearsal at `dcc2e7b`, `scripts/block_figures.tcl` |
+| utilization of the L-shaped core | 46% at floorplan | 49.1% placed with scan flops (45.4% at synthesis in the first placement) | CI rehearsal at `dcc2e7b`; first placement |
 | bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
 | mutants | 26 of 30, 14 of 20 in control | 24 of 30; control passes | `signoff run --only mutants`, [record](runs/function_checks.rst) |
 | scan | full scan, 16 chains, one domain each | 16 chains stitched at placement (14 on `clk`, 2 on `ring_clk`) | first placement |
