@@ -109,15 +109,14 @@ module write_staging
   logic [LINE_W-1:0]       buffer_line [2];
   logic [BURST_ADDR_W-1:0] buffer_addr [2];
   logic                    buffer_older;              // buffer 1 was placed before buffer 0
+  logic                    buffer_full [2];           // all 64 strobes set
 
-  logic                    buffer_full [2];
   logic                    buffer_complete [2];
   logic                    buffer_waiting [2];
   logic                    buffer_failed [2];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      buffer_full[b] = &buffer_strobe[b];
       buffer_complete[b] = buffer_used[b] & (buffer_fill[b] == 2'd0);
       buffer_waiting[b] = buffer_complete[b] & ~buffer_full[b] & ~buffer_old_bad[b];
       buffer_failed[b] = buffer_complete[b] & ~buffer_full[b] & buffer_old_bad[b];
@@ -921,6 +920,7 @@ module write_staging
       logic merge;
       logic beat;
       logic take_old;
+      logic [63:0] strobe_next;
 
       allocate = place_new & (place_bank == 1'(b));
       merge = place_merge & (place_bank == 1'(b));
@@ -946,6 +946,7 @@ module write_staging
         buffer_line[b] <= place_line;
         buffer_addr[b] <= place_addr;
         buffer_strobe[b] <= 64'd0;
+        buffer_full[b] <= 1'b0;
       end else begin
         buffer_fill[b] <= buffer_fill[b] + {1'b0, merge} - {1'b0, beat & wbeat_last};
         if (merge) begin
@@ -964,8 +965,13 @@ module write_staging
         for (int i = 0; i < 64; i++) begin
           logic host;
           host = beat & (wbeat_half == 1'(i / 32)) & wbeat_strb[i % 32];
-          buffer_strobe[b][i] <= buffer_strobe[b][i] | host | take_old;
+          strobe_next[i] = buffer_strobe[b][i] | host | take_old;
         end
+        buffer_strobe[b] <= strobe_next;
+
+        // Full is registered from the merged strobes to keep the 64-bit reduction out of the
+        // encoder select. It always equals the AND of buffer_strobe.
+        buffer_full[b] <= &strobe_next;
       end
 
       for (int h = 0; h < 2; h++) begin
