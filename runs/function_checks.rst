@@ -40,13 +40,16 @@ run                     all       control
 ======================  ========  ========
 first                   22 of 30  passed
 after the new steps     24 of 30  passed
+staging flag register   25 of 30  passed
 ======================  ========  ========
 
-Of the six survivors, two sit in logic that no input reaches. The
-read-modify-write descriptor queue never holds an entry behind its head,
-because only one old-line read exists at a time, and reorder slot 41 is never
-allocated, because the 33-line host queue keeps at most 37 slots of each half
-in use. Two change only clock-gate enables. One makes writes wait behind reads
+Of the six survivors of the second run, two sit in logic that no input
+reaches. The read-modify-write descriptor queue never holds an entry behind
+its head, because only one old-line read exists at a time, and reorder slot
+41 is never allocated, because the 33-line host queue keeps at most 37 slots
+of each half in use. In the third run, after the staging unit's full flag
+became a register, the prover set the first of these aside and 25 of 30 were
+caught. Two change only clock-gate enables. One makes writes wait behind reads
 of other rows and one delays the assembler by a cycle after a stall; the
 specification states no rate that shows either. The item stays open in
 ``signoff/pending``.
