@@ -921,7 +921,8 @@ conflicts, narrow and WRAP bursts and resets.
 Each adopted rule of *Hazards and their rules* is a switch in the models, and
 ``make counterexample MODEL=pipeline RULE=NAME`` in ``model/`` rebuilds a
 model with that rule off and expects its error trace. Writing the models
-settled these points, which the RTL follows:
+settled these points. The RTL follows them, except for the request port's
+arbitration, as noted:
 
 * An old-line read can be withdrawn only before its first burst request is
   presented. Once the request is valid it cannot be taken back, so the read
@@ -930,8 +931,13 @@ settled these points, which the RTL follows:
   write behind it.
 * Host reads are looked up in AR order, and a read that waits on a staged line
   holds up the lookups behind it.
-* Request-port priority is read-modify-write reads, then writes, then host
-  reads.
+* The models give the request port a fixed priority: read-modify-write
+  reads, then writes, then host reads. The RTL arbitrates differently. A host
+  read whose first burst request has been accepted sends its second burst
+  next, ahead of every other request, which keeps its read window short.
+  Otherwise host reads and writes alternate: after each host read line, one
+  pending write burst request goes before the next host read. Both orders
+  keep the rules above, but only the fixed priority was model-checked.
 * Every host read makes its second slot the sharing candidate.
 * The read window blocks writes to every burst of the read line. Only writes
   that carry the line's bytes need to wait, so the rule is wider than needed

@@ -2389,6 +2389,53 @@ module ibecc_tb;
     read_line(401);
     settle("read after a failed read-modify-write");
 
+    // write to another row while a read window is open
+    // Line C is presented first with ready low. The write of line B is encoded before line A is
+    // read, so after C's read line at least one of B's write bursts goes before A's reads. B's
+    // first burst is the column after A's first burst, in another row, so no window holds it.
+    begin
+      bit [27:0] held_line = 28'(8 * (7 * 10 + 5) + 1);
+      bit [27:0] written_line = 28'(8 * (7 * 12 + 2) + 4);
+      bit [27:0] window_line = 28'(8 * (7 * 10 + 2) + 3);
+      bit [29:0] accepted[$];
+      int window_position = -1;
+      int writes_ahead = 0;
+      sch_ready_pct = 0;
+      cycles(3);
+      read_line(held_line);
+      cycles(40);
+      if (!sch_req_valid || sch_req_write || sch_req_addr != burst_address(held_line))
+        fail("first burst of the held read not presented");
+      write_line(written_line, shadow::random_line());
+      cycles(80);
+      read_line(window_line);
+      cycles(40);
+      for (int n = 0; n < 60 && accepted.size() < 6; n++) begin
+        @(negedge clk);
+        sch_ready_pct = 100;
+        @(negedge clk);
+        sch_ready_pct = 0;
+        if (sch_req_valid && sch_req_ready) accepted.push_back({sch_req_write, sch_req_addr});
+        cycles(3);
+      end
+      if (accepted.size() < 6)
+        fail($sformatf("only %0d of 6 requests accepted with single-cycle ready", accepted.size()));
+      else if (accepted[0] != {1'b0, burst_address(held_line)})
+        fail($sformatf("first accepted request %s %07x is not the presented read",
+                       accepted[0][29] ? "write" : "read", accepted[0][28:0]));
+      foreach (accepted[i]) begin
+        if (!accepted[i][29] && accepted[i][28:0] == burst_address(window_line) && window_position < 0) window_position = i;
+        if (accepted[i][29] && window_position < 0 &&
+            (accepted[i][28:0] == burst_address(written_line) || accepted[i][28:0] == burst_address(written_line) + 1))
+          writes_ahead++;
+      end
+      if (accepted.size() == 6 && (window_position < 0 || writes_ahead < 1))
+        fail($sformatf("%0d of line %07x's write requests accepted before the read of line %07x in another row",
+                       writes_ahead, written_line, window_line));
+      sch_ready_pct = 85;
+      settle("write to another row beside a read window");
+    end
+
     scheduler_fast();
     read_all("hazards read back");
     check_dram("hazards");
