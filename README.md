@@ -32,7 +32,7 @@ it. `signoff/pending` lists every open item.
 | placed cells (an estimate) | about 48,000 | 138,589 placed, 135,660 synthesized, at P = 4 | CI rehearsal at `dcc2e7b`, `scripts/block_figures.tcl` |
 | utilization of the L-shaped core | 46% at floorplan | 49.1% placed with scan flops (45.4% at synthesis in the first placement) | CI rehearsal at `dcc2e7b`; first placement |
 | bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30; control passes | `signoff run --only mutants`, [record](runs/function_checks.rst) |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30; control passes | `signoff run --only mutants`, [record](runs/function_checks.rst) |
 | scan | full scan, 16 chains, one domain each | 16 chains stitched at placement (14 on `clk`, 2 on `ring_clk`) | first placement |
 
 The size is the largest departure from the plan. The correction path's XOR
