@@ -48,15 +48,14 @@ Of the six survivors of the second run, two sit in logic that no input
 reaches. The read-modify-write descriptor queue never holds an entry behind
 its head, because only one old-line read exists at a time, and reorder slot
 41 is never allocated, because the 33-line host queue keeps at most 37 slots
-of each half in use. In the third run, after the staging unit's full flag
-became a register, the prover set the first of these aside and 25 of 30 were
-caught.
+of each half in use. Two change only clock-gate enables. One makes writes
+wait behind reads of other rows, and one delays the assembler by a cycle
+after a stall. In the third run, after the staging unit's full flag became a
+register, the prover set the first of these aside and 25 of 30 were caught.
 
 A last step in ``hazards`` checks that an encoded write to another row goes
 ahead of a later host read, as the request port's arbitration states. It
 catches the mutant that holds every write behind any open read window, and
 the fourth run caught 26 of 30, which passes the bar. The survivors left are
 reorder slot 41, two clock-gate enables and the assembler's one-cycle delay
-after a stall. Two change only clock-gate enables. One makes writes wait behind reads
-of other rows and one delays the assembler by a cycle after a stall; the
-specification states no rate that shows either. The item now passes.
+after a stall, which no rate in the specification shows.
