@@ -54,3 +54,12 @@ figure.
      - \-
      - 11 of 11 runs, 24 of 30 mutants
      - `function_checks.rst`
+   * - CI rehearsal, commit ``9792b05``
+     - global placement and CI checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 136,805 placed cells, 49.1%
+     - ``make ci`` passed in 60 minutes on a clean clone with an empty HOME; flow check, floorplan check and ``signoff --early`` (placement, sdc, constrained, exceptions) pass
