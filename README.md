@@ -75,7 +75,7 @@ needs rumur (Debian package `rumur`).
 | `make signoff` | the whole flow, `signoff run` and the own checks; not yet run to its end |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 
-The test command is `make ci`. It takes about 90 minutes, most of it in
+The test command is `make ci`. It took 60 minutes on a clean clone, most of it in
 synthesis and global placement of the full-size block.
 
 ## Open points
