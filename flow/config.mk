@@ -59,3 +59,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# GDS
+# The kit ships no layout for the SRAM macro, so its cell stays an abstract.
+export GDS_ALLOW_EMPTY = fakeram7_64x256
+

@@ -101,7 +101,7 @@ $(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
 	$(call stage_done,route,$(ROUTE_HASH))
 
 $(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call stage_done,final,$(FINAL_HASH))
 
 # CI
