@@ -193,8 +193,8 @@ cycle  stage
        beat from the input stage, other beats were read earlier
 2      codeword aligned (byte shift by 8k)
 3      syndrome tree, first stage
-4      syndrome tree, second stage
-5      zero test, fast or corrected path chosen
+4      syndrome tree, second stage, zero test
+5      fast or corrected output register of the syndrome unit loaded
 6      R output register loaded
 7      first beat at the AXI pins
 =====  ========================================================================
@@ -211,10 +211,17 @@ Lines with a nonzero syndrome go to the solver, then to the search and
 Forney stages, and then to the apply stage in ``read_output``. The data bytes
 of three codewords are held in flops, one in each of the solver, the search
 and the apply stage. Forney runs in two stages behind the search. An order
-FIFO records, for every line that leaves the zero test, whether it took the
-fast or the corrected path, and ``read_output`` merges the two streams in
-that order. Lines behind a corrected line wait, because R returns in AR
-order.
+FIFO records, for every line, whether it takes the fast or the corrected
+path, and ``read_output`` merges the two streams in that order. Lines behind
+a corrected line wait, because R returns in AR order.
+
+The syndrome unit sends a line's order entry as the line enters its second
+stage. The zero test is formed there from the partial syndromes of the
+first stage, so the entry reaches ``read_output`` at least one cycle before
+the line can reach either stream. ``read_output`` keeps the oldest entry in
+a register, and its ready outputs come straight from that register. Without
+this, the ready of the syndrome stall would pass through the order FIFO's
+read port in the same cycle.
 
 Write path
 ----------
@@ -423,7 +430,14 @@ are met in both modes at SS (0.63 V, 100 C) and at FF, with 5% OCV.
 
 Clock gates (``clock_gate``, enable forced by ``scan_mode``) stop three
 groups when they are idle: the encoder and staging side, the syndrome side,
-and the solver and search.
+and the solver and search. Two wide groups are also clocked through gates
+so that a late enable has a single load:
+
+* each of the three data stages of the syndrome unit, enabled by the stall
+  ``advance`` and the stage's input valid,
+* the R output register in ``read_output``, with the read pointer and the
+  progress of the line being sent, enabled by a sent beat (this is the only
+  load of ``axi_rready`` apart from the R valid and credit flops).
 
 Modes
 -----
@@ -593,8 +607,8 @@ Codeword and correction path
        ``fast_data``, ``fast_rmw``, ``fast_meta``. Slow stream:
        ``slow_valid``, ``slow_ready``, ``slow_data``, ``slow_synd[63:0]``
        (S_j at [8j+7:8j]), ``slow_rmw``, ``slow_meta``. Order: ``order_valid``
-       and ``order_slow``, one pulse per line leaving the zero test, in line
-       order.
+       and ``order_slow``, one pulse per line as it enters the second
+       syndrome stage, in line order.
    * - ``ribm_solver`` out
      - ``sol_valid``, ``sol_ready``, ``sol_lambda[39:0]`` (lambda_0 to
        lambda_4), ``sol_omega[31:0]`` (omega_0 to omega_3),

@@ -409,6 +409,7 @@ module ibecc
   syndrome #(.META_W(CMETA_W)) syndromes (
     .clk         (syn_clk),
     .rst         (core_rst),
+    .scan_mode   (scan_mode),
     .cw_valid    (cw_valid),
     .cw_ready    (cw_ready),
     .cw_data     (cw_data),
@@ -509,6 +510,7 @@ module ibecc
   read_output output_stage (
     .clk                   (clk),
     .rst                   (core_rst),
+    .scan_mode             (scan_mode),
     .fast_valid            (fast_valid),
     .fast_ready            (fast_ready),
     .fast_data             (fast_data),

@@ -4,6 +4,7 @@ module read_output
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_mode,
 
   // CLEAN LINES
   input  logic                  fast_valid,
@@ -53,7 +54,6 @@ module read_output
   localparam int ORDER_DEPTH = 8;
   localparam int ORDER_PTR_W = $clog2(ORDER_DEPTH);
   localparam int BUF_PTR_W = $clog2(R_LINES);
-  localparam int BUF_COUNT_W = $clog2(R_LINES + 1);
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // Check bytes are not returned, and a clean line never reports its line number.
@@ -62,31 +62,57 @@ module read_output
   assign unused_inputs = ^{fast_data[575:512], cf_data[575:512], cf_errors[575:512], fast_meta[CMETA_W-1:RMETA_W]};
 
   // LINE ORDER
-  // Host lines never outnumber the R buffer credits, and at most two
-  // read-modify-write lines are in flight, so eight entries cannot overflow.
-  logic [ORDER_DEPTH-1:0] order_slow_q;
+  // The syndrome unit sends each entry as its line enters the zero test
+  // stage. Host lines never outnumber the R buffer credits, and at most two
+  // read-modify-write lines are in flight, so the head and eight stored
+  // entries cannot overflow. The head sits in a register, so both ready
+  // outputs come straight from flops.
+  logic [ORDER_DEPTH-1:0] order_store;
   logic [ORDER_PTR_W-1:0] order_write;
   logic [ORDER_PTR_W-1:0] order_read;
   logic [ORDER_PTR_W:0]   order_count;
-  logic                   order_empty;
-  logic                   next_valid;
-  logic                   next_slow;
+  logic                   order_head_valid;
+  logic                   order_head_slow;
+  logic                   order_refill;
+  logic                   order_from_store;
+  logic                   order_bypass;
+  logic                   order_store_write;
   logic                   take_fast;
   logic                   take_slow;
   logic                   take;
-  logic                   order_push;
-  logic                   order_pop;
 
-  assign order_empty = order_count == '0;
-  assign next_valid = !order_empty || order_valid;
-  assign next_slow = order_empty ? order_slow : order_slow_q[order_read];
-  assign fast_ready = next_valid && !next_slow;
-  assign cf_ready = next_valid && next_slow;
+  assign fast_ready = order_head_valid && !order_head_slow;
+  assign cf_ready = order_head_valid && order_head_slow;
   assign take_fast = fast_ready && fast_valid;
   assign take_slow = cf_ready && cf_valid;
   assign take = take_fast || take_slow;
-  assign order_push = order_valid && !(order_empty && take);
-  assign order_pop = take && !order_empty;
+
+  assign order_refill = !order_head_valid || take;
+  assign order_from_store = order_refill && order_count != '0;
+  assign order_bypass = order_refill && order_count == '0 && order_valid;
+  assign order_store_write = order_valid && !order_bypass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_head_valid <= 1'b0;
+    end else if (order_refill) begin
+      order_head_valid <= order_from_store || order_bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_from_store) begin
+      order_head_slow <= order_store[order_read];
+    end else if (order_bypass) begin
+      order_head_slow <= order_slow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_store_write) begin
+      order_store[order_write] <= order_slow;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,19 +120,13 @@ module read_output
       order_read <= '0;
       order_count <= '0;
     end else begin
-      if (order_push) begin
+      if (order_store_write) begin
         order_write <= order_write + 1'b1;
       end
-      if (order_pop) begin
+      if (order_from_store) begin
         order_read <= order_read + 1'b1;
       end
-      order_count <= order_count + (ORDER_PTR_W + 1)'(order_push) - (ORDER_PTR_W + 1)'(order_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (order_push) begin
-      order_slow_q[order_write] <= order_slow;
+      order_count <= order_count + (ORDER_PTR_W + 1)'(order_store_write) - (ORDER_PTR_W + 1)'(order_from_store);
     end
   end
 
@@ -117,10 +137,10 @@ module read_output
   logic [511:0]       line_data;
   logic               host_in;
 
-  assign line_meta = take_slow ? cf_meta[RMETA_W-1:0] : fast_meta[RMETA_W-1:0];
-  assign line_rmw = take_slow ? cf_rmw : fast_rmw;
-  assign line_bad = take_slow && cf_uncorrectable;
-  assign line_data = !take_slow ? fast_data[511:0]
+  assign line_meta = order_head_slow ? cf_meta[RMETA_W-1:0] : fast_meta[RMETA_W-1:0];
+  assign line_rmw = order_head_slow ? cf_rmw : fast_rmw;
+  assign line_bad = order_head_slow && cf_uncorrectable;
+  assign line_data = !order_head_slow ? fast_data[511:0]
                    : cf_uncorrectable ? cf_data[511:0]
                    : cf_data[511:0] ^ cf_errors[511:0];
   assign host_in = take && !line_rmw;
@@ -143,6 +163,8 @@ module read_output
   assign in_zero = line_meta[33];
 
   // R BUFFER
+  // Entries keep the line as it arrived. The progress of the line being sent
+  // is kept apart in the current beat registers.
   logic [511:0]         buf_data [R_LINES];
   logic [AXI_ID_W-1:0]  buf_id [R_LINES];
   logic [2:0]           buf_size [R_LINES];
@@ -150,11 +172,48 @@ module read_output
   logic [R_LINES-1:0]   buf_last;
   logic [R_LINES-1:0]   buf_zero;
   logic [R_LINES-1:0]   buf_bad;
-  logic [5:0]           buf_lo [R_LINES];     // address of the next beat
-  logic [8:0]           buf_left [R_LINES];   // beats still to send
+  logic [5:0]           buf_lo [R_LINES];
+  logic [8:0]           buf_beats [R_LINES];
   logic [BUF_PTR_W-1:0] buf_write;
+  logic                 write_lap;      // toggles when buf_write wraps
   logic [BUF_PTR_W-1:0] buf_read;
-  logic [BUF_COUNT_W-1:0] buf_count;
+  logic                 read_lap;
+  logic                 cur_valid;      // the head line has sent a beat
+  logic [5:0]           cur_lo;         // address of its next beat
+  logic [8:0]           cur_left;       // its beats still to send
+
+  function automatic logic [BUF_PTR_W-1:0] buf_next(input logic [BUF_PTR_W-1:0] ptr);
+    if (ptr == BUF_PTR_W'(R_LINES - 1)) begin
+      return '0;
+    end
+    return ptr + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (host_in) begin
+      buf_data[buf_write] <= line_data;
+      buf_id[buf_write] <= in_id;
+      buf_size[buf_write] <= in_size;
+      buf_mask[buf_write] <= in_mask;
+      buf_last[buf_write] <= in_last;
+      buf_zero[buf_write] <= in_zero;
+      buf_bad[buf_write] <= line_bad;
+      buf_lo[buf_write] <= in_lo;
+      buf_beats[buf_write] <= in_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buf_write <= '0;
+      write_lap <= 1'b0;
+    end else if (host_in) begin
+      buf_write <= buf_next(buf_write);
+      if (buf_write == BUF_PTR_W'(R_LINES - 1)) begin
+        write_lap <= !write_lap;
+      end
+    end
+  end
 
   // NEXT BEAT
   // The oldest buffered line goes first. With the buffer empty, an arriving
@@ -173,12 +232,9 @@ module read_output
   logic [5:0]          step;
   logic [5:0]          next_lo;
   logic                src_final;
-  logic                out_load;
-  logic                advance;
-  logic                buf_pop;
   logic [255:0]        beat_data;
 
-  assign from_buffer = buf_count != '0;
+  assign from_buffer = {write_lap, buf_write} != {read_lap, buf_read};
   assign src_valid = from_buffer || host_in;
   assign src_data = from_buffer ? buf_data[buf_read] : line_data;
   assign src_id = from_buffer ? buf_id[buf_read] : in_id;
@@ -187,68 +243,50 @@ module read_output
   assign src_last = from_buffer ? buf_last[buf_read] : in_last;
   assign src_zero = from_buffer ? buf_zero[buf_read] : in_zero;
   assign src_bad = from_buffer ? buf_bad[buf_read] : line_bad;
-  assign src_lo = from_buffer ? buf_lo[buf_read] : in_lo;
-  assign src_left = from_buffer ? buf_left[buf_read] : in_count;
+  assign src_lo = !from_buffer ? in_lo : cur_valid ? cur_lo : buf_lo[buf_read];
+  assign src_left = !from_buffer ? in_count : cur_valid ? cur_left : buf_beats[buf_read];
 
   assign step = 6'd1 << src_size;
   assign next_lo = (src_lo & ~src_mask) | ((src_lo + step) & src_mask);
   assign src_final = src_left == 9'd1;
   assign beat_data = src_zero ? '0 : src_lo[5] ? src_data[511:256] : src_data[255:0];
 
-  // RREADY only enables the output register and the buffer pointers.
-  assign out_load = !axi_rvalid || axi_rready;
-  assign advance = out_load && src_valid;
-  assign buf_pop = advance && src_final;
+  // SEND CLOCK
+  // A beat is sent when the output register is empty or RREADY is high. The
+  // output register and every register that moves with a sent beat run on a
+  // gated clock, so RREADY reaches only the gate's enable and the valid and
+  // credit flops below.
+  logic send;
+  logic send_clk;
 
-  always_ff @(posedge clk) begin
-    if (host_in) begin
-      buf_data[buf_write] <= line_data;
-      buf_id[buf_write] <= in_id;
-      buf_size[buf_write] <= in_size;
-      buf_mask[buf_write] <= in_mask;
-      buf_last[buf_write] <= in_last;
-      buf_zero[buf_write] <= in_zero;
-      buf_bad[buf_write] <= line_bad;
-    end
-  end
+  assign send = src_valid && (!axi_rvalid || axi_rready);
 
-  always_ff @(posedge clk) begin
-    if (host_in) begin
-      if (advance && !from_buffer) begin
-        buf_lo[buf_write] <= next_lo;
-        buf_left[buf_write] <= in_count - 9'd1;
-      end else begin
-        buf_lo[buf_write] <= in_lo;
-        buf_left[buf_write] <= in_count;
-      end
-    end
-    if (advance && from_buffer) begin
-      buf_lo[buf_read] <= next_lo;
-      buf_left[buf_read] <= src_left - 9'd1;
-    end
-  end
+  clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (send || rst),
+    .test_enable (scan_mode),
+    .gclk        (send_clk)
+  );
 
-  function automatic logic [BUF_PTR_W-1:0] buf_next(input logic [BUF_PTR_W-1:0] ptr);
-    if (ptr == BUF_PTR_W'(R_LINES - 1)) begin
-      return '0;
-    end
-    return ptr + 1'b1;
-  endfunction
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge send_clk) begin
     if (rst) begin
-      buf_write <= '0;
       buf_read <= '0;
-      buf_count <= '0;
+      read_lap <= 1'b0;
+      cur_valid <= 1'b0;
     end else begin
-      if (host_in) begin
-        buf_write <= buf_next(buf_write);
-      end
-      if (buf_pop) begin
+      if (src_final) begin
         buf_read <= buf_next(buf_read);
+        if (buf_read == BUF_PTR_W'(R_LINES - 1)) begin
+          read_lap <= !read_lap;
+        end
       end
-      buf_count <= buf_count + BUF_COUNT_W'(host_in) - BUF_COUNT_W'(buf_pop);
+      cur_valid <= !src_final;
     end
+  end
+
+  always_ff @(posedge send_clk) begin
+    cur_lo <= next_lo;
+    cur_left <= src_left - 9'd1;
   end
 
   // R OUTPUT REGISTER
@@ -257,19 +295,17 @@ module read_output
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_rvalid <= 1'b0;
-    end else if (out_load) begin
-      axi_rvalid <= src_valid;
+    end else begin
+      axi_rvalid <= src_valid || (axi_rvalid && !axi_rready);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      axi_rdata <= beat_data;
-      axi_rid <= src_id;
-      axi_rresp <= src_zero || src_bad ? RESP_SLVERR : 2'b00;
-      axi_rlast <= src_final && src_last;
-      out_final <= src_final;
-    end
+  always_ff @(posedge send_clk) begin
+    axi_rdata <= beat_data;
+    axi_rid <= src_id;
+    axi_rresp <= src_zero || src_bad ? RESP_SLVERR : 2'b00;
+    axi_rlast <= src_final && src_last;
+    out_final <= src_final;
   end
 
   always_ff @(posedge clk) begin

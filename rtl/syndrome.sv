@@ -7,6 +7,7 @@ module syndrome
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_mode,
 
   input  logic              cw_valid,
   output logic              cw_ready,
@@ -55,13 +56,42 @@ module syndrome
   // STALL
   // The three stages move together, so a line waits only behind a line the consumer refuses.
   logic advance;
+  logic stage1_valid;
+  logic stage2_valid;
 
   assign advance = !(fast_valid || slow_valid) || (fast_valid && fast_ready) || (slow_valid && slow_ready);
   assign cw_ready = advance;
 
+  // STAGE CLOCKS
+  // Each data stage is clocked through its own gate, so the late stall enable
+  // has a single load per stage instead of a buffer tree over 2,300 flops.
+  logic stage1_clk;
+  logic stage2_clk;
+  logic out_clk;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (advance && cw_valid),
+    .test_enable (scan_mode),
+    .gclk        (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (advance && stage1_valid),
+    .test_enable (scan_mode),
+    .gclk        (stage2_clk)
+  );
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (advance && stage2_valid),
+    .test_enable (scan_mode),
+    .gclk        (out_clk)
+  );
+
   // PARTIAL SYNDROMES OF FOUR BYTE GROUPS
   logic [GROUPS*64-1:0] partial_next;
-  logic                 stage1_valid;
   logic [GROUPS*64-1:0] stage1_partial;
   logic [575:0]         stage1_data;
   logic                 stage1_rmw;
@@ -76,19 +106,18 @@ module syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      stage1_partial <= partial_next;
-      stage1_data <= cw_data;
-      stage1_rmw <= cw_rmw;
-      stage1_meta <= cw_meta;
-    end
+  always_ff @(posedge stage1_clk) begin
+    stage1_partial <= partial_next;
+    stage1_data <= cw_data;
+    stage1_rmw <= cw_rmw;
+    stage1_meta <= cw_meta;
   end
 
-  // SYNDROMES
+  // SYNDROMES AND ZERO TEST
   logic [63:0]       synd_next;
-  logic              stage2_valid;
+  logic              clean_next;
   logic [63:0]       stage2_synd;
+  logic              stage2_clean;
   logic [575:0]      stage2_data;
   logic              stage2_rmw;
   logic [META_W-1:0] stage2_meta;
@@ -100,27 +129,22 @@ module syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      stage2_synd <= synd_next;
-      stage2_data <= stage1_data;
-      stage2_rmw <= stage1_rmw;
-      stage2_meta <= stage1_meta;
-    end
+  assign clean_next = synd_next == 64'h0;
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_synd <= synd_next;
+    stage2_clean <= clean_next;
+    stage2_data <= stage1_data;
+    stage2_rmw <= stage1_rmw;
+    stage2_meta <= stage1_meta;
   end
 
-  // ZERO TEST
-  logic clean;
-
-  assign clean = (stage2_synd == 64'h0);
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      fast_data <= stage2_data;
-      fast_rmw <= stage2_rmw;
-      fast_meta <= stage2_meta;
-      slow_synd <= stage2_synd;
-    end
+  // OUTPUT REGISTER
+  always_ff @(posedge out_clk) begin
+    fast_data <= stage2_data;
+    fast_rmw <= stage2_rmw;
+    fast_meta <= stage2_meta;
+    slow_synd <= stage2_synd;
   end
 
   assign slow_data = fast_data;
@@ -128,6 +152,9 @@ module syndrome
   assign slow_meta = fast_meta;
 
   // VALID AND ORDER
+  // The order entry is sent as the line enters the zero test stage, a cycle
+  // before the line can reach an output, so that the output stage holds it in
+  // a register by the time the line is offered.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
@@ -140,11 +167,11 @@ module syndrome
       if (advance) begin
         stage1_valid <= cw_valid;
         stage2_valid <= stage1_valid;
-        fast_valid <= stage2_valid && clean;
-        slow_valid <= stage2_valid && !clean;
+        fast_valid <= stage2_valid && stage2_clean;
+        slow_valid <= stage2_valid && !stage2_clean;
       end
-      order_valid <= advance && stage2_valid;
-      order_slow <= advance && stage2_valid && !clean;
+      order_valid <= advance && stage1_valid;
+      order_slow <= advance && stage1_valid && !clean_next;
     end
   end
 

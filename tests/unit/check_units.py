@@ -13,12 +13,16 @@ import gen_cases  # noqa: E402
 
 LEGAL_POSITIONS = (4, 6, 8, 9, 12)
 GF_SOURCES = ["rtl/gf_pkg.sv", "rtl/gf_mul.sv", "rtl/gf_inv.sv"]
+# The clock gate wrapper needs the kit's cell model; without FLOW_HOME the build fails.
+KIT_SEQUENTIAL = os.path.join(os.environ.get("FLOW_HOME", "FLOW_HOME-is-not-set"),
+                              "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+CLOCK_GATE_SOURCES = ["rtl/clock_gate.sv", KIT_SEQUENTIAL]
 BENCHES = {
     "rs_encoder": ["rtl/rs_encoder.sv"],
-    "syndrome": ["rtl/syndrome.sv"],
+    "syndrome": ["rtl/syndrome.sv"] + CLOCK_GATE_SOURCES,
     "ribm_solver": ["rtl/ribm_solver.sv"],
     "chien_forney": ["rtl/chien_forney.sv"],
-    "correction_chain": ["rtl/syndrome.sv", "rtl/ribm_solver.sv", "rtl/chien_forney.sv"],
+    "correction_chain": ["rtl/syndrome.sv", "rtl/ribm_solver.sv", "rtl/chien_forney.sv"] + CLOCK_GATE_SOURCES,
 }
 
 

@@ -4,6 +4,7 @@ module read_output_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic scan_mode = 1'b0;
   always #0.5 clk = ~clk;
 
   int cyc = 0;
@@ -27,6 +28,7 @@ module read_output_tb;
   logic               order_slow = 1'b0;
   logic               axi_rvalid;
   logic               axi_rready = 1'b1;
+  logic               rready_next = 1'b1;
   logic [255:0]       axi_rdata;
   logic [7:0]         axi_rid;
   logic [1:0]         axi_rresp;
@@ -42,6 +44,10 @@ module read_output_tb;
   logic               credit_return;
 
   read_output dut (.*);
+
+  // RREADY changes at the falling edge, away from the sampling edge, because
+  // the unit's output register runs on a gated clock.
+  always @(negedge clk) axi_rready <= rready_next;
 
   // LINES
   typedef struct {
@@ -150,8 +156,14 @@ module read_output_tb;
   assign cf_rmw = slow_q.size() != 0 && slow_q[0].rmw;
   assign cf_meta = slow_q.size() != 0 ? {LINE_W'(slow_q[0].line), slow_q[0].meta} : '0;
 
-  always @(posedge clk) begin
-    if (cf_valid && cf_ready) void'(slow_q.pop_front());
+  // The taken line leaves the queue at the falling edge, so that the
+  // registers of the output stage on a gated clock never see the next one.
+  logic cf_taken = 1'b0;
+
+  always @(posedge clk) cf_taken <= cf_valid && cf_ready;
+
+  always @(negedge clk) begin
+    if (cf_taken) void'(slow_q.pop_front());
   end
 
   // EXPECTED DATA
@@ -279,16 +291,16 @@ module read_output_tb;
       begin
         while (waiting.size() != 0 || r_q.size() != 0) begin
           @(posedge clk);
-          axi_rready <= $urandom_range(3) != 0;
+          rready_next <= $urandom_range(3) != 0;
         end
       end
     join_none
     drain(20000);
-    axi_rready <= 1'b1;
+    rready_next <= 1'b1;
     $display("merge: %0d beats", r_beats);
 
     // RREADY HELD LOW
-    axi_rready <= 1'b0;
+    rready_next <= 1'b0;
     for (int i = 0; i < 12; i++) add_line(i % 4 == 1, 0, 0, meta_of(100 + i, 0, 5, 2, 63, 1, 0));
     add_line(1, 1, 0, meta_of(200, 0, 5, 1, 63, 0, 0));
     repeat (200) @(posedge clk);
@@ -296,12 +308,12 @@ module read_output_tb;
       errors++;
       $display("ERROR with RREADY low: %0d RMW lines pending, %0d credits", rmw_q.size(), credits);
     end
-    axi_rready <= 1'b1;
+    rready_next <= 1'b1;
     drain(2000);
 
     // RESET IN MID-TRAFFIC
     for (int i = 0; i < 4; i++) add_line(0, 0, 0, meta_of(300 + i, 0, 5, 2, 63, 1, 0));
-    axi_rready <= 1'b0;
+    rready_next <= 1'b0;
     repeat (20) @(posedge clk);
     rst <= 1'b1;
     dispatch_hold = 1;
@@ -317,7 +329,7 @@ module read_output_tb;
       errors++;
       $display("ERROR RVALID in the first cycle after reset");
     end
-    axi_rready <= 1'b1;
+    rready_next <= 1'b1;
     dispatch_hold = 0;
     add_line(0, 0, 0, meta_of(400, 0, 5, 2, 63, 1, 0));
     drain(200);

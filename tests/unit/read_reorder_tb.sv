@@ -45,6 +45,7 @@ module read_reorder_tb;
 
   // SYNDROME STAND-IN
   // Three registers with a common stall; every line leaves on the fast path.
+  // The order entry is sent as a line enters the last stage but one.
   logic               s_valid [3];
   logic [575:0]       s_data [3];
   logic               s_rmw [3];
@@ -74,7 +75,7 @@ module read_reorder_tb;
         s_rmw[i] <= s_rmw[i-1];
         s_meta[i] <= s_meta[i-1];
       end
-      order_valid <= s_valid[1];
+      order_valid <= s_valid[0];
     end else begin
       order_valid <= 1'b0;
     end
@@ -83,6 +84,7 @@ module read_reorder_tb;
   // READ OUTPUT
   logic               axi_rvalid;
   logic               axi_rready = 1'b1;
+  logic               rready_next = 1'b1;
   logic [255:0]       axi_rdata;
   logic [7:0]         axi_rid;
   logic [1:0]         axi_rresp;
@@ -98,7 +100,7 @@ module read_reorder_tb;
   logic               cf_ready;
 
   read_output u_out (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (rst), .scan_mode (1'b0),
     .fast_valid (s_valid[2]), .fast_ready (fast_ready), .fast_data (s_data[2]),
     .fast_rmw (s_rmw[2]), .fast_meta (s_meta[2]),
     .cf_valid (1'b0), .cf_ready (cf_ready), .cf_data ('0), .cf_errors ('0),
@@ -111,6 +113,10 @@ module read_reorder_tb;
     .err_valid (err_valid), .err_uncorrectable (err_uncorrectable), .err_nbytes (err_nbytes),
     .err_line (err_line), .credit_return (credit_return)
   );
+
+  // RREADY changes at the falling edge, away from the sampling edge, because
+  // the output register of read_output runs on a gated clock.
+  always @(negedge clk) axi_rready <= rready_next;
 
   // BURST CONTENTS
   function automatic logic [7:0] burst_byte(input int addr, input int j);
@@ -520,20 +526,20 @@ module read_reorder_tb;
       begin
         while (line_queue.size() != 0 || r_expect.size() != 0) begin
           @(posedge clk);
-          axi_rready <= $urandom_range(3) != 0;
+          rready_next <= $urandom_range(3) != 0;
           random_stall <= $urandom_range(5) == 0;
         end
       end
     join_none
     wait_idle(60000);
-    axi_rready <= 1'b1;
+    rready_next <= 1'b1;
     random_stall <= 1'b0;
     $display("random phase: %0d codewords, %0d R lines", cw_count, r_lines);
 
     // R HELD LOW: host lines wait for credits, a read-modify-write line still passes
     stray = 0;
     cand_drop_rate = 0;
-    axi_rready <= 1'b0;
+    rready_next <= 1'b0;
     for (int i = 0; i < 16; i++) line_queue.push_back(base + 20000 + i);
     begin
       int rmw_before;
@@ -552,7 +558,7 @@ module read_reorder_tb;
         $display("ERROR credits: %0d R lines, %0d credits left", r_lines, dut.u_assembler.credits);
       end
     end
-    axi_rready <= 1'b1;
+    rready_next <= 1'b1;
     wait_idle(5000);
     $display("coverage: credit waits %0d, bank conflicts %0d, shared beat reuse %0d, bank fills %0d, ignored beats %0d, rmw returns %0d",
              cover_credit_wait, cover_conflict, cover_copy, cover_bank_fill, cover_stray, rmw_returns);

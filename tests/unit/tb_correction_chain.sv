@@ -50,7 +50,7 @@ module tb_correction_chain #(
   int                result_file;
 
   syndrome u_syndrome (
-    .clk, .rst, .cw_valid, .cw_ready, .cw_data, .cw_rmw, .cw_meta,
+    .clk, .rst, .scan_mode(1'b0), .cw_valid, .cw_ready, .cw_data, .cw_rmw, .cw_meta,
     .fast_valid, .fast_ready, .fast_data, .fast_rmw, .fast_meta,
     .slow_valid, .slow_ready, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
     .order_valid, .order_slow, .busy(syndrome_busy)

@@ -6,6 +6,7 @@ module tb_syndrome;
 
   logic              clk = 1'b0;
   logic              rst = 1'b1;
+  logic              scan_mode = 1'b0;
   logic              cw_valid = 1'b0;
   logic              cw_ready;
   logic [575:0]      cw_data = '0;
