@@ -26,7 +26,7 @@ module rob_desc_queue #(
   logic               refill;
   logic               from_store;
   logic               bypass;
-  logic               store_write;
+  logic               consume;
 
   function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] ptr);
     if (DEPTH == 1 || ptr == PTR_W'(DEPTH - 1)) begin
@@ -40,7 +40,7 @@ module rob_desc_queue #(
   assign refill = !head_valid || pop;
   assign from_store = refill && count != '0;
   assign bypass = refill && count == '0 && accept;
-  assign store_write = accept && !bypass;
+  assign consume = from_store || bypass;
 
   // HEAD REGISTER
   always_ff @(posedge clk) begin
@@ -52,16 +52,17 @@ module rob_desc_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (from_store) begin
-      head_data <= store[read_ptr];
-    end else if (bypass) begin
-      head_data <= push_data;
+    if (consume) begin
+      head_data <= count != '0 ? store[read_ptr] : push_data;
     end
   end
 
   // STORE
+  // Every accepted entry is written, also one that goes straight to the head
+  // and is skipped by the read pointer. The wide write enable then does not
+  // wait for the pop, which comes late from the codeword handshake.
   always_ff @(posedge clk) begin
-    if (store_write) begin
+    if (accept) begin
       store[write_ptr] <= push_data;
     end
   end
@@ -72,13 +73,13 @@ module rob_desc_queue #(
       read_ptr <= '0;
       count <= '0;
     end else begin
-      if (store_write) begin
+      if (accept) begin
         write_ptr <= advance(write_ptr);
       end
-      if (from_store) begin
+      if (consume) begin
         read_ptr <= advance(read_ptr);
       end
-      count <= count + COUNT_W'(store_write) - COUNT_W'(from_store);
+      count <= count + COUNT_W'(accept) - COUNT_W'(consume);
     end
   end
 
