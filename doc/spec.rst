@@ -430,9 +430,12 @@ are met in both modes at SS (0.63 V, 100 C) and at FF, with 5% OCV.
 
 Clock gates (``clock_gate``, enable forced by ``scan_mode``) stop three
 groups when they are idle: the encoder and staging side, the syndrome side,
-and the solver and search. Two wide groups are also clocked through gates
+and the solver and search. Wide groups are also clocked through gates
 so that a late enable has a single load:
 
+* each of the three window positions of the reorder assembler, enabled by
+  that position's fill, and its codeword register, enabled by the hand-off
+  to the syndrome unit,
 * each of the three data stages of the syndrome unit, enabled by the stall
   ``advance`` and the stage's input valid,
 * the R output register in ``read_output``, with the read pointer and the

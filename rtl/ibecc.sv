@@ -350,6 +350,7 @@ module ibecc
   read_reorder reorder (
     .clk              (clk),
     .rst              (core_rst),
+    .scan_mode        (scan_mode),
     .sch_rtag_valid   (sch_rtag_valid),
     .sch_rtag         (sch_rtag),
     .dfi_rddata       (dfi_rddata),

@@ -4,6 +4,7 @@ module read_reorder
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_mode,
 
   // SCHEDULER RETURN AND DFI READ DATA
   input  logic                  sch_rtag_valid,
@@ -185,6 +186,7 @@ module read_reorder
   rob_assembler u_assembler (
     .clk           (clk),
     .rst           (rst),
+    .scan_mode     (scan_mode),
     .host_valid    (host_valid),
     .host_pop      (host_pop),
     .host_share    (host_desc[HOST_DESC_W-1]),

@@ -4,6 +4,7 @@ module rob_assembler
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_mode,
 
   // HOST LINES
   input  logic                  host_valid,
@@ -66,7 +67,7 @@ module rob_assembler
   logic                  head_copy;     // position 0 repeats the last window beat
 
   // WINDOW AND CODEWORD REGISTERS
-  logic [2:0][255:0]     window;
+  logic [255:0]          window [3];
   logic                  window_full;
   logic                  window_zero;
   logic                  window_rmw;
@@ -249,12 +250,25 @@ module rob_assembler
   end
 
   // WINDOW
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 3; p++) begin
-      if (fill_now[p]) begin
-        window[p] <= fill_data[p];
-      end
+  // Each window position and the codeword register below run on their own
+  // clock gates. Their enables follow the codeword handshake, which arrives
+  // late, and would otherwise each drive a tree of several hundred flops.
+  for (genvar p = 0; p < 3; p++) begin : g_window
+    logic         window_clk;
+    logic [255:0] beat;
+
+    clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (fill_now[p]),
+      .test_enable (scan_mode),
+      .gclk        (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      beat <= fill_data[p];
     end
+
+    assign window[p] = beat;
   end
 
   always_ff @(posedge clk) begin
@@ -307,7 +321,7 @@ module rob_assembler
   logic [767:0] window_flat;
   logic [575:0] aligned;
 
-  assign window_flat = window;
+  assign window_flat = {window[2], window[1], window[0]};
 
   always_comb begin
     case (window_shift)
@@ -328,12 +342,19 @@ module rob_assembler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handoff) begin
-      cw_data <= window_zero ? '0 : aligned;
-      cw_rmw <= window_rmw;
-      cw_meta <= window_meta;
-    end
+  logic codeword_clk;
+
+  clock_gate u_codeword_gate (
+    .clk         (clk),
+    .enable      (handoff),
+    .test_enable (scan_mode),
+    .gclk        (codeword_clk)
+  );
+
+  always_ff @(posedge codeword_clk) begin
+    cw_data <= window_zero ? '0 : aligned;
+    cw_rmw <= window_rmw;
+    cw_meta <= window_meta;
   end
 
 endmodule

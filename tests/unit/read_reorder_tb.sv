@@ -41,6 +41,8 @@ module read_reorder_tb;
   logic               cw_rmw;
   logic [CMETA_W-1:0] cw_meta;
 
+  logic               scan_mode = 1'b0;
+
   read_reorder dut (.*);
 
   // SYNDROME STAND-IN
@@ -54,6 +56,7 @@ module read_reorder_tb;
   logic               order_valid;
   logic               stall;
   logic               random_stall = 1'b0;
+  logic               stall_next = 1'b0;
 
   assign stall = s_valid[2] && !fast_ready;
   assign cw_ready = !stall && !random_stall;
@@ -114,9 +117,13 @@ module read_reorder_tb;
     .err_line (err_line), .credit_return (credit_return)
   );
 
-  // RREADY changes at the falling edge, away from the sampling edge, because
-  // the output register of read_output runs on a gated clock.
-  always @(negedge clk) axi_rready <= rready_next;
+  // RREADY and the stand-in's own stall change at the falling edge, away
+  // from the sampling edge, because the codeword and R output registers run
+  // on gated clocks.
+  always @(negedge clk) begin
+    axi_rready <= rready_next;
+    random_stall <= stall_next;
+  end
 
   // BURST CONTENTS
   function automatic logic [7:0] burst_byte(input int addr, input int j);
@@ -527,13 +534,13 @@ module read_reorder_tb;
         while (line_queue.size() != 0 || r_expect.size() != 0) begin
           @(posedge clk);
           rready_next <= $urandom_range(3) != 0;
-          random_stall <= $urandom_range(5) == 0;
+          stall_next <= $urandom_range(5) == 0;
         end
       end
     join_none
     wait_idle(60000);
     rready_next <= 1'b1;
-    random_stall <= 1'b0;
+    stall_next <= 1'b0;
     $display("random phase: %0d codewords, %0d R lines", cw_count, r_lines);
 
     // R HELD LOW: host lines wait for credits, a read-modify-write line still passes
