@@ -223,6 +223,13 @@ a register, and its ready outputs come straight from that register. Without
 this, the ready of the syndrome stall would pass through the order FIFO's
 read port in the same cycle.
 
+The stall of the syndrome unit is itself a register. Each consumer also
+gives the ready it will have in the next cycle (``fast_ready_next`` from
+``read_output``, ``slow_ready_next`` from the solver, which forms it from
+``sol_ready_next`` of the search), and the syndrome unit loads its stall
+from these and from the next valid of its outputs. ``cw_ready`` is then a
+flop, and no consumer handshake reaches the reorder buffer within a cycle.
+
 Write path
 ----------
 
@@ -609,11 +616,14 @@ Codeword and correction path
      - fast stream (all syndromes zero): ``fast_valid``, ``fast_ready``,
        ``fast_data``, ``fast_rmw``, ``fast_meta``. Slow stream:
        ``slow_valid``, ``slow_ready``, ``slow_data``, ``slow_synd[63:0]``
-       (S_j at [8j+7:8j]), ``slow_rmw``, ``slow_meta``. Order: ``order_valid``
+       (S_j at [8j+7:8j]), ``slow_rmw``, ``slow_meta``. The syndrome unit
+       takes ``fast_ready_next`` and ``slow_ready_next``, the consumers'
+       ready of the next cycle, in place of the ready itself. Order: ``order_valid``
        and ``order_slow``, one pulse per line as it enters the second
        syndrome stage, in line order.
    * - ``ribm_solver`` out
-     - ``sol_valid``, ``sol_ready``, ``sol_lambda[39:0]`` (lambda_0 to
+     - ``sol_valid``, ``sol_ready`` and ``sol_ready_next`` (from the search,
+       the ready of the next cycle), ``sol_lambda[39:0]`` (lambda_0 to
        lambda_4), ``sol_omega[31:0]`` (omega_0 to omega_3),
        ``sol_length[3:0]`` (L), ``sol_data``, ``sol_rmw``, ``sol_meta``
    * - ``chien_forney`` out

@@ -11,6 +11,7 @@ module chien_forney
 
   input  logic              sol_valid,
   output logic              sol_ready,
+  output logic              sol_ready_next,   // sol_ready of the next cycle, outside reset
   input  logic [39:0]       sol_lambda,
   input  logic [31:0]       sol_omega,
   input  logic [3:0]        sol_length,
@@ -283,21 +284,31 @@ module chien_forney
   assign uncorrectable = zero_seen || (4'(roots_seen) != stage2_length) || (stage2_length > 4'(T));
 
   // OUTPUT CONTEXT
+  logic pending_next;
+  logic cf_valid_next;
+
+  always_comb begin
+    pending_next = pending;
+    cf_valid_next = cf_valid;
+    if (fire && last_chunk) begin
+      pending_next = 1'b1;
+    end else if (stage2_valid && stage2_last) begin
+      pending_next = 1'b0;
+    end
+    if (stage2_valid && stage2_last) begin
+      cf_valid_next = 1'b1;
+    end else if (cf_ready) begin
+      cf_valid_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
       cf_valid <= 1'b0;
     end else begin
-      if (fire && last_chunk) begin
-        pending <= 1'b1;
-      end else if (stage2_valid && stage2_last) begin
-        pending <= 1'b0;
-      end
-      if (stage2_valid && stage2_last) begin
-        cf_valid <= 1'b1;
-      end else if (cf_ready) begin
-        cf_valid <= 1'b0;
-      end
+      pending <= pending_next;
+      cf_valid <= cf_valid_next;
     end
   end
 
@@ -313,6 +324,18 @@ module chien_forney
       cf_nerrors <= uncorrectable ? 3'd0 : stage2_length[2:0];
     end
   end
+
+  // NEXT READY
+  // The solver forms its own next ready from this one, and the syndrome unit
+  // registers its stall from that.
+  logic search_active_next;
+  logic last_chunk_next;
+
+  assign search_active_next = accept || (search_active && !(fire && last_chunk));
+  assign last_chunk_next = accept ? CHUNKS == 1
+                         : fire ? chunk == CHUNK_W'(CHUNKS - 2)
+                         : last_chunk;
+  assign sol_ready_next = !search_active_next || (last_chunk_next && !pending_next && !cf_valid_next);
 
   assign busy = search_active || stage1_valid || stage2_valid || pending || cf_valid;
 

@@ -387,12 +387,12 @@ module ibecc
   logic                    syn_clk;
   logic                    syndrome_busy;
   logic                    fast_valid;
-  logic                    fast_ready;
+  logic                    fast_ready_next;
   logic [575:0]            fast_data;
   logic                    fast_rmw;
   logic [CMETA_W-1:0]      fast_meta;
   logic                    slow_valid;
-  logic                    slow_ready;
+  logic                    slow_ready_next;
   logic [575:0]            slow_data;
   logic [63:0]             slow_synd;
   logic                    slow_rmw;
@@ -408,28 +408,28 @@ module ibecc
   );
 
   syndrome #(.META_W(CMETA_W)) syndromes (
-    .clk         (syn_clk),
-    .rst         (core_rst),
-    .scan_mode   (scan_mode),
-    .cw_valid    (cw_valid),
-    .cw_ready    (cw_ready),
-    .cw_data     (cw_data),
-    .cw_rmw      (cw_rmw),
-    .cw_meta     (cw_meta),
-    .fast_valid  (fast_valid),
-    .fast_ready  (fast_ready),
-    .fast_data   (fast_data),
-    .fast_rmw    (fast_rmw),
-    .fast_meta   (fast_meta),
-    .slow_valid  (slow_valid),
-    .slow_ready  (slow_ready),
-    .slow_data   (slow_data),
-    .slow_synd   (slow_synd),
-    .slow_rmw    (slow_rmw),
-    .slow_meta   (slow_meta),
-    .order_valid (order_valid),
-    .order_slow  (order_slow),
-    .busy        (syndrome_busy)
+    .clk             (syn_clk),
+    .rst             (core_rst),
+    .scan_mode       (scan_mode),
+    .cw_valid        (cw_valid),
+    .cw_ready        (cw_ready),
+    .cw_data         (cw_data),
+    .cw_rmw          (cw_rmw),
+    .cw_meta         (cw_meta),
+    .fast_valid      (fast_valid),
+    .fast_ready_next (fast_ready_next),
+    .fast_data       (fast_data),
+    .fast_rmw        (fast_rmw),
+    .fast_meta       (fast_meta),
+    .slow_valid      (slow_valid),
+    .slow_ready_next (slow_ready_next),
+    .slow_data       (slow_data),
+    .slow_synd       (slow_synd),
+    .slow_rmw        (slow_rmw),
+    .slow_meta       (slow_meta),
+    .order_valid     (order_valid),
+    .order_slow      (order_slow),
+    .busy            (syndrome_busy)
   );
 
   // SOLVER AND SEARCH
@@ -438,6 +438,7 @@ module ibecc
   logic                    search_busy;
   logic                    sol_valid;
   logic                    sol_ready;
+  logic                    sol_ready_next;
   logic [39:0]             sol_lambda;
   logic [31:0]             sol_omega;
   logic [3:0]              sol_length;
@@ -461,23 +462,25 @@ module ibecc
   );
 
   ribm_solver #(.META_W(CMETA_W)) solver (
-    .clk        (sol_clk),
-    .rst        (core_rst),
-    .slow_valid (slow_valid),
-    .slow_ready (slow_ready),
-    .slow_data  (slow_data),
-    .slow_synd  (slow_synd),
-    .slow_rmw   (slow_rmw),
-    .slow_meta  (slow_meta),
-    .sol_valid  (sol_valid),
-    .sol_ready  (sol_ready),
-    .sol_lambda (sol_lambda),
-    .sol_omega  (sol_omega),
-    .sol_length (sol_length),
-    .sol_data   (sol_data),
-    .sol_rmw    (sol_rmw),
-    .sol_meta   (sol_meta),
-    .busy       (solver_busy)
+    .clk             (sol_clk),
+    .rst             (core_rst),
+    .slow_valid      (slow_valid),
+    .slow_ready      (),
+    .slow_ready_next (slow_ready_next),
+    .slow_data       (slow_data),
+    .slow_synd       (slow_synd),
+    .slow_rmw        (slow_rmw),
+    .slow_meta       (slow_meta),
+    .sol_valid       (sol_valid),
+    .sol_ready       (sol_ready),
+    .sol_ready_next  (sol_ready_next),
+    .sol_lambda      (sol_lambda),
+    .sol_omega       (sol_omega),
+    .sol_length      (sol_length),
+    .sol_data        (sol_data),
+    .sol_rmw         (sol_rmw),
+    .sol_meta        (sol_meta),
+    .busy            (solver_busy)
   );
 
   chien_forney #(.META_W(CMETA_W), .P(CHIEN_POSITIONS)) search (
@@ -485,6 +488,7 @@ module ibecc
     .rst              (core_rst),
     .sol_valid        (sol_valid),
     .sol_ready        (sol_ready),
+    .sol_ready_next   (sol_ready_next),
     .sol_lambda       (sol_lambda),
     .sol_omega        (sol_omega),
     .sol_length       (sol_length),
@@ -513,7 +517,8 @@ module ibecc
     .rst                   (core_rst),
     .scan_mode             (scan_mode),
     .fast_valid            (fast_valid),
-    .fast_ready            (fast_ready),
+    .fast_ready            (),
+    .fast_ready_next       (fast_ready_next),
     .fast_data             (fast_data),
     .fast_rmw              (fast_rmw),
     .fast_meta             (fast_meta),

@@ -9,6 +9,7 @@ module read_output
   // CLEAN LINES
   input  logic                  fast_valid,
   output logic                  fast_ready,
+  output logic                  fast_ready_next,   // fast_ready of the next cycle, outside reset
   input  logic [575:0]          fast_data,
   input  logic                  fast_rmw,
   input  logic [CMETA_W-1:0]    fast_meta,
@@ -66,13 +67,16 @@ module read_output
   // stage. Host lines never outnumber the R buffer credits, and at most two
   // read-modify-write lines are in flight, so the head and eight stored
   // entries cannot overflow. The head sits in a register, so both ready
-  // outputs come straight from flops.
+  // outputs come straight from flops. The head's next state also goes out as
+  // fast_ready_next, from which the syndrome unit registers its stall.
   logic [ORDER_DEPTH-1:0] order_store;
   logic [ORDER_PTR_W-1:0] order_write;
   logic [ORDER_PTR_W-1:0] order_read;
   logic [ORDER_PTR_W:0]   order_count;
   logic                   order_head_valid;
   logic                   order_head_slow;
+  logic                   order_head_valid_next;
+  logic                   order_head_slow_next;
   logic                   order_refill;
   logic                   order_from_store;
   logic                   order_bypass;
@@ -92,20 +96,31 @@ module read_output
   assign order_bypass = order_refill && order_count == '0 && order_valid;
   assign order_store_write = order_valid && !order_bypass;
 
+  always_comb begin
+    order_head_valid_next = order_head_valid;
+    order_head_slow_next = order_head_slow;
+    if (order_refill) begin
+      order_head_valid_next = order_from_store || order_bypass;
+    end
+    if (order_from_store) begin
+      order_head_slow_next = order_store[order_read];
+    end else if (order_bypass) begin
+      order_head_slow_next = order_slow;
+    end
+  end
+
+  assign fast_ready_next = order_head_valid_next && !order_head_slow_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       order_head_valid <= 1'b0;
-    end else if (order_refill) begin
-      order_head_valid <= order_from_store || order_bypass;
+    end else begin
+      order_head_valid <= order_head_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (order_from_store) begin
-      order_head_slow <= order_store[order_read];
-    end else if (order_bypass) begin
-      order_head_slow <= order_slow;
-    end
+    order_head_slow <= order_head_slow_next;
   end
 
   always_ff @(posedge clk) begin

@@ -10,6 +10,7 @@ module ribm_solver
 
   input  logic              slow_valid,
   output logic              slow_ready,
+  output logic              slow_ready_next,   // slow_ready of the next cycle, outside reset
   input  logic [575:0]      slow_data,
   input  logic [63:0]       slow_synd,
   input  logic              slow_rmw,
@@ -17,6 +18,7 @@ module ribm_solver
 
   output logic              sol_valid,
   input  logic              sol_ready,
+  input  logic              sol_ready_next,
   output logic [39:0]       sol_lambda,
   output logic [31:0]       sol_omega,
   output logic [3:0]        sol_length,
@@ -35,29 +37,50 @@ module ribm_solver
   // The first step is taken while loading, from the syndrome flops, so a codeword
   // needs seven more steps and the solver turns over every eight cycles.
   logic       active;
+  logic       active_next;
+  logic       sol_valid_next;
   logic [2:0] step;
   logic       load;
 
   assign slow_ready = !active && (!sol_valid || sol_ready);
   assign load = slow_valid && slow_ready;
 
+  always_comb begin
+    active_next = active;
+    sol_valid_next = sol_valid;
+    if (load) begin
+      active_next = 1'b1;
+      sol_valid_next = 1'b0;
+    end else if (active) begin
+      if (step == 3'(STEPS - 1)) begin
+        active_next = 1'b0;
+        sol_valid_next = 1'b1;
+      end
+    end else if (sol_ready) begin
+      sol_valid_next = 1'b0;
+    end
+  end
+
+  // The syndrome unit registers its stall from this.
+  assign slow_ready_next = !active_next && (!sol_valid_next || sol_ready_next);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
       sol_valid <= 1'b0;
+    end else begin
+      active <= active_next;
+      sol_valid <= sol_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       step <= '0;
     end else if (load) begin
-      active <= 1'b1;
-      sol_valid <= 1'b0;
       step <= 3'd1;
     end else if (active) begin
       step <= step + 3'd1;
-      if (step == 3'(STEPS - 1)) begin
-        active <= 1'b0;
-        sol_valid <= 1'b1;
-      end
-    end else if (sol_ready) begin
-      sol_valid <= 1'b0;
     end
   end
 

@@ -16,13 +16,13 @@ module syndrome
   input  logic [META_W-1:0] cw_meta,
 
   output logic              fast_valid,
-  input  logic              fast_ready,
+  input  logic              fast_ready_next,   // consumer's ready one cycle ahead
   output logic [575:0]      fast_data,
   output logic              fast_rmw,
   output logic [META_W-1:0] fast_meta,
 
   output logic              slow_valid,
-  input  logic              slow_ready,
+  input  logic              slow_ready_next,   // consumer's ready one cycle ahead
   output logic [575:0]      slow_data,
   output logic [63:0]       slow_synd,
   output logic              slow_rmw,
@@ -54,12 +54,31 @@ module syndrome
   endfunction
 
   // STALL
-  // The three stages move together, so a line waits only behind a line the consumer refuses.
+  // The three stages move together, so a line waits only behind a line the
+  // consumer refuses. The stall is a register loaded from the outputs' next
+  // valid and the consumers' next ready, so cw_ready comes from a flop.
   logic advance;
+  logic advance_next;
+  logic fast_valid_next;
+  logic slow_valid_next;
   logic stage1_valid;
   logic stage2_valid;
+  logic stage2_clean;
 
-  assign advance = !(fast_valid || slow_valid) || (fast_valid && fast_ready) || (slow_valid && slow_ready);
+  assign fast_valid_next = advance ? stage2_valid && stage2_clean : fast_valid;
+  assign slow_valid_next = advance ? stage2_valid && !stage2_clean : slow_valid;
+  assign advance_next = !(fast_valid_next || slow_valid_next)
+                     || (fast_valid_next && fast_ready_next)
+                     || (slow_valid_next && slow_ready_next);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advance <= 1'b1;
+    end else begin
+      advance <= advance_next;
+    end
+  end
+
   assign cw_ready = advance;
 
   // STAGE CLOCKS
@@ -117,7 +136,6 @@ module syndrome
   logic [63:0]       synd_next;
   logic              clean_next;
   logic [63:0]       stage2_synd;
-  logic              stage2_clean;
   logic [575:0]      stage2_data;
   logic              stage2_rmw;
   logic [META_W-1:0] stage2_meta;
@@ -167,9 +185,9 @@ module syndrome
       if (advance) begin
         stage1_valid <= cw_valid;
         stage2_valid <= stage1_valid;
-        fast_valid <= stage2_valid && stage2_clean;
-        slow_valid <= stage2_valid && !stage2_clean;
       end
+      fast_valid <= fast_valid_next;
+      slow_valid <= slow_valid_next;
       order_valid <= advance && stage1_valid;
       order_slow <= advance && stage1_valid && !clean_next;
     end

@@ -13,6 +13,7 @@ module read_output_tb;
   // DUT PORTS
   logic               fast_valid = 1'b0;
   logic               fast_ready;
+  logic               fast_ready_next;
   logic [575:0]       fast_data;
   logic               fast_rmw;
   logic [CMETA_W-1:0] fast_meta;
@@ -164,6 +165,20 @@ module read_output_tb;
 
   always @(negedge clk) begin
     if (cf_taken) void'(slow_q.pop_front());
+  end
+
+  // ANNOUNCED READY
+  // fast_ready_next must give the next cycle's fast_ready.
+  logic fast_ready_expect = 1'b0;
+  logic ready_check = 1'b0;
+
+  always @(posedge clk) begin
+    if (ready_check && fast_ready !== fast_ready_expect) begin
+      errors++;
+      $display("ERROR fast_ready %0b at cycle %0d, announced %0b", fast_ready, cyc, fast_ready_expect);
+    end
+    fast_ready_expect <= fast_ready_next;
+    ready_check <= !rst;
   end
 
   // EXPECTED DATA

@@ -104,7 +104,7 @@ module read_reorder_tb;
 
   read_output u_out (
     .clk (clk), .rst (rst), .scan_mode (1'b0),
-    .fast_valid (s_valid[2]), .fast_ready (fast_ready), .fast_data (s_data[2]),
+    .fast_valid (s_valid[2]), .fast_ready (fast_ready), .fast_ready_next (), .fast_data (s_data[2]),
     .fast_rmw (s_rmw[2]), .fast_meta (s_meta[2]),
     .cf_valid (1'b0), .cf_ready (cf_ready), .cf_data ('0), .cf_errors ('0),
     .cf_uncorrectable (1'b0), .cf_nerrors (3'd0), .cf_rmw (1'b0), .cf_meta ('0),

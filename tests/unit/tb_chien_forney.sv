@@ -10,6 +10,9 @@ module tb_chien_forney #(
   logic              rst = 1'b1;
   logic              sol_valid = 1'b0;
   logic              sol_ready;
+  logic              sol_ready_next;
+  logic              sol_ready_expect = 1'b0;
+  logic              ready_check = 1'b0;
   logic [39:0]       sol_lambda = '0;
   logic [31:0]       sol_omega = '0;
   logic [3:0]        sol_length = '0;
@@ -40,6 +43,11 @@ module tb_chien_forney #(
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (ready_check && sol_ready != sol_ready_expect) begin
+      $fdisplay(result_file, "E %0d sol_ready %0d, announced %0d", cycle, sol_ready, sol_ready_expect);
+    end
+    sol_ready_expect <= sol_ready_next;
+    ready_check <= !rst;
     if (!rst && sol_valid && sol_ready) begin
       $fdisplay(result_file, "I %0d %0d", cycle, sol_meta);
     end

@@ -15,11 +15,13 @@ module tb_correction_chain #(
   logic [META_W-1:0] cw_meta = '0;
   logic              fast_valid;
   logic              fast_ready = 1'b0;
+  logic              fast_ready_next = 1'b0;
   logic [575:0]      fast_data;
   logic              fast_rmw;
   logic [META_W-1:0] fast_meta;
   logic              slow_valid;
   logic              slow_ready;
+  logic              slow_ready_next;
   logic [575:0]      slow_data;
   logic [63:0]       slow_synd;
   logic              slow_rmw;
@@ -28,6 +30,7 @@ module tb_correction_chain #(
   logic              order_slow;
   logic              sol_valid;
   logic              sol_ready;
+  logic              sol_ready_next;
   logic [39:0]       sol_lambda;
   logic [31:0]       sol_omega;
   logic [3:0]        sol_length;
@@ -51,28 +54,30 @@ module tb_correction_chain #(
 
   syndrome u_syndrome (
     .clk, .rst, .scan_mode(1'b0), .cw_valid, .cw_ready, .cw_data, .cw_rmw, .cw_meta,
-    .fast_valid, .fast_ready, .fast_data, .fast_rmw, .fast_meta,
-    .slow_valid, .slow_ready, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
+    .fast_valid, .fast_ready_next, .fast_data, .fast_rmw, .fast_meta,
+    .slow_valid, .slow_ready_next, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
     .order_valid, .order_slow, .busy(syndrome_busy)
   );
 
   ribm_solver u_solver (
-    .clk, .rst, .slow_valid, .slow_ready, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
-    .sol_valid, .sol_ready, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
+    .clk, .rst, .slow_valid, .slow_ready, .slow_ready_next, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
+    .sol_valid, .sol_ready, .sol_ready_next, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
     .busy(solver_busy)
   );
 
   chien_forney #(.P(P)) u_search (
-    .clk, .rst, .sol_valid, .sol_ready, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
+    .clk, .rst, .sol_valid, .sol_ready, .sol_ready_next, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
     .cf_valid, .cf_ready, .cf_data, .cf_errors, .cf_uncorrectable, .cf_nerrors, .cf_rmw, .cf_meta,
     .busy(search_busy)
   );
 
   always #5 clk = ~clk;
 
-  // Inputs change on the falling edge, away from the sampling edge
+  // Inputs change on the falling edge, away from the sampling edge. The
+  // syndrome unit takes the fast ready a cycle ahead.
   always @(negedge clk) begin
-    fast_ready = ($urandom_range(99) >= stall);
+    fast_ready = fast_ready_next;
+    fast_ready_next = ($urandom_range(99) >= stall);
     cf_ready = ($urandom_range(99) >= stall);
   end
 

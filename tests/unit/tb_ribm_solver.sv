@@ -8,12 +8,16 @@ module tb_ribm_solver;
   logic              rst = 1'b1;
   logic              slow_valid = 1'b0;
   logic              slow_ready;
+  logic              slow_ready_next;
+  logic              slow_ready_expect = 1'b0;
+  logic              ready_check = 1'b0;
   logic [575:0]      slow_data = '0;
   logic [63:0]       slow_synd = '0;
   logic              slow_rmw = 1'b0;
   logic [META_W-1:0] slow_meta = '0;
   logic              sol_valid;
   logic              sol_ready = 1'b0;
+  logic              sol_ready_next = 1'b0;
   logic [39:0]       sol_lambda;
   logic [31:0]       sol_omega;
   logic [3:0]        sol_length;
@@ -29,13 +33,20 @@ module tb_ribm_solver;
 
   always #5 clk = ~clk;
 
-  // Inputs change on the falling edge, away from the sampling edge
+  // Inputs change on the falling edge, away from the sampling edge. The
+  // solver takes the ready a cycle ahead too, so it is drawn a cycle early.
   always @(negedge clk) begin
-    sol_ready = ($urandom_range(99) >= stall);
+    sol_ready = sol_ready_next;
+    sol_ready_next = ($urandom_range(99) >= stall);
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (ready_check && slow_ready != slow_ready_expect) begin
+      $fdisplay(result_file, "E %0d slow_ready %0d, announced %0d", cycle, slow_ready, slow_ready_expect);
+    end
+    slow_ready_expect <= slow_ready_next;
+    ready_check <= !rst;
     if (!rst && slow_valid && slow_ready) begin
       $fdisplay(result_file, "I %0d %0d", cycle, slow_meta);
     end

@@ -14,11 +14,13 @@ module tb_syndrome;
   logic [META_W-1:0] cw_meta = '0;
   logic              fast_valid;
   logic              fast_ready = 1'b0;
+  logic              fast_ready_next = 1'b0;
   logic [575:0]      fast_data;
   logic              fast_rmw;
   logic [META_W-1:0] fast_meta;
   logic              slow_valid;
   logic              slow_ready = 1'b0;
+  logic              slow_ready_next = 1'b0;
   logic [575:0]      slow_data;
   logic [63:0]       slow_synd;
   logic              slow_rmw;
@@ -35,10 +37,13 @@ module tb_syndrome;
   always #5 clk = ~clk;
 
   // Random ready with the given percentage of refused cycles
-  // Inputs change on the falling edge, away from the sampling edge
+  // Inputs change on the falling edge, away from the sampling edge. The unit
+  // takes each ready a cycle ahead, so it is drawn a cycle before it applies.
   always @(negedge clk) begin
-    fast_ready = ($urandom_range(99) >= stall);
-    slow_ready = ($urandom_range(99) >= stall);
+    fast_ready = fast_ready_next;
+    slow_ready = slow_ready_next;
+    fast_ready_next = ($urandom_range(99) >= stall);
+    slow_ready_next = ($urandom_range(99) >= stall);
   end
 
   always @(posedge clk) begin
