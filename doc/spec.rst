@@ -437,17 +437,24 @@ are met in both modes at SS (0.63 V, 100 C) and at FF, with 5% OCV.
 
 Clock gates (``clock_gate``, enable forced by ``scan_mode``) stop three
 groups when they are idle: the encoder and staging side, the syndrome side,
-and the solver and search. Wide groups are also clocked through gates
-so that a late enable has a single load:
+and the solver and search. Wide groups are also clocked through gates of
+their own, so that a late enable has a single load.
 
-* each of the three window positions of the reorder assembler, enabled by
-  that position's fill, and its codeword register, enabled by the hand-off
-  to the syndrome unit,
-* each of the three data stages of the syndrome unit, enabled by the stall
-  ``advance`` and the stage's input valid,
-* the R output register in ``read_output``, with the read pointer and the
-  progress of the line being sent, enabled by a sent beat (this is the only
-  load of ``axi_rready`` apart from the R valid and credit flops).
+================  =========================================  =======================================
+unit              registers                                  gate enable
+================  =========================================  =======================================
+``read_reorder``  each of the three window positions         fill of that position
+``read_reorder``  codeword register                          hand-off to the syndrome unit
+``read_reorder``  fields of the head line                    load of a new line
+``read_reorder``  fields of the finished line, slot release  last beat of the line in the window
+``read_reorder``  head entry of each descriptor queue        refill of the head
+``syndrome``      each of the three data stages              stall ``advance`` and the stage's valid
+``read_output``   R output register, read pointer, progress  a sent beat
+                  of the line being sent
+================  =========================================  =======================================
+
+The gate of the R output register is the only load of ``axi_rready`` apart
+from the R valid and credit flops.
 
 Modes
 -----

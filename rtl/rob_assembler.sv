@@ -225,15 +225,29 @@ module rob_assembler
     end
   end
 
+  // The head line's fields run on a gate enabled by load, which follows the
+  // codeword hand-off and would otherwise select on about a hundred flops.
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_mode),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_rmw <= pick_rmw;
+    head_zero <= new_zero;
+    head_line <= new_line;
+    head_meta <= new_meta;
+    head_slot0 <= new_slot0;
+    head_slot1 <= new_slot1;
+    head_tag <= new_tag;
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      head_rmw <= pick_rmw;
-      head_zero <= new_zero;
-      head_line <= new_line;
-      head_meta <= new_meta;
-      head_slot0 <= new_slot0;
-      head_slot1 <= new_slot1;
-      head_tag <= new_tag;
       head_arrived <= new_arrived;
     end else begin
       head_arrived <= head_arrived | dfi_hit;
@@ -251,8 +265,8 @@ module rob_assembler
 
   // WINDOW
   // Each window position and the codeword register below run on their own
-  // clock gates. Their enables follow the codeword handshake, which arrives
-  // late, and would otherwise each drive a tree of several hundred flops.
+  // clock gates. Their enables follow the codeword handshake late in the
+  // cycle, and would otherwise each select on several hundred flops.
   for (genvar p = 0; p < 3; p++) begin : g_window
     logic         window_clk;
     logic [255:0] beat;
@@ -287,15 +301,27 @@ module rob_assembler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_done) begin
-      window_zero <= head_zero;
-      window_rmw <= head_rmw;
-      window_shift <= head_line[1:0];
-      window_meta <= {head_line, head_meta};
-      if (!head_zero) begin
-        last_tag <= head_tag[2];
-      end
+  // The finished line's fields and its slot release run on a gate enabled
+  // by head_done, for the same reason.
+  logic done_clk;
+
+  clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (head_done),
+    .test_enable (scan_mode),
+    .gclk        (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    window_zero <= head_zero;
+    window_rmw <= head_rmw;
+    window_shift <= head_line[1:0];
+    window_meta <= {head_line, head_meta};
+    drop_rmw <= head_rmw;
+    drop_slot0 <= head_slot0;
+    drop_slot1 <= head_slot1;
+    if (!head_zero) begin
+      last_tag <= head_tag[2];
     end
   end
 
@@ -308,13 +334,6 @@ module rob_assembler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_done) begin
-      drop_rmw <= head_rmw;
-      drop_slot0 <= head_slot0;
-      drop_slot1 <= head_slot1;
-    end
-  end
 
   // ALIGNMENT
   // Codeword byte i is window byte 8 x (k mod 4) + i.

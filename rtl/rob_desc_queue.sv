@@ -5,6 +5,7 @@ module rob_desc_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_mode,
 
   input  logic             push_valid,
   output logic             push_ready,
@@ -27,6 +28,7 @@ module rob_desc_queue #(
   logic               from_store;
   logic               bypass;
   logic               consume;
+  logic [COUNT_W-1:0] count_kept;
 
   function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] ptr);
     if (DEPTH == 1 || ptr == PTR_W'(DEPTH - 1)) begin
@@ -51,10 +53,19 @@ module rob_desc_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      head_data <= count != '0 ? store[read_ptr] : push_data;
-    end
+  // The head entry is clocked through a gate, so that consume, which follows
+  // the late pop, has one load instead of an enable on every head bit.
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (consume),
+    .test_enable (scan_mode),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= count != '0 ? store[read_ptr] : push_data;
   end
 
   // STORE
@@ -66,6 +77,10 @@ module rob_desc_queue #(
       store[write_ptr] <= push_data;
     end
   end
+
+  // POINTERS AND COUNT
+  // Both counts are formed ahead of the pop, which only selects one.
+  assign count_kept = count + COUNT_W'(accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -79,7 +94,7 @@ module rob_desc_queue #(
       if (consume) begin
         read_ptr <= advance(read_ptr);
       end
-      count <= count + COUNT_W'(accept) - COUNT_W'(consume);
+      count <= consume ? count_kept - COUNT_W'(1) : count_kept;
     end
   end
 
