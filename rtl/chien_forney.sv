@@ -8,6 +8,7 @@ module chien_forney
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_mode,
 
   input  logic              sol_valid,
   output logic              sol_ready,
@@ -76,26 +77,74 @@ module chien_forney
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      lambda_zero <= sol_lambda[7:0];
-      search_length <= sol_length;
-      search_data <= sol_data;
-      search_rmw <= sol_rmw;
-      search_meta <= sol_meta;
-    end
+  // CLOCK GATES
+  // The hand-off enables depend on the output stage and reach wide register groups, so
+  // they enable clock gates rather than a buffer tree of load enables.
+  logic accept_clk;
+  logic term_clk;
+  logic stage1_clk;
+  logic handoff_clk;
+  logic result_clk;
+  logic result_load;
+
+  clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_mode),
+    .gclk        (accept_clk)
+  );
+
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (accept | fire),
+    .test_enable (scan_mode),
+    .gclk        (term_clk)
+  );
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_mode),
+    .gclk        (stage1_clk)
+  );
+
+  clock_gate u_handoff_gate (
+    .clk         (clk),
+    .enable      (fire & last_chunk),
+    .test_enable (scan_mode),
+    .gclk        (handoff_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_mode),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    lambda_zero <= sol_lambda[7:0];
+    search_length <= sol_length;
+    search_data <= sol_data;
+    search_rmw <= sol_rmw;
+    search_meta <= sol_meta;
   end
 
-  // Term registers start at position 0 and step by P positions a cycle
+  // Term registers start at position 0 and step by P positions a cycle. They load whenever
+  // the search is not stepping, because a step after the last chunk is never used.
+  logic stepping;
+
+  assign stepping = search_active && !last_chunk;
+
   for (genvar j = 1; j <= T; j++) begin : g_lambda_term
     localparam logic [63:0] START_MATRIX = gf_matrix(gf_alpha(j * START));
     localparam logic [63:0] STEP_MATRIX = gf_matrix(gf_alpha(j * P));
 
-    always_ff @(posedge clk) begin
-      if (accept) begin
-        lambda_terms[8 * (j - 1) +: 8] <= gf_apply(sol_lambda[8 * j +: 8], START_MATRIX);
-      end else if (fire) begin
+    always_ff @(posedge term_clk) begin
+      if (stepping) begin
         lambda_terms[8 * (j - 1) +: 8] <= gf_apply(lambda_terms[8 * (j - 1) +: 8], STEP_MATRIX);
+      end else begin
+        lambda_terms[8 * (j - 1) +: 8] <= gf_apply(sol_lambda[8 * j +: 8], START_MATRIX);
       end
     end
   end
@@ -104,11 +153,11 @@ module chien_forney
     localparam logic [63:0] START_MATRIX = gf_matrix(gf_alpha((j + OMEGA_SHIFT) * START));
     localparam logic [63:0] STEP_MATRIX = gf_matrix(gf_alpha((j + OMEGA_SHIFT) * P));
 
-    always_ff @(posedge clk) begin
-      if (accept) begin
-        omega_terms[8 * j +: 8] <= gf_apply(sol_omega[8 * j +: 8], START_MATRIX);
-      end else if (fire) begin
+    always_ff @(posedge term_clk) begin
+      if (stepping) begin
         omega_terms[8 * j +: 8] <= gf_apply(omega_terms[8 * j +: 8], STEP_MATRIX);
+      end else begin
+        omega_terms[8 * j +: 8] <= gf_apply(sol_omega[8 * j +: 8], START_MATRIX);
       end
     end
   end
@@ -173,15 +222,13 @@ module chien_forney
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      stage1_chunk <= chunk;
-      stage1_last <= last_chunk;
-      stage1_length <= search_length;
-      stage1_root <= root_next;
-      stage1_numerator <= numerator_next;
-      stage1_denominator <= denominator_next;
-    end
+  always_ff @(posedge stage1_clk) begin
+    stage1_chunk <= chunk;
+    stage1_last <= last_chunk;
+    stage1_length <= search_length;
+    stage1_root <= root_next;
+    stage1_numerator <= numerator_next;
+    stage1_denominator <= denominator_next;
   end
 
   logic [8*P-1:0]     inverse_next;
@@ -191,6 +238,8 @@ module chien_forney
   logic               chunk_zero;
   logic [2:0]         roots_seen;
   logic               zero_seen;
+  logic [2:0]         roots_total;
+  logic               zero_total;
 
   for (genvar p = 0; p < P; p++) begin : g_inverse
     gf_inv u_inverse (
@@ -221,14 +270,20 @@ module chien_forney
     end
   end
 
+  // The L rule is settled here from the running totals, so the mask on the error bits
+  // at the output comes straight from a register.
+  assign roots_total = (roots_sum > 5'd7) ? 3'd7 : roots_sum[2:0];
+  assign zero_total = ((stage1_chunk == '0) ? 1'b0 : zero_seen) || chunk_zero;
+
   // FORNEY PRODUCT
   logic               stage2_valid;
   logic               stage2_last;
   logic [CHUNK_W-1:0] stage2_chunk;
-  logic [3:0]         stage2_length;
+  logic [2:0]         stage2_length;
   logic [P-1:0]       stage2_root;
   logic [8*P-1:0]     stage2_numerator;
   logic [8*P-1:0]     stage2_inverse;
+  logic               uncorrectable;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -242,12 +297,13 @@ module chien_forney
     if (stage1_valid) begin
       stage2_chunk <= stage1_chunk;
       stage2_last <= stage1_last;
-      stage2_length <= stage1_length;
+      stage2_length <= stage1_length[2:0];
       stage2_root <= stage1_root;
       stage2_numerator <= stage1_numerator;
       stage2_inverse <= inverse_next;
-      roots_seen <= (roots_sum > 5'd7) ? 3'd7 : roots_sum[2:0];
-      zero_seen <= ((stage1_chunk == '0) ? 1'b0 : zero_seen) || chunk_zero;
+      roots_seen <= roots_total;
+      zero_seen <= zero_total;
+      uncorrectable <= zero_total || (4'(roots_total) != stage1_length) || (stage1_length > 4'(T));
     end
   end
 
@@ -268,7 +324,6 @@ module chien_forney
   // ERROR ACCUMULATION
   // Every chunk but the last is held here; the last chunk goes straight to the output.
   logic [8*P*(CHUNKS-1)-1:0] errors_held;
-  logic                      uncorrectable;
 
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
@@ -279,8 +334,6 @@ module chien_forney
       end
     end
   end
-
-  assign uncorrectable = zero_seen || (4'(roots_seen) != stage2_length) || (stage2_length > 4'(T));
 
   // OUTPUT CONTEXT
   always_ff @(posedge clk) begin
@@ -301,17 +354,18 @@ module chien_forney
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire && last_chunk) begin
-      cf_data <= search_data;
-      cf_rmw <= search_rmw;
-      cf_meta <= search_meta;
-    end
-    if (stage2_valid && stage2_last) begin
-      cf_errors <= uncorrectable ? '0 : {values, errors_held};
-      cf_uncorrectable <= uncorrectable;
-      cf_nerrors <= uncorrectable ? 3'd0 : stage2_length[2:0];
-    end
+  assign result_load = stage2_valid && stage2_last;
+
+  always_ff @(posedge handoff_clk) begin
+    cf_data <= search_data;
+    cf_rmw <= search_rmw;
+    cf_meta <= search_meta;
+  end
+
+  always_ff @(posedge result_clk) begin
+    cf_errors <= uncorrectable ? '0 : {values, errors_held};
+    cf_uncorrectable <= uncorrectable;
+    cf_nerrors <= uncorrectable ? 3'd0 : stage2_length;
   end
 
   assign busy = search_active || stage1_valid || stage2_valid || pending || cf_valid;

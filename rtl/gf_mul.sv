@@ -1,4 +1,4 @@
-// General GF(2^8) multiplier, one parity tree of partial products per output bit.
+// General GF(2^8) multiplier with operand a applied last.
 module gf_mul
   import gf_pkg::*;
 (
@@ -7,31 +7,26 @@ module gf_mul
   output logic [7:0] product
 );
 
-  // Bit 64m + 8i + j is set when a[i] & b[j] reaches output bit m
-  function automatic logic [511:0] product_masks();
-    logic [7:0] term;
-    product_masks = '0;
-    for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        term = gf_mul(8'(1 << i), 8'(1 << j));
-        for (int m = 0; m < 8; m++) begin
-          product_masks[64 * m + 8 * i + j] = term[m];
-        end
-      end
-    end
-  endfunction
+  // MULTIPLES OF B
+  // b * alpha^i is a fixed parity network on b, so a broadcast operand on a meets only
+  // an AND and one parity tree of eight terms.
+  logic [7:0] multiples [8];
 
-  localparam logic [511:0] MASKS = product_masks();
+  for (genvar i = 0; i < 8; i++) begin : g_multiple
+    localparam logic [63:0] MATRIX = gf_matrix(gf_alpha(i));
 
-  logic [63:0] partial;
+    assign multiples[i] = gf_apply(b, MATRIX);
+  end
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      partial[8 * i +: 8] = b & {8{a[i]}};
+  // SUM OF SELECTED MULTIPLES
+  for (genvar m = 0; m < 8; m++) begin : g_bit
+    logic [7:0] terms;
+
+    for (genvar i = 0; i < 8; i++) begin : g_term
+      assign terms[i] = a[i] & multiples[i][m];
     end
-    for (int m = 0; m < 8; m++) begin
-      product[m] = ^(partial & MASKS[64 * m +: 64]);
-    end
+
+    assign product[m] = ^terms;
   end
 
 endmodule

@@ -461,6 +461,7 @@ module ibecc
   ribm_solver #(.META_W(CMETA_W)) solver (
     .clk        (sol_clk),
     .rst        (core_rst),
+    .scan_mode  (scan_mode),
     .slow_valid (slow_valid),
     .slow_ready (slow_ready),
     .slow_data  (slow_data),
@@ -481,6 +482,7 @@ module ibecc
   chien_forney #(.META_W(CMETA_W), .P(CHIEN_POSITIONS)) search (
     .clk              (sol_clk),
     .rst              (core_rst),
+    .scan_mode        (scan_mode),
     .sol_valid        (sol_valid),
     .sol_ready        (sol_ready),
     .sol_lambda       (sol_lambda),

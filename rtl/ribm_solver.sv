@@ -7,6 +7,7 @@ module ribm_solver
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_mode,
 
   input  logic              slow_valid,
   output logic              slow_ready,
@@ -111,8 +112,38 @@ module ribm_solver
   logic [7:0]        gamma;
   logic signed [5:0] order;            // k = r - 2L of the ordinary algorithm
   logic              swap;             // delta[0] != 0 and k >= 0
+  logic [7:0]        discrepancy_copy; // complement of delta[0]
   logic signed [5:0] order_next;
   logic [3:0]        length;
+
+  // CLOCK GATES
+  // The hand-off enable and the swap decision come late and would reach every element
+  // through a buffer tree, so they enable clock gates instead. A load only happens while
+  // the solver is idle, so !active selects the load on these clocks.
+  logic iterate_clk;
+  logic swap_clk;
+  logic context_clk;
+
+  clock_gate u_iterate_gate (
+    .clk         (clk),
+    .enable      (load | active),
+    .test_enable (scan_mode),
+    .gclk        (iterate_clk)
+  );
+
+  clock_gate u_swap_gate (
+    .clk         (clk),
+    .enable      (load | (active & swap)),
+    .test_enable (scan_mode),
+    .gclk        (swap_clk)
+  );
+
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_mode),
+    .gclk        (context_clk)
+  );
 
   for (genvar i = 0; i < ELEMENTS; i++) begin : g_element
     logic [7:0] shifted;
@@ -139,33 +170,35 @@ module ribm_solver
 
     assign delta_next[i] = scaled ^ removed;
 
-    always_ff @(posedge clk) begin
-      if (load) begin
-        delta[i] <= first_delta[i];
-        theta[i] <= first_theta[i];
-      end else if (active) begin
-        delta[i] <= delta_next[i];
-        if (swap) begin
-          theta[i] <= shifted;
-        end
-      end
+    always_ff @(posedge iterate_clk) begin
+      delta[i] <= active ? delta_next[i] : first_delta[i];
+    end
+
+    always_ff @(posedge swap_clk) begin
+      theta[i] <= active ? shifted : first_theta[i];
     end
   end
 
-  assign swap = (delta[0] != 8'h00) && (order >= 0);
+  // The zero test reads its own complemented copy of delta[0], so it does not wait behind
+  // the broadcast tree. The complement keeps synthesis from merging the two registers.
+  always_ff @(posedge iterate_clk) begin
+    discrepancy_copy <= ~(active ? delta_next[0] : first_delta[0]);
+  end
+
+  assign swap = (discrepancy_copy != 8'hff) && (order >= 0);
   assign order_next = swap ? -order - 6'sd1 : order + 6'sd1;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
+  always_ff @(posedge iterate_clk) begin
+    order <= active ? order_next : (first_swap ? -6'sd1 : 6'sd1);
+  end
+
+  always_ff @(posedge swap_clk) begin
+    if (active) begin
+      gamma <= delta[0];
+      length <= 4'(step) + 4'd1 - length;
+    end else begin
       gamma <= first_swap ? start[0] : 8'h01;
-      order <= first_swap ? -6'sd1 : 6'sd1;
       length <= first_swap ? 4'd1 : 4'd0;
-    end else if (active) begin
-      if (swap) begin
-        gamma <= delta[0];
-        length <= 4'(step) + 4'd1 - length;
-      end
-      order <= order_next;
     end
   end
 
@@ -181,12 +214,10 @@ module ribm_solver
   assign sol_length = length;
 
   // CODEWORD CONTEXT
-  always_ff @(posedge clk) begin
-    if (load) begin
-      sol_data <= slow_data;
-      sol_rmw <= slow_rmw;
-      sol_meta <= slow_meta;
-    end
+  always_ff @(posedge context_clk) begin
+    sol_data <= slow_data;
+    sol_rmw <= slow_rmw;
+    sol_meta <= slow_meta;
   end
 
 endmodule

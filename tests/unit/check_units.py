@@ -16,10 +16,11 @@ GF_SOURCES = ["rtl/gf_pkg.sv", "rtl/gf_mul.sv", "rtl/gf_inv.sv"]
 BENCHES = {
     "rs_encoder": ["rtl/rs_encoder.sv"],
     "syndrome": ["rtl/syndrome.sv"],
-    "ribm_solver": ["rtl/ribm_solver.sv"],
-    "chien_forney": ["rtl/chien_forney.sv"],
-    "correction_chain": ["rtl/syndrome.sv", "rtl/ribm_solver.sv", "rtl/chien_forney.sv"],
+    "ribm_solver": ["rtl/clock_gate.sv", "rtl/ribm_solver.sv"],
+    "chien_forney": ["rtl/clock_gate.sv", "rtl/chien_forney.sv"],
+    "correction_chain": ["rtl/clock_gate.sv", "rtl/syndrome.sv", "rtl/ribm_solver.sv", "rtl/chien_forney.sv"],
 }
+GATE_CELLS = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 
 class Failure(Exception):
@@ -71,7 +72,11 @@ def build(bench, package, work, positions=None):
 def compile_bench(bench, package, work, positions):
     folder = os.path.join(work, bench + ("_p%d" % positions if positions else ""))
     sources = [package] + GF_SOURCES + BENCHES[bench] + ["tests/unit/tb_%s.sv" % bench]
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    # The clock gate wraps a kit cell, whose model comes from the installed flow
+    if "rtl/clock_gate.sv" in sources:
+        expect(os.environ.get("FLOW_HOME"), "FLOW_HOME is not set, so %s has no clock gate cell model" % bench)
+        sources.append(os.path.join(os.environ["FLOW_HOME"], GATE_CELLS))
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                "--build-jobs", "4", "--top-module", "tb_" + bench, "-Mdir", folder, "-o", "bench"]
     if positions:
         command.append("-GP=%d" % positions)

@@ -8,6 +8,7 @@ module tb_chien_forney #(
 
   logic              clk = 1'b0;
   logic              rst = 1'b1;
+  logic              scan_mode = 1'b0;
   logic              sol_valid = 1'b0;
   logic              sol_ready;
   logic [39:0]       sol_lambda = '0;

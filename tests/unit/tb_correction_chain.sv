@@ -8,6 +8,7 @@ module tb_correction_chain #(
 
   logic              clk = 1'b0;
   logic              rst = 1'b1;
+  logic              scan_mode = 1'b0;
   logic              cw_valid = 1'b0;
   logic              cw_ready;
   logic [575:0]      cw_data = '0;
@@ -57,13 +58,13 @@ module tb_correction_chain #(
   );
 
   ribm_solver u_solver (
-    .clk, .rst, .slow_valid, .slow_ready, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
+    .clk, .rst, .scan_mode, .slow_valid, .slow_ready, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
     .sol_valid, .sol_ready, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
     .busy(solver_busy)
   );
 
   chien_forney #(.P(P)) u_search (
-    .clk, .rst, .sol_valid, .sol_ready, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
+    .clk, .rst, .scan_mode, .sol_valid, .sol_ready, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
     .cf_valid, .cf_ready, .cf_data, .cf_errors, .cf_uncorrectable, .cf_nerrors, .cf_rmw, .cf_meta,
     .busy(search_busy)
   );

@@ -6,6 +6,7 @@ module tb_ribm_solver;
 
   logic              clk = 1'b0;
   logic              rst = 1'b1;
+  logic              scan_mode = 1'b0;
   logic              slow_valid = 1'b0;
   logic              slow_ready;
   logic [575:0]      slow_data = '0;
