@@ -43,7 +43,7 @@ module chien_forney
   // solver result can enter while the Forney stages finish the previous codeword.
   logic                 search_active;
   logic [CHUNK_W-1:0]   chunk;
-  logic                 last_chunk;
+  logic                 last_chunk;        // chunk is CHUNKS - 1
   logic                 output_held;
   logic                 fire;
   logic                 accept;
@@ -55,22 +55,26 @@ module chien_forney
   logic                 search_rmw;
   logic [META_W-1:0]    search_meta;
   logic                 pending;
+  logic                 stage1_valid;
 
-  assign last_chunk = (chunk == CHUNK_W'(CHUNKS - 1));
   assign output_held = pending || cf_valid;
   assign fire = search_active && (!last_chunk || !output_held);
   assign sol_ready = !search_active || (last_chunk && fire);
   assign accept = sol_valid && sol_ready;
 
+  // last_chunk is set a cycle ahead, so fire and the gate enables start from a flop
   always_ff @(posedge clk) begin
     if (rst) begin
       search_active <= 1'b0;
       chunk <= '0;
+      last_chunk <= 1'b0;
     end else if (accept) begin
       search_active <= 1'b1;
       chunk <= '0;
+      last_chunk <= 1'b0;
     end else if (fire) begin
       chunk <= chunk + CHUNK_W'(1);
+      last_chunk <= (chunk == CHUNK_W'(CHUNKS - 2));
       if (last_chunk) begin
         search_active <= 1'b0;
       end
@@ -83,6 +87,7 @@ module chien_forney
   logic accept_clk;
   logic term_clk;
   logic stage1_clk;
+  logic stage2_clk;
   logic handoff_clk;
   logic result_clk;
   logic result_load;
@@ -106,6 +111,13 @@ module chien_forney
     .enable      (fire),
     .test_enable (scan_mode),
     .gclk        (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_mode),
+    .gclk        (stage2_clk)
   );
 
   clock_gate u_handoff_gate (
@@ -165,7 +177,8 @@ module chien_forney
   // EVALUATE P POSITIONS
   logic [P-1:0]   root_next;
   logic [8*P-1:0] numerator_next;
-  logic [8*P-1:0] denominator_next;
+  logic [16*P-1:0] high_next;
+  logic [16*P-1:0] low_next;
 
   for (genvar p = 0; p < P; p++) begin : g_position
     logic [8*T-1:0] lambda_at;
@@ -202,17 +215,21 @@ module chien_forney
 
     assign root_next[p] = ((even ^ odd) == 8'h00);
     assign numerator_next[8 * p +: 8] = numerator;
-    assign denominator_next[8 * p +: 8] = odd;
+    for (genvar n = 0; n < 16; n++) begin : g_nibble
+      assign high_next[16 * p + n] = (odd[7:4] == 4'(n));
+      assign low_next[16 * p + n] = (odd[3:0] == 4'(n));
+    end
   end
 
   // FORNEY INVERSE
-  logic               stage1_valid;
   logic [CHUNK_W-1:0] stage1_chunk;
+  logic               stage1_first;
   logic               stage1_last;
   logic [3:0]         stage1_length;
   logic [P-1:0]       stage1_root;
   logic [8*P-1:0]     stage1_numerator;
-  logic [8*P-1:0]     stage1_denominator;
+  logic [16*P-1:0]    stage1_high;       // denominator nibbles, one-hot
+  logic [16*P-1:0]    stage1_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -224,11 +241,13 @@ module chien_forney
 
   always_ff @(posedge stage1_clk) begin
     stage1_chunk <= chunk;
+    stage1_first <= (chunk == '0);
     stage1_last <= last_chunk;
     stage1_length <= search_length;
     stage1_root <= root_next;
     stage1_numerator <= numerator_next;
-    stage1_denominator <= denominator_next;
+    stage1_high <= high_next;
+    stage1_low <= low_next;
   end
 
   logic [8*P-1:0]     inverse_next;
@@ -243,7 +262,8 @@ module chien_forney
 
   for (genvar p = 0; p < P; p++) begin : g_inverse
     gf_inv u_inverse (
-      .value   (stage1_denominator[8 * p +: 8]),
+      .high    (stage1_high[16 * p +: 16]),
+      .low     (stage1_low[16 * p +: 16]),
       .inverse (inverse_next[8 * p +: 8])
     );
   end
@@ -260,20 +280,20 @@ module chien_forney
     end
   end
 
-  assign roots_sum = ((stage1_chunk == '0) ? 5'd0 : 5'(roots_seen)) + 5'(chunk_roots);
+  assign roots_sum = (stage1_first ? 5'd0 : 5'(roots_seen)) + 5'(chunk_roots);
 
   // A root with a zero numerator or a repeated root gives a zero error value
   always_comb begin
     chunk_zero = 1'b0;
     for (int p = 0; p < P; p++) begin
-      chunk_zero = chunk_zero || (stage1_root[p] && (stage1_numerator[8 * p +: 8] == 8'h00 || stage1_denominator[8 * p +: 8] == 8'h00));
+      chunk_zero = chunk_zero || (stage1_root[p] && (stage1_numerator[8 * p +: 8] == 8'h00 || (stage1_high[16 * p] && stage1_low[16 * p])));
     end
   end
 
   // The L rule is settled here from the running totals, so the mask on the error bits
   // at the output comes straight from a register.
   assign roots_total = (roots_sum > 5'd7) ? 3'd7 : roots_sum[2:0];
-  assign zero_total = ((stage1_chunk == '0) ? 1'b0 : zero_seen) || chunk_zero;
+  assign zero_total = (!stage1_first && zero_seen) || chunk_zero;
 
   // FORNEY PRODUCT
   logic               stage2_valid;
@@ -293,18 +313,16 @@ module chien_forney
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      stage2_chunk <= stage1_chunk;
-      stage2_last <= stage1_last;
-      stage2_length <= stage1_length[2:0];
-      stage2_root <= stage1_root;
-      stage2_numerator <= stage1_numerator;
-      stage2_inverse <= inverse_next;
-      roots_seen <= roots_total;
-      zero_seen <= zero_total;
-      uncorrectable <= zero_total || (4'(roots_total) != stage1_length) || (stage1_length > 4'(T));
-    end
+  always_ff @(posedge stage2_clk) begin
+    stage2_chunk <= stage1_chunk;
+    stage2_last <= stage1_last;
+    stage2_length <= stage1_length[2:0];
+    stage2_root <= stage1_root;
+    stage2_numerator <= stage1_numerator;
+    stage2_inverse <= inverse_next;
+    roots_seen <= roots_total;
+    zero_seen <= zero_total;
+    uncorrectable <= zero_total || (4'(roots_total) != stage1_length) || (stage1_length > 4'(T));
   end
 
   logic [8*P-1:0] values;
