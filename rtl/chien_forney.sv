@@ -56,27 +56,40 @@ module chien_forney
   logic [META_W-1:0]    search_meta;
   logic                 pending;
   logic                 stage1_valid;
+  logic                 active_next;
+  logic                 last_next;
 
   assign output_held = pending || cf_valid;
   assign fire = search_active && (!last_chunk || !output_held);
-  assign sol_ready = !search_active || (last_chunk && fire);
   assign accept = sol_valid && sol_ready;
 
   // last_chunk is set a cycle ahead, so fire and the gate enables start from a flop
+  always_comb begin
+    active_next = search_active;
+    last_next = last_chunk;
+    if (accept) begin
+      active_next = 1'b1;
+      last_next = 1'b0;
+    end else if (fire) begin
+      last_next = (chunk == CHUNK_W'(CHUNKS - 2));
+      if (last_chunk) begin
+        active_next = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       search_active <= 1'b0;
-      chunk <= '0;
       last_chunk <= 1'b0;
-    end else if (accept) begin
-      search_active <= 1'b1;
       chunk <= '0;
-      last_chunk <= 1'b0;
-    end else if (fire) begin
-      chunk <= chunk + CHUNK_W'(1);
-      last_chunk <= (chunk == CHUNK_W'(CHUNKS - 2));
-      if (last_chunk) begin
-        search_active <= 1'b0;
+    end else begin
+      search_active <= active_next;
+      last_chunk <= last_next;
+      if (accept) begin
+        chunk <= '0;
+      end else if (fire) begin
+        chunk <= chunk + CHUNK_W'(1);
       end
     end
   end
@@ -354,25 +367,26 @@ module chien_forney
   end
 
   // OUTPUT CONTEXT
+  logic pending_next;
+  logic cf_valid_next;
+
+  assign result_load = stage2_valid && stage2_last;
+  assign pending_next = (fire && last_chunk) || (pending && !result_load);
+  assign cf_valid_next = result_load || (cf_valid && !cf_ready);
+
+  // sol_ready is a flop set from the next state of the search, so the solver load enable
+  // and the clock gates behind it start from flops rather than from pending and cf_valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
       cf_valid <= 1'b0;
+      sol_ready <= 1'b1;
     end else begin
-      if (fire && last_chunk) begin
-        pending <= 1'b1;
-      end else if (stage2_valid && stage2_last) begin
-        pending <= 1'b0;
-      end
-      if (stage2_valid && stage2_last) begin
-        cf_valid <= 1'b1;
-      end else if (cf_ready) begin
-        cf_valid <= 1'b0;
-      end
+      pending <= pending_next;
+      cf_valid <= cf_valid_next;
+      sol_ready <= !active_next || (last_next && !pending_next && !cf_valid_next);
     end
   end
-
-  assign result_load = stage2_valid && stage2_last;
 
   always_ff @(posedge handoff_clk) begin
     cf_data <= search_data;
