@@ -74,6 +74,8 @@ module rs_encoder
 
   // The 256-input tree and the x^32 map do not fit one cycle together, so the
   // beat remainder is registered and out_valid follows the last beat by two cycles.
+  // The beat registers load every cycle and are read only with beat_valid, which keeps the
+  // load enable off the end of the tree.
   logic        beat_valid;
   logic        beat_half;
   logic        beat_first;
@@ -89,12 +91,10 @@ module rs_encoder
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      beat_half <= in_half;
-      beat_first <= in_first;
-      beat_last <= in_last;
-      beat_upper <= upper_part;
-    end
+    beat_half <= in_half;
+    beat_first <= in_first;
+    beat_last <= in_last;
+    beat_upper <= upper_part;
   end
 
   // PLACE WEIGHT

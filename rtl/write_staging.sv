@@ -110,6 +110,7 @@ module write_staging
   logic [BURST_ADDR_W-1:0] buffer_addr [2];
   logic                    buffer_older;              // buffer 1 was placed before buffer 0
   logic                    buffer_full [2];           // all 64 strobes set
+  logic                    buffer_ready [2];          // complete, full and its tail register free
 
   logic                    buffer_complete [2];
   logic                    buffer_waiting [2];
@@ -287,8 +288,8 @@ module write_staging
   logic                    encoder_out_valid;
   logic [63:0]             encoder_out_check;
   logic                    queue_space;
-  logic                    first_ready [2];
-  logic                    first_pick;
+  logic                    start_pick;                // bank 1 starts if a line starts
+  logic                    encoder_select;            // bank of the beat entering the encoder
   logic                    image_first [2];
   logic                    image_second [2];
   logic                    image_tail [2];
@@ -303,12 +304,8 @@ module write_staging
     image_tail[1] = tail_valid[1] & ~buffer_draining[1] & (tail_checked[1] | check_here[1])
                     & ~bank_read[1] & queue_space & ~image_tail[0];
 
-    for (int b = 0; b < 2; b++) begin
-      first_ready[b] = buffer_complete[b] & buffer_full[b] & ~encoder_busy & ~tail_valid[b];
-    end
-    first_pick = first_ready[1] & (~first_ready[0] | buffer_older);
-    encode_start[0] = first_ready[0] & ~first_pick;
-    encode_start[1] = first_ready[1] & first_pick;
+    encode_start[0] = buffer_ready[0] & ~start_pick & ~encoder_busy;
+    encode_start[1] = start_pick & ~encoder_busy;
 
     for (int b = 0; b < 2; b++) begin
       image_first[b] = (encode_start[b] | (buffer_draining[b] & ~first_written[b])) & ~bank_read[b];
@@ -319,13 +316,11 @@ module write_staging
   // ENCODER
   logic                    encoder_in_valid;
   logic [255:0]            encoder_in_data;
-  logic                    encoder_in_bank;
   logic                    encode_end;
 
   assign encode_end = encoder_busy;
   assign encoder_in_valid = encode_start[0] | encode_start[1] | encode_end;
-  assign encoder_in_bank = encode_end ? encoder_bank : encode_start[1];
-  assign encoder_in_data = buffer_data[encoder_in_bank][encode_end];
+  assign encoder_in_data = buffer_data[encoder_select][encode_end];
 
   rs_encoder encoder (
     .clk       (clk),
@@ -905,12 +900,69 @@ module write_staging
     wdone_error <= ~encode_end;
   end
 
+  // BUFFER NEXT STATE
+  // The encoder start and its beat select are registered from the next buffer state, so the
+  // 256-bit select in front of the encoder tree is driven straight from flops.
+  logic [63:0]             strobe_next [2];
+  logic [1:0]              fill_next [2];
+  logic                    ready_next [2];
+  logic                    older_next;
+  logic                    pick_next;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic allocate;
+      logic merge;
+      logic beat;
+      logic take_old;
+      logic used_next;
+      logic tail_next;
+
+      allocate = place_new & (place_bank == 1'(b));
+      merge = place_merge & (place_bank == 1'(b));
+      beat = beat_take & (beat_bank == 1'(b));
+      take_old = returned[b] & ~rmw_ret_uncorrectable;
+
+      for (int i = 0; i < 64; i++) begin
+        logic host;
+        host = beat & (wbeat_half == 1'(i / 32)) & wbeat_strb[i % 32];
+        strobe_next[b][i] = buffer_strobe[b][i] | host | take_old;
+      end
+      fill_next[b] = buffer_fill[b] + {1'b0, merge} - {1'b0, beat & wbeat_last};
+
+      used_next = buffer_used[b] & ~encode_start[b] & ~(fail_now & (fail_bank == 1'(b)));
+      tail_next = encode_start[b] | (tail_valid[b] & ~image_tail[b]);
+      ready_next[b] = ~allocate & used_next & (fill_next[b] == 2'd0) & (&strobe_next[b]) & ~tail_next;
+    end
+
+    if (place_new) begin
+      older_next = buffer_used[~place_bank] ? ~place_bank : place_bank;
+    end else begin
+      older_next = buffer_older;
+    end
+    pick_next = ready_next[1] & (~ready_next[0] | older_next);
+  end
+
   // BUFFER UPDATE
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_older <= 1'b0;
-    end else if (place_new) begin
-      buffer_older <= buffer_used[~place_bank] ? ~place_bank : place_bank;
+      buffer_ready[0] <= 1'b0;
+      buffer_ready[1] <= 1'b0;
+      start_pick <= 1'b0;
+    end else begin
+      buffer_older <= older_next;
+      buffer_ready[0] <= ready_next[0];
+      buffer_ready[1] <= ready_next[1];
+      start_pick <= pick_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (encode_start[0] || encode_start[1]) begin
+      encoder_select <= encode_start[1];
+    end else begin
+      encoder_select <= pick_next;
     end
   end
 
@@ -920,7 +972,6 @@ module write_staging
       logic merge;
       logic beat;
       logic take_old;
-      logic [63:0] strobe_next;
 
       allocate = place_new & (place_bank == 1'(b));
       merge = place_merge & (place_bank == 1'(b));
@@ -948,7 +999,7 @@ module write_staging
         buffer_strobe[b] <= 64'd0;
         buffer_full[b] <= 1'b0;
       end else begin
-        buffer_fill[b] <= buffer_fill[b] + {1'b0, merge} - {1'b0, beat & wbeat_last};
+        buffer_fill[b] <= fill_next[b];
         if (merge) begin
           buffer_writes[b] <= buffer_writes[b] + 2'd1;
           buffer_btag[b][buffer_writes[b][0]] <= place_btag;
@@ -962,16 +1013,11 @@ module write_staging
             buffer_old_bad[b] <= 1'b1;
           end
         end
-        for (int i = 0; i < 64; i++) begin
-          logic host;
-          host = beat & (wbeat_half == 1'(i / 32)) & wbeat_strb[i % 32];
-          strobe_next[i] = buffer_strobe[b][i] | host | take_old;
-        end
-        buffer_strobe[b] <= strobe_next;
+        buffer_strobe[b] <= strobe_next[b];
 
         // Full is registered from the merged strobes to keep the 64-bit reduction out of the
         // encoder select. It always equals the AND of buffer_strobe.
-        buffer_full[b] <= &strobe_next;
+        buffer_full[b] <= &strobe_next[b];
       end
 
       for (int h = 0; h < 2; h++) begin
