@@ -42,9 +42,9 @@ module addr_remap
   output logic                    dec_valid,       // line in the decision stage
   output logic [BURST_ADDR_W-1:0] dec_addr,
 
-  // WRITE REQUESTS PLACED IN THE PREVIOUS CYCLE
-  input  logic                    wcommit_valid,
-  input  logic [BURST_ADDR_W-1:0] wcommit_addr
+  // WRITE REQUESTS
+  input  logic [BURST_ADDR_W-1:0] wcand_addr,      // placed when wcommit_valid follows
+  input  logic                    wcommit_valid    // write placed in the previous cycle
 );
 
   localparam int NOACCESS_BIT = RMETA_W - 1;
@@ -93,6 +93,8 @@ module addr_remap
   logic                    cand_valid;
   logic [BURST_ADDR_W-1:0] cand_addr;
   logic [TAG_W-1:0]        cand_slot;
+  logic [BURST_ADDR_W-1:0] dec_second;       // second burst of the decision line
+  logic                    cand_match;       // candidate equals the last write candidate
   logic                    cand_written;
   logic                    share;
 
@@ -134,7 +136,8 @@ module addr_remap
 
   // DECISION
   assign dec_noaccess = dec_meta[NOACCESS_BIT];
-  assign cand_written = cand_valid & wcommit_valid & (wcommit_addr == cand_addr);
+  assign dec_second = {dec_burst[BURST_ADDR_W-1:6], dec_burst[5:0] + 6'd1};
+  assign cand_written = cand_valid & wcommit_valid & cand_match;
   assign share = cand_valid & ~cand_written & ~dec_noaccess & (cand_addr == dec_burst);
 
   assign hdesc_valid = dec_full & ~cand_written & (dec_noaccess | (free_two & rreq_ready));
@@ -190,8 +193,19 @@ module addr_remap
 
   always_ff @(posedge clk) begin
     if (dec_push && !dec_noaccess) begin
-      cand_addr <= {dec_burst[BURST_ADDR_W-1:6], dec_burst[5:0] + 6'd1};
+      cand_addr <= dec_second;
       cand_slot <= hdesc_slot1;
+    end
+  end
+
+  // WRITTEN CANDIDATE
+  // The write address is compared with the next candidate a cycle ahead, so the push
+  // decision and the remap stall see a registered match instead of a 29-bit compare.
+  always_ff @(posedge clk) begin
+    if (dec_push && !dec_noaccess) begin
+      cand_match <= (wcand_addr == dec_second);
+    end else begin
+      cand_match <= (wcand_addr == cand_addr);
     end
   end
 

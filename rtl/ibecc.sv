@@ -188,8 +188,8 @@ module ibecc
   logic [TAG_W-1:0]        rreq_slot1;
   logic                    dec_valid;
   logic [BURST_ADDR_W-1:0] dec_addr;
+  logic [BURST_ADDR_W-1:0] wcand_addr;
   logic                    wcommit_valid;
-  logic [BURST_ADDR_W-1:0] wcommit_addr;
 
   addr_remap remap (
     .clk            (clk),
@@ -223,8 +223,8 @@ module ibecc
     .rreq_slot1     (rreq_slot1),
     .dec_valid      (dec_valid),
     .dec_addr       (dec_addr),
-    .wcommit_valid  (wcommit_valid),
-    .wcommit_addr   (wcommit_addr)
+    .wcand_addr     (wcand_addr),
+    .wcommit_valid  (wcommit_valid)
   );
 
   // SCHEDULER REQUESTS
@@ -232,7 +232,6 @@ module ibecc
   logic [BURST_ADDR_W-1:0] mreq_addr;
   logic                    mreq_done;
   logic                    wcand_valid;
-  logic [BURST_ADDR_W-1:0] wcand_addr;
   logic [TAG_W-1:0]        wcand_tag;
   logic                    wcommit;
   logic                    req_valid;
@@ -256,7 +255,6 @@ module ibecc
     .wcand_tag     (wcand_tag),
     .wcommit       (wcommit),
     .wcommit_valid (wcommit_valid),
-    .wcommit_addr  (wcommit_addr),
     .sch_req_valid (req_valid),
     .sch_req_ready (sch_req_ready),
     .sch_req_write (sch_req_write),

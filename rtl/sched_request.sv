@@ -26,7 +26,6 @@ module sched_request
   input  logic [TAG_W-1:0]        wcand_tag,
   output logic                    wcommit,
   output logic                    wcommit_valid,   // registered copy for the sharing candidate
-  output logic [BURST_ADDR_W-1:0] wcommit_addr,
 
   // SCHEDULER
   output logic                    sch_req_valid,
@@ -73,20 +72,24 @@ module sched_request
   // WRITE HAZARD
   // From its sharing decision until its last burst is placed, a read line holds back every
   // write to its bursts, so the two bursts of the line are read from the same data.
+  // Each queue entry is compared where it sits, and the head pointer only qualifies the
+  // results, so the pointer mux is not in front of the compares.
   logic                    write_blocked;
 
   always_comb begin
     write_blocked = dec_valid & ((dec_addr == wcand_addr) | next_burst(dec_addr, wcand_addr));
-    for (int e = 0; e < 2; e++) begin
+    for (int i = 0; i < 2; i++) begin
+      logic head;
       logic live;
       logic first_pending;
-      live = (read_used > 2'(e));
-      first_pending = read_first[read_head ^ 1'(e)] & ~((e == 0) & read_started);
+      head = (read_head == 1'(i));
+      live = head ? (read_used != 2'd0) : (read_used > 2'd1);
+      first_pending = read_first[i] & ~(head & read_started);
       if (live) begin
-        if (first_pending && (read_addr[read_head ^ 1'(e)] == wcand_addr)) begin
+        if (first_pending && (read_addr[i] == wcand_addr)) begin
           write_blocked = 1'b1;
         end
-        if (next_burst(read_addr[read_head ^ 1'(e)], wcand_addr)) begin
+        if (next_burst(read_addr[i], wcand_addr)) begin
           write_blocked = 1'b1;
         end
       end
@@ -94,55 +97,54 @@ module sched_request
   end
 
   // SELECTION
+  // A started read goes first, then a read-modify-write read, then a write on its turn, and
+  // otherwise a read. The turns are settled from registers, and the hazard compare enters
+  // last as the choice between the write and the other item.
   logic                    spare_valid;
   logic                    push;
   logic [ITEM_W-1:0]       item;
+  logic [ITEM_W-1:0]       write_item;
+  logic [ITEM_W-1:0]       other_item;
   logic                    rmw_second;
   logic                    prefer_write;
   logic                    read_ready;
-  logic                    write_ready;
+  logic                    read_turn;
+  logic                    rmw_turn;
+  logic                    write_turn;
   logic                    take_read;
   logic                    take_write;
   logic                    take_rmw;
 
   assign read_ready = (read_used != 2'd0);
-  assign write_ready = wcand_valid & ~write_blocked;
+  assign read_turn = ~spare_valid & read_ready & read_started;
+  assign rmw_turn = ~spare_valid & ~read_turn & mreq_valid;
+  assign write_turn = ~spare_valid & ~read_turn & ~mreq_valid & wcand_valid
+                      & (prefer_write | ~read_ready);
 
-  always_comb begin
-    take_read = 1'b0;
-    take_write = 1'b0;
-    take_rmw = 1'b0;
-    if (!spare_valid) begin
-      if (read_ready && read_started) begin
-        take_read = 1'b1;
-      end else if (mreq_valid) begin
-        take_rmw = 1'b1;
-      end else if (write_ready && (prefer_write || !read_ready)) begin
-        take_write = 1'b1;
-      end else if (read_ready) begin
-        take_read = 1'b1;
-      end
-    end
-  end
+  assign take_write = write_turn & ~write_blocked;
+  assign take_rmw = rmw_turn;
+  assign take_read = read_turn | (~spare_valid & read_ready & ~mreq_valid & ~take_write);
 
   assign push = take_read | take_write | take_rmw;
   assign read_pop = take_read & (read_started | ~read_first[read_head]);
   assign wcommit = take_write;
   assign mreq_done = take_rmw & rmw_second;
 
+  assign write_item = {1'b1, wcand_addr, wcand_tag};
+
   always_comb begin
-    if (take_write) begin
-      item = {1'b1, wcand_addr, wcand_tag};
-    end else if (take_rmw) begin
-      item = rmw_second ? {1'b0, mreq_addr[BURST_ADDR_W-1:6], mreq_addr[5:0] + 6'd1, RMW_TAG1}
-                        : {1'b0, mreq_addr, RMW_TAG0};
+    if (rmw_turn) begin
+      other_item = rmw_second ? {1'b0, mreq_addr[BURST_ADDR_W-1:6], mreq_addr[5:0] + 6'd1, RMW_TAG1}
+                              : {1'b0, mreq_addr, RMW_TAG0};
     end else if (read_started || !read_first[read_head]) begin
-      item = {1'b0, read_addr[read_head][BURST_ADDR_W-1:6], read_addr[read_head][5:0] + 6'd1,
-              read_slot1[read_head]};
+      other_item = {1'b0, read_addr[read_head][BURST_ADDR_W-1:6], read_addr[read_head][5:0] + 6'd1,
+                    read_slot1[read_head]};
     end else begin
-      item = {1'b0, read_addr[read_head], read_slot0[read_head]};
+      other_item = {1'b0, read_addr[read_head], read_slot0[read_head]};
     end
   end
+
+  assign item = take_write ? write_item : other_item;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -173,12 +175,6 @@ module sched_request
         prefer_write <= 1'b1;
       end
       wcommit_valid <= take_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_write) begin
-      wcommit_addr <= wcand_addr;
     end
   end
 

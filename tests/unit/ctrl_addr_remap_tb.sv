@@ -35,8 +35,8 @@ module ctrl_addr_remap_tb;
   logic [TAG_W-1:0]        rreq_slot1;
   logic                    dec_valid;
   logic [BURST_ADDR_W-1:0] dec_addr;
+  logic [BURST_ADDR_W-1:0] wcand_addr;
   logic                    wcommit_valid;
-  logic [BURST_ADDR_W-1:0] wcommit_addr;
 
   addr_remap dut (.*);
 
@@ -77,8 +77,8 @@ module ctrl_addr_remap_tb;
     rreq_ready = ($urandom_range(0, 4) != 0);
     raw_hit = raw_valid && (raw_block_line >= 0) && (raw_addr == BURST_ADDR_W'(reference_addr(raw_block_line)))
               && (cycle < raw_release);
+    wcand_addr = BURST_ADDR_W'(reference_addr(2));
     wcommit_valid = (write_at >= 0) && (cycle == write_at);
-    wcommit_addr = BURST_ADDR_W'(reference_addr(2));
   end
 
   always @(posedge clk) begin

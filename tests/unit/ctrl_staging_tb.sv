@@ -28,7 +28,6 @@ module ctrl_staging_tb;
   logic [TAG_W-1:0]        wcand_tag;
   logic                    wcommit;
   logic                    wcommit_valid;
-  logic [BURST_ADDR_W-1:0] wcommit_addr;
   logic                    mreq_valid;
   logic [BURST_ADDR_W-1:0] mreq_addr;
   logic                    mreq_done;
@@ -63,7 +62,7 @@ module ctrl_staging_tb;
     .rreq_slot0 ('0), .rreq_slot1 ('0), .dec_valid (1'b0), .dec_addr ('0),
     .mreq_valid (mreq_valid), .mreq_addr (mreq_addr), .mreq_done (mreq_done),
     .wcand_valid (wcand_valid), .wcand_addr (wcand_addr), .wcand_tag (wcand_tag),
-    .wcommit (wcommit), .wcommit_valid (wcommit_valid), .wcommit_addr (wcommit_addr),
+    .wcommit (wcommit), .wcommit_valid (wcommit_valid),
     .sch_req_valid (sch_req_valid), .sch_req_ready (sch_req_ready),
     .sch_req_write (sch_req_write), .sch_req_addr (sch_req_addr), .sch_req_tag (sch_req_tag)
   );
