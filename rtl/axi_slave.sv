@@ -320,7 +320,11 @@ module axi_slave
       if (wdesc_pop) begin
         wdesc_head <= wdesc_head + 2'd1;
       end
-      wdesc_used <= wdesc_used + {2'd0, wdesc_push} - {2'd0, wdesc_pop};
+      if (wdesc_push) begin
+        wdesc_used <= wdesc_used + 3'd1 - {2'd0, wdesc_pop};
+      end else begin
+        wdesc_used <= wdesc_used - {2'd0, wdesc_pop};
+      end
     end
   end
 
@@ -334,19 +338,22 @@ module axi_slave
   assign b_load = ~axi_bvalid & entry_valid[b_head] & entry_issued[b_head]
                   & (entry_pending[b_head] == 7'd0);
 
+  // The access handshake depends on the staging header ready and comes late, so each count
+  // is formed with and without the access and the handshake picks one.
   always_ff @(posedge clk) begin
     for (int e = 0; e < B_ENTRIES; e++) begin
       logic       own_tail;
       logic       done0;
       logic       done1;
-      logic [6:0] pending;
+      logic [6:0] held;
+      logic [6:0] taken;
 
       own_tail = (b_tail == 3'(e));
       done0 = wdone_valid & (wdone_btag0 == 3'(e));
       done1 = wdone_valid & wdone_two & (wdone_btag1 == 3'(e));
-      pending = (b_allocate && own_tail) ? 7'd0 : entry_pending[e];
-      pending = pending + {6'd0, wacc_take & ~wacc_fixed & own_tail};
-      pending = pending - {6'd0, done0} - {6'd0, done1};
+      held = entry_pending[e] - {6'd0, done0} - {6'd0, done1};
+      taken = (wacc_first && own_tail) ? 7'd0 : entry_pending[e];
+      taken = taken + {6'd0, ~wacc_fixed & own_tail} - {6'd0, done0} - {6'd0, done1};
 
       if (rst) begin
         entry_valid[e] <= 1'b0;
@@ -356,7 +363,7 @@ module axi_slave
         entry_valid[e] <= 1'b0;
       end
 
-      entry_pending[e] <= pending;
+      entry_pending[e] <= wacc_take ? taken : held;
 
       if (b_allocate && own_tail) begin
         entry_id[e] <= wacc_id;
@@ -386,7 +393,11 @@ module axi_slave
       if (b_load) begin
         b_head <= b_head + 3'd1;
       end
-      b_count <= b_count + {3'd0, b_allocate} - {3'd0, b_load};
+      if (b_allocate) begin
+        b_count <= b_count + 4'd1 - {3'd0, b_load};
+      end else begin
+        b_count <= b_count - {3'd0, b_load};
+      end
     end
   end
 
