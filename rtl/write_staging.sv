@@ -184,7 +184,8 @@ module write_staging
   logic [2:0]              place_btag;
   logic [4:0]              place_slot;
   logic                    place_bank;
-  logic                    place_busy;
+  logic                    place_busy;                // slot of the placed line is in use
+  logic                    place_same;                // buffer of its bank holds the same line
   logic                    place_match;
   logic                    place_merge;
   logic                    place_new;
@@ -193,8 +194,7 @@ module write_staging
   logic                    encode_start [2];
 
   assign place_bank = place_line[0];
-  assign place_busy = slot_used[place_bank][place_slot];
-  assign place_match = buffer_used[place_bank] & (buffer_addr[place_bank] == place_addr);
+  assign place_match = buffer_used[place_bank] & place_same;
 
   // A write merges into its line while the line is still in the buffer. Otherwise it waits
   // until the slot is free and the bank buffer is empty.
@@ -224,6 +224,42 @@ module write_staging
       place_btag <= remap_btag;
       place_slot <= remap_slot;
     end
+  end
+
+  // PLACEMENT LOOKUP
+  // The slot state and the buffer address that a placement checks are looked up a cycle
+  // ahead, so the header ready does not wait for a 42-way slot select or an address compare.
+  // A buffer address changes only when this placement allocates it, which ends the placement.
+  logic                    slot_used_next [2][SLOTS];
+  logic                    busy_next;
+  logic                    same_next;
+
+  always_comb begin
+    logic remap_bank;
+    remap_bank = remap_line[0];
+    if (place_load) begin
+      busy_next = slot_used_next[remap_bank][remap_slot];
+      if (place_new && (place_bank == remap_bank)) begin
+        same_next = (remap_addr == place_addr);
+      end else begin
+        same_next = (remap_addr == buffer_addr[remap_bank]);
+      end
+    end else begin
+      busy_next = slot_used_next[place_bank][place_slot];
+      same_next = place_same;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_busy <= 1'b0;
+    end else begin
+      place_busy <= busy_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    place_same <= same_next;
   end
 
   // ACCESS QUEUE
@@ -1033,29 +1069,45 @@ module write_staging
   end
 
   // SLOT UPDATE
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int s = 0; s < SLOTS; s++) begin
         logic allocate;
         logic failed;
-        logic commit_own;
-        logic fetch_own;
-        logic fetch_partner;
         logic held;
 
         allocate = place_new & (place_bank == 1'(b)) & (place_slot == 5'(s));
         failed = fail_now & (fail_bank == 1'(b)) & (buffer_slot[b] == 5'(s));
+        held = old_busy & (old_id == {1'(b), 5'(s)});
+
+        if (allocate) begin
+          slot_used_next[b][s] = 1'b1;
+        end else if (failed || ((slot_done[b][s] == 2'b11) && !held)) begin
+          slot_used_next[b][s] = 1'b0;
+        end else begin
+          slot_used_next[b][s] = slot_used[b][s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        logic allocate;
+        logic commit_own;
+        logic fetch_own;
+        logic fetch_partner;
+
+        allocate = place_new & (place_bank == 1'(b)) & (place_slot == 5'(s));
         commit_own = wcommit & (candidate_bank == 1'(b)) & (candidate_slot == 5'(s));
         fetch_own = fetch_valid & (fetch_bank == 1'(b)) & (fetch_slot == 5'(s));
         fetch_partner = fetch_valid & fetch_merge & (fetch_bank != 1'(b)) & (partner_slot == 5'(s));
-        held = old_busy & (old_id == {1'(b), 5'(s)});
 
         if (rst) begin
           slot_used[b][s] <= 1'b0;
-        end else if (allocate) begin
-          slot_used[b][s] <= 1'b1;
-        end else if (failed || ((slot_done[b][s] == 2'b11) && !held)) begin
-          slot_used[b][s] <= 1'b0;
+        end else begin
+          slot_used[b][s] <= slot_used_next[b][s];
         end
 
         if (allocate) begin
