@@ -2,16 +2,25 @@ SHELL := /bin/bash
 CONFIG := signoff/ibecc.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci check-model function early xprop-rtl model signoff views clean
+.PHONY: ci ci-steps check-model function mutants early xprop-rtl model signoff views clean
 
 # CI
-ci: check-model function xprop-rtl flow-ci early
+# The checks run beside the flow. Mutants run in a sign-off session of their
+# own on one job: with several, a bench script was once started while another
+# job still held it open for writing ("Text file busy").
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-steps
+
+ci-steps: check-model function mutants xprop-rtl flow-ci early
 
 check-model:
 	python3 model/test_model.py
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench -j 4 --out build/signoff/function
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j 1 --out build/signoff/mutants
 
 xprop-rtl:
 	$(MAKE) --no-print-directory xprop

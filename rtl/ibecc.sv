@@ -65,7 +65,7 @@ module ibecc
 );
 
   // RESETS
-  logic core_rst;
+  logic [CORE_RESET_COPIES-1:0] core_rst;
   logic ring_rst;
   logic core_rst_in_ring;
   logic ring_rst_in_core;
@@ -118,7 +118,7 @@ module ibecc
 
   axi_slave slave (
     .clk         (clk),
-    .rst         (core_rst),
+    .rst         (core_rst[RST_SLAVE]),
     .axi_awid    (axi_awid),
     .axi_awaddr  (axi_awaddr),
     .axi_awlen   (axi_awlen),
@@ -193,7 +193,7 @@ module ibecc
 
   addr_remap remap (
     .clk            (clk),
-    .rst            (core_rst),
+    .rst            (core_rst[RST_REMAP]),
     .racc_valid     (racc_valid),
     .racc_ready     (racc_ready),
     .racc_line      (racc_line),
@@ -239,7 +239,7 @@ module ibecc
 
   sched_request requests (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (core_rst[RST_REQUESTS]),
     .rreq_valid    (rreq_valid),
     .rreq_ready    (rreq_ready),
     .rreq_addr     (rreq_addr),
@@ -282,7 +282,7 @@ module ibecc
 
   // Staging holds a slot for every write that the scheduler can still ask data for, so its
   // own busy flag covers write-data requests arriving while the clock is off.
-  assign enc_enable = staging_busy | whdr_valid | wbeat_valid | rmw_ret_valid | core_rst;
+  assign enc_enable = staging_busy | whdr_valid | wbeat_valid | rmw_ret_valid | core_rst[RST_STAGING];
 
   clock_gate enc_gate (
     .clk         (clk),
@@ -293,7 +293,7 @@ module ibecc
 
   write_staging staging (
     .clk                   (enc_clk),
-    .rst                   (core_rst),
+    .rst                   (core_rst[RST_STAGING]),
     .whdr_valid            (whdr_valid),
     .whdr_ready            (whdr_ready),
     .whdr_line             (whdr_line),
@@ -349,7 +349,7 @@ module ibecc
 
   read_reorder reorder (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (core_rst[RST_REORDER]),
     .sch_rtag_valid   (sch_rtag_valid),
     .sch_rtag         (sch_rtag),
     .dfi_rddata       (dfi_rddata),
@@ -401,14 +401,14 @@ module ibecc
 
   clock_gate syn_gate (
     .clk         (clk),
-    .enable      (syndrome_busy | cw_valid | core_rst),
+    .enable      (syndrome_busy | cw_valid | core_rst[RST_SYNDROMES]),
     .test_enable (scan_mode),
     .gclk        (syn_clk)
   );
 
   syndrome #(.META_W(CMETA_W)) syndromes (
     .clk         (syn_clk),
-    .rst         (core_rst),
+    .rst         (core_rst[RST_SYNDROMES]),
     .cw_valid    (cw_valid),
     .cw_ready    (cw_ready),
     .cw_data     (cw_data),
@@ -453,14 +453,14 @@ module ibecc
 
   clock_gate sol_gate (
     .clk         (clk),
-    .enable      (solver_busy | search_busy | slow_valid | core_rst),
+    .enable      (solver_busy | search_busy | slow_valid | core_rst[RST_SOLVER]),
     .test_enable (scan_mode),
     .gclk        (sol_clk)
   );
 
   ribm_solver #(.META_W(CMETA_W)) solver (
     .clk        (sol_clk),
-    .rst        (core_rst),
+    .rst        (core_rst[RST_SOLVER]),
     .slow_valid (slow_valid),
     .slow_ready (slow_ready),
     .slow_data  (slow_data),
@@ -480,7 +480,7 @@ module ibecc
 
   chien_forney #(.META_W(CMETA_W), .P(CHIEN_POSITIONS)) search (
     .clk              (sol_clk),
-    .rst              (core_rst),
+    .rst              (core_rst[RST_SEARCH]),
     .sol_valid        (sol_valid),
     .sol_ready        (sol_ready),
     .sol_lambda       (sol_lambda),
@@ -508,7 +508,7 @@ module ibecc
 
   read_output output_stage (
     .clk                   (clk),
-    .rst                   (core_rst),
+    .rst                   (core_rst[RST_OUTPUT]),
     .fast_valid            (fast_valid),
     .fast_ready            (fast_ready),
     .fast_data             (fast_data),
@@ -544,7 +544,7 @@ module ibecc
   // REGISTER RING
   register_ring ring (
     .clk               (clk),
-    .rst               (core_rst),
+    .rst               (core_rst[RST_RING]),
     .ring_clk          (ring_clk),
     .ring_rst          (ring_rst),
     .core_rst_in_ring  (core_rst_in_ring),
@@ -563,12 +563,12 @@ module ibecc
   // HANDSHAKE GATING
   // Each handshake output is held low while the core reset is asserted, so no transfer
   // completes on the edge at which the reset clears the queue behind the port.
-  assign axi_awready = awready & ~core_rst;
-  assign axi_wready = wready & ~core_rst;
-  assign axi_bvalid = bvalid & ~core_rst;
-  assign axi_arready = arready & ~core_rst;
-  assign axi_rvalid = rvalid & ~core_rst;
-  assign sch_req_valid = req_valid & ~core_rst;
-  assign dfi_wrdata_en = wrdata_en & ~core_rst;
+  assign axi_awready = awready & ~core_rst[RST_AXI_PORTS];
+  assign axi_wready = wready & ~core_rst[RST_AXI_PORTS];
+  assign axi_bvalid = bvalid & ~core_rst[RST_AXI_PORTS];
+  assign axi_arready = arready & ~core_rst[RST_AXI_PORTS];
+  assign axi_rvalid = rvalid & ~core_rst[RST_AXI_PORTS];
+  assign sch_req_valid = req_valid & ~core_rst[RST_SCH_PORTS];
+  assign dfi_wrdata_en = wrdata_en & ~core_rst[RST_DFI_PORTS];
 
 endmodule

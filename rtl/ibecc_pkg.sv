@@ -36,4 +36,20 @@ package ibecc_pkg;
   // RING
   localparam int RING_W = 48;
 
+  // CORE RESET COPIES
+  localparam int RST_SLAVE = 0;
+  localparam int RST_REMAP = 1;
+  localparam int RST_REQUESTS = 2;
+  localparam int RST_STAGING = 3;
+  localparam int RST_REORDER = 4;
+  localparam int RST_SYNDROMES = 5;
+  localparam int RST_SOLVER = 6;
+  localparam int RST_SEARCH = 7;
+  localparam int RST_OUTPUT = 8;
+  localparam int RST_RING = 9;
+  localparam int RST_AXI_PORTS = 10;
+  localparam int RST_SCH_PORTS = 11;
+  localparam int RST_DFI_PORTS = 12;
+  localparam int CORE_RESET_COPIES = 13;
+
 endpackage

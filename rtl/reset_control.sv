@@ -7,7 +7,7 @@ module reset_control
   input  logic rst_n,
   input  logic ring_rst_n,
   input  logic scan_mode,
-  output logic core_rst,           // on clk
+  output logic [CORE_RESET_COPIES-1:0] core_rst,  // on clk, one copy per unit and port group
   output logic ring_rst,           // on ring_clk
   output logic core_rst_in_ring,   // on ring_clk
   output logic ring_rst_in_core    // on clk
@@ -59,9 +59,20 @@ module reset_control
   // the logic and its ports enter reset on the same edge.
   always_ff @(posedge clk) begin
     core_rst_stage <= ~core_sync_n;
-    core_rst <= core_rst_stage;
     ring_in_core_stage <= ~ring_in_core_sync_n;
     ring_rst_in_core <= ring_in_core_stage;
+  end
+
+  // CORE RESET COPIES
+  // Every copy loads the same stage, so all units and ports enter and leave
+  // reset on the same edge. Each drives one unit's reset tree from next to
+  // that unit; keep stops synthesis from merging them back into one net
+  // that spans the block.
+  for (genvar copy = 0; copy < CORE_RESET_COPIES; copy++) begin : g_core_rst
+    (* keep *)
+    always_ff @(posedge clk) begin
+      core_rst[copy] <= core_rst_stage;
+    end
   end
 
   // RING CLOCK PIPELINE
