@@ -104,6 +104,26 @@ $(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call stage_done,final,$(FINAL_HASH))
 
+# HAND-OFF VIEWS
+# GDS, abstract, timing models by corner, netlist, parasitics and the
+# constraints of both modes, each timing view from a session of its own.
+VIEWS_DIR = $(FLOW_ROOT)/build/views
+views_session = VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_SDC=$(FLOW_ROOT)/constraints/$(2).sdc \
+	VIEWS_RESULTS=$(FLOW_RESULTS) VIEWS_OUT=$(VIEWS_DIR) VIEWS_FAST_SRAM_LIB=$(FAKERAM_FAST) \
+	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/views.tcl \
+	> $(VIEWS_DIR)/views_$(1)_$(2).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$(1)_$(2).log; false; }
+
+.PHONY: views
+views: final
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/ibecc.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/ibecc.spef
+	$(call views_session,slow,func)
+	$(call views_session,fast,func)
+	$(call views_session,slow,shift)
+	ls -l $(VIEWS_DIR)
+
 # CI
 flow-ci: place
 	$(FLOW_ROOT)/scripts/flow_ci_check.sh $(PLACED_ODB)
