@@ -17,7 +17,7 @@ check-model:
 	python3 model/test_model.py
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench -j 4 --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage -j 4 --out build/signoff/function
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j 1 --out build/signoff/mutants
