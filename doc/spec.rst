@@ -425,6 +425,13 @@ Clock gates (``clock_gate``, enable forced by ``scan_mode``) stop three
 groups when they are idle: the encoder and staging side, the syndrome side,
 and the solver and search.
 
+Each clock has one tree from its port, with the SRAM clock pins on the
+register tree and every gated branch balanced against the ungated sinks. The
+skew over all sinks of one tree is held to 10% of its period at SS (89 ps on
+``clk``, 500 ps on ``ring_clk``). The insertion delay is reported with it and
+goes into the Liberty model of the block. Skew among the port registers of one
+interface has the tighter budget given under port budgets.
+
 Modes
 -----
 
@@ -890,8 +897,9 @@ figure                             target
 ``write_cycles_per_8_lines``       24 expected
 =================================  ====================================
 
-The write rate, cell count, utilization, port-register skew and Vt mix are
-measured by the project's own scripts.
+The write rate, cell count, utilization, clock tree skew and insertion delay,
+and the Vt mix are measured by the project's own scripts. Port-register skew
+is measured by the sign-off clock check.
 
 Protocol models
 ---------------

@@ -28,6 +28,14 @@ run_figures = rm -f $(CHECKS_WORK)/figures/$(2).json; \
 	  openroad -no_init -no_splash -exit scripts/block_figures.tcl > $(CHECKS_WORK)/figures/$(2).log 2>&1 \
 	  || { tail -n 5 $(CHECKS_WORK)/figures/$(2).log; rm -f $(CHECKS_WORK)/figures/$(2).json; false; }
 
+# Clock tree figures come from the final database with its extracted
+# parasitics, in the functional mode.
+run_clock_figures = rm -f $(CHECKS_WORK)/figures/clock.json; \
+	CLOCK_DB=$(CHECKS_FINAL_DB) CLOCK_SPEF=$(CHECKS_RESULTS)/6_final.spef CLOCK_SDC=constraints/func.sdc \
+	  CLOCK_OUT=$(CHECKS_WORK)/figures/clock.json FLOW_ROOT=$(CURDIR) \
+	  openroad -no_init -no_splash -exit scripts/clock_figures.tcl > $(CHECKS_WORK)/figures/clock.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_WORK)/figures/clock.log; rm -f $(CHECKS_WORK)/figures/clock.json; false; }
+
 block-figures:
 	mkdir -p $(CHECKS_WORK)/figures
 	$(call run_figures,$(CHECKS_FLOORPLAN_DB),floorplan)
@@ -37,8 +45,9 @@ own-checks:
 	mkdir -p $(CHECKS_WORK)/figures
 	-$(call run_figures,$(CHECKS_FLOORPLAN_DB),floorplan)
 	-$(call run_figures,$(CHECKS_FINAL_DB),final)
+	-$(run_clock_figures)
 	python3 scripts/own_checks.py --floorplan $(CHECKS_WORK)/figures/floorplan.json \
-	  --final $(CHECKS_WORK)/figures/final.json $(if $(OWN_BENCH_LOG),--bench-log $(OWN_BENCH_LOG))
+	  --final $(CHECKS_WORK)/figures/final.json --clock $(CHECKS_WORK)/figures/clock.json $(if $(OWN_BENCH_LOG),--bench-log $(OWN_BENCH_LOG))
 
 # SELF-TEST
 # Each check must fail on its bad input, with the reason it was built to find.
@@ -80,5 +89,10 @@ own-checks-selftest:
 	  python3 scripts/own_checks.py --bench-log tests/cases/bench_slow_writes.log --only write_cycles_per_8_lines; \
 	expect fail "cannot judge: no FIGURE write_cycles_per_8_lines" \
 	  python3 scripts/own_checks.py --bench-log tests/cases/figures_no_vt.json --only write_cycles_per_8_lines; \
+	expect fail "FAIL  clock_tree_clk" \
+	  python3 scripts/own_checks.py --clock tests/cases/clock_skew_over.json --only clock_tree_clk; \
+	expect fail "no database" \
+	  env CLOCK_DB=tests/cases/absent.odb CLOCK_SDC=constraints/func.sdc CLOCK_OUT=$$work/absent_clock.json \
+	  openroad -no_init -no_splash -exit scripts/clock_figures.tcl; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -12,6 +12,8 @@ STARTING_UTILIZATION_PCT = 46.0
 SLVT_MAX_PCT = 28.0
 RVT_MIN_PCT = 35.0
 WRITE_CYCLES_MAX = 24
+CLOCK_PERIOD_PS = {"clk": 889.0, "ring_clk": 5000.0}
+CLOCK_SKEW_SHARE = 0.10
 BENCH_LOGS = "build/signoff/*/bench/run.test=workload.log"
 
 
@@ -101,12 +103,29 @@ def write_throughput(args):
                                         f"(at most {WRITE_CYCLES_MAX}) in {path}")
 
 
+# Skew is the spread of clock arrival over every register and macro clock
+# pin of one tree at SS. Insertion delay is reported with it, not judged.
+def clock_tree(clock):
+    def judge(args):
+        figures = read_figures(args.clock)
+        sinks = figure(figures, f"{clock}_sinks", args.clock)
+        skew = figure(figures, f"{clock}_skew_ps", args.clock)
+        latency = figure(figures, f"{clock}_latency_max_ps", args.clock)
+        mean = figure(figures, f"{clock}_latency_mean_ps", args.clock)
+        limit = CLOCK_SKEW_SHARE * CLOCK_PERIOD_PS[clock]
+        return skew <= limit, (f"skew {skew:.0f} ps over {sinks:,.0f} sinks (at most {limit:.0f} ps), "
+                               f"insertion delay {mean:.0f} ps mean, {latency:.0f} ps max")
+    return judge
+
+
 ITEMS = [
     ("placed_cells", placed_cells),
     ("floorplan_utilization", floorplan_utilization),
     ("slvt_share", slvt_share),
     ("rvt_share", rvt_share),
     ("write_cycles_per_8_lines", write_throughput),
+    ("clock_tree_clk", clock_tree("clk")),
+    ("clock_tree_ring_clk", clock_tree("ring_clk")),
 ]
 
 
@@ -114,6 +133,7 @@ def main():
     parser = argparse.ArgumentParser(description="Judge the block's own figures against its targets")
     parser.add_argument("--floorplan", help="figures of the floorplan database")
     parser.add_argument("--final", help="figures of the final database")
+    parser.add_argument("--clock", help="clock tree figures of the final database")
     parser.add_argument("--bench-log", help="log of the workload run (default: the newest sign-off bench log)")
     parser.add_argument("--only", nargs="+", choices=[name for name, _ in ITEMS], help="judge only these items")
     args = parser.parse_args()
