@@ -11,7 +11,7 @@ SIGNOFF_CORES ?= 8
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-steps
 
-ci-steps: check-model function mutants xprop-rtl flow-ci early
+ci-steps: check-model function mutants xprop-rtl own-checks-selftest flow-ci early
 
 check-model:
 	python3 model/test_model.py
