@@ -58,6 +58,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Setup repair after the tree and after global routing works on the worst 10%
+# of failing endpoints, without the last-gasp pass. The remaining failures
+# are long RTL paths, which resizing does not fix and which would hold each
+# repair for hours at this size.
+export TNS_END_PERCENT = 10
+export SKIP_LAST_GASP = 1
 
 # GDS
 # The kit ships no layout for the SRAM macro, so its cell stays an abstract.
