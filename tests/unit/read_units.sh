@@ -5,7 +5,7 @@ build=${BUILD_DIR:-$root/build}/unit_read
 mkdir -p "$build"
 
 model=""
-for candidate in "$root/rtl/fakeram7_64x256.sv" "$root/tb/fakeram7_64x256.sv"; do
+for candidate in "$root/models/fakeram7_64x256.sv"; do
   if [ -f "$candidate" ]; then
     model=$candidate
   fi
