@@ -37,7 +37,10 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-signoff: final
+# The feed points in the configuration must be those of the floorplan built.
+signoff: final views
+	tail -n +3 signoff/power_sources.toml | cmp - $(FLOW_BUILD)/floorplan/power_sources.toml \
+	  || { echo "signoff/power_sources.toml differs from this floorplan's feed points: regenerate it"; false; }
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_FINAL_NETLIST) XPROP_STITCHED=1
 	$(MAKE) --no-print-directory scan-shift own-checks

@@ -1,4 +1,4 @@
-include = "signoff/ibecc.limits.toml"
+include = ["signoff/ibecc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
