@@ -2,16 +2,25 @@ SHELL := /bin/bash
 CONFIG := signoff/ibecc.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci check-model function early xprop-rtl model signoff views clean
+.PHONY: ci ci-steps check-model function mutants early xprop-rtl model signoff views clean
 
 # CI
-ci: check-model function xprop-rtl flow-ci early
+# The checks run beside the flow. Mutants run in a sign-off session of their
+# own on one job: with several, a bench script was once started while another
+# job still held it open for writing ("Text file busy").
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-steps
+
+ci-steps: check-model function mutants xprop-rtl own-checks-selftest flow-ci early
 
 check-model:
 	python3 model/test_model.py
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage -j 4 --out build/signoff/function
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j 1 --out build/signoff/mutants
 
 xprop-rtl:
 	$(MAKE) --no-print-directory xprop
@@ -28,7 +37,10 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-signoff: final
+# The feed points in the configuration must be those of the floorplan built.
+signoff: final views
+	tail -n +3 signoff/power_sources.toml | cmp - $(FLOW_BUILD)/floorplan/power_sources.toml \
+	  || { echo "signoff/power_sources.toml differs from this floorplan's feed points: regenerate it"; false; }
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_FINAL_NETLIST) XPROP_STITCHED=1
 	$(MAKE) --no-print-directory scan-shift own-checks

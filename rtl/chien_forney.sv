@@ -8,6 +8,7 @@ module chien_forney
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_mode,
 
   input  logic              sol_valid,
   output logic              sol_ready,
@@ -43,7 +44,7 @@ module chien_forney
   // solver result can enter while the Forney stages finish the previous codeword.
   logic                 search_active;
   logic [CHUNK_W-1:0]   chunk;
-  logic                 last_chunk;
+  logic                 last_chunk;        // chunk is CHUNKS - 1
   logic                 output_held;
   logic                 fire;
   logic                 accept;
@@ -55,48 +56,121 @@ module chien_forney
   logic                 search_rmw;
   logic [META_W-1:0]    search_meta;
   logic                 pending;
+  logic                 stage1_valid;
+  logic                 active_next;
+  logic                 last_next;
 
-  assign last_chunk = (chunk == CHUNK_W'(CHUNKS - 1));
   assign output_held = pending || cf_valid;
   assign fire = search_active && (!last_chunk || !output_held);
-  assign sol_ready = !search_active || (last_chunk && fire);
   assign accept = sol_valid && sol_ready;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      search_active <= 1'b0;
-      chunk <= '0;
-    end else if (accept) begin
-      search_active <= 1'b1;
-      chunk <= '0;
+  // last_chunk is set a cycle ahead, so fire and the gate enables start from a flop
+  always_comb begin
+    active_next = search_active;
+    last_next = last_chunk;
+    if (accept) begin
+      active_next = 1'b1;
+      last_next = 1'b0;
     end else if (fire) begin
-      chunk <= chunk + CHUNK_W'(1);
+      last_next = (chunk == CHUNK_W'(CHUNKS - 2));
       if (last_chunk) begin
-        search_active <= 1'b0;
+        active_next = 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      lambda_zero <= sol_lambda[7:0];
-      search_length <= sol_length;
-      search_data <= sol_data;
-      search_rmw <= sol_rmw;
-      search_meta <= sol_meta;
+    if (rst) begin
+      search_active <= 1'b0;
+      last_chunk <= 1'b0;
+      chunk <= '0;
+    end else begin
+      search_active <= active_next;
+      last_chunk <= last_next;
+      if (accept) begin
+        chunk <= '0;
+      end else if (fire) begin
+        chunk <= chunk + CHUNK_W'(1);
+      end
     end
   end
 
-  // Term registers start at position 0 and step by P positions a cycle
+  // CLOCK GATES
+  // The hand-off enables depend on the output stage and reach wide register groups, so
+  // they enable clock gates rather than a buffer tree of load enables.
+  logic accept_clk;
+  logic term_clk;
+  logic stage1_clk;
+  logic stage2_clk;
+  logic handoff_clk;
+  logic result_clk;
+  logic result_load;
+
+  clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_mode),
+    .gclk        (accept_clk)
+  );
+
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (accept | fire),
+    .test_enable (scan_mode),
+    .gclk        (term_clk)
+  );
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_mode),
+    .gclk        (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_mode),
+    .gclk        (stage2_clk)
+  );
+
+  clock_gate u_handoff_gate (
+    .clk         (clk),
+    .enable      (fire & last_chunk),
+    .test_enable (scan_mode),
+    .gclk        (handoff_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_mode),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    lambda_zero <= sol_lambda[7:0];
+    search_length <= sol_length;
+    search_data <= sol_data;
+    search_rmw <= sol_rmw;
+    search_meta <= sol_meta;
+  end
+
+  // Term registers start at position 0 and step by P positions a cycle. They load whenever
+  // the search is not stepping, because a step after the last chunk is never used.
+  logic stepping;
+
+  assign stepping = search_active && !last_chunk;
+
   for (genvar j = 1; j <= T; j++) begin : g_lambda_term
     localparam logic [63:0] START_MATRIX = gf_matrix(gf_alpha(j * START));
     localparam logic [63:0] STEP_MATRIX = gf_matrix(gf_alpha(j * P));
 
-    always_ff @(posedge clk) begin
-      if (accept) begin
-        lambda_terms[8 * (j - 1) +: 8] <= gf_apply(sol_lambda[8 * j +: 8], START_MATRIX);
-      end else if (fire) begin
+    always_ff @(posedge term_clk) begin
+      if (stepping) begin
         lambda_terms[8 * (j - 1) +: 8] <= gf_apply(lambda_terms[8 * (j - 1) +: 8], STEP_MATRIX);
+      end else begin
+        lambda_terms[8 * (j - 1) +: 8] <= gf_apply(sol_lambda[8 * j +: 8], START_MATRIX);
       end
     end
   end
@@ -105,11 +179,11 @@ module chien_forney
     localparam logic [63:0] START_MATRIX = gf_matrix(gf_alpha((j + OMEGA_SHIFT) * START));
     localparam logic [63:0] STEP_MATRIX = gf_matrix(gf_alpha((j + OMEGA_SHIFT) * P));
 
-    always_ff @(posedge clk) begin
-      if (accept) begin
-        omega_terms[8 * j +: 8] <= gf_apply(sol_omega[8 * j +: 8], START_MATRIX);
-      end else if (fire) begin
+    always_ff @(posedge term_clk) begin
+      if (stepping) begin
         omega_terms[8 * j +: 8] <= gf_apply(omega_terms[8 * j +: 8], STEP_MATRIX);
+      end else begin
+        omega_terms[8 * j +: 8] <= gf_apply(sol_omega[8 * j +: 8], START_MATRIX);
       end
     end
   end
@@ -117,7 +191,8 @@ module chien_forney
   // EVALUATE P POSITIONS
   logic [P-1:0]   root_next;
   logic [8*P-1:0] numerator_next;
-  logic [8*P-1:0] denominator_next;
+  logic [16*P-1:0] high_next;
+  logic [16*P-1:0] low_next;
 
   for (genvar p = 0; p < P; p++) begin : g_position
     logic [8*T-1:0] lambda_at;
@@ -154,17 +229,21 @@ module chien_forney
 
     assign root_next[p] = ((even ^ odd) == 8'h00);
     assign numerator_next[8 * p +: 8] = numerator;
-    assign denominator_next[8 * p +: 8] = odd;
+    for (genvar n = 0; n < 16; n++) begin : g_nibble
+      assign high_next[16 * p + n] = (odd[7:4] == 4'(n));
+      assign low_next[16 * p + n] = (odd[3:0] == 4'(n));
+    end
   end
 
   // FORNEY INVERSE
-  logic               stage1_valid;
   logic [CHUNK_W-1:0] stage1_chunk;
+  logic               stage1_first;
   logic               stage1_last;
   logic [3:0]         stage1_length;
   logic [P-1:0]       stage1_root;
   logic [8*P-1:0]     stage1_numerator;
-  logic [8*P-1:0]     stage1_denominator;
+  logic [16*P-1:0]    stage1_high;       // denominator nibbles, one-hot
+  logic [16*P-1:0]    stage1_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,15 +253,15 @@ module chien_forney
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      stage1_chunk <= chunk;
-      stage1_last <= last_chunk;
-      stage1_length <= search_length;
-      stage1_root <= root_next;
-      stage1_numerator <= numerator_next;
-      stage1_denominator <= denominator_next;
-    end
+  always_ff @(posedge stage1_clk) begin
+    stage1_chunk <= chunk;
+    stage1_first <= (chunk == '0);
+    stage1_last <= last_chunk;
+    stage1_length <= search_length;
+    stage1_root <= root_next;
+    stage1_numerator <= numerator_next;
+    stage1_high <= high_next;
+    stage1_low <= low_next;
   end
 
   logic [8*P-1:0]     inverse_next;
@@ -192,10 +271,13 @@ module chien_forney
   logic               chunk_zero;
   logic [2:0]         roots_seen;
   logic               zero_seen;
+  logic [2:0]         roots_total;
+  logic               zero_total;
 
   for (genvar p = 0; p < P; p++) begin : g_inverse
     gf_inv u_inverse (
-      .value   (stage1_denominator[8 * p +: 8]),
+      .high    (stage1_high[16 * p +: 16]),
+      .low     (stage1_low[16 * p +: 16]),
       .inverse (inverse_next[8 * p +: 8])
     );
   end
@@ -212,24 +294,30 @@ module chien_forney
     end
   end
 
-  assign roots_sum = ((stage1_chunk == '0) ? 5'd0 : 5'(roots_seen)) + 5'(chunk_roots);
+  assign roots_sum = (stage1_first ? 5'd0 : 5'(roots_seen)) + 5'(chunk_roots);
 
   // A root with a zero numerator or a repeated root gives a zero error value
   always_comb begin
     chunk_zero = 1'b0;
     for (int p = 0; p < P; p++) begin
-      chunk_zero = chunk_zero || (stage1_root[p] && (stage1_numerator[8 * p +: 8] == 8'h00 || stage1_denominator[8 * p +: 8] == 8'h00));
+      chunk_zero = chunk_zero || (stage1_root[p] && (stage1_numerator[8 * p +: 8] == 8'h00 || (stage1_high[16 * p] && stage1_low[16 * p])));
     end
   end
+
+  // The L rule is settled here from the running totals, so the mask on the error bits
+  // at the output comes straight from a register.
+  assign roots_total = (roots_sum > 5'd7) ? 3'd7 : roots_sum[2:0];
+  assign zero_total = (!stage1_first && zero_seen) || chunk_zero;
 
   // FORNEY PRODUCT
   logic               stage2_valid;
   logic               stage2_last;
   logic [CHUNK_W-1:0] stage2_chunk;
-  logic [3:0]         stage2_length;
+  logic [2:0]         stage2_length;
   logic [P-1:0]       stage2_root;
   logic [8*P-1:0]     stage2_numerator;
   logic [8*P-1:0]     stage2_inverse;
+  logic               uncorrectable;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,17 +327,16 @@ module chien_forney
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      stage2_chunk <= stage1_chunk;
-      stage2_last <= stage1_last;
-      stage2_length <= stage1_length;
-      stage2_root <= stage1_root;
-      stage2_numerator <= stage1_numerator;
-      stage2_inverse <= inverse_next;
-      roots_seen <= (roots_sum > 5'd7) ? 3'd7 : roots_sum[2:0];
-      zero_seen <= ((stage1_chunk == '0) ? 1'b0 : zero_seen) || chunk_zero;
-    end
+  always_ff @(posedge stage2_clk) begin
+    stage2_chunk <= stage1_chunk;
+    stage2_last <= stage1_last;
+    stage2_length <= stage1_length[2:0];
+    stage2_root <= stage1_root;
+    stage2_numerator <= stage1_numerator;
+    stage2_inverse <= inverse_next;
+    roots_seen <= roots_total;
+    zero_seen <= zero_total;
+    uncorrectable <= zero_total || (4'(roots_total) != stage1_length) || (stage1_length > 4'(T));
   end
 
   logic [8*P-1:0] values;
@@ -269,7 +356,6 @@ module chien_forney
   // ERROR ACCUMULATION
   // Every chunk but the last is held here; the last chunk goes straight to the output.
   logic [8*P*(CHUNKS-1)-1:0] errors_held;
-  logic                      uncorrectable;
 
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
@@ -281,61 +367,43 @@ module chien_forney
     end
   end
 
-  assign uncorrectable = zero_seen || (4'(roots_seen) != stage2_length) || (stage2_length > 4'(T));
-
   // OUTPUT CONTEXT
   logic pending_next;
   logic cf_valid_next;
 
-  always_comb begin
-    pending_next = pending;
-    cf_valid_next = cf_valid;
-    if (fire && last_chunk) begin
-      pending_next = 1'b1;
-    end else if (stage2_valid && stage2_last) begin
-      pending_next = 1'b0;
-    end
-    if (stage2_valid && stage2_last) begin
-      cf_valid_next = 1'b1;
-    end else if (cf_ready) begin
-      cf_valid_next = 1'b0;
-    end
-  end
+  assign result_load = stage2_valid && stage2_last;
+  assign pending_next = (fire && last_chunk) || (pending && !result_load);
+  assign cf_valid_next = result_load || (cf_valid && !cf_ready);
+
+  // sol_ready is a flop set from the next state of the search, so the solver load enable
+  // and the clock gates behind it start from flops rather than from pending and cf_valid.
+  // The same value goes to the solver as sol_ready_next, from which it announces its
+  // own ready to the syndrome unit.
+  assign sol_ready_next = !active_next || (last_next && !pending_next && !cf_valid_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
       cf_valid <= 1'b0;
+      sol_ready <= 1'b1;
     end else begin
       pending <= pending_next;
       cf_valid <= cf_valid_next;
+      sol_ready <= sol_ready_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire && last_chunk) begin
-      cf_data <= search_data;
-      cf_rmw <= search_rmw;
-      cf_meta <= search_meta;
-    end
-    if (stage2_valid && stage2_last) begin
-      cf_errors <= uncorrectable ? '0 : {values, errors_held};
-      cf_uncorrectable <= uncorrectable;
-      cf_nerrors <= uncorrectable ? 3'd0 : stage2_length[2:0];
-    end
+  always_ff @(posedge handoff_clk) begin
+    cf_data <= search_data;
+    cf_rmw <= search_rmw;
+    cf_meta <= search_meta;
   end
 
-  // NEXT READY
-  // The solver forms its own next ready from this one, and the syndrome unit
-  // registers its stall from that.
-  logic search_active_next;
-  logic last_chunk_next;
-
-  assign search_active_next = accept || (search_active && !(fire && last_chunk));
-  assign last_chunk_next = accept ? CHUNKS == 1
-                         : fire ? chunk == CHUNK_W'(CHUNKS - 2)
-                         : last_chunk;
-  assign sol_ready_next = !search_active_next || (last_chunk_next && !pending_next && !cf_valid_next);
+  always_ff @(posedge result_clk) begin
+    cf_errors <= uncorrectable ? '0 : {values, errors_held};
+    cf_uncorrectable <= uncorrectable;
+    cf_nerrors <= uncorrectable ? 3'd0 : stage2_length;
+  end
 
   assign busy = search_active || stage1_valid || stage2_valid || pending || cf_valid;
 

@@ -65,7 +65,7 @@ module ibecc
 );
 
   // RESETS
-  logic core_rst;
+  logic [CORE_RESET_COPIES-1:0] core_rst;
   logic ring_rst;
   logic core_rst_in_ring;
   logic ring_rst_in_core;
@@ -118,7 +118,7 @@ module ibecc
 
   axi_slave slave (
     .clk         (clk),
-    .rst         (core_rst),
+    .rst         (core_rst[RST_SLAVE]),
     .axi_awid    (axi_awid),
     .axi_awaddr  (axi_awaddr),
     .axi_awlen   (axi_awlen),
@@ -188,12 +188,12 @@ module ibecc
   logic [TAG_W-1:0]        rreq_slot1;
   logic                    dec_valid;
   logic [BURST_ADDR_W-1:0] dec_addr;
+  logic [BURST_ADDR_W-1:0] wcand_addr;
   logic                    wcommit_valid;
-  logic [BURST_ADDR_W-1:0] wcommit_addr;
 
   addr_remap remap (
     .clk            (clk),
-    .rst            (core_rst),
+    .rst            (core_rst[RST_REMAP]),
     .racc_valid     (racc_valid),
     .racc_ready     (racc_ready),
     .racc_line      (racc_line),
@@ -223,8 +223,8 @@ module ibecc
     .rreq_slot1     (rreq_slot1),
     .dec_valid      (dec_valid),
     .dec_addr       (dec_addr),
-    .wcommit_valid  (wcommit_valid),
-    .wcommit_addr   (wcommit_addr)
+    .wcand_addr     (wcand_addr),
+    .wcommit_valid  (wcommit_valid)
   );
 
   // SCHEDULER REQUESTS
@@ -232,14 +232,13 @@ module ibecc
   logic [BURST_ADDR_W-1:0] mreq_addr;
   logic                    mreq_done;
   logic                    wcand_valid;
-  logic [BURST_ADDR_W-1:0] wcand_addr;
   logic [TAG_W-1:0]        wcand_tag;
   logic                    wcommit;
   logic                    req_valid;
 
   sched_request requests (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (core_rst[RST_REQUESTS]),
     .rreq_valid    (rreq_valid),
     .rreq_ready    (rreq_ready),
     .rreq_addr     (rreq_addr),
@@ -256,7 +255,6 @@ module ibecc
     .wcand_tag     (wcand_tag),
     .wcommit       (wcommit),
     .wcommit_valid (wcommit_valid),
-    .wcommit_addr  (wcommit_addr),
     .sch_req_valid (req_valid),
     .sch_req_ready (sch_req_ready),
     .sch_req_write (sch_req_write),
@@ -282,7 +280,7 @@ module ibecc
 
   // Staging holds a slot for every write that the scheduler can still ask data for, so its
   // own busy flag covers write-data requests arriving while the clock is off.
-  assign enc_enable = staging_busy | whdr_valid | wbeat_valid | rmw_ret_valid | core_rst;
+  assign enc_enable = staging_busy | whdr_valid | wbeat_valid | rmw_ret_valid | core_rst[RST_STAGING];
 
   clock_gate enc_gate (
     .clk         (clk),
@@ -293,7 +291,7 @@ module ibecc
 
   write_staging staging (
     .clk                   (enc_clk),
-    .rst                   (core_rst),
+    .rst                   (core_rst[RST_STAGING]),
     .whdr_valid            (whdr_valid),
     .whdr_ready            (whdr_ready),
     .whdr_line             (whdr_line),
@@ -349,7 +347,7 @@ module ibecc
 
   read_reorder reorder (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (core_rst[RST_REORDER]),
     .scan_mode        (scan_mode),
     .sch_rtag_valid   (sch_rtag_valid),
     .sch_rtag         (sch_rtag),
@@ -402,14 +400,14 @@ module ibecc
 
   clock_gate syn_gate (
     .clk         (clk),
-    .enable      (syndrome_busy | cw_valid | core_rst),
+    .enable      (syndrome_busy | cw_valid | core_rst[RST_SYNDROMES]),
     .test_enable (scan_mode),
     .gclk        (syn_clk)
   );
 
   syndrome #(.META_W(CMETA_W)) syndromes (
     .clk             (syn_clk),
-    .rst             (core_rst),
+    .rst             (core_rst[RST_SYNDROMES]),
     .scan_mode       (scan_mode),
     .cw_valid        (cw_valid),
     .cw_ready        (cw_ready),
@@ -456,14 +454,15 @@ module ibecc
 
   clock_gate sol_gate (
     .clk         (clk),
-    .enable      (solver_busy | search_busy | slow_valid | core_rst),
+    .enable      (solver_busy | search_busy | slow_valid | core_rst[RST_SOLVER]),
     .test_enable (scan_mode),
     .gclk        (sol_clk)
   );
 
   ribm_solver #(.META_W(CMETA_W)) solver (
     .clk             (sol_clk),
-    .rst             (core_rst),
+    .rst             (core_rst[RST_SOLVER]),
+    .scan_mode       (scan_mode),
     .slow_valid      (slow_valid),
     .slow_ready      (),
     .slow_ready_next (slow_ready_next),
@@ -485,7 +484,8 @@ module ibecc
 
   chien_forney #(.META_W(CMETA_W), .P(CHIEN_POSITIONS)) search (
     .clk              (sol_clk),
-    .rst              (core_rst),
+    .rst              (core_rst[RST_SEARCH]),
+    .scan_mode        (scan_mode),
     .sol_valid        (sol_valid),
     .sol_ready        (sol_ready),
     .sol_ready_next   (sol_ready_next),
@@ -514,7 +514,7 @@ module ibecc
 
   read_output output_stage (
     .clk                   (clk),
-    .rst                   (core_rst),
+    .rst                   (core_rst[RST_OUTPUT]),
     .scan_mode             (scan_mode),
     .fast_valid            (fast_valid),
     .fast_ready            (),
@@ -552,7 +552,7 @@ module ibecc
   // REGISTER RING
   register_ring ring (
     .clk               (clk),
-    .rst               (core_rst),
+    .rst               (core_rst[RST_RING]),
     .ring_clk          (ring_clk),
     .ring_rst          (ring_rst),
     .core_rst_in_ring  (core_rst_in_ring),
@@ -571,12 +571,12 @@ module ibecc
   // HANDSHAKE GATING
   // Each handshake output is held low while the core reset is asserted, so no transfer
   // completes on the edge at which the reset clears the queue behind the port.
-  assign axi_awready = awready & ~core_rst;
-  assign axi_wready = wready & ~core_rst;
-  assign axi_bvalid = bvalid & ~core_rst;
-  assign axi_arready = arready & ~core_rst;
-  assign axi_rvalid = rvalid & ~core_rst;
-  assign sch_req_valid = req_valid & ~core_rst;
-  assign dfi_wrdata_en = wrdata_en & ~core_rst;
+  assign axi_awready = awready & ~core_rst[RST_AXI_PORTS];
+  assign axi_wready = wready & ~core_rst[RST_AXI_PORTS];
+  assign axi_bvalid = bvalid & ~core_rst[RST_AXI_PORTS];
+  assign axi_arready = arready & ~core_rst[RST_AXI_PORTS];
+  assign axi_rvalid = rvalid & ~core_rst[RST_AXI_PORTS];
+  assign sch_req_valid = req_valid & ~core_rst[RST_SCH_PORTS];
+  assign dfi_wrdata_en = wrdata_en & ~core_rst[RST_DFI_PORTS];
 
 endmodule

@@ -8,6 +8,7 @@ module tb_correction_chain #(
 
   logic              clk = 1'b0;
   logic              rst = 1'b1;
+  logic              scan_mode = 1'b0;
   logic              cw_valid = 1'b0;
   logic              cw_ready;
   logic [575:0]      cw_data = '0;
@@ -53,20 +54,20 @@ module tb_correction_chain #(
   int                result_file;
 
   syndrome u_syndrome (
-    .clk, .rst, .scan_mode(1'b0), .cw_valid, .cw_ready, .cw_data, .cw_rmw, .cw_meta,
+    .clk, .rst, .scan_mode, .cw_valid, .cw_ready, .cw_data, .cw_rmw, .cw_meta,
     .fast_valid, .fast_ready_next, .fast_data, .fast_rmw, .fast_meta,
     .slow_valid, .slow_ready_next, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
     .order_valid, .order_slow, .busy(syndrome_busy)
   );
 
   ribm_solver u_solver (
-    .clk, .rst, .slow_valid, .slow_ready, .slow_ready_next, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
+    .clk, .rst, .scan_mode, .slow_valid, .slow_ready, .slow_ready_next, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
     .sol_valid, .sol_ready, .sol_ready_next, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
     .busy(solver_busy)
   );
 
   chien_forney #(.P(P)) u_search (
-    .clk, .rst, .sol_valid, .sol_ready, .sol_ready_next, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
+    .clk, .rst, .scan_mode, .sol_valid, .sol_ready, .sol_ready_next, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
     .cf_valid, .cf_ready, .cf_data, .cf_errors, .cf_uncorrectable, .cf_nerrors, .cf_rmw, .cf_meta,
     .busy(search_busy)
   );
