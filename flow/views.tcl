@@ -26,6 +26,7 @@ if {$corner eq "slow"} {
 read_db $results/6_final.odb
 read_spef $results/6_final.spef
 set ::env(IBECC_VIEWS) 1
+set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 

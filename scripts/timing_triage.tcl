@@ -27,6 +27,9 @@ if {[info exists ::env(TRIAGE_SPEF)] && $::env(TRIAGE_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
+if {[info exists ::env(TRIAGE_PROPAGATED)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(TRIAGE_SDC)
 if {[info exists ::env(TRIAGE_PROPAGATED)]} {
   set_propagated_clock [all_clocks]
