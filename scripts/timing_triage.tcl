@@ -35,10 +35,20 @@ if {[info exists ::env(TRIAGE_PROPAGATED)]} {
   set_propagated_clock [all_clocks]
 }
 
+proc unit_of {name} {
+  if {[string first "/" $name] < 0} {
+    return ports
+  }
+  if {[string first "." $name] < 0} {
+    return unnamed
+  }
+  return [lindex [split [string trimleft $name "\\"] "."] 0]
+}
+
 # FAILING ENDPOINTS
 # One line per failing endpoint: slack, start and end pin, logic depth.
 set out [open $::env(TRIAGE_OUT).tsv w]
-set worst_by_unit [dict create]
+set worst_by_pair [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0] {
   set start_pin [get_property $path startpoint]
   set end_pin [get_property $path endpoint]
@@ -47,23 +57,17 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoi
   set slack [get_property $path slack]
   set depth [llength [get_property $path points]]
   puts $out "[format %.1f $slack]\t$start\t$end\t$depth"
-  if {[string first "/" $end] < 0} {
-    set unit ports
-  } elseif {[string first "." $end] < 0} {
-    set unit unnamed
-  } else {
-    set unit [lindex [split [string trimleft $end "\\"] "."] 0]
-  }
-  if {![dict exists $worst_by_unit $unit] || $slack < [lindex [dict get $worst_by_unit $unit] 0]} {
-    dict set worst_by_unit $unit [list $slack $start_pin $end_pin]
+  set pair "[unit_of $start] [unit_of $end]"
+  if {![dict exists $worst_by_pair $pair] || $slack < [lindex [dict get $worst_by_pair $pair] 0]} {
+    dict set worst_by_pair $pair [list $slack $start_pin $end_pin]
   }
 }
 close $out
 
-# WORST PATH OF EACH ENDING UNIT
+# WORST PATH BETWEEN EACH PAIR OF UNITS
 set out [open $::env(TRIAGE_OUT).paths w]
 close $out
-dict for {unit entry} $worst_by_unit {
+dict for {pair entry} $worst_by_pair {
   lassign $entry slack start end
   report_checks -path_delay max -from $start -to $end \
     -fields {fanout cap slew} -digits 1 >> $::env(TRIAGE_OUT).paths
