@@ -1337,7 +1337,9 @@ module ibecc_tb;
       read_line(line);
     end
     settle("random reads");
-    figure("random_read_bursts_per_line", real'(rd_req_count - requests) / 64.0);
+    value = real'(rd_req_count - requests) / 64.0;
+    figure("random_read_bursts_per_line", value);
+    if (value > 2.0) fail($sformatf("random reads take %0.2f bursts per line, more than 2", value));
 
     // two interleaved streams, reported only
     requests = rd_req_count;
@@ -1356,7 +1358,9 @@ module ibecc_tb;
     write_span(256, 64, 16);
     wait_master("sequential writes");
     record_w = 1'b0;
-    figure("write_cycles_per_8_lines", per_lines(w_times, 16, 56, 2, 8));
+    value = per_lines(w_times, 16, 56, 2, 8);
+    figure("write_cycles_per_8_lines", value);
+    if (value > 24.0) fail($sformatf("sequential writes take %0.2f cycles per 8 lines, more than 24", value));
     settle("sequential writes");
 
     // every line corrected
