@@ -1685,6 +1685,7 @@ module ibecc_tb;
   task automatic test_narrow_wrap();
     longint reads;
     longint writes;
+    real value;
     shadow::preload_random(0, 256);
     scheduler_random();
 
@@ -1749,6 +1750,21 @@ module ibecc_tb;
     settle("fixed");
     if (rd_req_count != reads || wr_req_count != writes)
       fail($sformatf("FIXED bursts made %0d reads and %0d writes to DRAM", rd_req_count - reads, wr_req_count - writes));
+
+    // FIXED single beats back to back
+    // Lines without DRAM data are held back only by the R buffer credits, 6 lines per loop of at
+    // most 11 cycles. The codeword register must then take a line in the cycle its previous one
+    // leaves, which no line with DRAM data needs.
+    r_times.delete();
+    record_r = 1'b1;
+    for (int n = 0; n < 48; n++) issue(shadow::make(1'b0, {28'd200 + 28'(n % 8), 6'd0}, 0, 5, FIXED));
+    wait_master("FIXED single beats");
+    record_r = 1'b0;
+    value = per_lines(r_times, 8, 44, 1, 1);
+    note($sformatf("FIXED single beats: %0.2f cycles per line", value));
+    if (value > 11.0 / 6.0)
+      fail($sformatf("FIXED single-beat reads take %0.2f cycles per line, more than 11 per 6 lines", value));
+    settle("FIXED single beats");
 
     // bursts of more than 64 beats inside one 4 KiB page
     shadow::preload_random(320, 64);
