@@ -743,6 +743,33 @@ module ibecc_tb;
     end
   end
 
+  // READ TAGS IN FLIGHT
+  // Sampled between edges. Old-line reads use tags 126 and 127, host reads the others.
+  int old_bursts_open = 0;
+  int host_bursts_open = 0;
+  int host_bursts_peak = 0;
+  int old_queued_cycles = 0;
+  bit host_tag_used[126];
+
+  always @(negedge clk) begin
+    old_bursts_open = 0;
+    host_bursts_open = 0;
+    foreach (rd_q[i])
+      if (rd_q[i].tag >= 7'd126) begin
+        old_bursts_open++;
+      end else begin
+        host_bursts_open++;
+        host_tag_used[rd_q[i].tag] = 1'b1;
+      end
+    foreach (rd_beats[i])
+      if (rd_beats[i].beat == 1) begin
+        if (rd_beats[i].request.tag >= 7'd126) old_bursts_open++;
+        else host_bursts_open++;
+      end
+    if (host_bursts_open > host_bursts_peak) host_bursts_peak = host_bursts_open;
+    if (old_bursts_open != 0 && b_q.size() >= 3) old_queued_cycles++;
+  end
+
   // CORE RESET OUTPUTS
 
   always @(posedge clk) begin
@@ -1590,7 +1617,22 @@ module ibecc_tb;
     line_t data;
     bit [27:0] line;
     int waited;
+    bit [27:0] burst_lines[8] = '{28'd192, 28'd193, 28'd194, 28'd195, 28'd205, 28'd214, 28'd223, 28'd232};
     shadow::preload_random(0, 256);
+
+    // partial writes to eight lines back to back behind slow old-line reads
+    // Only one old-line read is in flight, so the other lines wait in staging and at AW. Every
+    // line is read behind the writes.
+    rd_order = 1;
+    rd_lat_min = 120;
+    rd_lat_max = 200;
+    old_queued_cycles = 0;
+    foreach (burst_lines[n]) write_line(burst_lines[n], shadow::random_line(), random_strobes());
+    foreach (burst_lines[n]) read_line(burst_lines[n]);
+    settle("partial writes behind slow old lines");
+    note($sformatf("partial writes queued behind an old-line read for %0d cycles", old_queued_cycles));
+    if (old_queued_cycles < 100)
+      fail($sformatf("partial writes queued behind an old-line read for only %0d cycles", old_queued_cycles));
     scheduler_random();
 
     // partial writes with reads behind them
