@@ -751,6 +751,13 @@ module ibecc_tb;
   int old_queued_cycles = 0;
   bit host_tag_used[126];
 
+  function automatic int tags_used();
+    int count;
+    count = 0;
+    foreach (host_tag_used[tag]) count += int'(host_tag_used[tag]);
+    return count;
+  endfunction
+
   always @(negedge clk) begin
     old_bursts_open = 0;
     host_bursts_open = 0;
@@ -1885,6 +1892,22 @@ module ibecc_tb;
     cycles(300);
     bready_low = 1'b0;
     settle("B held");
+
+    // reorder slots filled by random reads with long and reordered returns
+    // The descriptor queue holds 33 lines, 66 bursts when no read shares a burst.
+    rd_order = 1;
+    rd_lat_min = 250;
+    rd_lat_max = 350;
+    host_bursts_peak = 0;
+    for (int n = 0; n < 160; n++) begin
+      throttle(8);
+      read_line(28'($urandom_range(511)));
+    end
+    settle("reorder slots filled");
+    note($sformatf("reorder slots filled: %0d host read bursts in flight at most, %0d of 126 host tags used so far",
+                   host_bursts_peak, tags_used()));
+    if (host_bursts_peak < 64)
+      fail($sformatf("only %0d host read bursts in flight at most, expected 64 or more", host_bursts_peak));
 
     // random backpressure on every channel
     scheduler_random();
