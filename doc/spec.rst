@@ -888,10 +888,12 @@ this document and *ibecc interface*. Its runs are selected as ``test=NAME``.
        an uncorrectable line in two halves.
    * - ``partial``
      - Partial and narrow writes as read-modify-writes, including a partial
-       write to line k pending while line k + 1's shared burst is written.
+       write to line k pending while line k + 1's shared burst is written,
+       and eight partial writes back to back behind slow old-line reads.
    * - ``backpressure``
      - RREADY held low on long reads while a partial write waits for B,
-       BREADY held low, and scheduler ready held low.
+       BREADY held low, scheduler ready held low, and random reads on long,
+       reordered returns that keep the descriptor queue full.
    * - ``core_reset``
      - ``rst_n`` asserted between edges in mid-traffic with valid high, the
        scheduler model reset with it, ring reads running across short core
@@ -912,7 +914,9 @@ this document and *ibecc interface*. Its runs are selected as ``test=NAME``.
        bursts.
    * - ``narrow_wrap``
      - Narrow reads and writes of every size, WRAP bursts at both half-line
-       offsets and visiting a line twice, and FIXED bursts.
+       offsets and visiting a line twice, and FIXED bursts. Single-beat
+       FIXED reads back to back are limited only by the R buffer credits, so
+       they must run at 6 lines per 11 cycles or faster.
 
 Figures
 -------
