@@ -263,25 +263,39 @@ module write_staging
   end
 
   // ACCESS QUEUE
-  logic                    access_bank [4];
+  // The bank of the head access is kept in its own register, loaded a cycle ahead, so the beat
+  // ready is not behind the queue read. The queue is a packed vector to keep synthesis from
+  // folding the head pointer into a memory read port, which drops its name.
+  logic [3:0]              access_bank;
   logic [1:0]              access_head;
   logic [1:0]              access_tail;
   logic [2:0]              access_used;
   logic                    access_pop;
   logic                    beat_take;
-  logic                    beat_bank;
+  logic                    beat_bank;                 // bank of the head access
+  logic                    beat_bank_next;
 
   assign access_space = (access_used != 3'd4);
   assign wbeat_ready = (access_used != 3'd0)
                        & (~buffer_draining[beat_bank] | (first_written[beat_bank] & ~wbeat_half));
   assign beat_take = wbeat_valid & wbeat_ready;
-  assign beat_bank = access_bank[access_head];
   assign access_pop = beat_take & wbeat_last;
+
+  always_comb begin
+    if (access_pop) begin
+      beat_bank_next = (access_used == 3'd1) ? place_bank : access_bank[access_head + 2'd1];
+    end else if (access_used == 3'd0) begin
+      beat_bank_next = place_bank;
+    end else begin
+      beat_bank_next = beat_bank;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (place_done) begin
       access_bank[access_tail] <= place_bank;
     end
+    beat_bank <= beat_bank_next;
   end
 
   always_ff @(posedge clk) begin
@@ -325,7 +339,7 @@ module write_staging
   logic [63:0]             encoder_out_check;
   logic                    queue_space;
   logic                    start_pick;                // bank 1 starts if a line starts
-  logic                    encoder_select;            // bank of the beat entering the encoder
+  logic                    start_blocked;             // copy of encoder_busy for the starts
   logic                    image_first [2];
   logic                    image_second [2];
   logic                    image_tail [2];
@@ -340,8 +354,8 @@ module write_staging
     image_tail[1] = tail_valid[1] & ~buffer_draining[1] & (tail_checked[1] | check_here[1])
                     & ~bank_read[1] & queue_space & ~image_tail[0];
 
-    encode_start[0] = buffer_ready[0] & ~start_pick & ~encoder_busy;
-    encode_start[1] = start_pick & ~encoder_busy;
+    encode_start[0] = buffer_ready[0] & ~start_pick & ~start_blocked;
+    encode_start[1] = start_pick & ~start_blocked;
 
     for (int b = 0; b < 2; b++) begin
       image_first[b] = (encode_start[b] | (buffer_draining[b] & ~first_written[b])) & ~bank_read[b];
@@ -356,7 +370,44 @@ module write_staging
 
   assign encode_end = encoder_busy;
   assign encoder_in_valid = encode_start[0] | encode_start[1] | encode_end;
-  assign encoder_in_data = buffer_data[encoder_select][encode_end];
+
+  // ENCODER BEAT SELECT
+  // The beat entering the encoder is picked by registered one-hot selects, {bank, half}, with
+  // one copy per 32 bits so that no select has to drive the whole beat in front of the tree.
+  localparam int SELECT_GROUPS = 8;
+  localparam int GROUP_W = 256 / SELECT_GROUPS;
+
+  logic [3:0]              beat_select [SELECT_GROUPS];
+  logic [3:0]              beat_select_next;
+  logic                    select_bank_next;
+  logic                    select_half_next;
+
+  assign select_half_next = encode_start[0] | encode_start[1];
+  assign select_bank_next = select_half_next ? encode_start[1] : pick_next;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      beat_select_next[s] = ({select_bank_next, select_half_next} == 2'(s));
+    end
+  end
+
+  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : g_select
+    // keep stops synthesis from merging the copies back into one register
+    (* keep *)
+    always_ff @(posedge clk) begin
+      beat_select[g] <= beat_select_next;
+    end
+
+    always_comb begin
+      encoder_in_data[GROUP_W*g +: GROUP_W] = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (beat_select[g][s]) begin
+          encoder_in_data[GROUP_W*g +: GROUP_W] = encoder_in_data[GROUP_W*g +: GROUP_W]
+                                                  | buffer_data[s / 2][s % 2][GROUP_W*g +: GROUP_W];
+        end
+      end
+    end
+  end
 
   rs_encoder encoder (
     .clk       (clk),
@@ -379,6 +430,17 @@ module write_staging
       encoder_busy <= encode_start[0] | encode_start[1];
       check_pipe_valid[0] <= encode_end;
       check_pipe_valid[1] <= check_pipe_valid[0];
+    end
+  end
+
+  // The starts take their own copy of encoder_busy, which keeps them off the encoder and
+  // completion loads.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_blocked <= 1'b0;
+    end else begin
+      start_blocked <= encode_start[0] | encode_start[1];
     end
   end
 
@@ -940,6 +1002,7 @@ module write_staging
   // The encoder start and its beat select are registered from the next buffer state, so the
   // 256-bit select in front of the encoder tree is driven straight from flops.
   logic [63:0]             strobe_next [2];
+  logic                    full_next [2];
   logic [1:0]              fill_next [2];
   logic                    ready_next [2];
   logic                    older_next;
@@ -953,6 +1016,7 @@ module write_staging
       logic take_old;
       logic used_next;
       logic tail_next;
+      logic [63:0] with_beat;
 
       allocate = place_new & (place_bank == 1'(b));
       merge = place_merge & (place_bank == 1'(b));
@@ -964,11 +1028,18 @@ module write_staging
         host = beat & (wbeat_half == 1'(i / 32)) & wbeat_strb[i % 32];
         strobe_next[b][i] = buffer_strobe[b][i] | host | take_old;
       end
+
+      // The line is checked for full as if the beat were taken, and the beat ready only
+      // selects the result, so it stays out of the 64-bit reduction.
+      for (int i = 0; i < 64; i++) begin
+        with_beat[i] = buffer_strobe[b][i] | ((wbeat_half == 1'(i / 32)) & wbeat_strb[i % 32]);
+      end
+      full_next[b] = take_old | (beat ? (&with_beat) : buffer_full[b]);
       fill_next[b] = buffer_fill[b] + {1'b0, merge} - {1'b0, beat & wbeat_last};
 
       used_next = buffer_used[b] & ~encode_start[b] & ~(fail_now & (fail_bank == 1'(b)));
       tail_next = encode_start[b] | (tail_valid[b] & ~image_tail[b]);
-      ready_next[b] = ~allocate & used_next & (fill_next[b] == 2'd0) & (&strobe_next[b]) & ~tail_next;
+      ready_next[b] = ~allocate & used_next & (fill_next[b] == 2'd0) & full_next[b] & ~tail_next;
     end
 
     if (place_new) begin
@@ -991,14 +1062,6 @@ module write_staging
       buffer_ready[0] <= ready_next[0];
       buffer_ready[1] <= ready_next[1];
       start_pick <= pick_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (encode_start[0] || encode_start[1]) begin
-      encoder_select <= encode_start[1];
-    end else begin
-      encoder_select <= pick_next;
     end
   end
 
@@ -1053,7 +1116,7 @@ module write_staging
 
         // Full is registered from the merged strobes to keep the 64-bit reduction out of the
         // encoder select. It always equals the AND of buffer_strobe.
-        buffer_full[b] <= &strobe_next[b];
+        buffer_full[b] <= full_next[b];
       end
 
       for (int h = 0; h < 2; h++) begin

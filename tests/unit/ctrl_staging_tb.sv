@@ -152,6 +152,29 @@ module ctrl_staging_tb;
     if (verbose && dut.place_merge) $display("cycle %0d merge line %0d", cycle, dut.place_line);
   end
   bit verbose = $test$plusargs("verbose");
+
+  // REGISTERED SELECTS
+  // The head bank and the encoder beat selects are loaded a cycle ahead and must match the
+  // values they replace.
+  int select_errors;
+  always @(posedge clk) begin
+    if (!rst && dut.access_used != 0 && dut.beat_bank !== dut.access_bank[dut.access_head]) begin
+      if (select_errors < 10) $display("ERROR cycle %0d head bank %0d, queue holds %0d", cycle,
+                                       dut.beat_bank, dut.access_bank[dut.access_head]);
+      select_errors++;
+    end
+    if (!rst && dut.encoder_in_valid) begin
+      logic [1:0] source;
+      source = dut.encode_end ? {dut.encoder_bank, 1'b1} : {dut.encode_start[1], 1'b0};
+      for (int g = 0; g < dut.SELECT_GROUPS; g++) begin
+        if (dut.beat_select[g] !== 4'(1 << source)) begin
+          if (select_errors < 10) $display("ERROR cycle %0d beat select %0d is %b, expected bank %0d half %0d",
+                                           cycle, g, dut.beat_select[g], source[1], source[0]);
+          select_errors++;
+        end
+      end
+    end
+  end
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (whdr_valid && whdr_ready) void'(headers.pop_front());
@@ -460,6 +483,7 @@ module ctrl_staging_tb;
     if (rmw_reads != 6) begin
       $display("ERROR old-line burst reads %0d, expected 6", rmw_reads); errors++;
     end
+    errors += select_errors;
     if (errors == 0) $display("PASS ctrl_staging");
     else $display("FAIL ctrl_staging errors=%0d", errors);
     $finish;
