@@ -95,6 +95,7 @@ module addr_remap
   logic [TAG_W-1:0]        cand_slot;
   logic [BURST_ADDR_W-1:0] dec_second;       // second burst of the decision line
   logic                    cand_match;       // candidate equals the last write candidate
+  logic                    share_match;      // candidate equals the decision burst
   logic                    cand_written;
   logic                    share;
 
@@ -138,7 +139,7 @@ module addr_remap
   assign dec_noaccess = dec_meta[NOACCESS_BIT];
   assign dec_second = {dec_burst[BURST_ADDR_W-1:6], dec_burst[5:0] + 6'd1};
   assign cand_written = cand_valid & wcommit_valid & cand_match;
-  assign share = cand_valid & ~cand_written & ~dec_noaccess & (cand_addr == dec_burst);
+  assign share = cand_valid & ~cand_written & ~dec_noaccess & share_match;
 
   assign hdesc_valid = dec_full & ~cand_written & (dec_noaccess | (free_two & rreq_ready));
   assign rreq_valid = dec_full & ~cand_written & ~dec_noaccess & free_two & hdesc_ready;
@@ -206,6 +207,19 @@ module addr_remap
       cand_match <= (wcand_addr == dec_second);
     end else begin
       cand_match <= (wcand_addr == cand_addr);
+    end
+  end
+
+  // SHARE MATCH
+  // The candidate is compared with the next decision burst a cycle ahead, so the slot selects
+  // toward the request port and the reorder buffer start from a register.
+  always_ff @(posedge clk) begin
+    if (dec_free) begin
+      if (dec_push && !dec_noaccess) begin
+        share_match <= (dec_second == wait_addr);
+      end else begin
+        share_match <= (cand_addr == wait_addr);
+      end
     end
   end
 

@@ -81,6 +81,15 @@ module ctrl_addr_remap_tb;
     wcommit_valid = (write_at >= 0) && (cycle == write_at);
   end
 
+  // The registered share match must equal the compare it replaces.
+  always @(posedge clk) begin
+    if (dut.dec_full && dut.cand_valid && dut.share_match !== (dut.cand_addr == dut.dec_burst)) begin
+      $display("ERROR cycle %0d share match %0d, compare gives %0d", cycle, dut.share_match,
+               dut.cand_addr == dut.dec_burst);
+      errors++;
+    end
+  end
+
   always @(posedge clk) begin
     if (racc_valid && racc_ready) void'(source.pop_front());
     if (cand_drop) drops++;
