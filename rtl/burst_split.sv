@@ -45,8 +45,8 @@ module burst_split
   logic                  start_refused;
   logic [AXI_ADDR_W-1:0] start_address;
   logic [11:0]           start_region;
-  logic [6:0]            line_span;
-  logic [6:0]            line_beats;
+  logic [6:0]            line_beats;   // beats from the address to the end of its line
+  logic [2:0]            start_size;
   logic                  wrap_in_line;
   logic [8:0]            count;
   logic [11:0]           step;
@@ -70,9 +70,11 @@ module burst_split
     start_region = (12'({4'd0, in_len} + 12'd1) << in_size) - 12'd1;
   end
 
+  assign start_size = (in_size > 3'd5) ? 3'd5 : in_size;
+
   // ACCESS LENGTH
-  assign line_span = 7'd64 - {1'b0, address[5:0]};
-  assign line_beats = line_span >> size;
+  // The beats left in the line are registered with the address. Every access but the last
+  // ends on a line boundary, so after an advance they are a whole line.
   assign wrap_in_line = wrap & (region[11:6] == 6'd0);
 
   always_comb begin
@@ -114,7 +116,8 @@ module burst_split
     if (in_ready && in_valid) begin
       address <= start_address;
       left <= {1'b0, in_len} + 9'd1;
-      size <= (in_size > 3'd5) ? 3'd5 : in_size;
+      size <= start_size;
+      line_beats <= (7'd64 - {1'b0, start_address[5:0]}) >> start_size;
       fixed <= start_refused;
       wrap <= start_wrap & ~start_refused;
       region <= start_region;
@@ -125,6 +128,7 @@ module burst_split
         address[AXI_ADDR_W-1:12] <= address[AXI_ADDR_W-1:12] + 1'b1;
       end
       left <= left - count;
+      line_beats <= 7'd64 >> size;
     end
   end
 

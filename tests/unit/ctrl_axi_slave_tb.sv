@@ -54,6 +54,20 @@ module ctrl_axi_slave_tb;
   int errors = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
+  // The registered beats to the end of the line must match the address.
+  always @(posedge clk) begin
+    if (dut.ar_split.active
+        && dut.ar_split.line_beats !== 7'((7'd64 - 7'(dut.ar_split.address[5:0])) >> dut.ar_split.size)) begin
+      $display("ERROR cycle %0d read split beats to line end %0d", cycle, dut.ar_split.line_beats);
+      errors++;
+    end
+    if (dut.aw_split.active
+        && dut.aw_split.line_beats !== 7'((7'd64 - 7'(dut.aw_split.address[5:0])) >> dut.aw_split.size)) begin
+      $display("ERROR cycle %0d write split beats to line end %0d", cycle, dut.aw_split.line_beats);
+      errors++;
+    end
+  end
+
   // REFERENCE ACCESSES
   typedef struct {
     longint line; int lo; int size; int count; int mask; bit last; bit fixed;
