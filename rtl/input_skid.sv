@@ -27,8 +27,10 @@ module input_skid #(
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
   // STORAGE
+  // The tail entry is free whenever in_ready is set, so it is written without in_valid and the
+  // late pin valid stays off the entry enables.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (in_ready) begin
       entry[tail] <= in_data;
     end
   end
