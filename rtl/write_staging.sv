@@ -339,6 +339,7 @@ module write_staging
   logic [63:0]             encoder_out_check;
   logic                    queue_space;
   logic                    start_pick;                // bank 1 starts if a line starts
+  logic                    pick_next;
   logic                    start_blocked;             // copy of encoder_busy for the starts
   logic                    image_first [2];
   logic                    image_second [2];
@@ -1006,7 +1007,6 @@ module write_staging
   logic [1:0]              fill_next [2];
   logic                    ready_next [2];
   logic                    older_next;
-  logic                    pick_next;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
