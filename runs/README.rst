@@ -63,3 +63,30 @@ figure.
      - \-
      - 136,805 placed cells, 49.1%
      - ``make ci`` passed in 60 minutes on a clean clone with an empty HOME; flow check, floorplan check and ``signoff --early`` (placement, sdc, constrained, exceptions) pass
+   * - placement, RTL ``76bcc4d``
+     - global placement (stopped in the clock tree stage)
+     - -612
+     - -2,691
+     - \-
+     - congestion 1.13
+     - \-
+     - 139,397 placed cells, 49.2%
+     - `placement_trial.rst`
+   * - placement, RTL ``0a1ba79``
+     - global placement
+     - -232
+     - -215
+     - \-
+     - congestion 1.16
+     - \-
+     - 129,619 placed cells, 49.3%
+     - `placement_trial.rst`
+   * - mutants, RTL ``ec30fac``
+     - mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 25 of 30 caught (83.3%, 85% needed)
+     - `function_checks.rst`

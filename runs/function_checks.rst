@@ -59,3 +59,30 @@ catches the mutant that holds every write behind any open read window, and
 the fourth run caught 26 of 30, which passes the bar. The survivors left are
 reorder slot 41, two clock-gate enables and the assembler's one-cycle delay
 after a stall, which no rate in the specification shows.
+
+Fifth mutant run, after the timing rework
+-----------------------------------------
+
+``signoff run --only mutants -j 1`` on commit ``ec30fac`` took 29.6 minutes
+and failed the bar:
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 1774 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The rework changed the RTL, so the draw changed. Five of the new draw
+survived:
+
+* the RMW descriptor queue's pointers held in reset while the block runs,
+  which only shows with two old-line reads queued at once,
+* reorder slot 41 freed while still in use, which only shows when traffic
+  fills the reorder buffer up to its high slots,
+* the assembler taking a codeword only into an empty register, which halves
+  a handshake rate that the sequential read rate does not show,
+* the staging busy flag held high, and a window clock gate's test enable
+  inverted. Both only keep a clock running, which no port shows.
+
+The bench gets cases for the first two (many reads outstanding with slow,
+reordered returns; partial writes back to back), and the workload run now
+fails on a random-read or write rate beyond the specification.

@@ -107,3 +107,71 @@ requests                   14         -4
 * The rehearsal's flow check failed on the eight node-number strap registers,
   which the strap's exceptions left unconstrained. That was fixed in commit
   ``4f9bd48`` by timing the strap as a ring input.
+
+Third and fourth placements: the ready chains and wide enables
+--------------------------------------------------------------
+
+Both runs used 8 threads through global placement and the same flow settings
+(commit ``af9b2c0``). Figures come from ``scripts/timing_triage.py`` on
+``3_3_place_gp.odb`` (SS, placement parasitics, ideal clocks, before the
+flow's buffer repair).
+
+The first of the two (RTL of commit ``76bcc4d``, with a reset register for
+each unit) was worse than the rehearsal at ``dcc2e7b``. Its worst paths
+started at the R output's order register and ran through the fast path's
+ready, the syndrome stall and the reorder buffer's codeword handshake in one
+cycle, then through a five-repeater enable tree into 2,000 syndrome flops:
+
+::
+
+   output_stage.order_read[1] -> ... -> place28152 (fanout 55) -> place28151 (53)
+     -> place28149 (58) -> place28148 (27) -> syndromes.stage1_partial[211]  -408.2
+   output_stage.order_read[1] -> ... -> reorder.u_assembler.head_arrived[0]  -612.3
+
+The fix (commits ``7e70311`` to ``94af40b``, ``f9600b5``, ``07287a2``) made the
+syndrome stall a register, loaded from ready signals that each consumer
+announces a cycle ahead, and moved wide register groups of the reorder
+buffer, syndrome unit, search and R output onto clock gates, so that a late
+enable has one load. The write side registered the encoder start, the remap
+candidate match and the AXI slave's counts (``96cefbc`` to ``bb86924``).
+
+=======================  ===================  ===================
+                         ``76bcc4d``          ``0a1ba79``
+=======================  ===================  ===================
+synthesized cells        134,868              125,245
+placed cells             139,397              129,619
+utilization              49.2%                49.3%
+die                      406.08 x 203.04 um   397.44 x 198.72 um
+setup WNS                -612 ps              -232 ps
+setup TNS                -2,691 ns            -215 ns
+failing endpoints        12,830               6,176
+SLVT share               5.7%                 2.5%
+=======================  ===================  ===================
+
+Remaining at ``0a1ba79``, by pair of units (start, end, failing endpoints,
+worst slack):
+
+=====================  ==========  =======
+units                  endpoints   worst
+=====================  ==========  =======
+reorder, reorder       1,488       -232
+reorder, unnamed       6           -206
+unnamed, staging       118         -165
+remap, reorder         1,051       -149
+staging, staging       190         -149
+remap, requests        30          -134
+staging, slave         378         -93
+search, output_stage   2,474       -49
+=====================  ==========  =======
+
+* The reorder buffer's longest path runs from the window's full flag through
+  about 20 levels into the host queue's count.
+* "unnamed" flops are registers whose names synthesis dropped, the
+  encoder's beat state among them. Its select fans out to about 40 loads
+  ahead of the encoder's XOR tree.
+* Global placement's routability mode ended at a weighted congestion of
+  1.16 ("could not reach target") in both runs, so routing is the next risk.
+
+The ``0a1ba79`` run was taken on through the clock tree and routing as the
+first full pass, at 8 threads. The ``76bcc4d`` run was stopped in its clock
+tree stage.
