@@ -90,6 +90,7 @@ module rob_assembler
   // FILL SOURCES
   logic [2:0]          dfi_hit;
   logic [2:0]          copy_now;
+  logic [2:0]          fill_ready;   // beat at hand, before the window check
   logic [2:0]          fill_now;
   logic [2:0][255:0]   fill_data;
   logic                head_done;
@@ -102,8 +103,9 @@ module rob_assembler
     for (int p = 0; p < 3; p++) begin
       dfi_hit[p] = dfi_valid && dfi_beat == head_tag[p];
       copy_now[p] = p == 0 && head_copy;
-      fill_now[p] = head_valid && fill_enable && !head_filled[p]
-                 && (copy_now[p] || head_pending[p] || dfi_hit[p]);
+      fill_ready[p] = head_valid && !head_filled[p]
+                   && (copy_now[p] || head_pending[p] || dfi_hit[p]);
+      fill_now[p] = fill_ready[p] && fill_enable;
       if (copy_now[p]) begin
         fill_data[p] = window[2];
       end else if (head_pending[p]) begin
@@ -114,7 +116,12 @@ module rob_assembler
     end
   end
 
-  assign head_done = head_valid && fill_enable && &(head_filled | fill_now);
+  // The window check comes late from the codeword handshake, so it is kept
+  // to the last gate of the line decision and of both pops.
+  logic line_ready;
+
+  assign line_ready = head_valid && &(head_filled | fill_ready);
+  assign head_done = line_ready && fill_enable;
 
   // BANK READ
   // One read a cycle for the lowest position whose beat is stored, never into
@@ -155,7 +162,6 @@ module rob_assembler
 
   // NEXT LINE
   // Read-modify-write lines go first and need no credit.
-  logic                  head_free;
   logic                  pick_rmw;
   logic                  pick_host;
   logic                  load;
@@ -167,16 +173,15 @@ module rob_assembler
   logic [RMETA_W-1:0]    new_meta;
   logic [2:0][TAG_W:0]   new_tag;
   logic [2:0]            new_arrived;
-  logic                  recent_valid;
-  logic [TAG_W:0]        recent_tag;
+  logic                  copy_done;
+  logic                  copy_last;
   logic                  new_copy;
 
-  assign head_free = !head_valid || head_done;
   assign pick_rmw = rmw_valid;
   assign pick_host = !rmw_valid && host_valid && credits != '0;
-  assign load = head_free && (pick_rmw || pick_host);
-  assign rmw_pop = load && pick_rmw;
-  assign host_pop = load && pick_host;
+  assign rmw_pop = pick_rmw && !head_valid || pick_rmw && line_ready && fill_enable;
+  assign host_pop = pick_host && !head_valid || pick_host && line_ready && fill_enable;
+  assign load = rmw_pop || host_pop;
 
   assign new_zero = !pick_rmw && host_meta[RMETA_W-1];
   assign new_share = !pick_rmw && host_share;
@@ -197,9 +202,11 @@ module rob_assembler
     end
   end
 
-  assign recent_valid = head_done && !head_zero ? 1'b1 : last_valid;
-  assign recent_tag = head_done && !head_zero ? head_tag[2] : last_tag;
-  assign new_copy = new_share && recent_valid && recent_tag == new_tag[0];
+  // Position 0 repeats the last beat of the line finishing now, or else of
+  // the last line finished. Both compares are made before head_done picks one.
+  assign copy_done = new_share && !head_zero && head_tag[2] == new_tag[0];
+  assign copy_last = new_share && last_valid && last_tag == new_tag[0];
+  assign new_copy = head_done && !head_zero ? copy_done : copy_last;
 
   // HEAD STATE
   always_ff @(posedge clk) begin
@@ -255,11 +262,17 @@ module rob_assembler
   end
 
   // CREDITS
+  logic [CREDIT_W-1:0] credits_kept;
+  logic [CREDIT_W-1:0] credits_taken;
+
+  assign credits_kept = credits + CREDIT_W'(credit_return);
+  assign credits_taken = credits_kept - CREDIT_W'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= CREDIT_W'(R_LINES);
     end else begin
-      credits <= credits - CREDIT_W'(host_pop) + CREDIT_W'(credit_return);
+      credits <= host_pop ? credits_taken : credits_kept;
     end
   end
 

@@ -21,14 +21,12 @@ module rob_desc_queue #(
 
   logic [WIDTH-1:0]   store [DEPTH];
   logic [PTR_W-1:0]   write_ptr;
-  logic [PTR_W-1:0]   read_ptr;
+  logic [DEPTH-1:0]   read_sel;        // one-hot read pointer
   logic [COUNT_W-1:0] count;
   logic               accept;
-  logic               refill;
-  logic               from_store;
-  logic               bypass;
+  logic               waiting;         // an entry is stored or pushed now
   logic               consume;
-  logic [COUNT_W-1:0] count_kept;
+  logic [WIDTH-1:0]   read_data;
 
   function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] ptr);
     if (DEPTH == 1 || ptr == PTR_W'(DEPTH - 1)) begin
@@ -39,17 +37,15 @@ module rob_desc_queue #(
 
   assign push_ready = count != COUNT_W'(DEPTH);
   assign accept = push_valid && push_ready;
-  assign refill = !head_valid || pop;
-  assign from_store = refill && count != '0;
-  assign bypass = refill && count == '0 && accept;
-  assign consume = from_store || bypass;
+  assign waiting = count != '0 || accept;
+  assign consume = waiting && (pop || !head_valid);
 
   // HEAD REGISTER
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
-    end else if (refill) begin
-      head_valid <= from_store || bypass;
+    end else begin
+      head_valid <= pop ? waiting : head_valid || waiting;
     end
   end
 
@@ -64,8 +60,15 @@ module rob_desc_queue #(
     .gclk        (head_clk)
   );
 
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_data = read_data | (store[i] & {WIDTH{read_sel[i]}});
+    end
+  end
+
   always_ff @(posedge head_clk) begin
-    head_data <= count != '0 ? store[read_ptr] : push_data;
+    head_data <= count != '0 ? read_data : push_data;
   end
 
   // STORE
@@ -79,22 +82,32 @@ module rob_desc_queue #(
   end
 
   // POINTERS AND COUNT
-  // Both counts are formed ahead of the pop, which only selects one.
-  assign count_kept = count + COUNT_W'(accept);
+  // The next count is formed for both values of the pop, which then only
+  // selects one. The read pointer is one-hot, so each select bit drives a
+  // single column of the read multiplexer.
+  logic [COUNT_W-1:0] count_up;
+  logic [COUNT_W-1:0] count_down;
+  logic [COUNT_W-1:0] count_popped;
+  logic [COUNT_W-1:0] count_held;
+
+  assign count_up = count + COUNT_W'(1);
+  assign count_down = count - COUNT_W'(1);
+  assign count_popped = accept || count == '0 ? count : count_down;
+  assign count_held = head_valid ? (accept ? count_up : count) : count_popped;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
-      read_ptr <= '0;
+      read_sel <= DEPTH'(1);
       count <= '0;
     end else begin
       if (accept) begin
         write_ptr <= advance(write_ptr);
       end
       if (consume) begin
-        read_ptr <= advance(read_ptr);
+        read_sel <= (read_sel << 1) | (read_sel >> (DEPTH - 1));
       end
-      count <= consume ? count_kept - COUNT_W'(1) : count_kept;
+      count <= pop ? count_popped : count_held;
     end
   end
 
