@@ -94,7 +94,15 @@ module addr_remap
   logic [BURST_ADDR_W-1:0] cand_addr;
   logic [TAG_W-1:0]        cand_slot;
   logic [BURST_ADDR_W-1:0] dec_second;       // second burst of the decision line
+  logic                    cand_push;
+  logic                    cand_fresh;       // candidate loaded in the previous cycle
+  logic                    match_fresh;
+  logic                    match_kept;
   logic                    cand_match;       // candidate equals the last write candidate
+  logic                    share_fresh;
+  logic                    share_kept;
+  logic                    share_took_fresh;
+  logic                    share_match;      // candidate equals the decision burst
   logic                    cand_written;
   logic                    share;
 
@@ -138,12 +146,13 @@ module addr_remap
   assign dec_noaccess = dec_meta[NOACCESS_BIT];
   assign dec_second = {dec_burst[BURST_ADDR_W-1:6], dec_burst[5:0] + 6'd1};
   assign cand_written = cand_valid & wcommit_valid & cand_match;
-  assign share = cand_valid & ~cand_written & ~dec_noaccess & (cand_addr == dec_burst);
+  assign share = cand_valid & ~cand_written & ~dec_noaccess & share_match;
 
   assign hdesc_valid = dec_full & ~cand_written & (dec_noaccess | (free_two & rreq_ready));
   assign rreq_valid = dec_full & ~cand_written & ~dec_noaccess & free_two & hdesc_ready;
   assign dec_push = hdesc_valid & hdesc_ready;
   assign dec_free = ~dec_full | dec_push;
+  assign cand_push = dec_push & ~dec_noaccess;
 
   assign hdesc_share = share;
   assign hdesc_slot0 = share ? cand_slot : free_slot0;
@@ -184,7 +193,7 @@ module addr_remap
   always_ff @(posedge clk) begin
     if (rst) begin
       cand_valid <= 1'b0;
-    end else if (dec_push && !dec_noaccess) begin
+    end else if (cand_push) begin
       cand_valid <= 1'b1;
     end else if (cand_written) begin
       cand_valid <= 1'b0;
@@ -192,21 +201,37 @@ module addr_remap
   end
 
   always_ff @(posedge clk) begin
-    if (dec_push && !dec_noaccess) begin
+    if (cand_push) begin
       cand_addr <= dec_second;
       cand_slot <= hdesc_slot1;
     end
   end
 
   // WRITTEN CANDIDATE
-  // The write address is compared with the next candidate a cycle ahead, so the push
-  // decision and the remap stall see a registered match instead of a 29-bit compare.
+  // The write address is compared with both possible next candidates a cycle ahead, so
+  // the push decision and the remap stall see a registered match instead of a 29-bit
+  // compare. Each compare has its own flop, because synthesis moves a multiplexer in
+  // front of two compares that feed it, and the late push would again lead the compare.
   always_ff @(posedge clk) begin
-    if (dec_push && !dec_noaccess) begin
-      cand_match <= (wcand_addr == dec_second);
-    end else begin
-      cand_match <= (wcand_addr == cand_addr);
+    match_fresh <= (wcand_addr == dec_second);
+    match_kept <= (wcand_addr == cand_addr);
+    cand_fresh <= cand_push;
+  end
+
+  assign cand_match = cand_fresh ? match_fresh : match_kept;
+
+  // SHARED CANDIDATE
+  // The candidate is compared with the next decision burst in the same way. Without a
+  // move into the decision stage, neither the candidate nor the burst changes and the
+  // three flops hold.
+  always_ff @(posedge clk) begin
+    if (dec_free) begin
+      share_fresh <= (dec_second == wait_addr);
+      share_kept <= (cand_addr == wait_addr);
+      share_took_fresh <= cand_push;
     end
   end
+
+  assign share_match = share_took_fresh ? share_fresh : share_kept;
 
 endmodule

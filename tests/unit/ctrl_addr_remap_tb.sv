@@ -81,6 +81,23 @@ module ctrl_addr_remap_tb;
     wcommit_valid = (write_at >= 0) && (cycle == write_at);
   end
 
+  // REGISTERED COMPARES
+  // The match flops are formed a cycle ahead and must equal the direct compares.
+  logic [BURST_ADDR_W-1:0] wcand_last;
+
+  always @(posedge clk) wcand_last <= wcand_addr;
+
+  always @(negedge clk) begin
+    if (!rst && cycle > 4 && dut.cand_valid) begin
+      if (dut.dec_full && dut.share_match != (dut.cand_addr == dut.dec_burst)) begin
+        $display("ERROR cycle %0d: registered share match %0d", cycle, dut.share_match); errors++;
+      end
+      if (dut.cand_match != (wcand_last == dut.cand_addr)) begin
+        $display("ERROR cycle %0d: registered write match %0d", cycle, dut.cand_match); errors++;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (racc_valid && racc_ready) void'(source.pop_front());
     if (cand_drop) drops++;
