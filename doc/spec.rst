@@ -219,9 +219,9 @@ The syndrome unit sends a line's order entry as the line enters its second
 stage. The zero test is formed there from the partial syndromes of the
 first stage, so the entry reaches ``read_output`` at least one cycle before
 the line can reach either stream. ``read_output`` keeps the oldest entry in
-a register, and its ready outputs come straight from that register. Without
-this, the ready of the syndrome stall would pass through the order FIFO's
-read port in the same cycle.
+a register, and its ready outputs are flops loaded from that register's
+next state. Without this, the ready of the syndrome stall would pass through
+the order FIFO's read port in the same cycle.
 
 The stall of the syndrome unit is itself a register. Each consumer also
 gives the ready it will have in the next cycle (``fast_ready_next`` from
@@ -451,6 +451,7 @@ unit              registers                                  gate enable
 ``syndrome``      each of the three data stages              stall ``advance`` and the stage's valid
 ``read_output``   R output register, read pointer, progress  a sent beat
                   of the line being sent
+``read_output``   data of each R buffer entry                host line written to that entry
 ================  =========================================  =======================================
 
 The gate of the R output register is the only load of ``axi_rready`` apart

@@ -66,8 +66,8 @@ module read_output
   // The syndrome unit sends each entry as its line enters the zero test
   // stage. Host lines never outnumber the R buffer credits, and at most two
   // read-modify-write lines are in flight, so the head and eight stored
-  // entries cannot overflow. The head sits in a register, so both ready
-  // outputs come straight from flops. The head's next state also goes out as
+  // entries cannot overflow. The head sits in a register, and both ready
+  // outputs have their own flops. The head's next state also goes out as
   // fast_ready_next, from which the syndrome unit registers its stall.
   logic [ORDER_DEPTH-1:0] order_store;
   logic [ORDER_PTR_W-1:0] order_write;
@@ -85,8 +85,6 @@ module read_output
   logic                   take_slow;
   logic                   take;
 
-  assign fast_ready = order_head_valid && !order_head_slow;
-  assign cf_ready = order_head_valid && order_head_slow;
   assign take_fast = fast_ready && fast_valid;
   assign take_slow = cf_ready && cf_valid;
   assign take = take_fast || take_slow;
@@ -114,8 +112,12 @@ module read_output
   always_ff @(posedge clk) begin
     if (rst) begin
       order_head_valid <= 1'b0;
+      fast_ready <= 1'b0;
+      cf_ready <= 1'b0;
     end else begin
       order_head_valid <= order_head_valid_next;
+      fast_ready <= fast_ready_next;
+      cf_ready <= order_head_valid_next && order_head_slow_next;
     end
   end
 
@@ -155,9 +157,16 @@ module read_output
   assign line_meta = order_head_slow ? cf_meta[RMETA_W-1:0] : fast_meta[RMETA_W-1:0];
   assign line_rmw = order_head_slow ? cf_rmw : fast_rmw;
   assign line_bad = order_head_slow && cf_uncorrectable;
-  assign line_data = !order_head_slow ? fast_data[511:0]
-                   : cf_uncorrectable ? cf_data[511:0]
-                   : cf_data[511:0] ^ cf_errors[511:0];
+
+  // The two data halves are selected by the two ready flops, which equal the
+  // head's slow flag whenever a line is taken. This splits the select fanout
+  // over three flops.
+  assign line_data[255:0] = !cf_ready ? fast_data[255:0]
+                          : cf_uncorrectable ? cf_data[255:0]
+                          : cf_data[255:0] ^ cf_errors[255:0];
+  assign line_data[511:256] = fast_ready ? fast_data[511:256]
+                            : cf_uncorrectable ? cf_data[511:256]
+                            : cf_data[511:256] ^ cf_errors[511:256];
   assign host_in = take && !line_rmw;
 
   // R META FIELDS
@@ -204,9 +213,25 @@ module read_output
     return ptr + 1'b1;
   endfunction
 
+  // Each entry's data runs on its own gate, so the late take reaches one
+  // enable per entry instead of a select on 512 flops.
+  for (genvar i = 0; i < R_LINES; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (host_in && buf_write == BUF_PTR_W'(i)),
+      .test_enable (scan_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buf_data[i] <= line_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (host_in) begin
-      buf_data[buf_write] <= line_data;
       buf_id[buf_write] <= in_id;
       buf_size[buf_write] <= in_size;
       buf_mask[buf_write] <= in_mask;
