@@ -94,20 +94,36 @@ module read_output
   assign order_bypass = order_refill && order_count == '0 && order_valid;
   assign order_store_write = order_valid && !order_bypass;
 
-  always_comb begin
-    order_head_valid_next = order_head_valid;
-    order_head_slow_next = order_head_slow;
-    if (order_refill) begin
-      order_head_valid_next = order_from_store || order_bypass;
-    end
-    if (order_from_store) begin
-      order_head_slow_next = order_store[order_read];
-    end else if (order_bypass) begin
-      order_head_slow_next = order_slow;
-    end
-  end
+  // The next head is formed for both values of take_slow, because cf_valid
+  // arrives late from the search. It then picks one at the last gate of
+  // fast_ready_next, which the syndrome stall register waits for.
+  function automatic logic [1:0] next_head(input logic taken);
+    logic refill;
+    logic valid;
+    logic slow;
 
-  assign fast_ready_next = order_head_valid_next && !order_head_slow_next;
+    refill = !order_head_valid || taken;
+    valid = order_head_valid;
+    slow = order_head_slow;
+    if (refill) begin
+      valid = order_count != '0 || order_valid;
+    end
+    if (refill && order_count != '0) begin
+      slow = order_store[order_read];
+    end else if (refill && order_valid) begin
+      slow = order_slow;
+    end
+    return {valid, slow};
+  endfunction
+
+  logic [1:0] head_if_slow;
+  logic [1:0] head_if_not_slow;
+
+  assign head_if_slow = next_head(1'b1);
+  assign head_if_not_slow = next_head(take_fast);
+  assign {order_head_valid_next, order_head_slow_next} = take_slow ? head_if_slow : head_if_not_slow;
+  assign fast_ready_next = take_slow ? head_if_slow[1] && !head_if_slow[0]
+                                     : head_if_not_slow[1] && !head_if_not_slow[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
