@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/ibecc.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-steps check-model function mutants early xprop-rtl model signoff views clean
+.PHONY: ci ci-steps check-model units function mutants early xprop-rtl model signoff views clean
 
 # CI
 # The checks run beside the flow. Mutants run in a sign-off session of their
@@ -11,10 +11,16 @@ SIGNOFF_CORES ?= 8
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-steps
 
-ci-steps: check-model function mutants xprop-rtl own-checks-selftest flow-ci early
+ci-steps: check-model units function mutants xprop-rtl own-checks-selftest flow-ci early
 
 check-model:
 	python3 model/test_model.py
+
+# UNIT BENCHES
+units:
+	python3 tests/unit/check_units.py
+	tests/unit/read_units.sh
+	tests/unit/control_units.sh
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage -j 4 --out build/signoff/function

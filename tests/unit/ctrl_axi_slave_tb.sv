@@ -113,11 +113,16 @@ module ctrl_axi_slave_tb;
     list[$].last = 1;
   endtask
 
+  // An unaligned first beat has no lanes below its address.
   function automatic logic [31:0] lanes(longint address, int size);
-    logic [31:0] value;
-    if (size >= 5) return 32'hFFFF_FFFF;
-    value = ((33'd1 << (1 << size)) - 1);
-    return value << (address & 31 & ~((1 << size) - 1));
+    int low;
+    int high;
+    low = int'(address & 31);
+    high = int'(address & 31 & ~((1 << size) - 1)) + (1 << size) - 1;
+    lanes = '0;
+    for (int b = low; b <= high; b++) begin
+      lanes[b] = 1'b1;
+    end
   endfunction
 
   // EXPECTED STREAMS
