@@ -54,6 +54,20 @@ module ctrl_axi_slave_tb;
   int errors = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
+  // The registered beats to the end of the line must match the address.
+  always @(posedge clk) begin
+    if (dut.ar_split.active
+        && dut.ar_split.line_beats !== 7'((7'd64 - 7'(dut.ar_split.address[5:0])) >> dut.ar_split.size)) begin
+      $display("ERROR cycle %0d read split beats to line end %0d", cycle, dut.ar_split.line_beats);
+      errors++;
+    end
+    if (dut.aw_split.active
+        && dut.aw_split.line_beats !== 7'((7'd64 - 7'(dut.aw_split.address[5:0])) >> dut.aw_split.size)) begin
+      $display("ERROR cycle %0d write split beats to line end %0d", cycle, dut.aw_split.line_beats);
+      errors++;
+    end
+  end
+
   // REFERENCE ACCESSES
   typedef struct {
     longint line; int lo; int size; int count; int mask; bit last; bit fixed;
@@ -99,11 +113,16 @@ module ctrl_axi_slave_tb;
     list[$].last = 1;
   endtask
 
+  // An unaligned first beat has no lanes below its address.
   function automatic logic [31:0] lanes(longint address, int size);
-    logic [31:0] value;
-    if (size >= 5) return 32'hFFFF_FFFF;
-    value = ((33'd1 << (1 << size)) - 1);
-    return value << (address & 31 & ~((1 << size) - 1));
+    int low;
+    int high;
+    low = int'(address & 31);
+    high = int'(address & 31 & ~((1 << size) - 1)) + (1 << size) - 1;
+    lanes = '0;
+    for (int b = low; b <= high; b++) begin
+      lanes[b] = 1'b1;
+    end
   endfunction
 
   // EXPECTED STREAMS
