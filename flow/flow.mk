@@ -34,7 +34,10 @@ FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH) $(FLOORPLAN_WIDTH),$(addprefix
 PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),$(FLOW_ROOT)/flow/scan_stitch.tcl)
 DETAIL_PLACE_HASH := $(call stage_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/resize_post.tcl)
 CTS_HASH := $(call stage_hash,$(DETAIL_PLACE_HASH),$(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl)
-ROUTE_HASH := $(call stage_hash,$(CTS_HASH),)
+# Timing repair after global routing is left to the ECO stage, which works on
+# the routed database with extracted parasitics.
+ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1
+ROUTE_HASH := $(call stage_hash,$(CTS_HASH) $(ROUTE_SETTINGS),)
 FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),)
 
 define stage_done
@@ -97,7 +100,7 @@ $(FLOW_STAMPS)/cts-$(CTS_HASH): | $(FLOW_STAMPS)/detail_place-$(DETAIL_PLACE_HAS
 
 # ROUTING
 $(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) $(ROUTE_SETTINGS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_done,route,$(ROUTE_HASH))
 
 $(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
