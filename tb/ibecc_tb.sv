@@ -2097,6 +2097,26 @@ module ibecc_tb;
     ring_read(6, data, error);
     if (error || !data[31]) fail($sformatf("LAST_ERROR_INFO %08x after corrected reads", data));
     check_dram("ring_reset");
+
+    // TEST MODE
+    // scan_mode bypasses the synchronizer, so the ring logic enters reset two
+    // edges after the pin falls and must not pass on packets for other nodes.
+    ring_loss_allowed = 1'b1;
+    scan_mode = 1'b1;
+    ring_cycles(4);
+    #1.5;
+    ring_rst_n = 1'b0;
+    ring_cycles(3);
+    for (int n = 0; n < 4; n++) ring_tx.push_back({3'b000, ~ring_node_id, 5'd2, 32'(n)});
+    while (ring_tx.size() != 0) @(posedge ring_clk);
+    ring_cycles(4);
+    #1.7;
+    ring_rst_n = 1'b1;
+    ring_cycles(8);
+    scan_mode = 1'b0;
+    ring_cycles(8);
+    ring_loss_allowed = 1'b0;
+    ring_expect(0, ID_VALUE, "ID after a ring reset in test mode");
   endtask
 
   // RESET EDGES
