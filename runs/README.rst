@@ -90,3 +90,12 @@ figure.
      - \-
      - 25 of 30 caught (83.3%, 85% needed)
      - `function_checks.rst`
+   * - mutants, commit ``fbb01af``
+     - mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26 of 30 caught (86.7%)
+     - `function_checks.rst`

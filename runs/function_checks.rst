@@ -83,6 +83,36 @@ survived:
 * the staging busy flag held high, and a window clock gate's test enable
   inverted. Both only keep a clock running, which no port shows.
 
-The bench gets cases for the first two (many reads outstanding with slow,
-reordered returns; partial writes back to back), and the workload run now
-fails on a random-read or write rate beyond the specification.
+Sixth mutant run, with the new bench cases
+------------------------------------------
+
+The bench gained four cases (commits ``eb2c57b`` to ``f0a60d9`` and
+``fbb01af``):
+
+* ``partial``: eight partial writes back to back with slow, reordered
+  returns, so that writes wait behind an old-line read in flight,
+* ``backpressure``: 160 random line reads with returns after 250 to 350
+  cycles in random order, which reach 68 host bursts in flight,
+* ``narrow_wrap``: 48 single-beat FIXED reads back to back, which must run at
+  11 cycles per 6 lines or faster (6 R buffer credits and a credit loop of
+  10 to 11 cycles); the assembler's empty-only take gives 2.00 cycles a line
+  and fails,
+* ``ring_reset``: a ring reset in test mode, where ``scan_mode`` bypasses
+  the synchronizer and the node must stop passing packets two edges after
+  the pin falls.
+
+The workload run now also fails on a random read above 2 bursts a line or a
+write rate above 24 cycles per 8 lines. Each new case was seen to fail on a
+local copy of the RTL with the fault it aims at.
+
+``signoff run --only mutants -j 1`` then passed in 374 s: 26 of 30 caught.
+The survivors left are not visible at the ports:
+
+* The RMW descriptor queue never holds more than one entry, since staging
+  starts an old-line read only when none is in flight and both reserved
+  slots are free.
+* Reorder slots 38 to 62 and 100 to 125 are never handed out. The host
+  descriptor queue caps the lines in flight at 33, and the lowest-free
+  search stops below them.
+* The staging busy flag and a window clock gate's test enable only keep a
+  clock running.
