@@ -75,10 +75,10 @@ estimate_parasitics -placement
 # than the stock cap of a fifth of the instances. The platform's delay cells
 # (HB*, barred by its *xp* pattern) are freed for it, which takes fewer cells.
 unset_dont_use [get_lib_cells */HB*]
-# Setup repair here takes the worst 1% of failing endpoints only. Most of the
-# misses are long RTL paths, and at 10% the repair ran for over an hour at this
-# size while the worst slack stayed on a clock gate's enable.
-repair_timing_helper -max_buffer_percent 40 -repair_tns 1
+# Only hold is repaired here. Most setup misses are long RTL paths, and setup
+# repair ran for over half an hour at this size, even on the worst 1% of
+# failing endpoints, while the worst slack stayed on a clock gate's enable.
+repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement -verbose
