@@ -13,7 +13,9 @@ FLOW_THREADS = 8
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOORPLAN_WIDTH ?=
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+# The platform flow's targets depend on each other only through their order
+# on the command line, so its make runs one job at a time, also under make -j.
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_PYTHON = $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -python -exit
 

@@ -20,20 +20,21 @@ it. `signoff/pending` lists every open item.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -240 ps, TNS -1,179 ns at global placement (SS, func, ideal clocks, placement parasitics); no clock tree or routing yet | CI rehearsal at `dcc2e7b`; the first placement gave -447 ps, [record](runs/placement_trial.rst) |
-| static IR drop | 3% per rail | not run | |
-| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 7.1% SLVT, 92.9% RVT at global placement, before any closure or ECO | CI rehearsal at `dcc2e7b`, `scripts/block_figures.tcl` |
+| setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -232 ps, TNS -215 ns at global placement (SS, func, ideal clocks, placement parasitics); -483 ps after the clock tree | placement of commit `0a1ba79`, [record](runs/placement_trial.rst) |
+| static IR drop | 3% per rail | not run on a routed design | |
+| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 2.5% SLVT, 97.5% RVT at global placement, before any closure or ECO | placement of commit `0a1ba79`, `scripts/block_figures.tcl` |
 | clean read latency | <= 8 cycles | 7 cycles | bench `test=latency` |
 | sequential read rate | 8 lines per 18 cycles | 18.0 cycles | bench `test=workload` |
 | random read | 2 bursts a line | 2.0 bursts | bench `test=workload` |
 | corrected codewords | one per max(8, 72/P) = 18 cycles at P = 4 | 18.0 cycles | bench `test=workload` |
 | sequential write rate | 8 lines per 24 cycles | 24.0 cycles | bench `test=workload` |
 | key-equation iterations | one per cycle | 8 cycles for the 8 iterations of a codeword | `tests/unit/check_units.py` |
-| placed cells (an estimate) | about 48,000 | 138,589 placed, 135,660 synthesized, at P = 4 | CI rehearsal at `dcc2e7b`, `scripts/block_figures.tcl` |
-| utilization of the L-shaped core | 46% at floorplan | 49.1% placed with scan flops (45.4% at synthesis in the first placement) | CI rehearsal at `dcc2e7b`; first placement |
+| placed cells (an estimate) | about 48,000 | 129,619 placed, 125,245 synthesized, at P = 4 | placement of commit `0a1ba79`, `scripts/block_figures.tcl` |
+| utilization of the L-shaped core | 46% at floorplan | 45.6% at synthesis, 49.3% placed with scan flops | placement of commit `0a1ba79` |
 | bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30; control passes | `signoff run --only mutants`, [record](runs/function_checks.rst) |
-| scan | full scan, 16 chains, one domain each | 16 chains stitched at placement (14 on `clk`, 2 on `ring_clk`) | first placement |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `signoff run --only coverage` at commit `9b2b136` |
+| mutants | 85% caught | 26 of 30; control passes | `signoff run --only mutants` at commit `fbb01af`, [record](runs/function_checks.rst) |
+| scan | full scan, 16 chains, one domain each | 16 chains stitched at placement (14 on `clk`, 2 on `ring_clk`) | placement |
 
 The size is the largest departure from the plan. The correction path's XOR
 trees alone (syndromes of 576 bits, the beat-serial encoder) come near the
@@ -53,7 +54,7 @@ parameter gives the figures.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS configuration, stage hooks and the floorplan generator |
 | `floorplan/` | the scheduler's pin order |
-| `scripts/` | the project's own checks and the layout picture |
+| `scripts/` | the project's own checks, timing triage and the layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | run table, run records and report excerpts |
@@ -69,10 +70,13 @@ needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI run and the test command: model tests, sign-off function checks (lock, design, bench, mutants), the four-state reset check, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the CI run and the test command: model tests, unit benches, sign-off function checks (lock, design, bench, coverage, mutants), the four-state reset check, the own checks' bad-input self-test, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make units` | the unit benches of the correction path, the read path and the write-side control |
 | `make model` | the Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final` | the flow by stage; a stage is redone when the content of its inputs changes |
-| `make signoff` | the whole flow, `signoff run` and the own checks; not yet run to its end |
+| `make views` | the hand-off views from the final database: GDS, LEF, Liberty at SS and FF (each from a session of its own), netlist, SPEF and both modes' SDC, in `build/views` |
+| `make signoff` | the whole flow, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset); not yet run to its end |
+| `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 
 The test command is `make ci`. It took 60 minutes on a clean clone, most of it in
