@@ -205,7 +205,7 @@ module read_output
   // R BUFFER
   // Entries keep the line as it arrived. The progress of the line being sent
   // is kept apart in the current beat registers.
-  logic [511:0]         buf_data [R_LINES];
+  logic [R_LINES-1:0][511:0] buf_data;
   logic [AXI_ID_W-1:0]  buf_id [R_LINES];
   logic [2:0]           buf_size [R_LINES];
   logic [5:0]           buf_mask [R_LINES];
@@ -231,8 +231,11 @@ module read_output
 
   // Each entry's data runs on its own gate, so the late take reaches one
   // enable per entry instead of a select on 512 flops.
+  // Each entry is its own register, so that synthesis sees no memory with a
+  // write port on every gated clock.
   for (genvar i = 0; i < R_LINES; i++) begin : g_entry
-    logic entry_clk;
+    logic         entry_clk;
+    logic [511:0] entry_data;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -242,8 +245,10 @@ module read_output
     );
 
     always_ff @(posedge entry_clk) begin
-      buf_data[i] <= line_data;
+      entry_data <= line_data;
     end
+
+    assign buf_data[i] = entry_data;
   end
 
   always_ff @(posedge clk) begin
