@@ -99,3 +99,21 @@ figure.
      - \-
      - 26 of 30 caught (86.7%)
      - `function_checks.rst`
+   * - CI rehearsal, commit ``e313a55``
+     - global placement and CI checks
+     - -70
+     - -8.2
+     - \-
+     - congestion 1.14
+     - \-
+     - 115,830 placed cells, 49.5%
+     - ``make ci`` passed in 46 minutes (flow on 4 threads); `placement_trial.rst`
+   * - first full pass, RTL ``0a1ba79``, flow ``d92a2fa``
+     - global routing, detailed routing running
+     - -484 after the tree
+     - -803 after the tree
+     - -174 after hold repair
+     - 0 (global route)
+     - \-
+     - 1.43 m of global route wire
+     - `first_full_pass.rst`

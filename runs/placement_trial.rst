@@ -175,3 +175,50 @@ search, output_stage   2,474       -49
 The ``0a1ba79`` run was taken on through the clock tree and routing as the
 first full pass, at 8 threads. The ``76bcc4d`` run was stopped in its clock
 tree stage.
+
+Fifth placement: after the second rework, in the CI rehearsal
+-------------------------------------------------------------
+
+A rehearsal of the CI run on a clean clone of commit ``e313a55`` placed the
+RTL after a second round of changes: a one-hot read pointer for the host
+queue (synthesis had turned its pointer into the read port's address
+register, the "unnamed" flops above), counts and credits formed for both
+pop cases ahead of the pop, registered share and candidate compares in the
+remap, one-hot encoder select copies, registered beat counts in the burst
+splitter, split R ready selects and a clock gate for each R buffer entry.
+Global placement ran on 4 threads beside the full pass on 8.
+
+=======================  ===================  ===================
+                         ``0a1ba79``          ``e313a55``
+=======================  ===================  ===================
+synthesized cells        125,245              112,972
+placed cells             129,619              115,830
+utilization              49.3%                49.5%
+die                      397.44 x 198.72 um   388.80 x 194.40 um
+setup WNS                -232 ps              -70 ps
+setup TNS                -215 ns              -8.2 ns
+failing endpoints        6,176                327
+SLVT share               2.5%                 3.8%
+=======================  ===================  ===================
+
+::
+
+   start unit       ending unit       failing  worst ps
+   reorder          reorder                 3     -69.9
+   staging          staging                64     -69.5
+   remap            reorder               222     -69.2
+   remap            requests                5     -34.1
+   staging          requests                3     -31.3
+   output_stage     output_stage           27     -31.2
+   syndromes        reorder                 3      -9.0
+
+* The worst paths now have 12 to 16 levels. ``remap.match_kept`` still
+  drives the slot table's allocation (``reorder.u_slots.idle``) through
+  three repeaters of a 26 fF net, and the encoder's select copies reach the
+  XOR tree with 64 failing endpoints.
+* Placement is 25 ps short of the -45 ps wanted before the clock tree.
+* Routability ended at a weighted congestion of 1.14.
+* The CI rehearsal passed in 46 minutes, with the flow on 4 threads.
+* The picture (``runs/placement_trial.png``, now of this run) still shows the
+  east end of the south band empty. Nothing pulls cells there, and the
+  density target of 0.60 lets the rest pack tighter than the 49.5% average.

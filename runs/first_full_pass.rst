@@ -1,0 +1,74 @@
+First full pass
+===============
+
+The first run of the whole flow used the RTL of commit ``0a1ba79`` with the
+flow settings of commit ``d92a2fa``, on 8 threads from detailed placement
+on (global placement ran on 4). Synthesis gave 125,245 cells and sized the
+L-shaped outline at 397.44 x 198.72 um. The figures below are at SS, in the
+functional mode.
+
+Clock tree
+----------
+
+The first two attempts at the clock tree stage were stopped. Setup repair
+after the tree, first on 10% and then on 1% of the 10,671 failing
+endpoints, ran for over half an hour each while the worst slack stayed at
+-146 ps on the R output's clock gate enable. The flow now repairs only hold
+there (commit ``d92a2fa``), and setup is left to the RTL and the ECO stage.
+
+::
+
+   [INFO CTS-0033] Balancing latency for clock clk
+   [INFO CTS-0036]  inserted 83 delay buffers
+   [INFO RSZ-0046] Found 12198 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 4540 hold buffers.
+   worst slack max -484.45
+   worst slack min -173.79
+   tns max -803260.12
+
+``scripts/clock_figures.tcl`` on ``4_cts.odb`` (placement parasitics):
+
+::
+
+   clk       sinks  20681  latency min  770.5 mean  910.2 max 1029.8 ps  skew  259.3 ps
+   ring_clk  sinks    126  latency min  134.5 mean  136.7 max  138.6 ps  skew    4.1 ps
+
+* The tree builder made a tree for each of the 24 gated clock nets and then
+  balanced the ungated register tree against the deepest of them, with a
+  chain of 13 BUFx24 delay buffers at its root (430 ps). The insertion delay
+  of ``clk`` is therefore longer than its period, and 5% OCV on it costs
+  about 45 ps on every path.
+* The skew of 259 ps is nearly three times the 89 ps that the specification
+  allows. The worst hold misses (-174 ps) are scan links between flops on
+  different branches (``reorder.u_slots.arrived[115]/SI``).
+* The clock gate enables become the worst setup endpoints after the tree,
+  since a gate is clocked several hundred ps before the flops behind it.
+
+Global routing
+--------------
+
+Global routing needed 7 of its 30 extra iterations and ended with no
+overflow. Repair after global routing is skipped (commit ``e8c06ff``).
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1254372        520809           41.52%             0 /  0 /  0
+   M3             1726451        661906           38.34%             0 /  0 /  0
+   M4             1326242        427087           32.20%             0 /  0 /  0
+   M5             1375369        227559           16.55%             0 /  0 /  0
+   M6              964220        178795           18.54%             0 /  0 /  0
+   M7              976627         30331            3.11%             0 /  0 /  0
+   Total          7623281       2046487           26.85%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1433023 um
+
+What follows
+------------
+
+* The clock structure must change before the next pass: gates placed with
+  their registers and the gated trees kept shallow, so that the register
+  tree is not delayed to match them, or the balancing limited to the
+  branches that exchange data.
+* Detailed routing, the GDS, the views and the whole ``signoff run`` had not
+  finished when this record was written.

@@ -11,8 +11,9 @@ L: a 2:1 rectangle with its north-east quarter notched out for the scheduler.
 
 ![placed layout, cell density and macros](runs/placement_trial.png)
 
-*Global placement of the first whole-block run (RTL of commit `fd744f6`).
-Brighter means denser; the six macros form the row along the south edge.*
+*Global placement of commit `e313a55` in the CI rehearsal, drawn by
+`scripts/layout_picture.py`. Brighter means denser; the six macros form the
+row along the south edge, and the east end of the south band is left empty.*
 
 The block is **not signed off**, and its timing is far from closed. The table
 gives each target against its latest measured figure and the run that made
@@ -20,20 +21,21 @@ it. `signoff/pending` lists every open item.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -232 ps, TNS -215 ns at global placement (SS, func, ideal clocks, placement parasitics); -483 ps after the clock tree | placement of commit `0a1ba79`, [record](runs/placement_trial.rst) |
+| setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -70 ps, TNS -8.2 ns at global placement (SS, func, ideal clocks, placement parasitics); after the clock tree of the older RTL of the first full pass, setup -484 ps and hold -174 ps | CI rehearsal at `e313a55`, [record](runs/placement_trial.rst); first full pass at `0a1ba79`, [record](runs/first_full_pass.rst) |
 | static IR drop | 3% per rail | not run on a routed design | |
-| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 2.5% SLVT, 97.5% RVT at global placement, before any closure or ECO | placement of commit `0a1ba79`, `scripts/block_figures.tcl` |
+| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 3.8% SLVT, 96.2% RVT at global placement, before any closure or ECO | CI rehearsal at `e313a55`, `scripts/block_figures.tcl` |
 | clean read latency | <= 8 cycles | 7 cycles | bench `test=latency` |
 | sequential read rate | 8 lines per 18 cycles | 18.0 cycles | bench `test=workload` |
 | random read | 2 bursts a line | 2.0 bursts | bench `test=workload` |
 | corrected codewords | one per max(8, 72/P) = 18 cycles at P = 4 | 18.0 cycles | bench `test=workload` |
 | sequential write rate | 8 lines per 24 cycles | 24.0 cycles | bench `test=workload` |
 | key-equation iterations | one per cycle | 8 cycles for the 8 iterations of a codeword | `tests/unit/check_units.py` |
-| placed cells (an estimate) | about 48,000 | 129,619 placed, 125,245 synthesized, at P = 4 | placement of commit `0a1ba79`, `scripts/block_figures.tcl` |
-| utilization of the L-shaped core | 46% at floorplan | 45.6% at synthesis, 49.3% placed with scan flops | placement of commit `0a1ba79` |
+| placed cells (an estimate) | about 48,000 | 115,830 placed, 112,972 synthesized, at P = 4 | CI rehearsal at `e313a55`, `scripts/block_figures.tcl` |
+| utilization of the L-shaped core | 46% at floorplan | 46.0% at synthesis, 49.5% placed with scan flops | CI rehearsal at `e313a55` |
+| clock tree skew | 10% of the period (89 ps on `clk`) | 259 ps, insertion delay 910 ps mean | first full pass, `scripts/clock_figures.tcl` after the tree |
 | bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `signoff run --only coverage` at commit `9b2b136` |
-| mutants | 85% caught | 26 of 30; control passes | `signoff run --only mutants` at commit `fbb01af`, [record](runs/function_checks.rst) |
+| mutants | 85% caught | 26 of 30; control passes | `signoff run --only mutants` at commits `fbb01af` and `e313a55`, [record](runs/function_checks.rst) |
 | scan | full scan, 16 chains, one domain each | 16 chains stitched at placement (14 on `clk`, 2 on `ring_clk`) | placement |
 
 The size is the largest departure from the plan. The correction path's XOR
@@ -79,19 +81,27 @@ needs rumur (Debian package `rumur`).
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 
-The test command is `make ci`. It took 60 minutes on a clean clone, most of it in
+The test command is `make ci`. It took 46 minutes on a clean clone (commit `e313a55`, the flow
+on 4 threads beside another run), most of it in
 synthesis and global placement of the full-size block.
 
 ## Open points
 
-- Timing: global placement misses by 240 ps. The worst paths are the staging
-  unit's strobe test ahead of the encoder and the syndrome unit's stall
-  enable, which reaches 2,300 flops through a chain of repeaters; the reorder
-  buffer, R output and AXI slave miss by 200 to 227 ps. The RTL must shorten
-  them before the clock tree is built.
-- The clock tree, routing, GDS, hand-off views (`make signoff`), IR drop and
-  the Vt recovery ECO have not been run.
-- Placement packs the logic into the west two thirds of the block, with 22%
-  of the global-placement tiles overflowed.
+- Timing: global placement of commit `e313a55` misses setup by 70 ps, 25 ps
+  short of the -45 ps wanted before the clock tree. The worst paths run
+  from the remap's share match into the reorder slot allocation and from the
+  encoder's select copies into its XOR tree.
+- After the clock tree, the clock gates' enables carry the worst setup
+  paths (-146 ps on the R output's gate), and scan chain links between
+  branches of the tree miss hold by up to 175 ps. The tree builder balances
+  the gated branches only coarsely.
+- Routing, GDS, the hand-off views, IR drop and the whole `signoff run` have
+  not been run to their end on the real design. The Vt recovery ECO has not
+  been started.
+- Global placement's routability mode ends at a weighted congestion of 1.16,
+  above its target.
+- Reorder slots 38 to 62 and 100 to 125 are never handed out, because the
+  host descriptor queue caps the lines in flight at 33. Their part of the
+  slot table serves no traffic.
 - Review row R21 (a merge inside a neighbour's read window) rests on the
   request port's write hold and is not shown closed in the RTL.
