@@ -63,12 +63,43 @@ overflow. Repair after global routing is skipped (commit ``e8c06ff``).
    Total          7623281       2046487           26.85%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 1433023 um
 
+Clock tree trials on the newer RTL
+----------------------------------
+
+The clock tree was then built alone, without repair, on the detail-placed
+database of commit ``e313a55`` (from the CI rehearsal), by a scratch script
+that runs the flow's own hooks around ``clock_tree_synthesis``. The stock
+arguments and the same with ``-balance_levels`` gave identical trees:
+
+::
+
+   [INFO CTS-0036]  inserted 88 delay buffers
+   clk       sinks  20727 latency min  838.9 mean  945.0 max 1082.4 skew  243.5
+   setup -320 ps, hold -182 ps (before any repair)
+
+   Endpoint                                                 Slack
+   reorder.u_assembler.u_head_gate.u_icg/ENA               -320.31
+   output_stage.g_entry[3].u_entry_gate.u_icg/ENA          -260.91
+   sol_gate.u_icg/ENA                                      -258.31
+   output_stage.u_send_gate.u_icg/ENA                      -242.03
+
+The 30 clock gates are clocked between 339 ps (``syn_gate``) and 874 ps,
+while the flops that launch their enables are clocked at about 945 ps. Each
+gate drives a tree of its own, and the deeper that tree, the earlier the
+gate must be clocked for its flops to line up with the rest. An enable
+therefore has the period less up to 600 ps. The same RTL missed by 70 ps at
+global placement, so the clock structure, not the logic, now sets the
+worst paths.
+
 What follows
 ------------
 
-* The clock structure must change before the next pass: gates placed with
-  their registers and the gated trees kept shallow, so that the register
-  tree is not delayed to match them, or the balancing limited to the
-  branches that exchange data.
-* Detailed routing, the GDS, the views and the whole ``signoff run`` had not
-  finished when this record was written.
+* The clock structure must change before the next pass. A gate that drives
+  hundreds of flops has to be split into gates of a few dozen flops each,
+  placed with them, so that each gated tree is shallow and its gate is
+  clocked close to the flops that form its enable. The register tree then
+  needs far less delay to match the gated trees.
+* Detailed routing of the first pass took about 56 minutes for its first
+  iteration on 8 threads (18,130 violations at half way, 35 GB of memory).
+  It, the GDS, the views and the whole ``signoff run`` had not finished when
+  this record was written.

@@ -91,10 +91,13 @@ synthesis and global placement of the full-size block.
   short of the -45 ps wanted before the clock tree. The worst paths run
   from the remap's share match into the reorder slot allocation and from the
   encoder's select copies into its XOR tree.
-- After the clock tree, the clock gates' enables carry the worst setup
-  paths (-146 ps on the R output's gate), and scan chain links between
-  branches of the tree miss hold by up to 175 ps. The tree builder balances
-  the gated branches only coarsely.
+- The clock structure now sets the worst paths. Each of the 30 clock gates
+  drives a tree of its own, so a gate is clocked up to 600 ps before the
+  flops that form its enable, and the register tree is delayed about 430 ps
+  to match the gated trees. After the tree the enables miss setup by up to
+  320 ps, skew is 244 to 259 ps against 89 ps, and scan links between
+  branches miss hold by up to 175 ps. Wide gates must be split into gates
+  of a few dozen flops placed with them ([record](runs/first_full_pass.rst)).
 - Routing, GDS, the hand-off views, IR drop and the whole `signoff run` have
   not been run to their end on the real design. The Vt recovery ECO has not
   been started.
