@@ -91,6 +91,23 @@ therefore has the period less up to 600 ps. The same RTL missed by 70 ps at
 global placement, so the clock structure, not the logic, now sets the
 worst paths.
 
+A third trial split each gate with more than 40 sinks into copies that
+drive groups of nearby sinks (halving the longer side of their bounding
+box), 420 copies for the 30 gates, before the tree was built. It made
+matters worse:
+
+::
+
+   [INFO CTS-0036]  inserted 302 delay buffers
+   clk       sinks  20727 latency min  813.1 mean 1008.8 max 1143.9 skew  330.8
+   setup -2198 ps at enc_gate.u_icg_split13/ENA
+
+The enables of the copies were left unbuffered (no repair ran after the
+split), and the tree builder still balanced every gated tree against the
+register tree, now with 302 delay buffers. The split is not kept. A split
+needs its enable nets buffered, and the balancing must stop adding delay to
+the register tree, before it can be judged.
+
 What follows
 ------------
 
