@@ -107,7 +107,7 @@ figure.
      - congestion 1.14
      - \-
      - 115,830 placed cells, 49.5%
-     - ``make ci`` passed in 46 minutes (flow on 4 threads); `placement_trial.rst`
+     - ``make ci`` passed in 46 minutes (flow on 4 threads), mutants 27 of 30; `placement_trial.rst`
    * - first full pass, RTL ``0a1ba79``, flow ``d92a2fa``
      - global routing, detailed routing running
      - -484 after the tree

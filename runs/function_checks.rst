@@ -116,3 +116,7 @@ The survivors left are not visible at the ports:
   search stops below them.
 * The staging busy flag and a window clock gate's test enable only keep a
   clock running.
+
+The R buffer change of commit ``e313a55`` changed the draw again. In the CI
+rehearsal on that commit the check caught 27 of 30 (90%) and 19 of 20 of
+the control draw, in 1,684 s on one job.

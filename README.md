@@ -34,8 +34,8 @@ it. `signoff/pending` lists every open item.
 | utilization of the L-shaped core | 46% at floorplan | 46.0% at synthesis, 49.5% placed with scan flops | CI rehearsal at `e313a55` |
 | clock tree skew | 10% of the period (89 ps on `clk`) | 259 ps, insertion delay 910 ps mean | first full pass, `scripts/clock_figures.tcl` after the tree |
 | bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `signoff run --only coverage` at commit `9b2b136` |
-| mutants | 85% caught | 26 of 30; control passes | `signoff run --only mutants` at commits `fbb01af` and `e313a55`, [record](runs/function_checks.rst) |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | `signoff run --only coverage` in the CI rehearsal at `e313a55` |
+| mutants | 85% caught | 27 of 30, control 19 of 20 | `signoff run --only mutants` in the CI rehearsal at `e313a55` (26 of 30 at `fbb01af`), [record](runs/function_checks.rst) |
 | scan | full scan, 16 chains, one domain each | 16 chains stitched at placement (14 on `clk`, 2 on `ring_clk`) | placement |
 
 The size is the largest departure from the plan. The correction path's XOR
