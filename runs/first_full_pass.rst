@@ -111,11 +111,16 @@ the register tree, before it can be judged.
 What follows
 ------------
 
-* The clock structure must change before the next pass. A gate that drives
-  hundreds of flops has to be split into gates of a few dozen flops each,
-  placed with them, so that each gated tree is shallow and its gate is
-  clocked close to the flops that form its enable. The register tree then
-  needs far less delay to match the gated trees.
+* The clock structure must change before the next pass. The trial's gate
+  arrivals show where the depth comes from. ``syn_gate`` (339 ps) and
+  ``sol_gate`` (378 ps) each feed further gates in the syndrome unit (592
+  ps), the solver and the search (616 to 741 ps), so their flops sit behind
+  two gates and two gated trees, and the register tree is delayed to match
+  that path. ``enc_gate`` alone drives 3,362 sinks. The next RTL therefore
+  folds each nested enable into a single gate per register group (the unit
+  gate's enable ANDed with the top enable), and splits the widest groups
+  into gates of a few hundred flops, before the flow is asked to balance
+  them.
 * Detailed routing of the first pass took about 56 minutes for its first
   iteration on 8 threads (18,130 violations at half way, 35 GB of memory).
   It, the GDS, the views and the whole ``signoff run`` had not finished when

@@ -96,8 +96,10 @@ synthesis and global placement of the full-size block.
   flops that form its enable, and the register tree is delayed about 430 ps
   to match the gated trees. After the tree the enables miss setup by up to
   320 ps, skew is 244 to 259 ps against 89 ps, and scan links between
-  branches miss hold by up to 175 ps. Wide gates must be split into gates
-  of a few dozen flops placed with them ([record](runs/first_full_pass.rst)).
+  branches miss hold by up to 175 ps. The deepest path runs through two
+  nested gates (`syn_gate` and `sol_gate` feed the unit gates behind them),
+  which the next RTL folds into one gate per register group
+  ([record](runs/first_full_pass.rst)).
 - Routing, GDS, the hand-off views, IR drop and the whole `signoff run` have
   not been run to their end on the real design. The Vt recovery ECO has not
   been started.
