@@ -12,7 +12,7 @@ Clock tree
 
 The first two attempts at the clock tree stage were stopped. Setup repair
 after the tree, first on 10% and then on 1% of the 10,671 failing
-endpoints, ran for over half an hour each while the worst slack stayed at
+endpoints, ran for 20 to 40 minutes each while the worst slack stayed at
 -146 ps on the R output's clock gate enable. The flow now repairs only hold
 there (commit ``d92a2fa``), and setup is left to the RTL and the ECO stage.
 
@@ -37,8 +37,8 @@ there (commit ``d92a2fa``), and setup is left to the RTL and the ECO stage.
 * The tree builder made a tree for each of the 24 gated clock nets and then
   balanced the ungated register tree against the deepest of them, with a
   chain of 13 BUFx24 delay buffers at its root (430 ps). The insertion delay
-  of ``clk`` is therefore longer than its period, and 5% OCV on it costs
-  about 45 ps on every path.
+  of ``clk`` is therefore longer than its period, and each path pays 5% OCV
+  on the part of it that its two flops do not share.
 * The skew of 259 ps is nearly three times the 89 ps that the specification
   allows. The worst hold misses (-174 ps) are scan links between flops on
   different branches (``reorder.u_slots.arrived[115]/SI``).
