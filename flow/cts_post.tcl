@@ -75,9 +75,9 @@ estimate_parasitics -placement
 # than the stock cap of a fifth of the instances. The platform's delay cells
 # (HB*, barred by its *xp* pattern) are freed for it, which takes fewer cells.
 unset_dont_use [get_lib_cells */HB*]
-# Only hold is repaired here. Most setup misses are long RTL paths, and setup
-# repair ran for over half an hour at this size, even on the worst 1% of
-# failing endpoints, while the worst slack stayed on a clock gate's enable.
+# Only hold is repaired here. Most setup misses are long RTL paths. Setup
+# repair ran for 40 minutes on 10% of the failing endpoints, and was still
+# running on 1% of them, while the worst slack stayed on a clock gate's enable.
 repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*]
 detailed_placement

@@ -11,9 +11,9 @@ Clock tree
 ----------
 
 The first two attempts at the clock tree stage were stopped. Setup repair
-after the tree, first on 10% and then on 1% of the 10,671 failing
-endpoints, ran for 20 to 40 minutes each while the worst slack stayed at
--146 ps on the R output's clock gate enable. The flow now repairs only hold
+after the tree ran for 40 minutes on 10% of the 10,671 failing endpoints,
+and was stopped again after 10 minutes on 1% of them, while the worst slack
+stayed at -146 ps on the R output's clock gate enable. The flow now repairs only hold
 there (commit ``d92a2fa``), and setup is left to the RTL and the ECO stage.
 
 ::
