@@ -222,3 +222,17 @@ SLVT share               2.5%                 3.8%
 * The picture (``runs/placement_trial.png``, now of this run) still shows the
   east end of the south band empty. Nothing pulls cells there, and the
   density target of 0.60 lets the rest pack tighter than the 49.5% average.
+
+The detail-placed database of this run was written out as a netlist, with
+its scan chains stitched, and the own netlist checks were run on it:
+
+::
+
+   scan: 20839 of 20839 scan flops on traced chains
+   scan: simulation END 640 comparisons, 0 mismatches
+   scan: PASS, 16 chains shift intact
+   XPROP END 600 idle cycles, 0 unknown samples
+   xprop: PASS on netlist
+
+These are the placed netlist's figures. The final netlist has not been
+checked yet.

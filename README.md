@@ -36,7 +36,8 @@ it. `signoff/pending` lists every open item.
 | bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | `signoff run --only coverage` in the CI rehearsal at `e313a55` |
 | mutants | 85% caught | 27 of 30, control 19 of 20 | `signoff run --only mutants` in the CI rehearsal at `e313a55` (26 of 30 at `fbb01af`), [record](runs/function_checks.rst) |
-| scan | full scan, 16 chains, one domain each | 16 chains stitched at placement (14 on `clk`, 2 on `ring_clk`) | placement |
+| scan | full scan, 16 chains, one domain each | 16 chains of 61 to 1,480 flops (14 on `clk`, 2 on `ring_clk`), 20,839 of 20,839 scan flops; a pattern shifts through every chain intact | `scripts/scan_shift_sim.py` on the placed netlist of `e313a55` |
+| no control output unknown after reset | four-state simulation (Icarus) | 600 idle cycles, 0 unknown samples, on RTL and on the placed netlist | `make xprop`, and `scripts/xprop_sim.sh --stitched` on the placed netlist of `e313a55` |
 
 The size is the largest departure from the plan. The correction path's XOR
 trees alone (syndromes of 576 bits, the beat-serial encoder) come near the
