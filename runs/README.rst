@@ -109,7 +109,7 @@ figure.
      - 115,830 placed cells, 49.5%
      - ``make ci`` passed in 46 minutes (flow on 4 threads), mutants 27 of 30; `placement_trial.rst`
    * - first full pass, RTL ``0a1ba79``, flow ``d92a2fa``
-     - global routing, detailed routing running
+     - detailed routing, second iteration (44,719 violations after the first)
      - -484 after the tree
      - -803 after the tree
      - -174 after hold repair

@@ -121,7 +121,15 @@ What follows
   gate's enable ANDed with the top enable), and splits the widest groups
   into gates of a few hundred flops, before the flow is asked to balance
   them.
-* Detailed routing of the first pass took about 56 minutes for its first
-  iteration on 8 threads (18,130 violations at half way, 35 GB of memory).
-  It, the GDS, the views and the whole ``signoff run`` had not finished when
-  this record was written.
+* Detailed routing of the first pass took 72.5 minutes for its first
+  iteration on 8 threads and ended it with 44,719 violations, at a peak of
+  44.2 GB of the machine's 47. It was in its second iteration when this
+  record was written, so the GDS, the views and the whole ``signoff run``
+  are still to come. The next pass should run detailed routing alone on
+  the machine.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 44719.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0267] cpu time = 09:09:56, elapsed time = 01:12:31, memory = 42377.57 (MB), peak = 44198.19 (MB)
