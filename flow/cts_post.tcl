@@ -1,10 +1,13 @@
 set block [ord::get_db_block]
 
-# SRAM CLOCKS
-# Each SRAM joins the leaf of its own clock's tree whose buffer is nearest to
-# its clock pin, so that it is clocked with the flops around it.
-proc leaf_nets {root} {
+# CLOCK NETS BELOW EACH ROOT
+# Leaves drive registers only, beside the tree builder's dummy loads, which
+# have no output net. A net that drives both buffers and registers
+# is left by the tree builder now and then, and clocks its registers one or
+# two buffer stages early.
+proc clock_nets_below {root} {
   set leaves {}
+  set mixed {}
   set pending [list $root]
   set seen [dict create]
   while {[llength $pending]} {
@@ -12,20 +15,28 @@ proc leaf_nets {root} {
     set pending [lrange $pending 1 end]
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
-    set drives_register 0
+    set registers 0
+    set buffers 0
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
       set master [[$term getInst] getMaster]
       if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        set drives_register 1
+        incr registers
       } elseif {[string match BUF* [$master getName]] || [string match CLKBUF* [$master getName]]} {
-        set output [[$term getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        set output [[[$term getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          incr buffers
+          lappend pending $output
+        }
       }
     }
-    if {$drives_register} { lappend leaves $net }
+    if {$registers && $buffers} {
+      lappend mixed $net
+    } elseif {$registers} {
+      lappend leaves $net
+    }
   }
-  return $leaves
+  return [list $leaves $mixed]
 }
 
 proc driver_location {net} {
@@ -41,17 +52,10 @@ proc driver_location {net} {
   return {0 0}
 }
 
-foreach entry $::sram_clocks {
-  lassign $entry inst root_name
-  set root [$block findNet $root_name]
-  set leaves [leaf_nets $root]
-  if {![llength $leaves]} {
-    utl::error FLW 931 "No register tree below $root_name for [$inst getName]."
-  }
-  lassign [$inst getLocation] x y
+proc nearest_net {nets x y} {
   set best ""
   set best_distance 0
-  foreach net $leaves {
+  foreach net $nets {
     lassign [driver_location $net] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -59,8 +63,68 @@ foreach entry $::sram_clocks {
       set best_distance $distance
     }
   }
-  [$inst findITerm clk] connect $best
-  puts "Clock tree: [$inst getName] on [$best getName]"
+  return $best
+}
+
+# STRAY REGISTERS
+# Registers on a mixed net move to the nearest leaf of the same root, so that
+# they are clocked with the flops around them.
+set roots {}
+foreach entry $::sram_clocks {
+  lappend roots [lindex $entry 1]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set moved 0
+foreach root_name [lsort -unique $roots] {
+  lassign [clock_nets_below [$block findNet $root_name]] leaves mixed
+  if {![llength $leaves]} continue
+  foreach net $mixed {
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set master [[$term getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+      lassign [[$term getInst] getLocation] x y
+      set leaf [nearest_net $leaves $x $y]
+      $term disconnect
+      $term connect $leaf
+      incr moved
+    }
+  }
+}
+puts "Clock tree: $moved registers moved from mixed nets to leaves."
+
+# SRAM CLOCKS
+# Each SRAM gets a clock buffer of its own, driven from the net above the
+# leaf nearest to its clock pin. Hung on the leaf itself, its pin load made
+# that leaf's flops the latest of the tree.
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+foreach entry $::sram_clocks {
+  lassign $entry inst root_name
+  lassign [clock_nets_below [$block findNet $root_name]] leaves mixed
+  if {![llength $leaves]} {
+    utl::error FLW 931 "No register tree below $root_name for [$inst getName]."
+  }
+  set box [[$inst findITerm clk] getBBox]
+  set leaf [nearest_net $leaves [$box xMin] [$box yMin]]
+  set parent $leaf
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      set parent [[[$term getInst] findITerm A] getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer "[$inst getName]_clock_buffer"]
+  set net [odb::dbNet_create $block "[$inst getName]_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: [$inst getName] on [$parent getName] through [$buffer getName]"
 }
 
 # TIMING REPAIR
