@@ -436,9 +436,26 @@ stable while they are in flight) and the reset indications. Setup and hold
 are met in both modes at SS (0.63 V, 100 C) and at FF, with 5% OCV.
 
 Clock gates (``clock_gate``, enable forced by ``scan_mode``) stop three
-groups when they are idle: the encoder and staging side, the syndrome side,
-and the solver and search. Wide groups are also clocked through gates of
-their own, so that a late enable has a single load.
+groups when they are idle. Wide register groups inside the units are also
+clocked through gates of their own, so that a late enable has a single load.
+
+=====================  ===========================================================
+group                  group enable
+=====================  ===========================================================
+encoder and staging    staging busy, write header, write beat, returned RMW line
+syndromes              syndrome busy, ``cw_valid``
+solver and search      solver busy, search busy, ``slow_valid``
+=====================  ===========================================================
+
+Each group enable also includes the group's core reset copy, so a reset
+clocks every register of the group.
+
+Every clock gate takes ``clk`` itself, and no gate is clocked by a gated
+clock, so the tree has a single level of gating. The encoder and staging
+group has one gate at the top level. The syndrome, solver and search units
+take ``clk`` and their group enable. Each unit gate's enable is its own
+condition ANDed with the group enable, and the unit's remaining registers
+run on a gate with the group enable alone.
 
 ================  =========================================  =======================================
 unit              registers                                  gate enable
@@ -449,6 +466,18 @@ unit              registers                                  gate enable
 ``read_reorder``  fields of the finished line, slot release  last beat of the line in the window
 ``read_reorder``  head entry of each descriptor queue        refill of the head
 ``syndrome``      each of the three data stages              stall ``advance`` and the stage's valid
+``syndrome``      stall, valid and order flags               group enable
+``ribm_solver``   discrepancies, order                       load or an iteration
+``ribm_solver``   theta, gamma, register length              load or a swap
+``ribm_solver``   codeword context                           load
+``ribm_solver``   control and step count                     group enable
+``chien_forney``  search context                             accepted solver result
+``chien_forney``  locator and evaluator terms                accepted result or a search step
+``chien_forney``  Forney stage 1                             a search step
+``chien_forney``  Forney stage 2                             stage 1 valid
+``chien_forney``  codeword context at the output             search step of the last chunk
+``chien_forney``  error values at the output                 last chunk out of stage 2
+``chien_forney``  control, held error values                 group enable
 ``read_output``   R output register, read pointer, progress  a sent beat
                   of the line being sent
 ``read_output``   data of each R buffer entry                host line written to that entry
@@ -510,8 +539,9 @@ counts at each port are given in *ibecc interface*.
 Unit interfaces
 ===============
 
-Every unit has ``clk`` (possibly gated) and the synchronous active-high
-``rst``. Valid and ready pairs follow the usual rule, data stable while valid
+Every unit has ``clk`` and the synchronous active-high ``rst``. The
+staging unit's ``clk`` is gated, and the syndrome, solver and search units
+also take their group's clock enable. Valid and ready pairs follow the usual rule, data stable while valid
 is high and ready is low.
 
 Descriptors into ``read_reorder``

@@ -9,6 +9,7 @@ module chien_forney
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_mode,
+  input  logic              clock_enable,      // unit clock enable, high in reset
 
   input  logic              sol_valid,
   output logic              sol_ready,
@@ -38,6 +39,16 @@ module chien_forney
   localparam int GROUPS = (P + 3) / 4;
   localparam int START = 255 - (CODE_BYTES - 1);      // position 0 has X^-1 = alpha^184
   localparam int OMEGA_SHIFT = 2 * T;                  // Forney factor X^-8 of this omega
+
+  // UNIT CLOCK
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_mode),
+    .gclk        (unit_clk)
+  );
 
   // SEARCH CONTEXT
   // The output register takes the codeword when its last chunk is searched, so the next
@@ -79,7 +90,7 @@ module chien_forney
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       search_active <= 1'b0;
       last_chunk <= 1'b0;
@@ -97,7 +108,8 @@ module chien_forney
 
   // CLOCK GATES
   // The hand-off enables depend on the output stage and reach wide register groups, so
-  // they enable clock gates rather than a buffer tree of load enables.
+  // they enable clock gates rather than a buffer tree of load enables. The unit enable is
+  // ANDed in rather than gating clk first, so that no gate is clocked by another.
   logic accept_clk;
   logic term_clk;
   logic stage1_clk;
@@ -108,42 +120,42 @@ module chien_forney
 
   clock_gate u_accept_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (clock_enable & accept),
     .test_enable (scan_mode),
     .gclk        (accept_clk)
   );
 
   clock_gate u_term_gate (
     .clk         (clk),
-    .enable      (accept | fire),
+    .enable      (clock_enable & (accept | fire)),
     .test_enable (scan_mode),
     .gclk        (term_clk)
   );
 
   clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (fire),
+    .enable      (clock_enable & fire),
     .test_enable (scan_mode),
     .gclk        (stage1_clk)
   );
 
   clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (stage1_valid),
+    .enable      (clock_enable & stage1_valid),
     .test_enable (scan_mode),
     .gclk        (stage2_clk)
   );
 
   clock_gate u_handoff_gate (
     .clk         (clk),
-    .enable      (fire & last_chunk),
+    .enable      (clock_enable & fire & last_chunk),
     .test_enable (scan_mode),
     .gclk        (handoff_clk)
   );
 
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (result_load),
+    .enable      (clock_enable & result_load),
     .test_enable (scan_mode),
     .gclk        (result_clk)
   );
@@ -245,7 +257,7 @@ module chien_forney
   logic [16*P-1:0]    stage1_high;       // denominator nibbles, one-hot
   logic [16*P-1:0]    stage1_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
     end else begin
@@ -319,7 +331,7 @@ module chien_forney
   logic [8*P-1:0]     stage2_inverse;
   logic               uncorrectable;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       stage2_valid <= 1'b0;
     end else begin
@@ -357,7 +369,7 @@ module chien_forney
   // Every chunk but the last is held here; the last chunk goes straight to the output.
   logic [8*P*(CHUNKS-1)-1:0] errors_held;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage2_valid) begin
       for (int c = 0; c < CHUNKS - 1; c++) begin
         if (stage2_chunk == CHUNK_W'(c)) begin
@@ -381,7 +393,7 @@ module chien_forney
   // own ready to the syndrome unit.
   assign sol_ready_next = !active_next || (last_next && !pending_next && !cf_valid_next);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       pending <= 1'b0;
       cf_valid <= 1'b0;

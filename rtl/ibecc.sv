@@ -382,7 +382,7 @@ module ibecc
   );
 
   // SYNDROMES
-  logic                    syn_clk;
+  logic                    syn_enable;
   logic                    syndrome_busy;
   logic                    fast_valid;
   logic                    fast_ready_next;
@@ -398,17 +398,15 @@ module ibecc
   logic                    order_valid;
   logic                    order_slow;
 
-  clock_gate syn_gate (
-    .clk         (clk),
-    .enable      (syndrome_busy | cw_valid | core_rst[RST_SYNDROMES]),
-    .test_enable (scan_mode),
-    .gclk        (syn_clk)
-  );
+  // The correction units gate their own registers from clk, with these enables ANDed into
+  // every gate of the unit.
+  assign syn_enable = syndrome_busy | cw_valid | core_rst[RST_SYNDROMES];
 
   syndrome #(.META_W(CMETA_W)) syndromes (
-    .clk             (syn_clk),
+    .clk             (clk),
     .rst             (core_rst[RST_SYNDROMES]),
     .scan_mode       (scan_mode),
+    .clock_enable    (syn_enable),
     .cw_valid        (cw_valid),
     .cw_ready        (cw_ready),
     .cw_data         (cw_data),
@@ -431,7 +429,7 @@ module ibecc
   );
 
   // SOLVER AND SEARCH
-  logic                    sol_clk;
+  logic                    sol_enable;
   logic                    solver_busy;
   logic                    search_busy;
   logic                    sol_valid;
@@ -452,17 +450,13 @@ module ibecc
   logic                    cf_rmw;
   logic [CMETA_W-1:0]      cf_meta;
 
-  clock_gate sol_gate (
-    .clk         (clk),
-    .enable      (solver_busy | search_busy | slow_valid | core_rst[RST_SOLVER]),
-    .test_enable (scan_mode),
-    .gclk        (sol_clk)
-  );
+  assign sol_enable = solver_busy | search_busy | slow_valid | core_rst[RST_SOLVER];
 
   ribm_solver #(.META_W(CMETA_W)) solver (
-    .clk             (sol_clk),
+    .clk             (clk),
     .rst             (core_rst[RST_SOLVER]),
     .scan_mode       (scan_mode),
+    .clock_enable    (sol_enable),
     .slow_valid      (slow_valid),
     .slow_ready      (),
     .slow_ready_next (slow_ready_next),
@@ -483,9 +477,10 @@ module ibecc
   );
 
   chien_forney #(.META_W(CMETA_W), .P(CHIEN_POSITIONS)) search (
-    .clk              (sol_clk),
+    .clk              (clk),
     .rst              (core_rst[RST_SEARCH]),
     .scan_mode        (scan_mode),
+    .clock_enable     (sol_enable),
     .sol_valid        (sol_valid),
     .sol_ready        (sol_ready),
     .sol_ready_next   (sol_ready_next),

@@ -8,6 +8,7 @@ module ribm_solver
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_mode,
+  input  logic              clock_enable,      // unit clock enable, high in reset
 
   input  logic              slow_valid,
   output logic              slow_ready,
@@ -33,6 +34,16 @@ module ribm_solver
   localparam int T = CHECK_BYTES / 2;
   localparam int ELEMENTS = 3 * T + 1;
   localparam int STEPS = 2 * T;
+
+  // UNIT CLOCK
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_mode),
+    .gclk        (unit_clk)
+  );
 
   // CONTROL
   // The first step is taken while loading, from the syndrome flops, so a codeword
@@ -65,7 +76,7 @@ module ribm_solver
   // The syndrome unit registers its stall from this.
   assign slow_ready_next = !active_next && (!sol_valid_next || sol_ready_next);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       active <= 1'b0;
       sol_valid <= 1'b0;
@@ -75,7 +86,7 @@ module ribm_solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       step <= '0;
     end else if (load) begin
@@ -142,28 +153,29 @@ module ribm_solver
   // CLOCK GATES
   // The hand-off enable and the swap decision come late and would reach every element
   // through a buffer tree, so they enable clock gates instead. A load only happens while
-  // the solver is idle, so !active selects the load on these clocks.
+  // the solver is idle, so !active selects the load on these clocks. The unit enable is
+  // ANDed in rather than gating clk first, so that no gate is clocked by another.
   logic iterate_clk;
   logic swap_clk;
   logic context_clk;
 
   clock_gate u_iterate_gate (
     .clk         (clk),
-    .enable      (load | active),
+    .enable      (clock_enable & (load | active)),
     .test_enable (scan_mode),
     .gclk        (iterate_clk)
   );
 
   clock_gate u_swap_gate (
     .clk         (clk),
-    .enable      (load | (active & swap)),
+    .enable      (clock_enable & (load | (active & swap))),
     .test_enable (scan_mode),
     .gclk        (swap_clk)
   );
 
   clock_gate u_context_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (clock_enable & load),
     .test_enable (scan_mode),
     .gclk        (context_clk)
   );

@@ -8,6 +8,7 @@ module syndrome
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_mode,
+  input  logic              clock_enable,      // unit clock enable, high in reset
 
   input  logic              cw_valid,
   output logic              cw_ready,
@@ -53,6 +54,16 @@ module syndrome
     end
   endfunction
 
+  // UNIT CLOCK
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_mode),
+    .gclk        (unit_clk)
+  );
+
   // STALL
   // The three stages move together, so a line waits only behind a line the
   // consumer refuses. The stall is a register loaded from the outputs' next
@@ -71,7 +82,7 @@ module syndrome
                      || (fast_valid_next && fast_ready_next)
                      || (slow_valid_next && slow_ready_next);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       advance <= 1'b1;
     end else begin
@@ -84,27 +95,30 @@ module syndrome
   // STAGE CLOCKS
   // Each data stage is clocked through its own gate, so the late stall enable
   // has a single load per stage instead of a buffer tree over 2,300 flops.
+  // The gates run on the free clock with the unit enable ANDed into their own,
+  // because a gate clocked by another gate makes the tree builder delay every
+  // ungated flop to match.
   logic stage1_clk;
   logic stage2_clk;
   logic out_clk;
 
   clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (advance && cw_valid),
+    .enable      (clock_enable && advance && cw_valid),
     .test_enable (scan_mode),
     .gclk        (stage1_clk)
   );
 
   clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (advance && stage1_valid),
+    .enable      (clock_enable && advance && stage1_valid),
     .test_enable (scan_mode),
     .gclk        (stage2_clk)
   );
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (advance && stage2_valid),
+    .enable      (clock_enable && advance && stage2_valid),
     .test_enable (scan_mode),
     .gclk        (out_clk)
   );
@@ -173,7 +187,7 @@ module syndrome
   // The order entry is sent as the line enters the zero test stage, a cycle
   // before the line can reach an output, so that the output stage holds it in
   // a register by the time the line is offered.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;

@@ -9,6 +9,7 @@ module tb_chien_forney #(
   logic              clk = 1'b0;
   logic              rst = 1'b1;
   logic              scan_mode = 1'b0;
+  logic              clock_enable;
   logic              sol_valid = 1'b0;
   logic              sol_ready;
   logic              sol_ready_next;
@@ -34,6 +35,9 @@ module tb_chien_forney #(
   int                result_file;
 
   chien_forney #(.P(P)) dut (.*);
+
+  // Unit enable as the top level forms it, with sol_valid for the solver's busy flag
+  assign clock_enable = busy | sol_valid | rst;
 
   always #5 clk = ~clk;
 

@@ -49,28 +49,34 @@ module tb_correction_chain #(
   logic              syndrome_busy;
   logic              solver_busy;
   logic              search_busy;
+  logic              syndrome_enable;
+  logic              solver_enable;
   int                cycle = 0;
   int                stall = 0;
   int                result_file;
 
   syndrome u_syndrome (
-    .clk, .rst, .scan_mode, .cw_valid, .cw_ready, .cw_data, .cw_rmw, .cw_meta,
+    .clk, .rst, .scan_mode, .clock_enable(syndrome_enable), .cw_valid, .cw_ready, .cw_data, .cw_rmw, .cw_meta,
     .fast_valid, .fast_ready_next, .fast_data, .fast_rmw, .fast_meta,
     .slow_valid, .slow_ready_next, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
     .order_valid, .order_slow, .busy(syndrome_busy)
   );
 
   ribm_solver u_solver (
-    .clk, .rst, .scan_mode, .slow_valid, .slow_ready, .slow_ready_next, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
+    .clk, .rst, .scan_mode, .clock_enable(solver_enable), .slow_valid, .slow_ready, .slow_ready_next, .slow_data, .slow_synd, .slow_rmw, .slow_meta,
     .sol_valid, .sol_ready, .sol_ready_next, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
     .busy(solver_busy)
   );
 
   chien_forney #(.P(P)) u_search (
-    .clk, .rst, .scan_mode, .sol_valid, .sol_ready, .sol_ready_next, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
+    .clk, .rst, .scan_mode, .clock_enable(solver_enable), .sol_valid, .sol_ready, .sol_ready_next, .sol_lambda, .sol_omega, .sol_length, .sol_data, .sol_rmw, .sol_meta,
     .cf_valid, .cf_ready, .cf_data, .cf_errors, .cf_uncorrectable, .cf_nerrors, .cf_rmw, .cf_meta,
     .busy(search_busy)
   );
+
+  // Unit enables as the top level forms them
+  assign syndrome_enable = syndrome_busy | cw_valid | rst;
+  assign solver_enable = solver_busy | search_busy | slow_valid | rst;
 
   always #5 clk = ~clk;
 

@@ -7,6 +7,7 @@ module tb_ribm_solver;
   logic              clk = 1'b0;
   logic              rst = 1'b1;
   logic              scan_mode = 1'b0;
+  logic              clock_enable;
   logic              slow_valid = 1'b0;
   logic              slow_ready;
   logic              slow_ready_next;
@@ -31,6 +32,9 @@ module tb_ribm_solver;
   int                result_file;
 
   ribm_solver dut (.*);
+
+  // Unit enable as the top level forms it, without the search
+  assign clock_enable = busy | slow_valid | rst;
 
   always #5 clk = ~clk;
 

@@ -7,6 +7,7 @@ module tb_syndrome;
   logic              clk = 1'b0;
   logic              rst = 1'b1;
   logic              scan_mode = 1'b0;
+  logic              clock_enable;
   logic              cw_valid = 1'b0;
   logic              cw_ready;
   logic [575:0]      cw_data = '0;
@@ -33,6 +34,9 @@ module tb_syndrome;
   int                result_file;
 
   syndrome dut (.*);
+
+  // Unit enable as the top level forms it
+  assign clock_enable = busy | cw_valid | rst;
 
   always #5 clk = ~clk;
 
