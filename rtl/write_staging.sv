@@ -375,10 +375,12 @@ module write_staging
   // ENCODER BEAT SELECT
   // The beat entering the encoder is picked by registered one-hot selects, {bank, half}, with
   // one copy per 32 bits so that no select has to drive the whole beat in front of the tree.
+  // The copies are a packed array, because an unpacked one is read as a memory, which drops
+  // the keep and lets synthesis merge the copies into one register with 256 loads.
   localparam int SELECT_GROUPS = 8;
   localparam int GROUP_W = 256 / SELECT_GROUPS;
 
-  logic [3:0]              beat_select [SELECT_GROUPS];
+  logic [SELECT_GROUPS-1:0][3:0] beat_select;
   logic [3:0]              beat_select_next;
   logic                    select_bank_next;
   logic                    select_half_next;
