@@ -196,9 +196,47 @@ module rob_assembler
   assign new_tag[1] = new_line[2] ? {new_slot1, 1'b0} : {new_slot0, 1'b1};
   assign new_tag[2] = {new_slot1, new_line[2]};
 
+  // Arrival flags of the next line are looked up for both sources before pick_rmw chooses,
+  // and a slot's two flags are read as a pair before line bit 2 picks one. The queue head
+  // then drives the select lines of the flag multiplexers without the source multiplexer
+  // in front of them.
+  logic [ROB_SLOTS-1:0][1:0] arrived_pairs;
+  logic [1:0]                host_pair0;
+  logic [1:0]                host_pair1;
+  logic [1:0]                rmw_pair0;
+  logic [1:0]                rmw_pair1;
+  logic [2:0][TAG_W:0]       host_tag;
+  logic [2:0][TAG_W:0]       rmw_tag;
+  logic [2:0]                host_arrived;
+  logic [2:0]                rmw_arrived;
+
+  assign arrived_pairs = arrived;
+  assign host_pair0 = arrived_pairs[host_slot0];
+  assign host_pair1 = arrived_pairs[host_slot1];
+  assign rmw_pair0 = arrived_pairs[ROB_RMW_SLOT0];
+  assign rmw_pair1 = arrived_pairs[ROB_RMW_SLOT1];
+
+  assign host_tag[0] = {host_slot0, host_line[2]};
+  assign host_tag[1] = host_line[2] ? {host_slot1, 1'b0} : {host_slot0, 1'b1};
+  assign host_tag[2] = {host_slot1, host_line[2]};
+  assign rmw_tag[0] = {TAG_W'(ROB_RMW_SLOT0), rmw_line[2]};
+  assign rmw_tag[1] = rmw_line[2] ? {TAG_W'(ROB_RMW_SLOT1), 1'b0} : {TAG_W'(ROB_RMW_SLOT0), 1'b1};
+  assign rmw_tag[2] = {TAG_W'(ROB_RMW_SLOT1), rmw_line[2]};
+
+  assign host_arrived[0] = host_pair0[host_line[2]];
+  assign host_arrived[1] = host_line[2] ? host_pair1[0] : host_pair0[1];
+  assign host_arrived[2] = host_pair1[host_line[2]];
+  assign rmw_arrived[0] = rmw_pair0[rmw_line[2]];
+  assign rmw_arrived[1] = rmw_line[2] ? rmw_pair1[0] : rmw_pair0[1];
+  assign rmw_arrived[2] = rmw_pair1[rmw_line[2]];
+
   always_comb begin
     for (int p = 0; p < 3; p++) begin
-      new_arrived[p] = arrived[new_tag[p]] || (dfi_valid && dfi_beat == new_tag[p]);
+      if (pick_rmw) begin
+        new_arrived[p] = rmw_arrived[p] || (dfi_valid && dfi_beat == rmw_tag[p]);
+      end else begin
+        new_arrived[p] = host_arrived[p] || (dfi_valid && dfi_beat == host_tag[p]);
+      end
     end
   end
 
