@@ -146,7 +146,9 @@ module addr_remap
   assign dec_noaccess = dec_meta[NOACCESS_BIT];
   assign dec_second = {dec_burst[BURST_ADDR_W-1:6], dec_burst[5:0] + 6'd1};
   assign cand_written = cand_valid & wcommit_valid & cand_match;
-  assign share = cand_valid & ~cand_written & ~dec_noaccess & share_match;
+  // The share and slot fields are read only with a push, which a written candidate already
+  // holds back, so share leaves the write match out and the slot choice does not wait for it.
+  assign share = cand_valid & ~dec_noaccess & share_match;
 
   assign hdesc_valid = dec_full & ~cand_written & (dec_noaccess | (free_two & rreq_ready));
   assign rreq_valid = dec_full & ~cand_written & ~dec_noaccess & free_two & hdesc_ready;

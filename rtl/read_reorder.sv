@@ -165,7 +165,6 @@ module read_reorder
     .push_alloc     (hdesc_alloc),
     .push_share     (hdesc_share),
     .push_noaccess  (hdesc_noaccess),
-    .push_slot0     (hdesc_slot0),
     .push_slot1     (hdesc_slot1),
     .cand_drop      (cand_drop),
     .rmw_push       (rmw_push),

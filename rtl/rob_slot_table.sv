@@ -11,11 +11,12 @@ module rob_slot_table
   output logic [2*ROB_SLOTS-1:0] arrived,
 
   // HOST PUSH
+  // A push takes the offered slots: free_slot0 and free_slot1 with two allocations,
+  // free_slot0 as slot 1 with one.
   input  logic               push_valid,
   input  logic [1:0]         push_alloc,
   input  logic               push_share,
   input  logic               push_noaccess,
-  input  logic [TAG_W-1:0]   push_slot0,
   input  logic [TAG_W-1:0]   push_slot1,
   input  logic               cand_drop,
 
@@ -47,6 +48,8 @@ module rob_slot_table
   logic                  cand_valid;
   logic [TAG_W-1:0]      cand_slot;
   logic                  rmw_busy;
+  logic [TAG_W-1:0]      out0_slot;     // offered as free_slot0
+  logic [TAG_W-1:0]      out1_slot;     // offered as free_slot1
 
   function automatic logic [ROB_SLOTS-1:0] decode(input logic [TAG_W-1:0] slot);
     logic [7:0]  high;
@@ -93,6 +96,11 @@ module rob_slot_table
 
   // REFERENCES
   // A slot has at most two references, so each is kept as its own flag.
+  // The allocated slots are decoded from the output slot registers rather than from the
+  // pushed slot numbers, which follow the late share decision, so the push only gates
+  // decodes that are ready early in the cycle.
+  logic [ROB_SLOTS-1:0]  out0_decoded;
+  logic [ROB_SLOTS-1:0]  out1_decoded;
   logic [ROB_SLOTS-1:0]  alloc_first;
   logic [ROB_SLOTS-1:0]  alloc_second;
   logic [ROB_SLOTS-1:0]  release_first;
@@ -100,8 +108,10 @@ module rob_slot_table
   logic [HOST_SLOTS-1:0] first_next;
   logic [HOST_SLOTS-1:0] second_next;
 
-  assign alloc_first = decode(push_slot1) & {ROB_SLOTS{take_slot1}};
-  assign alloc_second = alloc_first | (decode(push_slot0) & {ROB_SLOTS{take_slot0}});
+  assign out0_decoded = decode(out0_slot);
+  assign out1_decoded = decode(out1_slot);
+  assign alloc_first = take_slot0 ? out1_decoded : out0_decoded & {ROB_SLOTS{take_slot1}};
+  assign alloc_second = (out0_decoded & {ROB_SLOTS{take_slot1}}) | (out1_decoded & {ROB_SLOTS{take_slot0}});
   assign release_first = decode(drop_slot1) & {ROB_SLOTS{drop_host}};
   assign release_second = (decode(drop_slot0) & {ROB_SLOTS{drop_host}})
                         | (decode(cand_slot) & {ROB_SLOTS{cand_release}});
@@ -199,9 +209,7 @@ module rob_slot_table
   logic             high_valid;
   logic [TAG_W-1:0] high_slot;
   logic             out0_valid;
-  logic [TAG_W-1:0] out0_slot;
   logic             out1_valid;
-  logic [TAG_W-1:0] out1_slot;
   logic             use_out0;
   logic             use_out1;
   logic             need_out0;
@@ -213,8 +221,9 @@ module rob_slot_table
   logic             low_load;
   logic             high_load;
 
-  assign use_out0 = take_slot0 || (take_slot1 && push_slot1 == out0_slot);
-  assign use_out1 = take_slot0 || (take_slot1 && push_slot1 != out0_slot);
+  // Every access push takes output slot 0, and one with two allocations also takes slot 1
+  assign use_out0 = take_slot1;
+  assign use_out1 = take_slot0;
   assign need_out0 = !out0_valid || use_out0;
   assign need_out1 = !out1_valid || use_out1;
   assign out0_from_low = need_out0 && low_valid;
