@@ -577,7 +577,8 @@ counts and the sharing candidate.
    * - ``hdesc_slot0``, ``hdesc_slot1``
      - in
      - 7
-     - slots of bursts b and b + 1
+     - slots of bursts b and b + 1, which must be ``free_slot0`` and
+       ``free_slot1``, or the candidate and ``free_slot0`` when shared
    * - ``hdesc_alloc``
      - in
      - 2
