@@ -70,12 +70,15 @@ module chien_forney
   logic                 stage1_valid;
   logic                 active_next;
   logic                 last_next;
+  logic                 fire_next;
+  logic                 pending_next;
+  logic                 cf_valid_next;
+  logic                 result_load;
 
   assign output_held = pending || cf_valid;
-  assign fire = search_active && (!last_chunk || !output_held);
   assign accept = sol_valid && sol_ready;
 
-  // last_chunk is set a cycle ahead, so fire and the gate enables start from a flop
+  // last_chunk and fire are set a cycle ahead, so the gate enables start from flops
   always_comb begin
     active_next = search_active;
     last_next = last_chunk;
@@ -90,14 +93,18 @@ module chien_forney
     end
   end
 
+  assign fire_next = active_next && (!last_next || !(pending_next || cf_valid_next));
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       search_active <= 1'b0;
       last_chunk <= 1'b0;
+      fire <= 1'b0;
       chunk <= '0;
     end else begin
       search_active <= active_next;
       last_chunk <= last_next;
+      fire <= fire_next;
       if (accept) begin
         chunk <= '0;
       end else if (fire) begin
@@ -108,54 +115,53 @@ module chien_forney
 
   // CLOCK GATES
   // The hand-off enables depend on the output stage and reach wide register groups, so
-  // they enable clock gates rather than a buffer tree of load enables. The unit enable is
-  // ANDed in rather than gating clk first, so that no gate is clocked by another.
+  // they enable clock gates rather than a buffer tree of load enables. Each enable implies
+  // the unit enable, which is therefore left out.
   logic accept_clk;
   logic term_clk;
   logic stage1_clk;
   logic stage2_clk;
   logic handoff_clk;
   logic result_clk;
-  logic result_load;
 
   clock_gate u_accept_gate (
     .clk         (clk),
-    .enable      (clock_enable & accept),
+    .enable      (accept),
     .test_enable (scan_mode),
     .gclk        (accept_clk)
   );
 
   clock_gate u_term_gate (
     .clk         (clk),
-    .enable      (clock_enable & (accept | fire)),
+    .enable      (accept | fire),
     .test_enable (scan_mode),
     .gclk        (term_clk)
   );
 
   clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (clock_enable & fire),
+    .enable      (fire),
     .test_enable (scan_mode),
     .gclk        (stage1_clk)
   );
 
   clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (clock_enable & stage1_valid),
+    .enable      (stage1_valid),
     .test_enable (scan_mode),
     .gclk        (stage2_clk)
   );
 
   clock_gate u_handoff_gate (
     .clk         (clk),
-    .enable      (clock_enable & fire & last_chunk),
+    .enable      (fire & last_chunk),
     .test_enable (scan_mode),
     .gclk        (handoff_clk)
   );
 
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (clock_enable & result_load),
+    .enable      (result_load),
     .test_enable (scan_mode),
     .gclk        (result_clk)
   );
@@ -380,8 +386,7 @@ module chien_forney
   end
 
   // OUTPUT CONTEXT
-  logic pending_next;
-  logic cf_valid_next;
+  logic busy_next;
 
   assign result_load = stage2_valid && stage2_last;
   assign pending_next = (fire && last_chunk) || (pending && !result_load);
@@ -393,15 +398,20 @@ module chien_forney
   // own ready to the syndrome unit.
   assign sol_ready_next = !active_next || (last_next && !pending_next && !cf_valid_next);
 
+  // busy is a flop as well, so the unit enable at the top level is a short OR of flops.
+  assign busy_next = active_next || fire || stage1_valid || pending_next || cf_valid_next;
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       pending <= 1'b0;
       cf_valid <= 1'b0;
       sol_ready <= 1'b1;
+      busy <= 1'b0;
     end else begin
       pending <= pending_next;
       cf_valid <= cf_valid_next;
       sol_ready <= sol_ready_next;
+      busy <= busy_next;
     end
   end
 
@@ -416,7 +426,5 @@ module chien_forney
     cf_uncorrectable <= uncorrectable;
     cf_nerrors <= uncorrectable ? 3'd0 : stage2_length;
   end
-
-  assign busy = search_active || stage1_valid || stage2_valid || pending || cf_valid;
 
 endmodule

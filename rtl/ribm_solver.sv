@@ -50,11 +50,11 @@ module ribm_solver
   // needs seven more steps and the solver turns over every eight cycles.
   logic       active;
   logic       active_next;
+  logic       inactive;        // complement of active for the clock gates
   logic       sol_valid_next;
   logic [2:0] step;
   logic       load;
 
-  assign slow_ready = !active && (!sol_valid || sol_ready);
   assign load = slow_valid && slow_ready;
 
   always_comb begin
@@ -73,16 +73,21 @@ module ribm_solver
     end
   end
 
-  // The syndrome unit registers its stall from this.
+  // The syndrome unit registers its stall from this. slow_ready is a flop loaded from
+  // it as well, so load and the gate enables start from flops.
   assign slow_ready_next = !active_next && (!sol_valid_next || sol_ready_next);
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       active <= 1'b0;
+      inactive <= 1'b1;
       sol_valid <= 1'b0;
+      slow_ready <= 1'b1;
     end else begin
       active <= active_next;
+      inactive <= !active_next;
       sol_valid <= sol_valid_next;
+      slow_ready <= slow_ready_next;
     end
   end
 
@@ -153,29 +158,30 @@ module ribm_solver
   // CLOCK GATES
   // The hand-off enable and the swap decision come late and would reach every element
   // through a buffer tree, so they enable clock gates instead. A load only happens while
-  // the solver is idle, so !active selects the load on these clocks. The unit enable is
-  // ANDed in rather than gating clk first, so that no gate is clocked by another.
+  // the solver is idle, so !active selects the load on these clocks. Each enable implies
+  // the unit enable, which is therefore left out. The gates read their own copy of active,
+  // because active itself selects the first step in every element and arrives late.
   logic iterate_clk;
   logic swap_clk;
   logic context_clk;
 
   clock_gate u_iterate_gate (
     .clk         (clk),
-    .enable      (clock_enable & (load | active)),
+    .enable      (load | !inactive),
     .test_enable (scan_mode),
     .gclk        (iterate_clk)
   );
 
   clock_gate u_swap_gate (
     .clk         (clk),
-    .enable      (clock_enable & (load | (active & swap))),
+    .enable      (load | (!inactive & swap)),
     .test_enable (scan_mode),
     .gclk        (swap_clk)
   );
 
   clock_gate u_context_gate (
     .clk         (clk),
-    .enable      (clock_enable & load),
+    .enable      (load),
     .test_enable (scan_mode),
     .gclk        (context_clk)
   );
