@@ -453,9 +453,12 @@ clocks every register of the group.
 Every clock gate takes ``clk`` itself, and no gate is clocked by a gated
 clock, so the tree has a single level of gating. The encoder and staging
 group has one gate at the top level. The syndrome, solver and search units
-take ``clk`` and their group enable. Each unit gate's enable is its own
-condition ANDed with the group enable, and the unit's remaining registers
-run on a gate with the group enable alone.
+take ``clk`` and their group enable. The unit's control registers run on a
+gate with the group enable alone. Every other gate of the unit is enabled by
+its own condition, which can only be true while the group is busy, so the
+group enable is not ANDed in. These conditions are formed from the unit's own
+flops through little logic, because each gate is clocked up to 300 ps
+ahead of the flops it drives.
 
 ================  =========================================  =======================================
 unit              registers                                  gate enable

@@ -95,30 +95,30 @@ module syndrome
   // STAGE CLOCKS
   // Each data stage is clocked through its own gate, so the late stall enable
   // has a single load per stage instead of a buffer tree over 2,300 flops.
-  // The gates run on the free clock with the unit enable ANDed into their own,
-  // because a gate clocked by another gate makes the tree builder delay every
-  // ungated flop to match.
+  // The gates run on the free clock, because a gate clocked by another gate
+  // makes the tree builder delay every ungated flop to match. A stage's valid
+  // implies the unit enable, which is therefore left out of its gate.
   logic stage1_clk;
   logic stage2_clk;
   logic out_clk;
 
   clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (clock_enable && advance && cw_valid),
+    .enable      (advance && cw_valid),
     .test_enable (scan_mode),
     .gclk        (stage1_clk)
   );
 
   clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (clock_enable && advance && stage1_valid),
+    .enable      (advance && stage1_valid),
     .test_enable (scan_mode),
     .gclk        (stage2_clk)
   );
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (clock_enable && advance && stage2_valid),
+    .enable      (advance && stage2_valid),
     .test_enable (scan_mode),
     .gclk        (out_clk)
   );
