@@ -481,13 +481,16 @@ unit              registers                                  gate enable
 ``chien_forney``  codeword context at the output             search step of the last chunk
 ``chien_forney``  error values at the output                 last chunk out of stage 2
 ``chien_forney``  control, held error values                 group enable
-``read_output``   R output register, read pointer, progress  a sent beat
+``read_output``   R output register, read pointer, progress  a beat available to send
                   of the line being sent
 ``read_output``   data of each R buffer entry                host line written to that entry
 ================  =========================================  =======================================
 
-The gate of the R output register is the only load of ``axi_rready`` apart
-from the R valid and credit flops.
+No gate enable depends on a port. The registers behind the send gate hold
+their value while the R output register is full and RREADY is low, so
+``axi_rready`` selects that hold and drives the R valid and credit flops,
+but reaches no gate. The entry and send gates read complemented copies of the
+ready flops, and the entry gates a one-hot copy of the write pointer.
 
 Each clock has one tree from its port, with the SRAM clock pins on the
 register tree and every gated branch balanced against the ungated sinks. The

@@ -125,15 +125,23 @@ module read_output
   assign fast_ready_next = take_slow ? head_if_slow[1] && !head_if_slow[0]
                                      : head_if_not_slow[1] && !head_if_not_slow[0];
 
+  // The ready flops select the line data, so the clock gates read complemented copies
+  logic fast_blocked;
+  logic slow_blocked;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       order_head_valid <= 1'b0;
       fast_ready <= 1'b0;
       cf_ready <= 1'b0;
+      fast_blocked <= 1'b1;
+      slow_blocked <= 1'b1;
     end else begin
       order_head_valid <= order_head_valid_next;
       fast_ready <= fast_ready_next;
       cf_ready <= order_head_valid_next && order_head_slow_next;
+      fast_blocked <= !fast_ready_next;
+      slow_blocked <= !(order_head_valid_next && order_head_slow_next);
     end
   end
 
@@ -185,6 +193,12 @@ module read_output
                             : cf_data[511:256] ^ cf_errors[511:256];
   assign host_in = take && !line_rmw;
 
+  // Host line arrival for the clock gates. A ready flop is set only while the head
+  // entry names its stream, so the head's slow flag is not needed.
+  logic host_arrival;
+
+  assign host_arrival = (!fast_blocked && fast_valid && !fast_rmw) || (!slow_blocked && cf_valid && !cf_rmw);
+
   // R META FIELDS
   logic [AXI_ID_W-1:0] in_id;
   logic [5:0]          in_lo;
@@ -233,13 +247,24 @@ module read_output
   // enable per entry instead of a select on 512 flops.
   // Each entry is its own register, so that synthesis sees no memory with a
   // write port on every gated clock.
+  // The gates take a one-hot copy of the write pointer.
+  logic [R_LINES-1:0] entry_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_select <= R_LINES'(1);
+    end else if (host_in) begin
+      entry_select <= {entry_select[R_LINES-2:0], entry_select[R_LINES-1]};
+    end
+  end
+
   for (genvar i = 0; i < R_LINES; i++) begin : g_entry
     logic         entry_clk;
     logic [511:0] entry_data;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (host_in && buf_write == BUF_PTR_W'(i)),
+      .enable      (host_arrival && entry_select[i]),
       .test_enable (scan_mode),
       .gclk        (entry_clk)
     );
@@ -313,18 +338,21 @@ module read_output
   assign beat_data = src_zero ? '0 : src_lo[5] ? src_data[511:256] : src_data[255:0];
 
   // SEND CLOCK
-  // A beat is sent when the output register is empty or RREADY is high. The
-  // output register and every register that moves with a sent beat run on a
-  // gated clock, so RREADY reaches only the gate's enable and the valid and
-  // credit flops below.
-  logic send;
+  // A beat is sent when one is available and the output register is empty or
+  // RREADY is high. The output register and every register that moves with a
+  // sent beat run on a clock gated by the beat being available, and hold while
+  // RREADY is low. RREADY arrives late from the port and the gate is clocked
+  // ahead of its flops, so it must not reach the gate's enable.
   logic send_clk;
+  logic out_free;
+  logic out_load;
 
-  assign send = src_valid && (!axi_rvalid || axi_rready);
+  assign out_free = !axi_rvalid || axi_rready;
+  assign out_load = out_free || rst;
 
   clock_gate u_send_gate (
     .clk         (clk),
-    .enable      (send || rst),
+    .enable      (from_buffer || host_arrival || rst),
     .test_enable (scan_mode),
     .gclk        (send_clk)
   );
@@ -334,7 +362,7 @@ module read_output
       buf_read <= '0;
       read_lap <= 1'b0;
       cur_valid <= 1'b0;
-    end else begin
+    end else if (out_free) begin
       if (src_final) begin
         buf_read <= buf_next(buf_read);
         if (buf_read == BUF_PTR_W'(R_LINES - 1)) begin
@@ -346,8 +374,10 @@ module read_output
   end
 
   always_ff @(posedge send_clk) begin
-    cur_lo <= next_lo;
-    cur_left <= src_left - 9'd1;
+    if (out_load) begin
+      cur_lo <= next_lo;
+      cur_left <= src_left - 9'd1;
+    end
   end
 
   // R OUTPUT REGISTER
@@ -362,11 +392,13 @@ module read_output
   end
 
   always_ff @(posedge send_clk) begin
-    axi_rdata <= beat_data;
-    axi_rid <= src_id;
-    axi_rresp <= src_zero || src_bad ? RESP_SLVERR : 2'b00;
-    axi_rlast <= src_final && src_last;
-    out_final <= src_final;
+    if (out_load) begin
+      axi_rdata <= beat_data;
+      axi_rid <= src_id;
+      axi_rresp <= src_zero || src_bad ? RESP_SLVERR : 2'b00;
+      axi_rlast <= src_final && src_last;
+      out_final <= src_final;
+    end
   end
 
   always_ff @(posedge clk) begin
