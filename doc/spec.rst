@@ -453,9 +453,12 @@ clocks every register of the group.
 Every clock gate takes ``clk`` itself, and no gate is clocked by a gated
 clock, so the tree has a single level of gating. The encoder and staging
 group has one gate at the top level. The syndrome, solver and search units
-take ``clk`` and their group enable. Each unit gate's enable is its own
-condition ANDed with the group enable, and the unit's remaining registers
-run on a gate with the group enable alone.
+take ``clk`` and their group enable. The unit's control registers run on a
+gate with the group enable alone. Every other gate of the unit is enabled by
+its own condition, which can only be true while the group is busy, so the
+group enable is not ANDed in. These conditions are formed from the unit's own
+flops through little logic, because each gate is clocked up to 300 ps
+ahead of the flops it drives.
 
 ================  =========================================  =======================================
 unit              registers                                  gate enable
@@ -478,13 +481,16 @@ unit              registers                                  gate enable
 ``chien_forney``  codeword context at the output             search step of the last chunk
 ``chien_forney``  error values at the output                 last chunk out of stage 2
 ``chien_forney``  control, held error values                 group enable
-``read_output``   R output register, read pointer, progress  a sent beat
+``read_output``   R output register, read pointer, progress  a beat available to send
                   of the line being sent
 ``read_output``   data of each R buffer entry                host line written to that entry
 ================  =========================================  =======================================
 
-The gate of the R output register is the only load of ``axi_rready`` apart
-from the R valid and credit flops.
+No gate enable depends on a port. The registers behind the send gate hold
+their value while the R output register is full and RREADY is low, so
+``axi_rready`` selects that hold and drives the R valid and credit flops,
+but reaches no gate. The entry and send gates read complemented copies of the
+ready flops, and the entry gates a one-hot copy of the write pointer.
 
 Each clock has one tree from its port, with the SRAM clock pins on the
 register tree and every gated branch balanced against the ungated sinks. The
