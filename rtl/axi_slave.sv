@@ -43,6 +43,7 @@ module axi_slave
 
   // WRITE BEATS TO STAGING
   output logic                  wbeat_valid,
+  output logic                  wbeat_held,                 // copy of wbeat_valid for the clock gate
   input  logic                  wbeat_ready,
   output logic                  wbeat_half,
   output logic [255:0]          wbeat_data,
@@ -298,6 +299,21 @@ module axi_slave
       wbeat_valid <= beat_take & ~beat_discard;
     end
   end
+
+  // wbeat_valid also selects the hold of about 300 beat flops, and that load sat on the
+  // staging clock gate's enable. The gate reads a copy, kept as a complement so that
+  // synthesis does not merge the two registers.
+  logic wbeat_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wbeat_empty <= 1'b1;
+    end else if (wbeat_free) begin
+      wbeat_empty <= ~(beat_take & ~beat_discard);
+    end
+  end
+
+  assign wbeat_held = ~wbeat_empty;
 
   always_ff @(posedge clk) begin
     if (wbeat_free) begin

@@ -101,6 +101,7 @@ module ibecc
   logic [LINE_W-1:0]       whdr_line;
   logic [2:0]              whdr_btag;
   logic                    wbeat_valid;
+  logic                    wbeat_held;
   logic                    wbeat_ready;
   logic                    wbeat_half;
   logic [255:0]            wbeat_data;
@@ -146,6 +147,7 @@ module ibecc
     .whdr_line   (whdr_line),
     .whdr_btag   (whdr_btag),
     .wbeat_valid (wbeat_valid),
+    .wbeat_held  (wbeat_held),
     .wbeat_ready (wbeat_ready),
     .wbeat_half  (wbeat_half),
     .wbeat_data  (wbeat_data),
@@ -280,7 +282,7 @@ module ibecc
 
   // Staging holds a slot for every write that the scheduler can still ask data for, so its
   // own busy flag covers write-data requests arriving while the clock is off.
-  assign enc_enable = staging_busy | whdr_valid | wbeat_valid | rmw_ret_valid | core_rst[RST_STAGING];
+  assign enc_enable = staging_busy | whdr_valid | wbeat_held | rmw_ret_valid | core_rst[RST_STAGING];
 
   clock_gate enc_gate (
     .clk         (clk),

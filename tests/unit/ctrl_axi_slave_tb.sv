@@ -33,6 +33,7 @@ module ctrl_axi_slave_tb;
   logic [LINE_W-1:0]     whdr_line;
   logic [2:0]            whdr_btag;
   logic                  wbeat_valid;
+  logic                  wbeat_held;
   logic                  wbeat_ready;
   logic                  wbeat_half;
   logic [255:0]          wbeat_data;
@@ -64,6 +65,11 @@ module ctrl_axi_slave_tb;
     if (dut.aw_split.active
         && dut.aw_split.line_beats !== 7'((7'd64 - 7'(dut.aw_split.address[5:0])) >> dut.aw_split.size)) begin
       $display("ERROR cycle %0d write split beats to line end %0d", cycle, dut.aw_split.line_beats);
+      errors++;
+    end
+    // The staging clock gate reads wbeat_held in place of wbeat_valid.
+    if (!rst && wbeat_held !== wbeat_valid) begin
+      $display("ERROR cycle %0d wbeat_held %b differs from wbeat_valid %b", cycle, wbeat_held, wbeat_valid);
       errors++;
     end
   end
