@@ -89,8 +89,11 @@ module read_reorder
   // DFI INPUT REGISTER
   // Data without an announced tag is dropped here.
   logic           dfi_valid_q;
+  logic [TAG_W:0] dfi_beat_next;
   logic [TAG_W:0] dfi_beat_q;
   logic [255:0]   dfi_data_q;
+
+  assign dfi_beat_next = beat0_valid ? {beat0_slot, 1'b0} : {beat1_slot, 1'b1};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,7 +105,7 @@ module read_reorder
 
   always_ff @(posedge clk) begin
     dfi_data_q <= dfi_rddata;
-    dfi_beat_q <= beat0_valid ? {beat0_slot, 1'b0} : {beat1_slot, 1'b1};
+    dfi_beat_q <= dfi_beat_next;
   end
 
   // DESCRIPTOR QUEUES
@@ -202,6 +205,7 @@ module read_reorder
     .credit_return (credit_return),
     .dfi_valid     (dfi_valid_q),
     .dfi_beat      (dfi_beat_q),
+    .dfi_beat_next (dfi_beat_next),
     .dfi_data      (dfi_data_q),
     .arrived       (arrived),
     .read_valid    (read_valid),

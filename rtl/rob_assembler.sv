@@ -27,6 +27,7 @@ module rob_assembler
   // DFI INPUT STAGE
   input  logic                  dfi_valid,
   input  logic [TAG_W:0]        dfi_beat,
+  input  logic [TAG_W:0]        dfi_beat_next,  // dfi_beat one cycle ahead
   input  logic [255:0]          dfi_data,
 
   // BANKS
@@ -65,6 +66,7 @@ module rob_assembler
   logic [2:0]            head_filled;
   logic [2:0]            head_pending;  // bank read issued last cycle
   logic                  head_copy;     // position 0 repeats the last window beat
+  logic [2:0]            head_match;    // dfi_beat equals the position's tag
 
   // WINDOW AND CODEWORD REGISTERS
   logic [255:0]          window [3];
@@ -101,7 +103,7 @@ module rob_assembler
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
-      dfi_hit[p] = dfi_valid && dfi_beat == head_tag[p];
+      dfi_hit[p] = dfi_valid && head_match[p];
       copy_now[p] = p == 0 && head_copy;
       fill_ready[p] = head_valid && !head_filled[p]
                    && (copy_now[p] || head_pending[p] || dfi_hit[p]);
@@ -116,8 +118,8 @@ module rob_assembler
     end
   end
 
-  // The window check comes late from the codeword handshake, so it is kept
-  // to the last gate of the line decision and of both pops.
+  // The window check is kept to the last gate of the line decision and of
+  // both pops.
   logic line_ready;
 
   assign line_ready = head_valid && &(head_filled | fill_ready);
@@ -291,6 +293,25 @@ module rob_assembler
     head_tag <= new_tag;
   end
 
+  // DFI TAG MATCH
+  // The compare is made a cycle early against the tag that the head holds
+  // next, so the window gate enables start at flops. The pick is written as
+  // gates, because synthesis otherwise shares the two compares into one
+  // behind load.
+  logic [2:0] match_new;
+  logic [2:0] match_held;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      match_new[p] = dfi_beat_next == new_tag[p];
+      match_held[p] = dfi_beat_next == head_tag[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_match <= (match_new & {3{load}}) | (match_held & {3{!load}});
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
       head_arrived <= new_arrived;
@@ -316,8 +337,7 @@ module rob_assembler
 
   // WINDOW
   // Each window position and the codeword register below run on their own
-  // clock gates. Their enables follow the codeword handshake late in the
-  // cycle, and would otherwise each select on several hundred flops.
+  // clock gates, because each is several hundred flops wide.
   for (genvar p = 0; p < 3; p++) begin : g_window
     logic         window_clk;
     logic [255:0] beat;
