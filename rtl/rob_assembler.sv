@@ -272,25 +272,20 @@ module rob_assembler
     end
   end
 
-  // The head line's fields run on a gate enabled by load, which follows the
-  // codeword hand-off and would otherwise select on about a hundred flops.
-  logic head_clk;
-
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_mode),
-    .gclk        (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_rmw <= pick_rmw;
-    head_zero <= new_zero;
-    head_line <= new_line;
-    head_meta <= new_meta;
-    head_slot0 <= new_slot0;
-    head_slot1 <= new_slot1;
-    head_tag <= new_tag;
+  // HEAD LINE FIELDS
+  // These hold by a multiplexer on load rather than through a clock gate,
+  // because a gate is clocked ahead of its flops and load comes too late
+  // for its enable.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      head_rmw <= pick_rmw;
+      head_zero <= new_zero;
+      head_line <= new_line;
+      head_meta <= new_meta;
+      head_slot0 <= new_slot0;
+      head_slot1 <= new_slot1;
+      head_tag <= new_tag;
+    end
   end
 
   // DFI TAG MATCH
@@ -372,26 +367,21 @@ module rob_assembler
     end
   end
 
-  // The finished line's fields and its slot release run on a gate enabled
-  // by head_done, for the same reason.
-  logic done_clk;
+  // FINISHED LINE
+  // The window fields load whenever the window can take a line, which
+  // includes head_done. They are read only at the hand-off, and while the
+  // window is full they hold.
+  always_ff @(posedge clk) begin
+    if (fill_enable) begin
+      window_zero <= head_zero;
+      window_rmw <= head_rmw;
+      window_shift <= head_line[1:0];
+      window_meta <= {head_line, head_meta};
+    end
+  end
 
-  clock_gate u_done_gate (
-    .clk         (clk),
-    .enable      (head_done),
-    .test_enable (scan_mode),
-    .gclk        (done_clk)
-  );
-
-  always_ff @(posedge done_clk) begin
-    window_zero <= head_zero;
-    window_rmw <= head_rmw;
-    window_shift <= head_line[1:0];
-    window_meta <= {head_line, head_meta};
-    drop_rmw <= head_rmw;
-    drop_slot0 <= head_slot0;
-    drop_slot1 <= head_slot1;
-    if (!head_zero) begin
+  always_ff @(posedge clk) begin
+    if (head_done && !head_zero) begin
       last_tag <= head_tag[2];
     end
   end
@@ -405,6 +395,13 @@ module rob_assembler
     end
   end
 
+  // The release fields are read only with drop_valid, in the cycle after
+  // head_done, so they load every cycle.
+  always_ff @(posedge clk) begin
+    drop_rmw <= head_rmw;
+    drop_slot0 <= head_slot0;
+    drop_slot1 <= head_slot1;
+  end
 
   // ALIGNMENT
   // Codeword byte i is window byte 8 x (k mod 4) + i.
