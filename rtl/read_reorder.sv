@@ -127,7 +127,6 @@ module read_reorder
   ) u_host_queue (
     .clk        (clk),
     .rst        (rst),
-    .scan_mode  (scan_mode),
     .push_valid (hdesc_valid),
     .push_ready (hdesc_ready),
     .push_data  ({hdesc_share, hdesc_slot0, hdesc_slot1, hdesc_line[LINE_W-1:3], hdesc_pos, hdesc_meta}),
@@ -142,7 +141,6 @@ module read_reorder
   ) u_rmw_queue (
     .clk        (clk),
     .rst        (rst),
-    .scan_mode  (scan_mode),
     .push_valid (rdesc_valid),
     .push_ready (rdesc_ready),
     .push_data  ({rdesc_line[LINE_W-1:3], rdesc_pos, rdesc_id}),

@@ -5,7 +5,6 @@ module rob_desc_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
-  input  logic             scan_mode,
 
   input  logic             push_valid,
   output logic             push_ready,
@@ -49,17 +48,6 @@ module rob_desc_queue #(
     end
   end
 
-  // The head entry is clocked through a gate, so that consume, which follows
-  // the late pop, has one load instead of an enable on every head bit.
-  logic head_clk;
-
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (consume),
-    .test_enable (scan_mode),
-    .gclk        (head_clk)
-  );
-
   always_comb begin
     read_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
@@ -67,8 +55,12 @@ module rob_desc_queue #(
     end
   end
 
-  always_ff @(posedge head_clk) begin
-    head_data <= count != '0 ? read_data : push_data;
+  // The head entry holds by a multiplexer on consume. Behind a clock gate,
+  // the gate's early clock would leave the late pop too little time.
+  always_ff @(posedge clk) begin
+    if (consume) begin
+      head_data <= count != '0 ? read_data : push_data;
+    end
   end
 
   // STORE
