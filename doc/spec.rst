@@ -438,6 +438,11 @@ are met in both modes at SS (0.63 V, 100 C) and at FF, with 5% OCV.
 Clock gates (``clock_gate``, enable forced by ``scan_mode``) stop three
 groups when they are idle. Wide register groups inside the units are also
 clocked through gates of their own, so that a late enable has a single load.
+A gate is clocked 100 to 300 ps ahead of its flops by the tree below it, and
+its enable has that much less of the cycle. A group of fewer than about 150
+flops therefore holds by a multiplexer on its load condition instead. In
+``read_reorder`` this applies to the head line, the finished line, the slot
+release and the head entry of each descriptor queue.
 
 =====================  ===========================================================
 group                  group enable
@@ -462,9 +467,6 @@ unit              registers                                  gate enable
 ================  =========================================  =======================================
 ``read_reorder``  each of the three window positions         fill of that position
 ``read_reorder``  codeword register                          hand-off to the syndrome unit
-``read_reorder``  fields of the head line                    load of a new line
-``read_reorder``  fields of the finished line, slot release  last beat of the line in the window
-``read_reorder``  head entry of each descriptor queue        refill of the head
 ``syndrome``      each of the three data stages              stall ``advance`` and the stage's valid
 ``syndrome``      stall, valid and order flags               group enable
 ``ribm_solver``   discrepancies, order                       load or an iteration
