@@ -89,8 +89,11 @@ module read_reorder
   // DFI INPUT REGISTER
   // Data without an announced tag is dropped here.
   logic           dfi_valid_q;
+  logic [TAG_W:0] dfi_beat_next;
   logic [TAG_W:0] dfi_beat_q;
   logic [255:0]   dfi_data_q;
+
+  assign dfi_beat_next = beat0_valid ? {beat0_slot, 1'b0} : {beat1_slot, 1'b1};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,7 +105,7 @@ module read_reorder
 
   always_ff @(posedge clk) begin
     dfi_data_q <= dfi_rddata;
-    dfi_beat_q <= beat0_valid ? {beat0_slot, 1'b0} : {beat1_slot, 1'b1};
+    dfi_beat_q <= dfi_beat_next;
   end
 
   // DESCRIPTOR QUEUES
@@ -124,7 +127,6 @@ module read_reorder
   ) u_host_queue (
     .clk        (clk),
     .rst        (rst),
-    .scan_mode  (scan_mode),
     .push_valid (hdesc_valid),
     .push_ready (hdesc_ready),
     .push_data  ({hdesc_share, hdesc_slot0, hdesc_slot1, hdesc_line[LINE_W-1:3], hdesc_pos, hdesc_meta}),
@@ -139,7 +141,6 @@ module read_reorder
   ) u_rmw_queue (
     .clk        (clk),
     .rst        (rst),
-    .scan_mode  (scan_mode),
     .push_valid (rdesc_valid),
     .push_ready (rdesc_ready),
     .push_data  ({rdesc_line[LINE_W-1:3], rdesc_pos, rdesc_id}),
@@ -202,6 +203,7 @@ module read_reorder
     .credit_return (credit_return),
     .dfi_valid     (dfi_valid_q),
     .dfi_beat      (dfi_beat_q),
+    .dfi_beat_next (dfi_beat_next),
     .dfi_data      (dfi_data_q),
     .arrived       (arrived),
     .read_valid    (read_valid),

@@ -27,6 +27,7 @@ module rob_assembler
   // DFI INPUT STAGE
   input  logic                  dfi_valid,
   input  logic [TAG_W:0]        dfi_beat,
+  input  logic [TAG_W:0]        dfi_beat_next,  // dfi_beat one cycle ahead
   input  logic [255:0]          dfi_data,
 
   // BANKS
@@ -65,6 +66,7 @@ module rob_assembler
   logic [2:0]            head_filled;
   logic [2:0]            head_pending;  // bank read issued last cycle
   logic                  head_copy;     // position 0 repeats the last window beat
+  logic [2:0]            head_match;    // dfi_beat equals the position's tag
 
   // WINDOW AND CODEWORD REGISTERS
   logic [255:0]          window [3];
@@ -101,7 +103,7 @@ module rob_assembler
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
-      dfi_hit[p] = dfi_valid && dfi_beat == head_tag[p];
+      dfi_hit[p] = dfi_valid && head_match[p];
       copy_now[p] = p == 0 && head_copy;
       fill_ready[p] = head_valid && !head_filled[p]
                    && (copy_now[p] || head_pending[p] || dfi_hit[p]);
@@ -116,8 +118,8 @@ module rob_assembler
     end
   end
 
-  // The window check comes late from the codeword handshake, so it is kept
-  // to the last gate of the line decision and of both pops.
+  // The window check is kept to the last gate of the line decision and of
+  // both pops.
   logic line_ready;
 
   assign line_ready = head_valid && &(head_filled | fill_ready);
@@ -270,25 +272,39 @@ module rob_assembler
     end
   end
 
-  // The head line's fields run on a gate enabled by load, which follows the
-  // codeword hand-off and would otherwise select on about a hundred flops.
-  logic head_clk;
+  // HEAD LINE FIELDS
+  // These hold by a multiplexer on load rather than through a clock gate,
+  // because a gate is clocked ahead of its flops and load comes too late
+  // for its enable.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      head_rmw <= pick_rmw;
+      head_zero <= new_zero;
+      head_line <= new_line;
+      head_meta <= new_meta;
+      head_slot0 <= new_slot0;
+      head_slot1 <= new_slot1;
+      head_tag <= new_tag;
+    end
+  end
 
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_mode),
-    .gclk        (head_clk)
-  );
+  // DFI TAG MATCH
+  // The compare is made a cycle early against the tag that the head holds
+  // next, so the window gate enables start at flops. The pick is written as
+  // gates, because synthesis otherwise shares the two compares into one
+  // behind load.
+  logic [2:0] match_new;
+  logic [2:0] match_held;
 
-  always_ff @(posedge head_clk) begin
-    head_rmw <= pick_rmw;
-    head_zero <= new_zero;
-    head_line <= new_line;
-    head_meta <= new_meta;
-    head_slot0 <= new_slot0;
-    head_slot1 <= new_slot1;
-    head_tag <= new_tag;
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      match_new[p] = dfi_beat_next == new_tag[p];
+      match_held[p] = dfi_beat_next == head_tag[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_match <= (match_new & {3{load}}) | (match_held & {3{!load}});
   end
 
   always_ff @(posedge clk) begin
@@ -316,8 +332,7 @@ module rob_assembler
 
   // WINDOW
   // Each window position and the codeword register below run on their own
-  // clock gates. Their enables follow the codeword handshake late in the
-  // cycle, and would otherwise each select on several hundred flops.
+  // clock gates, because each is several hundred flops wide.
   for (genvar p = 0; p < 3; p++) begin : g_window
     logic         window_clk;
     logic [255:0] beat;
@@ -352,26 +367,21 @@ module rob_assembler
     end
   end
 
-  // The finished line's fields and its slot release run on a gate enabled
-  // by head_done, for the same reason.
-  logic done_clk;
+  // FINISHED LINE
+  // The window fields load whenever the window can take a line, which
+  // includes head_done. They are read only at the hand-off, and while the
+  // window is full they hold.
+  always_ff @(posedge clk) begin
+    if (fill_enable) begin
+      window_zero <= head_zero;
+      window_rmw <= head_rmw;
+      window_shift <= head_line[1:0];
+      window_meta <= {head_line, head_meta};
+    end
+  end
 
-  clock_gate u_done_gate (
-    .clk         (clk),
-    .enable      (head_done),
-    .test_enable (scan_mode),
-    .gclk        (done_clk)
-  );
-
-  always_ff @(posedge done_clk) begin
-    window_zero <= head_zero;
-    window_rmw <= head_rmw;
-    window_shift <= head_line[1:0];
-    window_meta <= {head_line, head_meta};
-    drop_rmw <= head_rmw;
-    drop_slot0 <= head_slot0;
-    drop_slot1 <= head_slot1;
-    if (!head_zero) begin
+  always_ff @(posedge clk) begin
+    if (head_done && !head_zero) begin
       last_tag <= head_tag[2];
     end
   end
@@ -385,6 +395,13 @@ module rob_assembler
     end
   end
 
+  // The release fields are read only with drop_valid, in the cycle after
+  // head_done, so they load every cycle.
+  always_ff @(posedge clk) begin
+    drop_rmw <= head_rmw;
+    drop_slot0 <= head_slot0;
+    drop_slot1 <= head_slot1;
+  end
 
   // ALIGNMENT
   // Codeword byte i is window byte 8 x (k mod 4) + i.
