@@ -77,7 +77,7 @@ def compile_bench(bench, package, work, positions):
         expect(os.environ.get("FLOW_HOME"), "FLOW_HOME is not set, so %s has no clock gate cell model" % bench)
         sources.append(os.path.join(os.environ["FLOW_HOME"], GATE_CELLS))
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-               "--build-jobs", "4", "--top-module", "tb_" + bench, "-Mdir", folder, "-o", "bench"]
+               "--build-jobs", os.environ.get("UNIT_JOBS", "4"), "--top-module", "tb_" + bench, "-Mdir", folder, "-o", "bench"]
     if positions:
         command.append("-GP=%d" % positions)
     command += [source if os.path.isabs(source) else os.path.join(ROOT, source) for source in sources]

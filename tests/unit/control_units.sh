@@ -5,7 +5,7 @@ build=${BUILD_DIR:-$root/build}/unit_control
 mkdir -p "$build"
 
 rtl="$root/rtl"
-flags="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style"
+flags="--binary --timing -j ${UNIT_JOBS:-2} -Wno-fatal -Wno-lint -Wno-style"
 
 # AXI SLAVE
 verilator $flags --top-module ctrl_axi_slave_tb -Mdir "$build/axi_slave" \

@@ -22,7 +22,7 @@ fi
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 rtl="$root/rtl"
-flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style"
+flags="--binary --timing -j ${UNIT_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style"
 
 verilator $flags --top-module read_output_tb -Mdir "$build/read_output" \
   "$rtl/ibecc_pkg.sv" "$rtl/clock_gate.sv" "$cells" "$rtl/read_output.sv" "$root/tests/unit/read_output_tb.sv"
