@@ -107,6 +107,40 @@ def error_patterns(rng):
     return [bytes(pattern) for pattern in patterns]
 
 
+def locator(positions, scale):
+    """Lambda coefficients of x^0..x^4 with a root at each position; a repeated position gives a repeated root."""
+    lam = [scale]
+    for position in positions:
+        root = model.gf_pow(model.ALPHA, 71 - position)
+        lam = [a ^ model.gf_mul(root, b) for a, b in zip(lam + [0], [0] + lam)]
+    return lam + [0] * (model.T + 1 - len(lam))
+
+
+def zero_value_solutions(rng):
+    """Solver results with exactly L roots among the 72 positions, one or more of which has a zero error value.
+
+    A decode never gives these, because a zero value at one of L roots would leave a shorter
+    locator for the syndromes. They drive the search directly.
+    """
+    cases = []
+
+    # ZERO NUMERATOR
+    # omega(x) has the factor (1 + X x) for each chosen root X, so omega(X^-1) = 0 there
+    for roots, zeros in (([0], [0]), ([5, 70], [5]), ([12, 40, 71], [40]), ([1, 30, 59, 68], [59]),
+                         ([3, 4, 35, 66], [3, 35]), ([10, 71], [71])):
+        omega = [rng.randrange(1, 256)] + [rng.randrange(256) for _ in range(model.T - 1 - len(zeros))]
+        for position in zeros:
+            root = model.gf_pow(model.ALPHA, 71 - position)
+            omega = [a ^ model.gf_mul(root, b) for a, b in zip(omega + [0], [0] + omega)]
+        cases.append((locator(roots, rng.randrange(1, 256)), omega, len(roots)))
+
+    # REPEATED ROOT
+    for roots, length in (([20, 20, 45, 66], 3), ([7, 7, 69], 2), ([50, 50, 8, 8], 2)):
+        omega = [rng.randrange(1, 256) for _ in range(model.T)]
+        cases.append((locator(roots, rng.randrange(1, 256)), omega, length))
+    return cases
+
+
 def build():
     """Contents of every generated file, keyed by file name."""
     rng = random.Random(SEED)

@@ -134,6 +134,27 @@ def test_generator_over_x_plus_1():
         assert (status, corrected, nbytes) == ("uncorrectable", received, 0)
 
 
+def test_zero_value_solutions():
+    for lam, omega, length in gen_cases.zero_value_solutions(rng):
+        for width in (4, 6, 8, 9, 12):
+            errors, uncorrectable = model.chien_forney(lam, omega, length, width)
+            assert len(errors) == length and 0 in errors.values(), (lam, omega, length, errors)
+            assert uncorrectable
+
+
+def test_zero_value_only_with_wrong_root_count():
+    # any syndromes can be reached through errors in the check bytes alone
+    zero_values = 0
+    for _ in range(6000):
+        synd = [rng.randrange(256) for _ in range(8)]
+        lam, omega, length = model.ribm(synd)
+        errors, uncorrectable = model.chien_forney(lam, omega, length)
+        if 0 in errors.values():
+            zero_values += 1
+            assert len(errors) != length and uncorrectable, (synd, errors, length)
+    assert zero_values > 0
+
+
 def test_five_to_eight_errors():
     outcomes = {"uncorrectable": 0, "corrected": 0}
     for _ in range(1000):

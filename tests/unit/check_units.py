@@ -216,6 +216,12 @@ def check_search(executable, work, words, positions, stall, seed):
             cases.append((lam, omega, length, word))
     for lam, omega, length in random_solutions(rng, 64):
         cases.append((lam, omega, length, bytes(rng.randrange(256) for _ in range(72))))
+
+    # The L rule alone passes these, so only the zero-value rule, carried across chunks, refuses them
+    for lam, omega, length in gen_cases.zero_value_solutions(rng):
+        errors = model.chien_forney(lam, omega, length, positions)[0]
+        expect(len(errors) == length and 0 in errors.values(), "zero-value case has %d roots for L = %d" % (len(errors), length))
+        cases.append((lam, omega, length, bytes(rng.randrange(256) for _ in range(72))))
     vectors = ["%x %x %x %x" % (to_int(lam), to_int(omega), length, to_int(word)) for lam, omega, length, word in cases]
     records = run(executable, os.path.join(work, "chien_forney_p%d_s%d" % (positions, stall)), vectors, stall, seed)
     results = [fields for fields in records if fields[0] == "R"]
