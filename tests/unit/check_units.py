@@ -77,7 +77,7 @@ def compile_bench(bench, package, work, positions):
         expect(os.environ.get("FLOW_HOME"), "FLOW_HOME is not set, so %s has no clock gate cell model" % bench)
         sources.append(os.path.join(os.environ["FLOW_HOME"], GATE_CELLS))
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-               "--build-jobs", "4", "--top-module", "tb_" + bench, "-Mdir", folder, "-o", "bench"]
+               "--build-jobs", os.environ.get("UNIT_JOBS", "4"), "--top-module", "tb_" + bench, "-Mdir", folder, "-o", "bench"]
     if positions:
         command.append("-GP=%d" % positions)
     command += [source if os.path.isabs(source) else os.path.join(ROOT, source) for source in sources]
@@ -215,6 +215,12 @@ def check_search(executable, work, words, positions, stall, seed):
             lam, omega, length = model.ribm(synd)
             cases.append((lam, omega, length, word))
     for lam, omega, length in random_solutions(rng, 64):
+        cases.append((lam, omega, length, bytes(rng.randrange(256) for _ in range(72))))
+
+    # The L rule alone passes these, so only the zero-value rule, carried across chunks, refuses them
+    for lam, omega, length in gen_cases.zero_value_solutions(rng):
+        errors = model.chien_forney(lam, omega, length, positions)[0]
+        expect(len(errors) == length and 0 in errors.values(), "zero-value case has %d roots for L = %d" % (len(errors), length))
         cases.append((lam, omega, length, bytes(rng.randrange(256) for _ in range(72))))
     vectors = ["%x %x %x %x" % (to_int(lam), to_int(omega), length, to_int(word)) for lam, omega, length, word in cases]
     records = run(executable, os.path.join(work, "chien_forney_p%d_s%d" % (positions, stall)), vectors, stall, seed)
