@@ -716,12 +716,31 @@ notch).
 At RTL freeze the outline is set so that the synthesized standard cells and
 macros fill 46% of the L-shaped core, as OpenROAD reports utilization. The L
 has area 3W^2/8, so W = sqrt(8 A / (3 x 0.46)) for a placed area A of cells
-and macros, plus the core margin. The bounding box then becomes the goal on
-``die_area_um2``.
+and macros, plus the core margin of 2.16 um. W moves in steps of 4.32 um,
+which keep W/2 and W/4 on the site and row grid, and the floorplan generator
+takes the smallest step at which utilization is at most 46%.
 
-* The trial L is 38,400 um^2. The six macros take 6 x 33.25 x 46.8 =
-  9,337 um^2, so 46% leaves about 8,330 um^2 for standard cells. That is
-  what we expect from about 48,000 cells (an estimate until synthesis).
+The outline was fixed at RTL freeze from the synthesis of the frozen RTL:
+
+====================================  ==================
+standard cells (113,867 cells)        15,614.5 um^2
+six macros, 6 x 33.25 x 46.8          9,336.6 um^2
+A                                     24,951.1 um^2
+W = 388.80 um                         core 54,186 um^2, 46.05%
+W = 393.12 um (chosen)                core 55,425 um^2, 45.02%
+====================================  ==================
+
+The die is therefore 393.12 x 196.56 um with a 196.56 x 98.28 um notch. Its
+bounding box is 77,271.7 um^2 and the L itself 57,953.8 um^2. The flow
+builds this outline (``FLOORPLAN_WIDTH`` in ``flow/flow.mk``), and the
+sign-off configuration holds the die area to it. Scan flops, which are
+swapped in after the floorplan, and the repair buffers raise placed
+utilization above this starting figure.
+
+* The trial L was 38,400 um^2. The six macros take 6 x 33.25 x 46.8 =
+  9,337 um^2, so 46% left about 8,330 um^2 for standard cells, which is
+  what we expected from about 48,000 cells. The synthesized block is nearly
+  twice that (see the section on the sizing parameter).
 * The macro row needs W >= 248 um plus the core margin, and the band above
   the macros needs W/4 >= 12 + 46.8 + about 10 um, so W >= 280 um. Both hold
   for any outline that the 46% rule gives at the expected area.

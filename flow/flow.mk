@@ -11,7 +11,8 @@ PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 # DONT_USE_CELLS, so it is given on the command line; DFFHQx4 has no scan twin.
 FLOW_THREADS = 8
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-FLOORPLAN_WIDTH ?=
+# Fixed at RTL freeze; the specification derives it (Floorplan, Outline).
+FLOORPLAN_WIDTH ?= 393.12
 
 # The platform flow's targets depend on each other only through their order
 # on the command line, so its make runs one job at a time, also under make -j.
@@ -72,8 +73,8 @@ $(FLOW_STAMPS)/synth-$(SYNTH_HASH): | $(FAKERAM_FAST)
 	$(call stage_done,synth,$(SYNTH_HASH))
 
 # FLOORPLAN
-# FLOORPLAN_WIDTH=320 gives the trial outline; left empty, the outline is
-# sized from the synthesized area.
+# FLOORPLAN_WIDTH= (empty) sizes the outline from the synthesized area, as
+# was done once at RTL freeze.
 $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
 	python3 $(FLOW_ROOT)/flow/floorplan.py geometry --netlist $(FLOW_RESULTS)/1_2_yosys.v \
 		$(if $(FLOORPLAN_WIDTH),--width $(FLOORPLAN_WIDTH),--stat $(FLOW_REPORTS)/synth_stat.txt \
