@@ -120,3 +120,38 @@ The survivors left are not visible at the ports:
 The R buffer change of commit ``e313a55`` changed the draw again. In the CI
 rehearsal on that commit the check caught 27 of 30 (90%) and 19 of 20 of
 the control draw, in 1,684 s on one job.
+
+Mutants at the RTL freeze
+-------------------------
+
+The clock gate and enable changes before the freeze moved the draw. At
+commit ``89924af`` the check caught 24 of 30 (80%, bar 85%) and 19 of 20
+of the control draw, in 1,898 s on one job, and it fails. Six survivors
+are left, none of which changes a port:
+
+::
+
+   survivor 1  rtl/rob_desc_queue.sv:91  reorder.u_assembler.rst inverted ... in the logic of reorder.u_rmw_queue.count
+   survivor 7  rtl/chien_forney.sv:348   search.zero_seen stuck at 0
+   survivor 11 rtl/rob_slot_table.sv:120 bit 41 of '~(first_next | second_next)' stuck at 1 ... reorder.u_slots.freed
+   survivor 17 rtl/ribm_solver.sv:81     solver.rst stuck at 0 in 'if (rst) begin' ... solver.slow_ready
+   survivor 22 rtl/clock_gate.sv:11      test_enable inverted at pin SE of enc_gate.u_icg
+   survivor 29 rtl/write_staging.sv:1224 bit 13 of 'slot_used[b]' stuck at 1, in the logic of staging.busy
+
+* The RMW queue never holds a second entry, so its count is never read as
+  full, and slot 41 is never handed out (see above).
+* ``zero_seen`` carries the zero-value rule of the search from chunk to
+  chunk. We searched about 45,000 error patterns and random syndromes with
+  the model: a zero error value only ever came with a wrong root count,
+  which already makes the line uncorrectable. If a locator of length L has
+  L distinct roots, the syndromes are a sum of L terms, and a zero value
+  would leave L - 1, for which the solver would have returned a shorter
+  locator. The search unit bench now feeds solver results with such roots
+  directly and catches the mutant; the top-level bench cannot reach it.
+* The solver's ``slow_ready`` flop loads 1 on the second edge of every core
+  reset whether or not its own reset acts, because the first edge clears
+  what it depends on.
+* The staging busy bit and the test enable of the staging gate only keep
+  that clock gate on.
+
+The item stands in ``signoff/pending`` with these reasons.
