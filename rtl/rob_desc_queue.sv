@@ -17,6 +17,7 @@ module rob_desc_queue #(
 
   localparam int PTR_W = DEPTH > 1 ? $clog2(DEPTH) : 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int HALF = WIDTH / 2;
 
   logic [WIDTH-1:0]   store [DEPTH];
   logic [PTR_W-1:0]   write_ptr;
@@ -48,30 +49,74 @@ module rob_desc_queue #(
     end
   end
 
+  // STORE WRITE STAGE
+  // An accepted entry is written to the store one cycle later from its own
+  // register, so push_data drives two flops instead of every store column.
+  // A read of that entry in the meantime takes it from the register.
+  logic               write_valid;
+  logic [PTR_W-1:0]   write_index;
+  logic [DEPTH-1:0]   write_sel;       // one-hot copy of write_index
+  logic [WIDTH-1:0]   write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_index <= write_ptr;
+    write_sel <= DEPTH'(1) << write_ptr;
+    write_data <= push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      store[write_index] <= write_data;
+    end
+  end
+
+  logic write_hit;
+
+  assign write_hit = write_valid && |(write_sel & read_sel);
+
   always_comb begin
     read_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
       read_data = read_data | (store[i] & {WIDTH{read_sel[i]}});
     end
-  end
-
-  // The head entry holds by a multiplexer on consume. Behind a clock gate,
-  // the gate's early clock would leave the late pop too little time.
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      head_data <= count != '0 ? read_data : push_data;
+    if (write_hit) begin
+      read_data = write_data;
     end
   end
 
-  // STORE
-  // Every accepted entry is written, also one that goes straight to the head
-  // and is skipped by the read pointer. The wide write enable then does not
-  // wait for the pop, which comes late from the codeword handshake.
+  // HEAD ENTRY
+  // The head entry is not held by a multiplexer on consume, because consume
+  // comes late from the codeword handshake and would select every head bit.
+  // Both candidates are registered instead. next_entry loads the entry that
+  // a consume would take, kept_entry loads the head as it is, and a
+  // registered consume picks one after the flops.
+  logic [WIDTH-1:0] next_entry;
+  logic [WIDTH-1:0] kept_entry;
+  logic             took_low;          // consume, for the low half
+  logic             kept_high;         // inverted consume, for the high half
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      store[write_ptr] <= push_data;
-    end
+    next_entry <= count != '0 ? read_data : push_data;
+    kept_entry <= head_data;
   end
+
+  // Two copies of the select, one the complement of the other so that
+  // synthesis keeps both, each drive half of the head bits.
+  always_ff @(posedge clk) begin
+    took_low <= consume;
+    kept_high <= !consume;
+  end
+
+  assign head_data[HALF-1:0] = took_low ? next_entry[HALF-1:0] : kept_entry[HALF-1:0];
+  assign head_data[WIDTH-1:HALF] = kept_high ? kept_entry[WIDTH-1:HALF] : next_entry[WIDTH-1:HALF];
 
   // POINTERS AND COUNT
   // The next count is formed for both values of the pop, which then only
