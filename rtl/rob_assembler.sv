@@ -125,6 +125,17 @@ module rob_assembler
   assign line_ready = head_valid && &(head_filled | fill_ready);
   assign head_done = line_ready && fill_enable;
 
+  // POP WINDOW CHECK
+  // fill_enable selects the hold of several hundred window and field flops,
+  // and its buffered net led the pops into the descriptor queues. The pops
+  // read their own copy from window_open and cw_idle, which are complements
+  // of window_full and cw_valid so that synthesis keeps them apart.
+  logic window_open;
+  logic cw_idle;
+  logic pop_enable;
+
+  assign pop_enable = window_open || cw_idle || cw_ready;
+
   // BANK READ
   // One read a cycle for the lowest position whose beat is stored, never into
   // the bank that the DFI stage writes in the same cycle.
@@ -181,8 +192,8 @@ module rob_assembler
 
   assign pick_rmw = rmw_valid;
   assign pick_host = !rmw_valid && host_valid && credits != '0;
-  assign rmw_pop = pick_rmw && !head_valid || pick_rmw && line_ready && fill_enable;
-  assign host_pop = pick_host && !head_valid || pick_host && line_ready && fill_enable;
+  assign rmw_pop = pick_rmw && !head_valid || pick_rmw && line_ready && pop_enable;
+  assign host_pop = pick_host && !head_valid || pick_host && line_ready && pop_enable;
   assign load = rmw_pop || host_pop;
 
   assign new_zero = !pick_rmw && host_meta[RMETA_W-1];
@@ -354,12 +365,15 @@ module rob_assembler
   always_ff @(posedge clk) begin
     if (rst) begin
       window_full <= 1'b0;
+      window_open <= 1'b1;
       last_valid <= 1'b0;
     end else begin
       if (head_done) begin
         window_full <= 1'b1;
+        window_open <= 1'b0;
       end else if (handoff) begin
         window_full <= 1'b0;
+        window_open <= 1'b1;
       end
       if (head_done && !head_zero) begin
         last_valid <= 1'b1;
@@ -422,10 +436,13 @@ module rob_assembler
   always_ff @(posedge clk) begin
     if (rst) begin
       cw_valid <= 1'b0;
+      cw_idle <= 1'b1;
     end else if (handoff) begin
       cw_valid <= 1'b1;
+      cw_idle <= 1'b0;
     end else if (cw_ready) begin
       cw_valid <= 1'b0;
+      cw_idle <= 1'b1;
     end
   end
 
