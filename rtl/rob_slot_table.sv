@@ -287,7 +287,23 @@ module rob_slot_table
     end
   end
 
-  assign free_two = out0_valid && out1_valid;
+  // free_two leads the remap stall, which holds every remap stage and the
+  // read access register of the AXI slave. It is a register of its own, so
+  // the long wire to the remap starts at a flop instead of behind a gate.
+  logic out0_next;
+  logic out1_next;
+
+  assign out0_next = need_out0 ? out0_from_low || out0_from_high : out0_valid;
+  assign out1_next = need_out1 ? out1_from_low || out1_from_high : out1_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_two <= 1'b0;
+    end else begin
+      free_two <= out0_next && out1_next;
+    end
+  end
+
   assign free_slot0 = out0_slot;
   assign free_slot1 = out1_slot;
 
