@@ -47,3 +47,72 @@ unit benches (``make units``)    all pass, with the new zero-value cases
 model tests                      19 passed
 four-state reset (``xprop``)     600 idle cycles, 0 unknown samples
 ===============================  ==========================================
+
+Global placement of the frozen RTL
+----------------------------------
+
+The flow ran through global placement on the frozen RTL (``make place`` on
+4 threads, beside the detailed routing of the first full pass). Synthesis
+gave 113,867 cells, and the floorplan generator chose W = 393.12 um
+(45.0% of the core). ``scripts/timing_triage.py`` on ``3_3_place_gp.odb``,
+SS, ideal clocks:
+
+::
+
+   ending unit       failing  worst ps    TNS ns
+   reorder              3361    -233.9   -285.11
+   requests               27    -200.5     -2.37
+   remap                 364    -126.5    -22.19
+   slave                 118     -93.3     -6.78
+
+The worst paths ran from ``reorder.u_assembler.window_full`` into the host
+queue's head entries, which the freeze had moved from a clock gate to a
+hold multiplexer on a consume condition of 9 to 11 levels (one OA211 took
+265 ps behind an AND2 with a fanout of 15), and from the remap's share
+decision through a BUFx5 with 34 loads into the request port and the host
+queue store (306 ps on one AND2 at the end of that wire). The same logic
+had missed by 70 ps at ``e313a55``, and a placement of the fold alone
+(commit ``328f6ec``) by 207 ps, so these paths also move with placement.
+
+Changes after the freeze
+------------------------
+
+Three RTL changes followed, each with the path above as its reason:
+
+* ``578b50f``: the descriptor queue registers the entry that a consume
+  would take and the current head, and picks between them after the flops
+  with registered copies of the consume; an accepted entry is written to
+  the store a cycle later from a register of its own.
+* ``3aed897``: the assembler's pops read their own copy of the window check.
+* ``e40b698``: the slot table's ``free_two`` is a register.
+
+A side-by-side simulation of the old and new ``read_reorder`` with random
+stimulus and resets (7 seeds of 200,000 cycles, not committed) gave no
+mismatch at its ports, and failed on a planted fault. The same placement run
+on commit ``e40b698``:
+
+::
+
+   ending unit       failing  worst ps    TNS ns
+   staging               158     -68.8     -3.23
+   output_stage          348     -68.4    -13.32
+   slave                 137     -41.8     -1.44
+   remap                  72     -33.4     -1.95
+   reorder                51     -29.1     -0.54
+
+=====================  ============  ===========  =========  ==========
+run                    setup WNS     setup TNS    failing    placed
+                       (ps)          (ns)         endpoints  cells
+=====================  ============  ===========  =========  ==========
+``e313a55``            -70           -8.2         327        115,830
+``328f6ec`` (fold)     -207          -165.5       3,766      --
+``89924af`` (freeze)   -234          -324.1       4,313      115,305
+``e40b698``            -69           -20.5        770        116,344
+=====================  ============  ===========  =========  ==========
+
+The worst paths left are a stall condition of the staging remap that drives
+three BUFx5 in a row (fanouts 30, 46 and 60, 363 ps), ``axi_rready`` into
+the R output hold (its 480 ps input budget leaves 380 ps), and the write
+beat's half flag into the encoder's beat select. Synthesis gave 114,747
+cells, the outline stayed at W = 393.12 um, and placed utilization is 48.6%
+with 3.7% SLVT.

@@ -15,27 +15,29 @@ L: a 2:1 rectangle with its north-east quarter notched out for the scheduler.
 `scripts/layout_picture.py`. Brighter means denser; the six macros form the
 row along the south edge, and the east end of the south band is left empty.*
 
-The block is **not signed off**, and its timing is far from closed. The table
-gives each target against its latest measured figure and the run that made
-it. `signoff/pending` lists every open item.
+The block is **not signed off**, and its timing is far from closed. The RTL
+is frozen at commit `89924af` and the outline at W = 393.12 um
+([record](runs/rtl_freeze.rst)). The table gives each target against its
+latest measured figure and the run that made it. `signoff/pending` lists
+every open item.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -70 ps, TNS -8.2 ns at global placement (SS, func, ideal clocks, placement parasitics); after the clock tree of the older RTL of the first full pass, setup -484 ps and hold -174 ps | CI rehearsal at `e313a55`, [record](runs/placement_trial.rst); first full pass at `0a1ba79`, [record](runs/first_full_pass.rst) |
+| setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -69 ps, TNS -20.5 ns at global placement (SS, func, ideal clocks); after the clock tree of the older RTL of the first full pass, setup -484 ps and hold -174 ps | global placement of `e40b698`, [record](runs/rtl_freeze.rst); first full pass at `0a1ba79`, [record](runs/first_full_pass.rst) |
 | static IR drop | 3% per rail | not run on a routed design | |
-| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 3.8% SLVT, 96.2% RVT at global placement, before any closure or ECO | CI rehearsal at `e313a55`, `scripts/block_figures.tcl` |
+| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 3.7% SLVT, 96.3% RVT at global placement, before any closure or ECO | global placement of `e40b698`, `scripts/block_figures.tcl` |
 | clean read latency | <= 8 cycles | 7 cycles | bench `test=latency` |
 | sequential read rate | 8 lines per 18 cycles | 18.0 cycles | bench `test=workload` |
 | random read | 2 bursts a line | 2.0 bursts | bench `test=workload` |
 | corrected codewords | one per max(8, 72/P) = 18 cycles at P = 4 | 18.0 cycles | bench `test=workload` |
 | sequential write rate | 8 lines per 24 cycles | 24.0 cycles | bench `test=workload` |
 | key-equation iterations | one per cycle | 8 cycles for the 8 iterations of a codeword | `tests/unit/check_units.py` |
-| placed cells (an estimate) | about 48,000 | 115,830 placed, 112,972 synthesized, at P = 4 | CI rehearsal at `e313a55`, `scripts/block_figures.tcl` |
-| utilization of the L-shaped core | 46% at floorplan | 46.0% at synthesis, 49.5% placed with scan flops | CI rehearsal at `e313a55` |
-| clock tree skew | 10% of the period (89 ps on `clk`) | 259 ps, insertion delay 910 ps mean | first full pass, `scripts/clock_figures.tcl` after the tree |
-| bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | `signoff run --only coverage` in the CI rehearsal at `e313a55` |
-| mutants | 85% caught | 27 of 30, control 19 of 20 | `signoff run --only mutants` in the CI rehearsal at `e313a55` (26 of 30 at `fbb01af`), [record](runs/function_checks.rst) |
+| placed cells (an estimate) | about 48,000 | 116,344 placed, 114,747 synthesized, at P = 4 | global placement of `e40b698`, `scripts/block_figures.tcl` |
+| utilization of the L-shaped core | 46% at floorplan | 45.0% at the freeze synthesis (W = 393.12 um; one grid step less gives 46.05%), 48.6% placed with scan flops | RTL freeze `89924af`; global placement of `e40b698` |
+| clock tree skew | 10% of the period (89 ps on `clk`) | 259 ps, insertion delay 910 ps mean (first full pass); 116 ps and 634 ps mean in a tree trial with single-level gates and SRAM clock buffers | first full pass, `scripts/clock_figures.tcl` after the tree; [clock tree trials](runs/clock_tree_trials.rst) |
+| bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` at `89924af` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | `signoff run --only coverage` at `89924af` |
+| mutants | 85% caught | 24 of 30 (80%), control 19 of 20; no survivor changes a port (`signoff/pending`) | `signoff run --only mutants` at `89924af`, [record](runs/function_checks.rst) |
 | scan | full scan, 16 chains, one domain each | 16 chains of 61 to 1,480 flops (14 on `clk`, 2 on `ring_clk`), 20,839 of 20,839 scan flops; a pattern shifts through every chain intact | `scripts/scan_shift_sim.py` on the placed netlist of `e313a55` |
 | no control output unknown after reset | four-state simulation (Icarus) | 600 idle cycles, 0 unknown samples, on RTL and on the placed netlist | `make xprop`, and `scripts/xprop_sim.sh --stitched` on the placed netlist of `e313a55` |
 
