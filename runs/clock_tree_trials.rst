@@ -64,6 +64,31 @@ Findings
   ps before its flops, and its enable is a handshake condition of up to 800
   ps of logic. Shorter enables are RTL work that follows this pass.
 
+On the RTL after the freeze
+---------------------------
+
+The same scratch session then built the tree on the global placement of
+commit ``e40b698`` (single-level gates and short enables in the RTL), after
+a detailed placement and with the SRAM and stray-register steps of
+``flow/cts_post.tcl``, again without repair:
+
+::
+
+   clk       sinks  21040 latency min  554.9 mean  622.0 max  694.8 skew  139.9
+   clk       p1  569.6 p5  587.7 p50  622.1 p95  649.2 p99  664.8
+   setup -228 ps, hold -130 ps (before any repair)
+
+   solver.u_context_gate.u_icg/ENA     -228.27
+   search.u_unit_gate.u_icg/ENA        -194.48
+   syndromes.cw_ready$_SDFF_PP1_/D     -163.67
+   staging.beat_select[30]$_DFF_P_/D   -139.63
+
+Skew is 140 ps against 89 ps. The earliest pins are one leaf of the search
+accept gate (555 ps) and the latest one leaf of the search unit gate (695
+ps). Clock gate enables are still the worst endpoints, now by 228 ps instead
+of 310 ps. The staging gate (3,362 sinks) is clocked at 280 ps, 342 ps ahead
+of the mean, since its tree is the deepest.
+
 Not checked
 -----------
 
