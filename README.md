@@ -9,11 +9,12 @@ there is no separate check region and no ECC cache. Six 64x256 SRAM macros
 hold returned read bursts (four) and encoded write lines (two). The die is an
 L: a 2:1 rectangle with its north-east quarter notched out for the scheduler.
 
-![placed layout, cell density and macros](runs/placement_trial.png)
+![placed layout, cell density and macros](runs/placement.png)
 
-*Global placement of commit `e313a55` in the CI rehearsal, drawn by
-`scripts/layout_picture.py`. Brighter means denser; the six macros form the
-row along the south edge, and the east end of the south band is left empty.*
+*Global placement of commit `e40b698` on the outline fixed at RTL freeze
+(393.12 x 196.56 um), drawn by `scripts/layout_picture.py`. Brighter means
+denser; the six macros form the row along the south edge, and the east end
+of the south band is left empty.*
 
 The block is **not signed off**, and its timing is far from closed. The RTL
 is frozen at commit `89924af` and the outline at W = 393.12 um
@@ -90,24 +91,27 @@ synthesis and global placement of the full-size block.
 
 ## Open points
 
-- Timing: global placement of commit `e313a55` misses setup by 70 ps, 25 ps
-  short of the -45 ps wanted before the clock tree. The worst paths run
-  from the remap's share match into the reorder slot allocation and from the
-  encoder's select copies into its XOR tree.
-- The clock structure now sets the worst paths. Each of the 30 clock gates
-  drives a tree of its own, so a gate is clocked up to 600 ps before the
-  flops that form its enable, and the register tree is delayed about 430 ps
-  to match the gated trees. After the tree the enables miss setup by up to
-  320 ps, skew is 244 to 259 ps against 89 ps, and scan links between
-  branches miss hold by up to 175 ps. The deepest path runs through two
-  nested gates (`syn_gate` and `sol_gate` feed the unit gates behind them),
-  which the next RTL folds into one gate per register group
-  ([record](runs/first_full_pass.rst)).
-- Routing, GDS, the hand-off views, IR drop and the whole `signoff run` have
-  not been run to their end on the real design. The Vt recovery ECO has not
+- Timing: global placement of commit `e40b698` misses setup by 69 ps
+  (TNS -20.5 ns), 24 ps short of the -45 ps wanted before the clock tree.
+  The worst paths are a stall condition of the staging remap that drives
+  three buffers in a row, `axi_rready` into the R output hold, and the
+  write beat's half flag into the encoder's beat select
+  ([record](runs/rtl_freeze.rst)).
+- Clock tree: the RTL now has single-level clock gates and enables from
+  registers, and the flow gives each SRAM a clock buffer of its own. A tree
+  built without repair on the placement of `e40b698` has 140 ps of skew
+  (89 ps allowed) and 622 ps mean insertion delay, and gate enables still
+  miss setup by up to 228 ps, because a gate is clocked ahead of its flops
+  by the depth of its own tree (the staging gate, with 3,362 flops, by 342
+  ps) ([trials](runs/clock_tree_trials.rst)).
+- The first full pass (RTL `0a1ba79`) has not reached GDS. Its detailed
+  routing takes about 80 minutes an iteration on 8 threads at 44 GB, near
+  all of the machine's memory, so no whole `signoff run`, no IR drop and no
+  hand-off views exist yet for a routed design. The Vt recovery ECO has not
   been started.
-- Global placement's routability mode ends at a weighted congestion of 1.16,
-  above its target.
+- Mutants: 24 of 30 at the freeze, below the bar of 26. None of the six
+  survivors changes a port (`signoff/pending` gives each reason).
+- The block is about 2.4 times the planned cell count (`placed_cells`).
 - Reorder slots 38 to 62 and 100 to 125 are never handed out, because the
   host descriptor queue caps the lines in flight at 33. Their part of the
   slot table serves no traffic.
