@@ -117,3 +117,39 @@ figure.
      - \-
      - 1.43 m of global route wire
      - `first_full_pass.rst`
+   * - clock tree trials on the placement of ``e313a55``
+     - clock tree, no repair (scratch sessions)
+     - -310 (folded gates)
+     - \-
+     - -146
+     - \-
+     - \-
+     - skew 116 ps, insertion 634 ps mean
+     - `clock_tree_trials.rst`
+   * - RTL freeze, commit ``89924af``
+     - global placement
+     - -234
+     - -324.1
+     - \-
+     - congestion 1.09
+     - \-
+     - 115,305 placed cells, 48.3%, W = 393.12 um
+     - mutants 24 of 30; `rtl_freeze.rst`
+   * - path changes after the freeze, commit ``e40b698``
+     - global placement
+     - -69
+     - -20.5
+     - \-
+     - congestion 1.11
+     - \-
+     - 116,344 placed cells, 48.6%
+     - `rtl_freeze.rst`
+   * - clock tree trial on the placement of ``e40b698``
+     - clock tree, no repair (scratch session)
+     - -228
+     - \-
+     - -130
+     - \-
+     - \-
+     - skew 140 ps, insertion 622 ps mean
+     - `clock_tree_trials.rst`
