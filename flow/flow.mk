@@ -40,7 +40,8 @@ CTS_HASH := $(call stage_hash,$(DETAIL_PLACE_HASH),$(FLOW_ROOT)/flow/cts_pre.tcl
 # Timing repair after global routing is left to the ECO stage, which works on
 # the routed database with extracted parasitics.
 ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1
-ROUTE_HASH := $(call stage_hash,$(CTS_HASH) $(ROUTE_SETTINGS),)
+GRT_HASH := $(call stage_hash,$(CTS_HASH) $(ROUTE_SETTINGS),)
+ROUTE_HASH := $(call stage_hash,$(GRT_HASH),)
 FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),)
 
 define stage_done
@@ -48,13 +49,14 @@ define stage_done
 	touch $(FLOW_STAMPS)/$(1)-$(2)
 endef
 
-.PHONY: synth floorplan place detail_place cts route final flow-ci flow-clean
+.PHONY: synth floorplan place detail_place cts grt route final flow-ci flow-clean
 
 synth: $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
 place: $(FLOW_STAMPS)/place-$(PLACE_HASH)
 detail_place: $(FLOW_STAMPS)/detail_place-$(DETAIL_PLACE_HASH)
 cts: $(FLOW_STAMPS)/cts-$(CTS_HASH)
+grt: $(FLOW_STAMPS)/grt-$(GRT_HASH)
 route: $(FLOW_STAMPS)/route-$(ROUTE_HASH)
 final: $(FLOW_STAMPS)/final-$(FINAL_HASH)
 
@@ -102,8 +104,15 @@ $(FLOW_STAMPS)/cts-$(CTS_HASH): | $(FLOW_STAMPS)/detail_place-$(DETAIL_PLACE_HAS
 	$(call stage_done,cts,$(CTS_HASH))
 
 # ROUTING
-$(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
-	$(ORFS) $(ROUTE_SETTINGS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Global routing has a stage of its own, because detailed routing of the
+# whole block takes several hours and must be able to start from a saved
+# global route.
+$(FLOW_STAMPS)/grt-$(GRT_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
+	$(ORFS) $(ROUTE_SETTINGS) do-5_1_grt
+	$(call stage_done,grt,$(GRT_HASH))
+
+$(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/grt-$(GRT_HASH)
+	$(ORFS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_done,route,$(ROUTE_HASH))
 
 $(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
