@@ -109,12 +109,12 @@ figure.
      - 115,830 placed cells, 49.5%
      - ``make ci`` passed in 46 minutes (flow on 4 threads), mutants 27 of 30; `placement_trial.rst`
    * - first full pass, RTL ``0a1ba79``, flow ``d92a2fa``
-     - detailed routing, second iteration (44,719 violations after the first)
+     - detailed routing, stopped in the fourth iteration (44,719, 6,759 and 4,415 violations after the first three)
      - -484 after the tree
      - -803 after the tree
      - -174 after hold repair
      - 0 (global route)
-     - \-
+     - 4,415 (router)
      - 1.43 m of global route wire
      - `first_full_pass.rst`
    * - clock tree trials on the placement of ``e313a55``

@@ -133,3 +133,48 @@ What follows
    [INFO DRT-0199]   Number of violations = 44719.
    [INFO DRT-0195] Start 1st optimization iteration.
    [INFO DRT-0267] cpu time = 09:09:56, elapsed time = 01:12:31, memory = 42377.57 (MB), peak = 44198.19 (MB)
+
+Detailed routing, second attempt
+--------------------------------
+
+Detailed routing was started again from the saved global route
+(``5_1_grt.odb``, RTL ``0a1ba79``) with the stock router settings and the
+end iteration set to 30. A first start on 12 threads with the C library's
+malloc arenas capped at 4 (to curb the memory growth) ran its pin access
+2.5 times slower than before, with a fifth of the CPU time in the kernel, and
+was stopped after 40 minutes. The second start ran on 8 threads without the
+cap, alone with small jobs; a 16 GB swap file was added by hand when free
+memory fell below 2 GB.
+
+===========  ==========  ==========  ================
+iteration    minutes     violations  peak memory (GB)
+===========  ==========  ==========  ================
+0            68          44,719      43.4
+1            85          6,759       44.9
+2            53          4,415       44.9
+3            stopped     3,242 at    --
+                         30%
+===========  ==========  ==========  ================
+
+::
+
+   [INFO DRT-0199]   Number of violations = 6759.
+   [INFO DRT-0267] cpu time = 10:41:19, elapsed time = 01:24:43, memory = 42072.32 (MB), peak = 45978.54 (MB)
+   [INFO DRT-0199]   Number of violations = 4415.
+   [INFO DRT-0267] cpu time = 06:43:55, elapsed time = 00:53:17, memory = 40919.89 (MB), peak = 45978.54 (MB)
+
+Most of the violations left after the second iteration were end-of-line
+keep-outs and spacing on M2 and M3 (2,337 eolKeepOut and 1,017 M3 metal
+spacing after the first). At 30 to 50 minutes an iteration and a third fewer
+violations each time, the router would have needed several more hours, and
+the antenna repair after it reruns detailed routing. We stopped it in the
+fourth iteration, so the first full pass has no GDS, no views and no whole
+``signoff run``.
+
+The block as built, at 2.4 times the planned cell count, takes about seven
+hours from synthesis to a routed database on this machine, so a pass no
+longer fits in one working session. Global routing is now a stage of its
+own (commit ``ff30b62``), and the next pass starts detailed routing from a
+global route saved in the build folder. A global-route layer adjustment on
+M2 and M3, which moves wires to M4 and above, is the first candidate for
+shorter detailed routing; it has not been tried.
