@@ -154,4 +154,8 @@ are left, none of which changes a port:
 * The staging busy bit and the test enable of the staging gate only keep
   that clock gate on.
 
-The item stands in ``signoff/pending`` with these reasons.
+After the three path changes that followed the freeze, the check at commit
+``156ca15`` caught 25 of 30 (83.3%), with one mutant proved equivalent and
+replaced (the RMW queue count), and 19 of 20 of the control draw, in 1,852
+s. The other five survivors above are left. The item stands in
+``signoff/pending`` with these reasons.

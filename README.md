@@ -38,7 +38,7 @@ every open item.
 | clock tree skew | 10% of the period (89 ps on `clk`) | 259 ps, insertion delay 910 ps mean (first full pass); 116 ps and 634 ps mean in a tree trial with single-level gates and SRAM clock buffers | first full pass, `scripts/clock_figures.tcl` after the tree; [clock tree trials](runs/clock_tree_trials.rst) |
 | bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` at `89924af` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | `signoff run --only coverage` at `89924af` |
-| mutants | 85% caught | 24 of 30 (80%), control 19 of 20; no survivor changes a port (`signoff/pending`) | `signoff run --only mutants` at `89924af`, [record](runs/function_checks.rst) |
+| mutants | 85% caught | 25 of 30 (83.3%), control 19 of 20; no survivor changes a port (`signoff/pending`) | `signoff run --only mutants` at `156ca15`, [record](runs/function_checks.rst) |
 | scan | full scan, 16 chains, one domain each | 16 chains of 61 to 1,480 flops (14 on `clk`, 2 on `ring_clk`), 20,839 of 20,839 scan flops; a pattern shifts through every chain intact | `scripts/scan_shift_sim.py` on the placed netlist of `e313a55` |
 | no control output unknown after reset | four-state simulation (Icarus) | 600 idle cycles, 0 unknown samples, on RTL and on the placed netlist | `make xprop`, and `scripts/xprop_sim.sh --stitched` on the placed netlist of `e313a55` |
 
@@ -109,7 +109,7 @@ synthesis and global placement of the full-size block.
   all of the machine's memory, so no whole `signoff run`, no IR drop and no
   hand-off views exist yet for a routed design. The Vt recovery ECO has not
   been started.
-- Mutants: 24 of 30 at the freeze, below the bar of 26. None of the six
+- Mutants: 25 of 30 after the freeze, below the bar of 26. None of the five
   survivors changes a port (`signoff/pending` gives each reason).
 - The block is about 2.4 times the planned cell count (`placed_cells`).
 - Reorder slots 38 to 62 and 100 to 125 are never handed out, because the
