@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# A database with S0 moved by one site (x 2.214 for 2.16), or a config.mk with
-# MAX_ROUTING_LAYER set to M8, makes it fail.
+# A database with S0 moved by one site (x 2.214 for 2.16), a config.mk with
+# MAX_ROUTING_LAYER set to M8, or a synthesis report of 31,000 um2 in the
+# fixed outline (56% at synthesis) makes it fail.
 import argparse
 import json
 import os
@@ -20,6 +21,9 @@ except ImportError:
     os.execv(openroad, [openroad, "-python", "-exit", "-no_splash", os.path.abspath(__file__), *sys.argv[1:]])
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow"))
+import floorplan  # noqa: E402
+
 BUILD = Path(os.environ.get("FLOW_BUILD", ROOT / "build" / "flow"))
 
 TARGET_UTILIZATION = 0.46
@@ -113,12 +117,19 @@ def check_utilization(block, unit, core_area, plan):
     placed = (cells + macros) / core_area
     notes.append(f"core {core_area:.0f} um2, cells {cells:.0f} um2, macros {macros:.0f} um2, "
                  f"placed utilization {placed:.3f}")
+    # An outline fixed by width leaves the synthesized utilization out of the
+    # plan, so it is taken here from the synthesis report of the same build.
     synthesized = plan.get("utilization")
     if synthesized is None:
-        notes.append("trial outline: utilization at synthesis not held to the target")
-    else:
-        check(abs(synthesized - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-              f"synthesized utilization {synthesized:.3f}, target {TARGET_UTILIZATION}")
+        stat = BUILD / "reports/asap7/ibecc/base/synth_stat.txt"
+        liberty = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+        if not check(stat.exists() and liberty.exists(), f"cannot read {stat} or {liberty}"):
+            return
+        cell_area, _ = floorplan.read_synth_area(stat, liberty)
+        synthesized = (cell_area + plan["macro_area_um2"]) / core_area
+        notes.append(f"fixed outline: utilization at synthesis {synthesized:.4f}")
+    check(abs(synthesized - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"synthesized utilization {synthesized:.3f}, target {TARGET_UTILIZATION}")
     check(placed <= PLACED_UTILIZATION_LIMIT, f"placed utilization {placed:.3f} over {PLACED_UTILIZATION_LIMIT}")
 
 
