@@ -39,8 +39,8 @@ every open item.
 | bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` at `89924af` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | `signoff run --only coverage` at `89924af` |
 | mutants | 85% caught | 25 of 30 (83.3%), control 19 of 20; no survivor changes a port (`signoff/pending`) | `signoff run --only mutants` at `156ca15`, [record](runs/function_checks.rst) |
-| scan | full scan, 16 chains, one domain each | 16 chains of 61 to 1,480 flops (14 on `clk`, 2 on `ring_clk`), 20,839 of 20,839 scan flops; a pattern shifts through every chain intact | `scripts/scan_shift_sim.py` on the placed netlist of `e313a55` |
-| no control output unknown after reset | four-state simulation (Icarus) | 600 idle cycles, 0 unknown samples, on RTL and on the placed netlist | `make xprop`, and `scripts/xprop_sim.sh --stitched` on the placed netlist of `e313a55` |
+| scan | full scan, 16 chains, one domain each | 16 chains of 61 to 1,503 flops (14 on `clk`, 2 on `ring_clk`), 21,152 of 21,152 scan flops; a pattern shifts through every chain intact | `scripts/scan_shift_sim.py` on the placed netlist of `1b89525` (RTL of `e40b698`) |
+| no control output unknown after reset | four-state simulation (Icarus) | 600 idle cycles, 0 unknown samples, on RTL and on the placed netlist | `make xprop`, and `scripts/xprop_sim.sh --stitched` on the placed netlist of `1b89525` |
 
 The size is the largest departure from the plan. The correction path's XOR
 trees alone (syndromes of 576 bits, the beat-serial encoder) come near the
