@@ -115,8 +115,9 @@ notch, south edge       scheduler read-return tags           M5, M7
   scheduler block must use the same order so that the connections run
   straight across the abutment.
 * Signals route on M2 to M7 inside the block. M8 and M9 carry power only.
-* The trial outline is 320 x 160 um with a 160 x 80 um notch. The final
-  outline is set at RTL freeze and is given by the LEF.
+* The outline was fixed at RTL freeze: 393.12 x 196.56 um with a 196.56 x
+  98.28 um notch at the north-east corner, so the scheduler's footprint is
+  that notch. The LEF gives the same outline.
 
 
 Power
