@@ -85,9 +85,10 @@ needs rumur (Debian package `rumur`).
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 
-The test command is `make ci`. It took 46 minutes on a clean clone (commit `e313a55`, the flow
-on 4 threads beside another run), most of it in
-synthesis and global placement of the full-size block.
+The test command is `make ci`. It took 40 minutes on a clean clone with an
+empty HOME (commit `ff30b62`, the flow on 4 threads beside other runs), most
+of it in synthesis and global placement of the full-size block and in the
+mutant check on one job.
 
 ## Open points
 
