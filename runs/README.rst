@@ -153,3 +153,12 @@ figure.
      - \-
      - skew 140 ps, insertion 622 ps mean
      - `clock_tree_trials.rst`
+   * - clock tree of the post-freeze RTL, commit ``860cc90`` (RTL of ``e40b698``)
+     - clock tree with hold repair (``make cts``)
+     - -190
+     - -152.0
+     - -27 after 8,740 hold buffers
+     - \-
+     - \-
+     - skew 157 ps, insertion 625 ps mean
+     - `rtl_freeze.rst`

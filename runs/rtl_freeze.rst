@@ -116,3 +116,63 @@ the R output hold (its 480 ps input budget leaves 380 ps), and the write
 beat's half flag into the encoder's beat select. Synthesis gave 114,747
 cells, the outline stayed at W = 393.12 um, and placed utilization is 48.6%
 with 3.7% SLVT.
+
+Clock tree of the post-freeze RTL
+---------------------------------
+
+``make cts`` then ran on this placement (commit ``860cc90``, RTL of
+``e40b698``, 4 threads): the flow's clock tree with the hooks of
+``flow/cts_pre.tcl`` and ``flow/cts_post.tcl`` and hold repair only.
+
+::
+
+   [INFO CTS-0036]  inserted 30 delay buffers
+   Clock tree: 2 registers moved from mixed nets to leaves.
+   [INFO RSZ-0046] Found 10222 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 8740 hold buffers.
+   worst slack max -190.48
+   worst slack min -27.20
+   tns max -151955.47
+
+``scripts/clock_figures.tcl`` on ``4_cts.odb`` (placement parasitics):
+
+::
+
+   clk       sinks  21040  latency min  582.2 mean  625.3 max  739.3 ps  skew  157.1 ps
+   ring_clk  sinks    126  latency min  130.9 mean  133.2 max  135.3 ps  skew    4.3 ps
+
+``scripts/timing_triage.py --propagated`` on the same database, by ending
+unit:
+
+::
+
+   ending unit       failing  worst ps    TNS ns
+   search                332    -190.5    -15.38
+   solver                 12    -179.0     -0.56
+   output_stage          933    -170.1    -57.89
+   syndromes               1    -163.7     -0.16
+   staging               803    -136.6    -34.54
+   reorder               547    -131.1    -17.33
+   slave                 453    -106.4    -20.50
+
+=======================  ================  ===================
+after the clock tree     first full pass   post-freeze RTL
+                         (``0a1ba79``)     (``e40b698``)
+=======================  ================  ===================
+setup WNS                -484 ps           -190 ps
+setup TNS                -803 ns           -152 ns
+hold WNS after repair    -174 ps           -27 ps
+hold buffers             4,540             8,740
+clk skew                 259 ps            157 ps
+clk insertion, mean      910 ps            625 ps
+delay buffers            83                30
+=======================  ================  ===================
+
+The worst setup endpoints are still two clock gate enables (the search unit
+gate and the solver context gate, from the syndrome unit's hand-off) and
+``axi_rready`` into the R output registers, whose input budget of 480 ps
+counts from the mean clock arrival. Hold repair inserted nearly twice as
+many buffers as in the first pass; we have not yet looked at which paths
+take them. Skew is 157 ps against 89 ps. The database and its stamp are kept in the build
+folder, and global routing was started from it.

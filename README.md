@@ -24,7 +24,7 @@ every open item.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -69 ps, TNS -20.5 ns at global placement (SS, func, ideal clocks); after the clock tree of the older RTL of the first full pass, setup -484 ps and hold -174 ps | global placement of `e40b698`, [record](runs/rtl_freeze.rst); first full pass at `0a1ba79`, [record](runs/first_full_pass.rst) |
+| setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -69 ps, TNS -20.5 ns at global placement (SS, func, ideal clocks); after the clock tree and hold repair, setup -190 ps (TNS -152 ns) and hold -27 ps | global placement of `e40b698` and `make cts` on `860cc90`, [record](runs/rtl_freeze.rst) |
 | static IR drop | 3% per rail | not run on a routed design | |
 | Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 3.7% SLVT, 96.3% RVT at global placement, before any closure or ECO | global placement of `e40b698`, `scripts/block_figures.tcl` |
 | clean read latency | <= 8 cycles | 7 cycles | bench `test=latency` |
@@ -35,7 +35,7 @@ every open item.
 | key-equation iterations | one per cycle | 8 cycles for the 8 iterations of a codeword | `tests/unit/check_units.py` |
 | placed cells (an estimate) | about 48,000 | 116,344 placed, 114,747 synthesized, at P = 4 | global placement of `e40b698`, `scripts/block_figures.tcl` |
 | utilization of the L-shaped core | 46% at floorplan | 45.0% at the freeze synthesis (W = 393.12 um; one grid step less gives 46.05%), 48.6% placed with scan flops | RTL freeze `89924af`; global placement of `e40b698` |
-| clock tree skew | 10% of the period (89 ps on `clk`) | 259 ps, insertion delay 910 ps mean (first full pass); 116 ps and 634 ps mean in a tree trial with single-level gates and SRAM clock buffers | first full pass, `scripts/clock_figures.tcl` after the tree; [clock tree trials](runs/clock_tree_trials.rst) |
+| clock tree skew | 10% of the period (89 ps on `clk`) | 157 ps, insertion delay 625 ps mean (259 ps and 910 ps in the first full pass) | `make cts` on `860cc90`, `scripts/clock_figures.tcl`, [record](runs/rtl_freeze.rst) |
 | bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` at `89924af` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | `signoff run --only coverage` at `89924af` |
 | mutants | 85% caught | 25 of 30 (83.3%), control 19 of 20; no survivor changes a port (`signoff/pending`) | `signoff run --only mutants` at `156ca15`, [record](runs/function_checks.rst) |
@@ -99,12 +99,13 @@ mutant check on one job.
   write beat's half flag into the encoder's beat select
   ([record](runs/rtl_freeze.rst)).
 - Clock tree: the RTL now has single-level clock gates and enables from
-  registers, and the flow gives each SRAM a clock buffer of its own. A tree
-  built without repair on the placement of `e40b698` has 140 ps of skew
-  (89 ps allowed) and 622 ps mean insertion delay, and gate enables still
-  miss setup by up to 228 ps, because a gate is clocked ahead of its flops
-  by the depth of its own tree (the staging gate, with 3,362 flops, by 342
-  ps) ([trials](runs/clock_tree_trials.rst)).
+  registers, and the flow gives each SRAM a clock buffer of its own. The
+  flow's tree on the post-freeze RTL has 157 ps of skew (89 ps allowed) and
+  625 ps mean insertion delay; after hold repair (8,740 buffers) setup
+  misses by 190 ps, worst at two gate enables and at `axi_rready` into the R
+  output, because a gate is clocked ahead of its flops by the depth of its
+  own tree ([record](runs/rtl_freeze.rst),
+  [trials](runs/clock_tree_trials.rst)).
 - The first full pass (RTL `0a1ba79`) has not reached GDS. Its detailed
   routing takes about 80 minutes an iteration on 8 threads at 44 GB, near
   all of the machine's memory, so no whole `signoff run`, no IR drop and no
