@@ -162,3 +162,12 @@ figure.
      - \-
      - skew 157 ps, insertion 625 ps mean
      - `rtl_freeze.rst`
+   * - global routing of the post-freeze RTL, commit ``860cc90``
+     - global routing (``make grt``)
+     - -183
+     - -241.4
+     - \-
+     - 0
+     - \-
+     - 1.26 m of global route wire
+     - `rtl_freeze.rst`

@@ -175,4 +175,23 @@ gate and the solver context gate, from the syndrome unit's hand-off) and
 counts from the mean clock arrival. Hold repair inserted nearly twice as
 many buffers as in the first pass; we have not yet looked at which paths
 take them. Skew is 157 ps against 89 ps. The database and its stamp are kept in the build
-folder, and global routing was started from it.
+folder.
+
+Global routing (``make grt``, 8 threads, 24 minutes, 4.7 GB) then ended
+with no overflow and 1.26 m of wire, against 1.43 m in the first pass.
+Antenna repair found no violation. With global-route parasitics, setup is
+-183 ps with a TNS of -241 ns.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1215967        463302           38.10%             0 /  0 /  0
+   M3             1680400        612908           36.47%             0 /  0 /  0
+   M4             1291292        372828           28.87%             0 /  0 /  0
+   M5             1342163        178743           13.32%             0 /  0 /  0
+   M6              942633        135792           14.41%             0 /  0 /  0
+   M7              953385         17449            1.83%             0 /  0 /  0
+   Total          7425840       1781022           23.98%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1263465 um
+
+The next pass starts detailed routing from this global route.
