@@ -38,11 +38,34 @@ PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),$(FLOW_ROOT)/flow/scan_stitch.
 DETAIL_PLACE_HASH := $(call stage_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/resize_post.tcl)
 CTS_HASH := $(call stage_hash,$(DETAIL_PLACE_HASH),$(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl)
 # Timing repair after global routing is left to the ECO stage, which works on
-# the routed database with extracted parasitics.
-ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1
-GRT_HASH := $(call stage_hash,$(CTS_HASH) $(ROUTE_SETTINGS),)
-ROUTE_HASH := $(call stage_hash,$(GRT_HASH),)
-FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),)
+# the routed database with extracted parasitics. The flow's metrics reports
+# are left out from global routing on: each takes minutes at this size, and
+# the stages' own logs and the sign-off run report the same figures.
+ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1 SKIP_REPORT_METRICS=1
+# Detailed routing ends after DRT_END_ITERATION iterations (the router's
+# default is 64), and antenna repair after it, which reruns the router each
+# round, is left out: global routing has repaired antennas already. Both
+# bound the first full pass to the hours it can take here; what they leave
+# is reported by the sign-off run.
+DRT_END_ITERATION = 4
+DRT_SETTINGS = $(ROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1
+# Detailed routing runs alone on the machine, on more threads than the other
+# stages; its result depends on the count, which is therefore fixed here.
+# With the C library's allocator it grew to 45 GB on 8 threads in the first
+# full pass. It runs with jemalloc where the machine has it, which returns
+# freed memory more readily; the allocator changes no result.
+DRT_THREADS = 12
+DRT_MALLOC = $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
+# The final stage runs the Vt ECO in the fill step's hook. The flow's own drop
+# analysis is left out: it feeds every top strap, and with straps on M8 and
+# M9, which the platform gives no resistance, it stops (PSM-0021); the
+# sign-off run's ir check takes the feed points of the specification.
+FINAL_SETTINGS = $(ROUTE_SETTINGS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+ECO_HOOK = POST_DENSITY_FILL_TCL=$(FLOW_ROOT)/flow/eco.tcl
+GRT_HOOK = PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_pre.tcl
+GRT_HASH := $(call stage_hash,$(CTS_HASH) $(ROUTE_SETTINGS),$(FLOW_ROOT)/flow/grt_pre.tcl)
+ROUTE_HASH := $(call stage_hash,$(GRT_HASH) $(DRT_SETTINGS) $(DRT_THREADS),)
+FINAL_HASH := $(call stage_hash,$(ROUTE_HASH) $(FINAL_SETTINGS),$(FLOW_ROOT)/flow/eco.tcl)
 
 define stage_done
 	rm -f $(FLOW_STAMPS)/$(1)-*
@@ -108,15 +131,15 @@ $(FLOW_STAMPS)/cts-$(CTS_HASH): | $(FLOW_STAMPS)/detail_place-$(DETAIL_PLACE_HAS
 # whole block takes several hours and must be able to start from a saved
 # global route.
 $(FLOW_STAMPS)/grt-$(GRT_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
-	$(ORFS) $(ROUTE_SETTINGS) do-5_1_grt
+	$(ORFS) $(ROUTE_SETTINGS) $(GRT_HOOK) do-5_1_grt
 	$(call stage_done,grt,$(GRT_HASH))
 
 $(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/grt-$(GRT_HASH)
-	$(ORFS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(DRT_MALLOC),LD_PRELOAD=$(DRT_MALLOC)) $(ORFS) $(DRT_SETTINGS) NUM_CORES=$(DRT_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_done,route,$(ROUTE_HASH))
 
 $(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) $(FINAL_SETTINGS) $(ECO_HOOK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call stage_done,final,$(FINAL_HASH))
 
 # HAND-OFF VIEWS

@@ -2,9 +2,14 @@ include = ["signoff/ibecc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The database judged is the final one; -D database=4_cts runs the netlist
+# checks on an earlier stage's database while routing is still running.
+[vars]
+database = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/ibecc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ibecc/base/6_final.odb"
+odb = "build/flow/results/asap7/ibecc/base/$database.odb"
 gds = "build/flow/results/asap7/ibecc/base/6_final.gds"
 
 # MODES
@@ -107,3 +112,14 @@ reason = "read data loaded with the acknowledge and held while it is high; the r
 scheme = "static"
 from = ["ring_node_id"]
 reason = "node number strap, constant in operation, registered in the ring node"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the engine answers OKAY (0) or SLVERR (2) only (Interface, AXI slave, B and R responses); bit 0 would mark EXOKAY or DECERR, which it never returns"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "W beats are counted from AWLEN; the interface requires wlast on each burst's last beat (Interface, AXI slave, Bursts) and the engine does not check it"
