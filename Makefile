@@ -47,7 +47,7 @@ include scripts/checks.mk
 signoff: final views
 	tail -n +3 signoff/power_sources.toml | cmp - $(FLOW_BUILD)/floorplan/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from this floorplan's feed points: regenerate it"; false; }
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_FINAL_NETLIST) XPROP_STITCHED=1
 	$(MAKE) --no-print-directory scan-shift own-checks
 

@@ -42,24 +42,21 @@ CTS_HASH := $(call stage_hash,$(DETAIL_PLACE_HASH),$(FLOW_ROOT)/flow/cts_pre.tcl
 # are left out from global routing on: each takes minutes at this size, and
 # the stages' own logs and the sign-off run report the same figures.
 ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1 SKIP_REPORT_METRICS=1
-# Detailed routing ends after DRT_END_ITERATION iterations (the router's
-# default is 64), and antenna repair after it, which reruns the router each
-# round, is left out: global routing has repaired antennas already. Both
-# bound the first full pass to the hours it can take here; what they leave
-# is reported by the sign-off run.
-DRT_END_ITERATION = 4
+# Antenna repair after detailed routing is left out: the kit has no diode
+# cell, global routing found no antenna violation, and each round would
+# rerun the router. What remains is reported by the sign-off run.
+DRT_END_ITERATION = 64
 DRT_SETTINGS = $(ROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1
 # Detailed routing runs alone on the machine, on more threads than the other
 # stages; its result depends on the count, which is therefore fixed here.
-# With the C library's allocator it grew to 45 GB on 8 threads in the first
-# full pass. It runs with jemalloc where the machine has it, which returns
-# freed memory more readily; the allocator changes no result.
+# It runs with jemalloc where the machine has it, which hands freed memory
+# back between iterations; the allocator changes no result. On 12 threads it
+# peaked at 41.8 GB of the machine's 47 and took 79 minutes.
 DRT_THREADS = 12
 DRT_MALLOC = $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 # The final stage runs the Vt ECO in the fill step's hook. The flow's own drop
-# analysis is left out: it feeds every top strap, and with straps on M8 and
-# M9, which the platform gives no resistance, it stops (PSM-0021); the
-# sign-off run's ir check takes the feed points of the specification.
+# analysis is left out: it feeds every top strap, while the sign-off run's ir
+# check takes the feed points of the specification.
 FINAL_SETTINGS = $(ROUTE_SETTINGS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 ECO_HOOK = POST_DENSITY_FILL_TCL=$(FLOW_ROOT)/flow/eco.tcl
 GRT_HOOK = PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_pre.tcl

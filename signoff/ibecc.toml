@@ -3,14 +3,16 @@ design = "design.json"
 patience = 4
 
 # The database judged is the final one; -D database=4_cts runs the netlist
-# checks on an earlier stage's database while routing is still running.
+# checks on an earlier stage's database while routing is still running, and
+# -D results= on another build's results.
 [vars]
 database = "6_final"
+results = "build/flow/results/asap7/ibecc/base"
 
 [files]
-synth = "build/flow/results/asap7/ibecc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ibecc/base/$database.odb"
-gds = "build/flow/results/asap7/ibecc/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$database.odb"
+gds = "$results/6_final.gds"
 
 # MODES
 [[mode]]
