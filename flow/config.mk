@@ -26,6 +26,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 # Queues of up to 64 x 77 bits are kept in flops by design; the flow's
 # guard against arrays that should be macros stops at 4096 bits.
 export SYNTH_MEMORY_MAX_BITS = 8192

@@ -30,7 +30,8 @@ FAKERAM_FAST = $(FLOW_BUILD)/lib/fakeram7_64x256_fast.lib
 
 SYNTH_SETTINGS := $(shell grep -E '^(export +)?(VERILOG_FILES|SYNTH_|ABC_|ADDER_|CORNER |ASAP7_USE_VT|SDC_FILE|ADDITIONAL_)' \
 	$(FLOW_ROOT)/flow/config.mk)
-SYNTH_HASH := $(call stage_hash,$(FLOW_DONT_USE) $(SYNTH_SETTINGS),$(RTL_SOURCES) $(FLOW_ROOT)/constraints/func.sdc)
+SYNTH_HASH := $(call stage_hash,$(FLOW_DONT_USE) $(SYNTH_SETTINGS),$(RTL_SOURCES) $(FLOW_ROOT)/constraints/func.sdc \
+	$(FLOW_ROOT)/flow/synth_canonicalize.tcl)
 FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH) $(FLOORPLAN_WIDTH),$(addprefix $(FLOW_ROOT)/, \
 	flow/config.mk flow/floorplan.py floorplan/scheduler_pins.txt flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/scan_swap.tcl flow/parasitics.tcl))
