@@ -15,12 +15,8 @@
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $::env(RESULTS_DIR)/5_eco.spef
-write_spef $eco_spef
-file delete $::env(DESIGN_NAME).totCap
-read_spef $eco_spef
+# From flow/eco_extract.tcl, run on the routed database before this step.
+read_spef $::env(RESULTS_DIR)/5_eco.spef
 
 proc eco_vt_counts {} {
   set counts [dict create slvt 0 rvt 0 other 0]

@@ -63,7 +63,7 @@ ECO_HOOK = POST_DENSITY_FILL_TCL=$(FLOW_ROOT)/flow/eco.tcl
 GRT_HOOK = PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_pre.tcl
 GRT_HASH := $(call stage_hash,$(CTS_HASH) $(ROUTE_SETTINGS),$(FLOW_ROOT)/flow/grt_pre.tcl)
 ROUTE_HASH := $(call stage_hash,$(GRT_HASH) $(DRT_SETTINGS) $(DRT_THREADS),)
-FINAL_HASH := $(call stage_hash,$(ROUTE_HASH) $(FINAL_SETTINGS),$(FLOW_ROOT)/flow/eco.tcl)
+FINAL_HASH := $(call stage_hash,$(ROUTE_HASH) $(FINAL_SETTINGS),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_extract.tcl)
 
 define stage_done
 	rm -f $(FLOW_STAMPS)/$(1)-*
@@ -137,6 +137,9 @@ $(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/grt-$(GRT_HASH)
 	$(call stage_done,route,$(ROUTE_HASH))
 
 $(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
+	ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_eco.spef RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/eco_extract.tcl > $(FLOW_BUILD)/eco_extract.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/eco_extract.log; false; }
 	$(ORFS) $(FINAL_SETTINGS) $(ECO_HOOK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call stage_done,final,$(FINAL_HASH))
 
