@@ -171,3 +171,12 @@ figure.
      - \-
      - 1.26 m of global route wire
      - `rtl_freeze.rst`
+   * - full pass of the post-freeze RTL, flow of ``69d14eb`` (RTL of ``e40b698``)
+     - GDS, views and a whole sign-off run in both modes
+     - -16.8 after the Vt ECO (-176 before)
+     - -0.73
+     - -72.2 at FF
+     - 0
+     - router 0; deck and routing check open (`post_freeze_pass.rst`)
+     - 130,038 cells, 1.05 m of wire, SLVT 13.4%
+     - `post_freeze_pass.rst`

@@ -9,38 +9,43 @@ there is no separate check region and no ECC cache. Six 64x256 SRAM macros
 hold returned read bursts (four) and encoded write lines (two). The die is an
 L: a 2:1 rectangle with its north-east quarter notched out for the scheduler.
 
-![placed layout, cell density and macros](runs/placement.png)
+![routed layout, M3 to M7](runs/routed.png)
 
-*Global placement of commit `e40b698` on the outline fixed at RTL freeze
-(393.12 x 196.56 um), drawn by `scripts/layout_picture.py`. Brighter means
-denser; the six macros form the row along the south edge, and the east end
-of the south band is left empty.*
+*The routed block of commit `69d14eb` (RTL of `e40b698`), layers M3 to M7
+from its GDS, drawn by `scripts/gds_picture.py`. The logic fills the west
+rectangle and the middle of the south band; the SRAM macros sit along the
+south edge, and the east end of the south band holds only the power grid.*
 
-The block is **not signed off**, and its timing is far from closed. The RTL
-is frozen at commit `89924af` and the outline at W = 393.12 um
-([record](runs/rtl_freeze.rst)). The table gives each target against its
+The block is **not signed off**. The RTL is frozen at commit `89924af` and
+the outline at W = 393.12 um ([record](runs/rtl_freeze.rst)). The RTL of
+commit `e40b698` has been taken to GDS and hand-off views, and the whole
+sign-off has run on it in both modes ([record](runs/post_freeze_pass.rst)):
+setup is within 17 ps after a Vt ECO, while hold, DRC, the clock skew and
+the scan enable's slew are open. The table gives each target against its
 latest measured figure and the run that made it. `signoff/pending` lists
 every open item.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold, every mode, SS and FF, 5% OCV | met at 889 ps | setup WNS -69 ps, TNS -20.5 ns at global placement (SS, func, ideal clocks); after the clock tree and hold repair, setup -190 ps (TNS -152 ns) and hold -27 ps | global placement of `e40b698` and `make cts` on `860cc90`, [record](runs/rtl_freeze.rst) |
-| static IR drop | 3% per rail | not run on a routed design | |
-| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 3.7% SLVT, 96.3% RVT at global placement, before any closure or ECO | global placement of `e40b698`, `scripts/block_figures.tcl` |
+| setup, every mode, SS and FF, 5% OCV | met at 889 ps | -16.8 ps at SS in func (91 endpoints, TNS -0.73 ns), met at TT and FF | whole sign-off run on `69d14eb`, after the Vt ECO (-176 ps before it) |
+| hold, every mode and corner | met | -45.5 ps at SS, -64.9 ps at TT, -72.2 ps at FF (1,292 endpoints) | whole sign-off run on `69d14eb` |
+| static IR drop | 3% per rail | VDD within 3%, VSS 3.46% (an estimate: the SRAM power is the specified 3 mW a macro) | whole sign-off run on `69d14eb` |
+| DRC and LVS | clean | router 0 violations; deck: 47,263 V1 end-cap enclosures and 3,700 corner spacings, 12 M2 shapes missing from the GDS | whole sign-off run on `69d14eb` |
+| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | 13.4% SLVT, 86.6% RVT after the Vt ECO (12,557 swaps) | `make own-checks` on the final database of `69d14eb` |
 | clean read latency | <= 8 cycles | 7 cycles | bench `test=latency` |
 | sequential read rate | 8 lines per 18 cycles | 18.0 cycles | bench `test=workload` |
 | random read | 2 bursts a line | 2.0 bursts | bench `test=workload` |
 | corrected codewords | one per max(8, 72/P) = 18 cycles at P = 4 | 18.0 cycles | bench `test=workload` |
 | sequential write rate | 8 lines per 24 cycles | 24.0 cycles | bench `test=workload` |
 | key-equation iterations | one per cycle | 8 cycles for the 8 iterations of a codeword | `tests/unit/check_units.py` |
-| placed cells (an estimate) | about 48,000 | 116,344 placed, 114,747 synthesized, at P = 4 | global placement of `e40b698`, `scripts/block_figures.tcl` |
-| utilization of the L-shaped core | 46% at floorplan | 45.0% at the freeze synthesis (W = 393.12 um; one grid step less gives 46.05%), 48.6% placed with scan flops | RTL freeze `89924af`; global placement of `e40b698` |
-| clock tree skew | 10% of the period (89 ps on `clk`) | 157 ps, insertion delay 625 ps mean (259 ps and 910 ps in the first full pass) | `make cts` on `860cc90`, `scripts/clock_figures.tcl`, [record](runs/rtl_freeze.rst) |
-| bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` at `89924af` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | `signoff run --only coverage` at `89924af` |
-| mutants | 85% caught | 25 of 30 (83.3%), control 19 of 20; no survivor changes a port (`signoff/pending`) | `signoff run --only mutants` at `156ca15`, [record](runs/function_checks.rst) |
-| scan | full scan, 16 chains, one domain each | 16 chains of 61 to 1,503 flops (14 on `clk`, 2 on `ring_clk`), 21,152 of 21,152 scan flops; a pattern shifts through every chain intact | `scripts/scan_shift_sim.py` on the placed netlist of `1b89525` (RTL of `e40b698`) |
-| no control output unknown after reset | four-state simulation (Icarus) | 600 idle cycles, 0 unknown samples, on RTL and on the placed netlist | `make xprop`, and `scripts/xprop_sim.sh --stitched` on the placed netlist of `1b89525` |
+| placed cells (an estimate) | about 48,000 | 130,038 placed, 114,747 synthesized, at P = 4 | final database of `69d14eb`, `make own-checks` |
+| utilization of the L-shaped core | 46% at floorplan | 45.0% at the freeze synthesis (W = 393.12 um; one grid step less gives 46.05%), 48.0% at the floorplan with scan flops | RTL freeze `89924af`; floorplan of `69d14eb` |
+| clock tree skew | 10% of the period (89 ps on `clk`) | 192 ps, insertion delay 617 ps mean, with extracted parasitics; port-register skew 77.9 ps against 44.5 | final database of `69d14eb`, `scripts/clock_figures.tcl` and the sign-off run |
+| bench | every run passes | 11 of 11 runs pass, also on the synthesized and final netlists (gatesim) | whole sign-off run on `69d14eb` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | `signoff run --only coverage` at `89924af`; passed again in the whole run |
+| mutants | 85% caught | 25 of 30 (83.3%), control 19 of 20; no survivor changes a port (`signoff/pending`) | whole sign-off run on `69d14eb` |
+| scan | full scan, 16 chains, one domain each | 16 chains, 21,152 scan flops; a pattern shifts through every chain intact | `make scan-shift` on the final netlist of `69d14eb` |
+| no control output unknown after reset | four-state simulation (Icarus) | 600 idle cycles, 0 unknown samples, on RTL and on the final netlist | `make xprop` on the final netlist of `69d14eb` |
 
 The size is the largest departure from the plan. The correction path's XOR
 trees alone (syndromes of 576 bits, the beat-serial encoder) come near the
@@ -81,7 +86,7 @@ needs rumur (Debian package `rumur`).
 | `make model` | the Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `detail_place`, `cts`, `grt`, `route`, `final` | the flow by stage; a stage is redone when the content of its inputs changes |
 | `make views` | the hand-off views from the final database: GDS, LEF, Liberty at SS and FF (each from a session of its own), netlist, SPEF and both modes' SDC, in `build/views` |
-| `make signoff` | the whole flow, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset); not yet run to its end |
+| `make signoff` | the whole flow, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. About 2.5 hours of flow here, detailed routing on 12 threads at up to 42 GB, then about an hour of sign-off |
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 
@@ -92,28 +97,28 @@ mutant check on one job.
 
 ## Open points
 
-- Timing: global placement of commit `e40b698` misses setup by 69 ps
-  (TNS -20.5 ns), 24 ps short of the -45 ps wanted before the clock tree.
-  The worst paths are a stall condition of the staging remap that drives
-  three buffers in a row, `axi_rready` into the R output hold, and the
-  write beat's half flag into the encoder's beat select
-  ([record](runs/rtl_freeze.rst)).
-- Clock tree: the RTL now has single-level clock gates and enables from
-  registers, and the flow gives each SRAM a clock buffer of its own. The
-  flow's tree on the post-freeze RTL has 157 ps of skew (89 ps allowed) and
-  625 ps mean insertion delay; after hold repair (8,740 buffers) setup
-  misses by 190 ps, worst at two gate enables and at `axi_rready` into the R
-  output, because a gate is clocked ahead of its flops by the depth of its
-  own tree ([record](runs/rtl_freeze.rst),
-  [trials](runs/clock_tree_trials.rst)).
-- The first full pass (RTL `0a1ba79`) has not reached GDS. Its detailed
-  routing takes about 80 minutes an iteration on 8 threads at 44 GB, near
-  all of the machine's memory, so no whole `signoff run`, no IR drop and no
-  hand-off views exist yet for a routed design. The Vt recovery ECO has not
-  been started.
-- Mutants: 25 of 30 after the freeze, below the bar of 26. None of the five
-  survivors changes a port (`signoff/pending` gives each reason).
-- The block is about 2.4 times the planned cell count (`placed_cells`).
+- Hold misses at every corner (-72 ps at FF on 1,292 endpoints), mostly
+  scan links between neighbouring registers. The Vt ECO only swaps masters
+  and cannot add delay; hold needs an ECO with buffers and incremental
+  routing.
+- Setup misses by 17 ps at SS on 91 endpoints, led by the AXI read address
+  inputs into the AR queue. At global placement the same RTL misses by
+  69 ps, 24 ps short of the -45 ps wanted before the clock tree.
+- The clock tree has 192 ps of skew (89 ps allowed), and 194 port
+  registers lie outside the 44.5 ps port window. A gate is clocked ahead of
+  its flops by the depth of its own tree ([trials](runs/clock_tree_trials.rst)).
+- The scan enable net is not buffered out to the clock gates' test enables
+  (slew up to 2.3 ns).
+- The deck finds 47,263 V1 end-cap enclosures and about 3,700 corner
+  spacings on M2 and M3 that stock blocks do not show, and 12 M2 shapes of
+  the database are missing from the GDS. The router itself reports none.
+- VSS drops 3.46% against 3%; VDD passes.
+- The rtl check paired netlist registers with the wrong RTL registers,
+  because synthesis packed array words. Commit `c337590` maps arrays to
+  registers first; the next pass is the first to use it.
+- Mutants: 25 of 30, below the bar of 26. None of the five survivors
+  changes a port (`signoff/pending` gives each reason).
+- The block is about 2.7 times the planned cell count (`placed_cells`).
 - Reorder slots 38 to 62 and 100 to 125 are never handed out, because the
   host descriptor queue caps the lines in flight at 33. Their part of the
   slot table serves no traffic.
