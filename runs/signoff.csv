@@ -1,0 +1,22 @@
+name,figure,value
+ibecc,bench_chien_positions,4
+ibecc,bench_clean_read_latency,7
+ibecc,bench_corrected_cycles_per_line,18
+ibecc,bench_interleaved_read_bursts_per_line,2
+ibecc,bench_random_read_bursts_per_line,2
+ibecc,bench_read_cycles_per_8_lines,18
+ibecc,bench_write_cycles_per_8_lines,24
+ibecc,cell_area_um2,19885.6
+ibecc,core_area_um2,74742.9
+ibecc,corrected_rate_excess,0
+ibecc,die_area_um2,77271.7
+ibecc,excepted_endpoints,608
+ibecc,exceptions,16
+ibecc,hold_slack_ns,-0.072201
+ibecc,max_delays_ns,15.889
+ibecc,period_ns,0.889
+ibecc,power_mw,75.9619
+ibecc,setup_slack_ns,-0.016779
+ibecc,synth_cells,114741
+ibecc,timed_endpoints,89200
+ibecc,wire_length_um,1.04731e+06
