@@ -90,10 +90,10 @@ needs rumur (Debian package `rumur`).
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 
-The test command is `make ci`. It took 40 minutes on a clean clone with an
-empty HOME (commit `ff30b62`, the flow on 4 threads beside other runs), most
-of it in synthesis and global placement of the full-size block and in the
-mutant check on one job.
+The test command is `make ci`. It took 31 minutes on a clean clone of
+commit `c1d6d09` with an empty HOME (the flow on 4 threads), most of it in
+synthesis and global placement of the full-size block and in the mutant
+check on one job.
 
 ## Open points
 
