@@ -5,8 +5,8 @@ We took the RTL of commit ``e40b698`` (the freeze at ``89924af`` with its
 three path changes) from synthesis to GDS and hand-off views, and ran the
 whole sign-off in both modes on the result. The flow is that of commit
 ``69d14eb``; the stages up to global routing are those of commit
-``a0cd7a8`` and gave the same figures as in the last session (stage hashes
-unchanged). Every figure below is from this run unless a line says
+``a0cd7a8`` and gave the same figures as the earlier runs of ``860cc90``
+(stage hashes unchanged). Every figure below is from this run unless a line says
 otherwise.
 
 Flow
@@ -73,7 +73,7 @@ A first attempt bounded to four iterations was stopped after seven
 minutes, once iteration 0 was seen to run several times faster than in the
 first pass, and started again with the router's default of 64. We cannot
 tell how much of the gain comes from the layer reservation, the four extra
-threads or the allocator, since only one routing run fitted in the session.
+threads or the allocator, since only one routing run was made.
 
 Vt ECO
 ~~~~~~
