@@ -855,10 +855,18 @@ The block has one supply, VDD and VSS, without power gating.
 Feed points
 -----------
 
-Every VDD and VSS strap on M9 is a feed point, and the SoC grid connects to
-all of them. The pitch, width and position of the M9 straps are set by the
-power-grid script, and the list of feed points is entered here with the
-first routed grid.
+The SoC feeds the block through bumps on a 50 um pitch for each rail, the
+VSS array offset by half a pitch in both directions from the VDD array.
+Each bump has a 16 um pad, and every M9 strap of its own rail under the pad
+is a feed point. Bumps whose pad would leave the die or reach into the
+notch are left out. On the fixed outline this gives 38 VDD and 17 VSS feed
+points; ``flow/floorplan.py sources`` derives them from the floorplan
+database, and ``signoff/power_sources.toml`` holds the list.
+
+We note that the offset array lands fewer VSS pads inside the L-shaped die,
+and the first routed grid dropped 3.46% on VSS against 3% (VDD within the
+budget). The bump plan has to be agreed with the SoC before the drop can be
+closed by the grid alone.
 
 IR budget
 ---------
