@@ -81,3 +81,9 @@ max = 8
 figure = "corrected_rate_excess"
 value = "bench_corrected_cycles_per_line - max(8, 72 / bench_chien_positions)"
 max = 0
+
+# Outline fixed at RTL freeze: the L-shaped die of 393.12 x 196.56 um, whose
+# bounding box is the figure.
+[[goal]]
+figure = "die_area_um2"
+max = 77272
