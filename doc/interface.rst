@@ -326,7 +326,7 @@ Requests
 * A host line read requests bursts b and b + 1 of its line, or only b + 1
   when it reuses burst b from the previous host read. An old-line read for a
   partial write requests both bursts.
-* Read tags are reorder slots. Host reads use tags 0 to 125, old-line reads
+* Read tags are reorder slots. Host reads use tags 0 to 74, old-line reads
   126 and 127. A read tag is not issued again until both beats of its return
   have been received.
 * Write tags are opaque. A write tag is not issued again until the second DFI

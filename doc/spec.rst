@@ -292,21 +292,48 @@ estimates.
 Reorder banks
 -------------
 
-Four banks hold 128 burst slots of two beats. Beat e = 2 x slot + beat lives
-in bank e mod 4 at entry e / 4, which is slot / 2. Each cycle one beat is
-written from DFI and one is read for the assembler. A read that meets the
-bank being written waits one cycle. DFI writes are never stalled.
+Four banks have room for 128 burst slots of two beats, the 7-bit tag space.
+Beat e = 2 x slot + beat lives in bank e mod 4 at entry e / 4, which is
+slot / 2. Each cycle one beat is written from DFI and one is read for the
+assembler. A read that meets the bank being written waits one cycle. DFI
+writes are never stalled.
 
-* Slots 0 to 125 serve host reads, and slots 126 and 127 serve
-  read-modify-write old lines.
-* At full rate a burst returns every 2 cycles, so 128 slots cover 256 cycles
-  (228 ns) from request to assembly, and the 126 host slots cover 252 cycles.
+* Slots 0 to 74 serve host reads, and slots 126 and 127 serve
+  read-modify-write old lines. Slots 75 to 125 have no state and are never
+  offered, so entries 38 to 62 of each bank hold nothing. The four macros
+  stay, because the banking needs four banks.
 * The host descriptor queue, not the slots, bounds the reads in flight. It
-  holds 33 lines (32 entries and the head register) of 77 bits in flops. At
-  2.25 cycles a line of a sequential stream that covers 74 cycles (66 ns)
-  from request to assembly. A longer round trip lowers the read rate but is
-  otherwise correct. A queue of 64 lines cost about 15,000 cells, a third of
-  the planned size of the whole block, so the depth was halved.
+  holds 33 lines (32 entries and the head register) of 77 bits in flops. A
+  sequential stream issues a line each 2.25 cycles, so 33 lines cover
+  33 x 2.25 = 74 cycles (66 ns at 889 ps), and the read rate of 8 lines per
+  18 cycles holds up to that round trip from request to assembly. A longer
+  round trip lowers the read rate but is otherwise correct. A queue of 64
+  lines cost about 15,000 cells, a third of the planned size of the whole
+  block, so the depth was halved.
+* The 75 host slots are what the queue reaches, and every one of them is
+  handed out. At most 34 lines hold slots: 33 in the queue and the
+  assembler's head line, or, in the cycle after a line finishes, 33 there
+  and the finished line, whose release is one cycle behind. The low finder,
+  which offers first, gives every line one new slot, the oldest line can
+  hold one more through a shared burst, and the offered slot and the
+  holding register take two: 37 busy, so the pick is at most the 38th. The
+  high finder gives only the second slot of a line that shares no burst:
+  34 lines and two registers, so the pick is at most the 37th. The low
+  finder therefore has slots 37 to 74 and the high finder slots 0 to 36,
+  and the table never runs out of free slots. The low half starts at an odd
+  slot, as the high half did at 63, so the two bursts of a line that shares
+  no burst lie in different bank pairs. Bench runs keep their cycle counts,
+  except ``narrow_wrap`` at 24 more cycles in 11,091, where old lines meet
+  host lines in other banks.
+* The slot table was first sized to 126 host slots, of which the queue
+  reached the same 75 and left slots 38 to 62 and 100 to 125 unused. Making
+  all 126 reachable needs 59 lines in the queue, which would let the
+  sequential rate hold up to a round trip of 59 x 2.25 = 132 cycles
+  (117 ns). In a generic Yosys synthesis that costs 6,129 cells
+  (``read_reorder`` 22,243 to 28,372), so the slot table was sized down
+  instead: ``rob_slot_table`` 4,444 to 2,746 cells and ``read_reorder``
+  22,243 to 19,973 cells, 2,270 fewer with the assembler's arrival flag
+  multiplexers.
 * A slot has one reference for each line that uses it. The sharing candidate
   adds one. The assembler drops a line's reference once it has read every
   beat it needs from that slot, and the slot is free at zero.

@@ -19,7 +19,8 @@ package ibecc_pkg;
   localparam int TAG_W = 7;
 
   // MEMORIES
-  localparam int ROB_SLOTS = 128;
+  localparam int ROB_SLOTS = 128;            // tag space and bank words; host slots, a gap, then the reserved pair
+  localparam int ROB_HOST_SLOTS = 75;        // what the 33-line host descriptor queue reaches
   localparam int ROB_RMW_SLOT0 = 126;
   localparam int ROB_RMW_SLOT1 = 127;
   localparam int STAGING_SLOTS_PER_BANK = 21;

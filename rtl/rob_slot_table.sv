@@ -36,15 +36,17 @@ module rob_slot_table
   output logic [TAG_W-1:0]   free_slot1
 );
 
-  localparam int HOST_SLOTS = ROB_RMW_SLOT0;
-  localparam int HALF = HOST_SLOTS / 2;
-  localparam int HALF_W = $clog2(HALF);
+  // The host slots are 0 to ROB_HOST_SLOTS - 1. Slots from there up to the
+  // reserved pair have no state and are never offered.
+  localparam int HOST_SLOTS = ROB_HOST_SLOTS;
+  localparam int LOW_SLOTS = (HOST_SLOTS + 1) / 2;
+  localparam int HIGH_SLOTS = HOST_SLOTS - LOW_SLOTS;
+  localparam int INDEX_W = $clog2(LOW_SLOTS);
 
   logic [HOST_SLOTS-1:0] first_ref;     // held by the line that uses the slot as burst b+1
   logic [HOST_SLOTS-1:0] second_ref;    // held by the candidate or the line that uses it as burst b
   logic [HOST_SLOTS-1:0] idle;
   logic [HOST_SLOTS-1:0] freed;
-  logic [2*ROB_SLOTS-1:0] arrived_q;
   logic                  cand_valid;
   logic [TAG_W-1:0]      cand_slot;
   logic                  rmw_busy;
@@ -124,6 +126,14 @@ module rob_slot_table
 
   assign unused_release = release_first[ROB_RMW_SLOT1:ROB_RMW_SLOT0] | release_second[ROB_RMW_SLOT1:ROB_RMW_SLOT0];
 
+  // Decoded slots above the host slots name no host slot.
+  logic [ROB_RMW_SLOT0-HOST_SLOTS-1:0] unused_gap;
+
+  assign unused_gap = alloc_first[ROB_RMW_SLOT0-1:HOST_SLOTS]
+                    | alloc_second[ROB_RMW_SLOT0-1:HOST_SLOTS]
+                    | release_first[ROB_RMW_SLOT0-1:HOST_SLOTS]
+                    | release_second[ROB_RMW_SLOT0-1:HOST_SLOTS];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       first_ref <= '0;
@@ -148,19 +158,28 @@ module rob_slot_table
 
   assign write_slot = decode(write_beat[TAG_W:1]) & {ROB_SLOTS{write_valid}};
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2 * ROB_SLOTS; e++) begin
-      if (rst) begin
-        arrived_q[e] <= 1'b0;
-      end else if (allocated[e / 2]) begin
-        arrived_q[e] <= 1'b0;
-      end else if (write_slot[e / 2] && write_beat[0] == e[0]) begin
-        arrived_q[e] <= 1'b1;
-      end
-    end
-  end
+  // Slots between the host slots and the reserved pair keep no flags.
+  for (genvar s = 0; s < ROB_SLOTS; s++) begin : g_arrived
+    logic [1:0] flags;
 
-  assign arrived = arrived_q;
+    if (s < HOST_SLOTS || s >= ROB_RMW_SLOT0) begin : g_kept
+      always_ff @(posedge clk) begin
+        for (int b = 0; b < 2; b++) begin
+          if (rst) begin
+            flags[b] <= 1'b0;
+          end else if (allocated[s]) begin
+            flags[b] <= 1'b0;
+          end else if (write_slot[s] && write_beat[0] == 1'(b)) begin
+            flags[b] <= 1'b1;
+          end
+        end
+      end
+    end else begin : g_gap
+      assign flags = 2'b00;
+    end
+
+    assign arrived[2*s +: 2] = flags;
+  end
 
   // READ-MODIFY-WRITE SLOTS
   always_ff @(posedge clk) begin
@@ -177,28 +196,33 @@ module rob_slot_table
 
   // FREE SLOT SEARCH
   // Two finders, one per half of the host slots, each hand one idle slot a
-  // cycle to a holding register.
-  logic [HALF-1:0]   low_idle;
-  logic [HALF-1:0]   high_idle;
-  logic [HALF-1:0]   low_first;
-  logic [HALF-1:0]   high_first;
-  logic [HALF_W-1:0] low_index;
-  logic [HALF_W-1:0] high_index;
+  // cycle to a holding register. The low finder, which offers first and
+  // so needs the larger half, takes the upper slots from HIGH_SLOTS on, an
+  // odd slot, so the two bursts of a line that shares no burst use
+  // different bank pairs.
+  logic [LOW_SLOTS-1:0]  low_idle;
+  logic [HIGH_SLOTS-1:0] high_idle;
+  logic [LOW_SLOTS-1:0]  low_first;
+  logic [HIGH_SLOTS-1:0] high_first;
+  logic [INDEX_W-1:0]    low_index;
+  logic [INDEX_W-1:0]    high_index;
 
-  assign low_idle = idle[HALF-1:0];
-  assign high_idle = idle[HOST_SLOTS-1:HALF];
+  assign low_idle = idle[HOST_SLOTS-1:HIGH_SLOTS];
+  assign high_idle = idle[HIGH_SLOTS-1:0];
   assign low_first = low_idle & (~low_idle + 1'b1);
   assign high_first = high_idle & (~high_idle + 1'b1);
 
   always_comb begin
     low_index = '0;
     high_index = '0;
-    for (int i = 0; i < HALF; i++) begin
+    for (int i = 0; i < LOW_SLOTS; i++) begin
       if (low_first[i]) begin
-        low_index = low_index | HALF_W'(i);
+        low_index = low_index | INDEX_W'(i);
       end
+    end
+    for (int i = 0; i < HIGH_SLOTS; i++) begin
       if (high_first[i]) begin
-        high_index = high_index | HALF_W'(i);
+        high_index = high_index | INDEX_W'(i);
       end
     end
   end
@@ -257,10 +281,10 @@ module rob_slot_table
 
   always_ff @(posedge clk) begin
     if (low_load) begin
-      low_slot <= TAG_W'(low_index);
+      low_slot <= TAG_W'(low_index) + TAG_W'(HIGH_SLOTS);
     end
     if (high_load) begin
-      high_slot <= TAG_W'(high_index) + TAG_W'(HALF);
+      high_slot <= TAG_W'(high_index);
     end
     if (out0_from_low) begin
       out0_slot <= low_slot;
@@ -277,7 +301,7 @@ module rob_slot_table
   // IDLE SLOTS
   logic [HOST_SLOTS-1:0] taken;
 
-  assign taken = {high_first & {HALF{high_load}}, low_first & {HALF{low_load}}};
+  assign taken = {low_first & {LOW_SLOTS{low_load}}, high_first & {HIGH_SLOTS{high_load}}};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -434,6 +434,42 @@ module read_reorder_tb;
     end
   end
 
+  // FREE SLOTS
+  // Offered slots are host slots, and two of them are always on offer: the
+  // slot table is sized to what the descriptor queue reaches, so it never
+  // runs out. This bench pushes at most every second cycle and so keeps one
+  // line fewer in flight than the remap, which pushes back to back: every
+  // host slot must be taken but the top one of each finder's half, which
+  // only the remap reaches. The low finder has the upper slots.
+  bit slot_checks_on = 0;
+  int low_base = ROB_HOST_SLOTS / 2;
+  int slot_waits = 0;
+  bit slot_taken [ROB_HOST_SLOTS];
+
+  function automatic int slots_taken();
+    int n;
+    n = 0;
+    foreach (slot_taken[i]) n += int'(slot_taken[i]);
+    return n;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst && slot_checks_on) begin
+      if (!free_two) begin
+        slot_waits++;
+        if (slot_waits < 4) $display("ERROR no two free slots on offer at cycle %0d", cyc);
+      end else if (int'(free_slot0) >= ROB_HOST_SLOTS || int'(free_slot1) >= ROB_HOST_SLOTS
+                   || free_slot0 == free_slot1) begin
+        errors++;
+        $display("ERROR free slots %0d and %0d offered", free_slot0, free_slot1);
+      end
+      if (hdesc_valid && hdesc_ready && !hdesc_noaccess) begin
+        if (hdesc_alloc == 2'd2) slot_taken[int'(hdesc_slot0) % ROB_HOST_SLOTS] = 1'b1;
+        slot_taken[int'(hdesc_slot1) % ROB_HOST_SLOTS] = 1'b1;
+      end
+    end
+  end
+
   // PHASES
   task automatic wait_idle(input int limit);
     int start;
@@ -465,6 +501,7 @@ module read_reorder_tb;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     repeat (4) @(posedge clk);
+    slot_checks_on = 1;
 
     // LATENCY: one random line at a time, bursts back to back
     worst = 0;
@@ -515,6 +552,22 @@ module read_reorder_tb;
       end
     end
 
+    // REACH: a long round trip keeps the descriptor queue full, first with a
+    // sequential stream, which takes every low slot, then with lines that
+    // share no burst, which take a low and a high slot each.
+    latency = 400;
+    cand_valid = 0;
+    for (int i = 0; i < 160; i++) line_queue.push_back(base + 512 + i);
+    for (int i = 0; i < 160; i++) line_queue.push_back(base + 1024 + 16 * i);
+    wait_idle(8000);
+    $display("reorder reach: %0d of %0d host slots taken", slots_taken(), ROB_HOST_SLOTS);
+    foreach (slot_taken[i]) begin
+      if (!slot_taken[i] && i != low_base - 1 && i != ROB_HOST_SLOTS - 1) begin
+        errors++;
+        $display("ERROR host slot %0d never taken", i);
+      end
+    end
+
     // RANDOM: out-of-order returns, sharing, RMW, FIXED, credits and stalls
     return_mode = 1;
     latency = 30;
@@ -560,7 +613,7 @@ module read_reorder_tb;
         errors++;
         $display("ERROR read-modify-write line blocked behind R");
       end
-      if (r_lines != 872 || dut.u_assembler.credits != 0) begin
+      if (r_lines != 1192 || dut.u_assembler.credits != 0) begin
         errors++;
         $display("ERROR credits: %0d R lines, %0d credits left", r_lines, dut.u_assembler.credits);
       end
@@ -570,6 +623,10 @@ module read_reorder_tb;
     $display("coverage: credit waits %0d, bank conflicts %0d, shared beat reuse %0d, bank fills %0d, ignored beats %0d, rmw returns %0d",
              cover_credit_wait, cover_conflict, cover_copy, cover_bank_fill, cover_stray, rmw_returns);
 
+    if (slot_waits != 0) begin
+      errors++;
+      $display("ERROR %0d cycles without two free slots on offer", slot_waits);
+    end
     if (errors == 0) $display("PASS read_reorder_tb");
     else $display("FAIL read_reorder_tb: %0d errors", errors);
     $finish;
