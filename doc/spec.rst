@@ -882,18 +882,38 @@ The block has one supply, VDD and VSS, without power gating.
 Feed points
 -----------
 
-The SoC feeds the block through bumps on a 50 um pitch for each rail, the
-VSS array offset by half a pitch in both directions from the VDD array.
-Each bump has a 16 um pad, and every M9 strap of its own rail under the pad
-is a feed point. Bumps whose pad would leave the die or reach into the
-notch are left out. On the fixed outline this gives 38 VDD and 17 VSS feed
-points; ``flow/floorplan.py sources`` derives them from the floorplan
-database, and ``signoff/power_sources.toml`` holds the list.
+The SoC feeds the block through bumps on a 50 um pitch for each rail, with
+the VSS lattice offset by half a pitch in both directions from the VDD
+lattice. Bump rows therefore alternate between the rails every 25 um, and so
+do the columns within a row. Each bump has a 16 um pad, and every M9 strap of
+its own rail under the pad is a feed point. Bumps whose pad would leave the
+die or reach into the notch are left out.
 
-We note that the offset array lands fewer VSS pads inside the L-shaped die,
-and the first routed grid dropped 3.46% on VSS against 3% (VDD within the
-budget). The bump plan has to be agreed with the SoC before the drop can be
-closed by the grid alone.
+The lattice's origin on the block decides how many bumps of each rail land
+inside the L. With the origin that the first grid used, the VDD rows fell at
+y = 25 and 75 um in the full-width south band, while a VSS row at y = 100 um
+straddled the notch edge at y = 98.28 um and kept only 3 bumps, so VSS had 13
+bumps (17 feed points) against 24 for VDD (38). A plain square checkerboard
+at 50 um would leave each rail about 12 bumps.
+
+``flow/floorplan.py sources`` now searches the origin on a 0.5 um grid. It
+keeps the origins for which both rails get the same number of bumps and of
+feed points and no row lies within a pad's half-width (8 um) of the notch
+edge, and of those takes the one whose rows stand farthest from that edge.
+
+* Origin (34.5, 11.0) um: VDD rows at y = 11, 61, 111 and 161 um, VSS rows
+  at y = 36, 86, 136 and 186 um. The rows nearest the notch edge lie 12.3 um
+  below it and 12.7 um above it.
+* The two lower rows of each rail cross the whole south band and hold 8
+  bumps each. The two upper rows stop at the notch and hold 4 each. That is
+  24 bumps per rail.
+* The M9 straps of one rail stand 10.8 um apart, so a 16 um pad covers one
+  or two of them. This gives 36 feed points per rail.
+
+``signoff/power_sources.toml`` holds the list that the floorplan gives, and
+``make signoff`` stops when the two differ. The pattern is a uniform
+staggered lattice, so the SoC's bump plan can give it to every instance of
+the engine by placing the block on the lattice with this offset.
 
 IR budget
 ---------

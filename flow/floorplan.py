@@ -167,14 +167,16 @@ def pin_order(ports, scheduler_path):
             + byte_lanes(ports, "axi_wdata", "axi_wstrb") + bits(ports, "axi_wlast", "axi_wvalid", "axi_wready")
             + bits(ports, "axi_awid", "axi_awaddr", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awvalid",
                    "axi_awready", "axi_bid", "axi_bresp", "axi_bvalid", "axi_bready")
-            + bits(ports, "clk", "rst_n")
+            + bits(ports, "rst_n")
             + bits(ports, "axi_arid", "axi_araddr", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arvalid",
                    "axi_arready")
             + bits(ports, "axi_rid", "axi_rdata", "axi_rresp", "axi_rlast", "axi_rvalid", "axi_rready"))
     dfi_write = byte_lanes(ports, "dfi_wrdata", "dfi_wrdata_mask") + bits(ports, "dfi_wrdata_en")
     read_data = bits(ports, "dfi_rddata")
     half = len(read_data) // 2
-    dfi_read = read_data[:half] + bits(ports, "dfi_rddata_valid") + read_data[half:]
+    # The core clock enters from the south edge, between the two halves of the
+    # read data lanes, which lies nearest the clock sinks' centroid.
+    dfi_read = read_data[:half] + bits(ports, "dfi_rddata_valid", "clk") + read_data[half:]
     scheduler = read_scheduler_order(scheduler_path)
     order = {"west": west, "dfi_write": dfi_write, "dfi_read": dfi_read,
              "notch_west": scheduler.get("notch_west", []), "notch_south": scheduler.get("notch_south", [])}
@@ -369,25 +371,54 @@ def write_sources(args):
             sys.exit(f"floorplan: {name} has no M9 straps in {args.odb}")
 
     # Bumps of one rail stand BUMP_PITCH apart, the two rails staggered by
-    # half of it. Each bump feeds every strap of its own net under its pad.
-    sources = {"VDD": [], "VSS": []}
-    for row in range(int(height // BUMP_PITCH) + 1):
-        for column in range(int(width // BUMP_PITCH) + 1):
-            for name, shift in (("VDD", 0.0), ("VSS", BUMP_PITCH / 2)):
-                x = BUMP_PITCH / 2 + column * BUMP_PITCH + shift
-                y = BUMP_PITCH / 2 + row * BUMP_PITCH + shift
-                if not inside(x, y):
-                    continue
-                for strap in straps[name]:
-                    if abs(strap - x) <= PAD_SIZE / 2:
-                        sources[name].append(["M9", strap, round(y, 3)])
+    # half of it, so that rows alternate between the rails every half pitch.
+    # The lattice's origin on the block is chosen so that both rails keep the
+    # same number of bumps and feed points inside the L, no row lies within a
+    # pad's half-width of the notch edge, and the rows stand as far from that
+    # edge as the half pitch allows. Each bump feeds every strap of its own
+    # net under its pad.
+    def lattice(origin_x, origin_y):
+        found = {"VDD": [], "VSS": []}
+        for name, shift in (("VDD", 0.0), ("VSS", BUMP_PITCH / 2)):
+            for row in range(-1, int(height // BUMP_PITCH) + 2):
+                y = origin_y + shift + row * BUMP_PITCH
+                for column in range(-1, int(width // BUMP_PITCH) + 2):
+                    x = origin_x + shift + column * BUMP_PITCH
+                    if not inside(x, y):
+                        continue
+                    bump = [["M9", strap, round(y, 3)] for strap in straps[name] if abs(strap - x) <= PAD_SIZE / 2]
+                    found[name].append(bump)
+        return found
+
+    notch_y = height / 2
+    step = 0.5
+    best = None
+    for i in range(int(BUMP_PITCH / step)):
+        for j in range(int(BUMP_PITCH / step)):
+            origin_x, origin_y = round(i * step, 3), round(j * step, 3)
+            rows = [origin_y + k * BUMP_PITCH / 2 for k in range(-2, int(2 * height // BUMP_PITCH) + 2)]
+            clearance = min(abs(y - notch_y) for y in rows)
+            if clearance < PAD_SIZE / 2:
+                continue
+            found = lattice(origin_x, origin_y)
+            bumps = {name: len(pads) for name, pads in found.items()}
+            points = {name: sum(len(pad) for pad in pads) for name, pads in found.items()}
+            key = (bumps["VDD"] == bumps["VSS"], points["VDD"] == points["VSS"], min(bumps.values()),
+                   min(points.values()), round(clearance, 2), -origin_x, -origin_y)
+            if best is None or key > best[0]:
+                best = (key, origin_x, origin_y, found)
+    if best is None or not best[0][0]:
+        sys.exit("floorplan: no bump lattice origin gives both rails the same bump count")
+    _, origin_x, origin_y, found = best
+    sources = {name: [point for pad in pads for point in pad] for name, pads in found.items()}
     lines = ["[power]"]
     for name, points in sources.items():
         if not points:
             sys.exit(f"floorplan: no bump of {name} lands on the die")
         lines.append(f"sources.{name} = [" + ", ".join(f'["M9", {x}, {y}]' for _, x, y in points) + "]")
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"floorplan: {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS feed points in {args.out}")
+    print(f"floorplan: lattice origin ({origin_x}, {origin_y}) um, bumps VDD {len(found['VDD'])} VSS {len(found['VSS'])}, "
+          f"{len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS feed points in {args.out}")
 
 
 def main():

@@ -210,12 +210,12 @@ def check_pins(block, unit, plan, scheduler_path):
         positions[name] = box
         level = int(layer[1:])
         check(int(low[1:]) <= level <= int(high[1:]), f"pin {name} on {layer}, outside {low}..{high}")
-        if re.match(r"(axi|ring|scan)_|clk$|rst_n$|ring_clk$", name):
+        if re.match(r"(axi|ring|scan)_|rst_n$|ring_clk$", name):
             check(x0 < 1e-3, f"pin {name} is not on the west edge")
         elif name.startswith("dfi_wrdata"):
             check(y0 < 1e-3 and staging_span[0] - 1 <= x0 <= staging_span[1] + 1,
                   f"pin {name} is not on the south edge under the staging pair")
-        elif name.startswith("dfi_rd"):
+        elif name.startswith("dfi_rd") or name == "clk":
             check(y0 < 1e-3 and reorder_span[0] - 1 <= x0 <= reorder_span[1] + 1,
                   f"pin {name} is not on the south edge under the reorder pairs")
     edge = None
