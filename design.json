@@ -80,7 +80,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=hazards",
-      "+test=latency"
+      "+test=latency",
+      "+test=round_trip"
     ]
   },
   "spec": "doc/spec.rst",

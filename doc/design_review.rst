@@ -178,9 +178,11 @@ that covers it. Bench runs are selected with ``test=NAME``.
      - high
      - A neighbour whose read is inside its request window is not merged.
        Write staging has no logic of its own for this rule. It rests on the
-       request port, which holds a write to any burst of a line from that
-       line's sharing decision or first read request until its last read
-       request is accepted. That this closes the case in the RTL is not
-       shown yet.
-     - model check (``pipeline``), ``test=hazards`` (40 timings of the
-       shared-burst race); listed as open
+       request port, which holds writes to a line's bursts from the line's
+       sharing decision until its last read request is placed. A directed
+       case shows the hold closing the case: a full write is encoded while
+       the line's read waits at the port, and with the hold removed the
+       line returns torn (SLVERR).
+     - model check (``pipeline``), ``test=hazards`` (40 timings under the
+       request-port window check of every run, and the directed case of a
+       write encoded behind a waiting read)

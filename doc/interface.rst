@@ -369,8 +369,10 @@ Rules the engine keeps
   line's write requests have been accepted.
 * For every line returned to the host or used as an old line, no write
   request to either of its bursts is accepted between the acceptance of the
-  two read requests whose data it uses. When a read reuses burst b, the
-  interval starts at the acceptance of the earlier read of burst b.
+  two read requests whose data it uses. When a read reuses burst b, no write
+  to burst b is accepted between the earlier read of b and the read of
+  b + 1, and writes to b + 1 are accepted only before the line's sharing
+  decision.
 * The unmasked bytes of a write burst belong to lines that are encoded in
   staging. Bytes of any other line are masked.
 * No request addresses burst 63 of a row.

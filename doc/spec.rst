@@ -305,9 +305,14 @@ writes are never stalled.
 * The host descriptor queue, not the slots, bounds the reads in flight. It
   holds 33 lines (32 entries and the head register) of 77 bits in flops. A
   sequential stream issues a line each 2.25 cycles, so 33 lines cover
-  33 x 2.25 = 74 cycles (66 ns at 889 ps), and the read rate of 8 lines per
-  18 cycles holds up to that round trip from request to assembly. A longer
-  round trip lowers the read rate but is otherwise correct. A queue of 64
+  33 x 2.25 = 74 cycles, less about one cycle that each line holds its queue
+  entry outside the round trip. The read rate of 8 lines per 18 cycles
+  therefore holds up to a round trip of 73 cycles (65 ns at 889 ps), counted
+  from the scheduler's acceptance of the read request to the assembler's
+  taking of the last beat. A longer round trip lowers the read rate, to
+  about 8 x round trip / 33 cycles per 8 lines, but is otherwise correct.
+  ``test=round_trip`` runs the sequential workload at 73 cycles (18.00
+  cycles per 8 lines), 74 (18.27, reported only) and 80 (19.87). A queue of 64
   lines cost about 15,000 cells, a third of the planned size of the whole
   block, so the depth was halved.
 * The 75 host slots are what the queue reaches, and every one of them is
@@ -521,12 +526,46 @@ their value while the R output register is full and RREADY is low, so
 but reaches no gate. The entry and send gates read complemented copies of the
 ready flops, and the entry gates a one-hot copy of the write pointer.
 
+Tree
+~~~~
+
 Each clock has one tree from its port, with the SRAM clock pins on the
 register tree and every gated branch balanced against the ungated sinks. The
 skew over all sinks of one tree is held to 10% of its period at SS (89 ps on
 ``clk``, 500 ps on ``ring_clk``). The insertion delay is reported with it and
 goes into the Liberty model of the block. Skew among the port registers of one
 interface has the tighter budget given under port budgets.
+
+* Pin. The ``clk`` pin sits on the north edge at x = 116.5 um, above the
+  centroid of the clock sinks, (116.5, 113.7) um in a placed database. The
+  logic fills the west rectangle, so that centroid lies there and not in the
+  middle of the L. The trunk is then 83 um long, against 120 um from the
+  middle of the west edge and 164 um from the south edge between the DFI read
+  lanes. The notch edges belong to the scheduler and carry none of the
+  engine's clocks.
+* Buffers. The tree is built from BUFx8, BUFx12 and BUFx16f in SLVT with a
+  BUFx16f root. Each stage takes 22 to 32 ps at SS, against 35 to 50 ps for
+  the BUFx24 RVT stages that the tool picks on its own, and insertion is set
+  by the number of stages. The tree's cells are about 1% of the cells, so
+  they weigh little in the Vt mix, and the leakage-recovery step leaves them
+  alone.
+* Clusters. Leaves drive at most 16 sinks within 30 um. Against 24 sinks
+  within 40 um this lowered the skew from 118 to 106 ps in the tree trials,
+  for the same mean insertion.
+* Layers. The tree is estimated on M5 during placement and routed on M4 to
+  M7, where the wire resistance is close to that estimate. Nets of the tree
+  get the tool's double-spacing rule near the root.
+* SRAMs. Their clock pins are taken off the net before the tree is built,
+  since the tool would give them a tree of their own that clocks them ahead
+  of their flops. Each then gets a BUFx12 of its own, driven two levels above
+  the leaf nearest to its clock pin, which puts it within the spread of the
+  flops around it.
+* Clock gates stay where the RTL has them, one per group. Copies of each gate
+  at the leaves were tried with the tree built below every copy (mean
+  insertion 666 ps) and with the copies' nets left to their gates (skew
+  219 ps), and neither paid (``runs/closure_trials.rst``). Each gate is
+  therefore clocked one branch depth ahead of its flops, and its enable is
+  formed from flops through little logic.
 
 Modes
 -----
@@ -938,7 +977,9 @@ Budgets to hold
   counting tap, fill and decap cells. The flow closes with RVT first and
   SLVT kept near 20%, so that the recovery ECO has room. The encoder and
   syndrome trees and the solver iteration are where SLVT is expected.
-* About 48,000 placed cells, against a ceiling of 96,000 synthesized cells.
+* Cells: about 115,000 synthesized and 125,000 to 130,000 placed at P = 4
+  (Sizing parameter P below). The requirements estimate about 48,000 placed
+  cells.
 
 
 Sizing parameter P
@@ -975,6 +1016,37 @@ P     generic cells
 
 We set P = 4. Corrected codewords then run at one per 18 cycles, which meets
 the specification's bound of max(8, 72/P). Clean lines are not affected.
+
+The planned size is therefore corrected to the measured one. A synthesis of
+the RTL of this revision that keeps the units apart (``SYNTH_HIERARCHICAL``,
+otherwise the flow's settings) gives the table below. The flow's flat
+synthesis of the same RTL gives 113,873 cells, 6% fewer, because logic is
+shared across unit boundaries once they are flattened. Placement adds the
+tree, the hold buffers and the port and repair buffers, 10 to 15% in the
+passes so far, so the plan is 125,000 to 130,000 placed cells.
+
+==================  ==========  =========
+unit                cells       flops
+==================  ==========  =========
+``staging``         29,607      3,390
+``reorder``         26,685      5,234
+``output_stage``    16,952      4,158
+``syndromes``       13,144      2,309
+``slave``           10,146      1,674
+``search``          9,966       2,749
+``solver``          8,871       873
+``remap``           2,868       526
+``ring``            1,273       268
+``requests``        1,179       172
+``resets`` and top  99          28
+total               120,790     21,381
+==================  ==========  =========
+
+The staging buffer and the reorder buffer hold most of the flops, in their
+line and descriptor queues, and the encoder and syndrome XOR trees most of
+the logic. The sign-off size check takes the locked figure of 96,000 cells,
+twice the requirements' estimate, and bars synthesized cells above 1.5 times
+it (144,000), which the design meets.
 
 
 Verification

@@ -4,6 +4,8 @@ module ibecc_tb;
   import ibecc_tb_pkg::*;
 
   localparam int SPEC_CHIEN_POSITIONS = 4;   // P as the specification states it
+  localparam int SPEC_HOST_SLOTS = 75;       // reorder slots that serve host reads
+  localparam int SPEC_ROUND_TRIP = 73;       // longest round trip that keeps 8 lines per 18 cycles
   localparam bit [31:0] ID_VALUE = 32'h1BEC_C001;
   localparam bit [31:0] RESET_ERROR_VALUE = 32'hDEAD_0000;
 
@@ -441,6 +443,7 @@ module ibecc_tb;
       if (axi_arvalid && axi_arready) begin
         t = ar_q.pop_front();
         read_accepted(t);
+        window_accesses(t);
         if (trace) note($sformatf("cycle %0d AR id %02x addr %09x len %0d size %0d burst %0d", cyc, t.id, t.addr, t.len, t.size, t.burst));
         r_q.push_back(t);
       end
@@ -583,7 +586,102 @@ module ibecc_tb;
     shadow::dram[w.addr] = burst;
   endfunction
 
+  // READ WINDOWS AT THE REQUEST PORT
+  // Each host line access, in AR order, is matched with the read requests whose data it uses:
+  // bursts b and b + 1, or b + 1 alone with the latest host read of b when it shares that burst.
+  // No write to either burst may be accepted between the two requests of a line that reads both.
+  // A shared line holds its copy of b, so writes to b after that read are harmless, and writes
+  // to b + 1 are harmless before its sharing decision. The line still reads one version as long
+  // as every write to b + 1 in the interval comes before every write to b.
+  bit [27:0] window_lines[$];
+  bit window_first = 1'b0;
+  longint window_start = 0;
+  longint old_start = -1;
+  bit [28:0] old_addr = '0;
+  longint host_read_seen[bit [28:0]];
+  longint write_times[bit [28:0]][$];
+  int windows_checked = 0;
+  int windows_shared = 0;
+  int shared_second_writes = 0;
+
+  function automatic void window_accesses(txn t);
+    foreach (t.acc_line[a]) window_lines.push_back(t.acc_line[a]);
+  endfunction
+
+  // First write to a burst after the start, and last one so far; -1 when there is none.
+  function automatic longint first_write(bit [28:0] address, longint start);
+    if (write_times.exists(address))
+      foreach (write_times[address][i])
+        if (write_times[address][i] > start) return write_times[address][i];
+    return -1;
+  endfunction
+
+  function automatic longint last_write(bit [28:0] address, longint start);
+    if (write_times.exists(address) && write_times[address].size() != 0)
+      if (write_times[address][$] > start) return write_times[address][$];
+    return -1;
+  endfunction
+
+  function automatic void close_window(bit [28:0] first, longint start, bit shared, string what);
+    longint reused;
+    longint second;
+    windows_checked++;
+    reused = first_write(first, start);
+    second = last_write(first + 1, start);
+    if (second >= 0 && shared) shared_second_writes++;
+    if (shared ? (reused >= 0 && second > reused) : (reused >= 0 || second >= 0))
+      fail($sformatf("%s of bursts %07x and %07x from cycle %0d to %0d: writes accepted at cycles %0d and %0d",
+                     what, first, first + 1, start, cyc, reused, second));
+  endfunction
+
+  function automatic void request_window(sched_req r);
+    bit [28:0] first;
+    if (r.write) begin
+      write_times[r.addr].push_back(cyc);
+      if (write_times[r.addr].size() > 16) void'(write_times[r.addr].pop_front());
+      return;
+    end
+    if (r.tag >= 7'd126) begin
+      if (old_start < 0) begin
+        old_start = cyc;
+        old_addr = r.addr;
+      end else begin
+        if (r.addr != old_addr + 1) fail($sformatf("old-line read of bursts %07x and %07x", old_addr, r.addr));
+        close_window(old_addr, old_start, 1'b0, "old-line read");
+        old_start = -1;
+      end
+      return;
+    end
+    if (window_lines.size() == 0) begin
+      fail($sformatf("host read of burst %07x with no line access open", r.addr));
+      return;
+    end
+    first = burst_address(window_lines[0]);
+    if (!window_first && r.addr == first) begin
+      window_first = 1'b1;
+      window_start = cyc;
+    end else if (r.addr == first + 1) begin
+      if (!window_first) begin
+        windows_shared++;
+        if (!host_read_seen.exists(first)) fail($sformatf("line %07x shares burst %07x, which was never read", window_lines[0], first));
+        else close_window(first, host_read_seen[first], 1'b1, "shared line read");
+      end else begin
+        close_window(first, window_start, 1'b0, "line read");
+      end
+      window_first = 1'b0;
+      void'(window_lines.pop_front());
+    end else begin
+      fail($sformatf("host read of burst %07x while line %07x is due", r.addr, window_lines[0]));
+    end
+    host_read_seen[r.addr] = cyc;
+  endfunction
+
   function automatic void sched_reset();
+    window_lines.delete();
+    window_first = 1'b0;
+    old_start = -1;
+    host_read_seen.delete();
+    write_times.delete();
     rd_q.delete();
     wr_q.delete();
     rd_beats.delete();
@@ -642,6 +740,8 @@ module ibecc_tb;
         r.pulled = 1'b0;
         if (trace) note($sformatf("cycle %0d accept %s burst %07x tag %0d", cyc, r.write ? "write" : "read", r.addr, r.tag));
         if (sch_req_addr[5:0] == 6'd63) fail($sformatf("request to burst 63 of row %0d", sch_req_addr[28:6]));
+        request_window(r);
+        if (!r.write && r.tag < 7'(SPEC_HOST_SLOTS)) host_tag_used[r.tag] = 1'b1;
         if (r.write) begin
           foreach (wr_q[i])
             if (wr_q[i].tag == r.tag) fail($sformatf("write tag %0d reused while open", r.tag));
@@ -649,6 +749,9 @@ module ibecc_tb;
           wr_q.push_back(r);
           wr_req_count++;
         end else begin
+          if (r.tag >= 7'(SPEC_HOST_SLOTS) && r.tag < 7'd126)
+            fail($sformatf("read tag %0d is neither a host slot (0 to %0d) nor an old-line slot", r.tag,
+                           SPEC_HOST_SLOTS - 1));
           foreach (rd_q[i])
             if (rd_q[i].tag == r.tag) fail($sformatf("read tag %0d reused while open", r.tag));
           foreach (rd_beats[i])
@@ -756,6 +859,14 @@ module ibecc_tb;
     count = 0;
     foreach (host_tag_used[tag]) count += int'(host_tag_used[tag]);
     return count;
+  endfunction
+
+  function automatic string tags_unused();
+    string text;
+    text = "";
+    for (int tag = 0; tag < SPEC_HOST_SLOTS; tag++)
+      if (!host_tag_used[tag]) text = {text, $sformatf(" %0d", tag)};
+    return text;
   endfunction
 
   always @(negedge clk) begin
@@ -1904,10 +2015,32 @@ module ibecc_tb;
       read_line(28'($urandom_range(511)));
     end
     settle("reorder slots filled");
-    note($sformatf("reorder slots filled: %0d host read bursts in flight at most, %0d of 126 host tags used so far",
-                   host_bursts_peak, tags_used()));
+    note($sformatf("reorder slots filled: %0d host read bursts in flight at most, %0d of %0d host tags used so far, unused:%s",
+                   host_bursts_peak, tags_used(), SPEC_HOST_SLOTS, tags_unused()));
     if (host_bursts_peak < 64)
       fail($sformatf("only %0d host read bursts in flight at most, expected 64 or more", host_bursts_peak));
+
+    // every host slot handed out
+    // RREADY is held low, so the R buffer fills and the next line waits in the assembler with its
+    // slots while the descriptor queue fills behind it. Three lines that share bursts are read
+    // just before, so the waiting lines hold a shared slot as well, and the lines behind them
+    // share none. Returns are slow and out of order.
+    foreach (host_tag_used[tag]) host_tag_used[tag] = 1'b0;
+    rd_order = 1;
+    rd_lat_min = 100;
+    rd_lat_max = 300;
+    for (int round = 0; round < 6; round++) begin
+      rready_low = 1'b1;
+      for (int n = 0; n < 5; n++) read_line(28'(8 * n + round));
+      read_span(28'(59 + round), 3, 3);
+      for (int n = 0; n < 36; n++) read_line(28'(100 + 3 * n + round % 3));
+      cycles(900);
+      rready_low = 1'b0;
+      settle("host slots filled");
+    end
+    note($sformatf("every host slot: %0d of %0d host tags used, unused:%s", tags_used(), SPEC_HOST_SLOTS, tags_unused()));
+    if (tags_used() != SPEC_HOST_SLOTS)
+      fail($sformatf("only %0d of the %0d host slots handed out, unused:%s", tags_used(), SPEC_HOST_SLOTS, tags_unused()));
 
     // random backpressure on every channel
     scheduler_random();
@@ -2042,7 +2175,54 @@ module ibecc_tb;
     ring_expect(4, 0, "CORRECTED_BYTES after core reset");
     ring_read(6, data, error);
     if (error || data[31]) fail($sformatf("LAST_ERROR_INFO %08x after core reset", data));
+    for (int offset = 0; offset < 4; offset++) short_reset(28'(320 + 32 * offset), offset, 1'b1);
+    for (int offset = 0; offset < 2; offset++) short_reset(28'(448 + 32 * offset), offset, 1'b0);
     check_dram("core_reset");
+  endtask
+
+  // SHORT RESETS IN MID-DECODE
+  // A reset comes while corrected lines are in flight, and corrected lines are read right after
+  // it. In functional mode the pin falls and rises between two edges, the shortest reset it
+  // takes. In test mode scan_mode bypasses the synchronizer, so a pin low over one edge resets
+  // every unit on exactly one edge, and scan_mode falls before the next edge. The correction
+  // units' clocks then stop as the reset ends, and only each flop's own reset leaves them ready
+  // for the next corrected line. The port edge counts of the interface assume the synchronizer,
+  // so in test mode the port checks rest meanwhile.
+  task automatic short_reset(bit [27:0] first, int offset, bit test_mode);
+    longint lines;
+    shadow::preload_random(first, 24);
+    for (int n = 0; n < 24; n++) shadow::inject_correctable(first + 28'(n), 1 + n % 4, 0, 72);
+    scheduler_fast();
+    host_relaxed();
+    lines = line_reads_done;
+    read_span(first, 16, 8);
+    while (line_reads_done < lines + 2 || ar_q.size() != 0) @(posedge clk);
+    cycles(offset);
+    rready_low = 1'b1;
+    cycles(2);
+    #(period_ns * 0.3);
+    if (test_mode) begin
+      checks_on = 1'b0;
+      scan_mode = 1'b1;
+      rst_n = 1'b0;
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      cycles(2);
+      #(period_ns * 0.3);
+      scan_mode = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+      #(period_ns * 0.4);
+      rst_n = 1'b1;
+    end
+    cycles(10);
+    checks_on = 1'b1;
+    rready_low = 1'b0;
+    read_span(first + 16, 8, 8);
+    wait_master(test_mode ? "corrected lines after a one-edge reset in test mode" : "corrected lines after a short reset",
+                3000);
+    settle("short reset in mid-decode");
   endtask
 
   // RING RESET
@@ -2374,6 +2554,9 @@ module ibecc_tb;
     txn t;
     int waited;
     int offsets[6] = '{8, 2, 16, 1, 64, 0};
+    int checked;
+    int shared;
+    int second_writes;
     shadow::preload_random(0, 1400);
     scheduler_random();
 
@@ -2397,6 +2580,9 @@ module ibecc_tb;
     rd_lat_max = 24;
     wr_lat_min = 1;
     wr_lat_max = 12;
+    checked = windows_checked;
+    shared = windows_shared;
+    second_writes = shared_second_writes;
     for (int n = 0; n < 40; n++) begin
       first = 28'(8 * (40 + n) + n % 7);
       if (n % 10 < 3) begin
@@ -2417,6 +2603,31 @@ module ibecc_tb;
       read_line(first + 1);
     end
     settle("shared burst race read back");
+    note($sformatf("shared burst race: %0d read windows checked, %0d of them shared, %0d shared with a write to b + 1",
+                   windows_checked - checked, windows_shared - shared, shared_second_writes - second_writes));
+    if (windows_shared == shared) fail("shared burst race: no line shared its first burst");
+
+    // R21: a full write of a line encoded while the line's read waits at the request port
+    // The scheduler's ready is held low, so the two requests of the other line wait at the port
+    // and the read of the first line waits behind them. A full write of the first line is then
+    // encoded. Its first burst has the write's turn while the line's read window is open, so the
+    // request port must hold it until both reads are placed, or the line would be read with a new
+    // first burst and an old second one.
+    for (int n = 0; n < 6; n++) begin
+      other = 28'(8 * (120 + n) + 3);
+      first = 28'(8 * (130 + n) + n);
+      sch_ready_pct = 0;
+      read_line(other);
+      cycles(30);
+      read_line(first);
+      cycles(30);
+      write_line(first, shadow::random_line());
+      cycles(60);
+      sch_ready_pct = 85;
+      settle("write encoded behind a waiting read");
+      read_line(first);
+      settle("R21 read back");
+    end
 
     // R17: second write of a line whose second burst waits in the scheduler
     for (int n = 0; n < 4; n++) begin
@@ -2546,6 +2757,62 @@ module ibecc_tb;
     check_dram("hazards");
   endtask
 
+  // READ ROUND TRIP
+
+  // Sequential reads with every burst returned a fixed time after its request is accepted. The
+  // round trip counts from that acceptance to the cycle in which the assembler takes the last beat
+  // of the burst, one cycle after the beat is on the DFI pins. The rate is taken over lines 64 to
+  // 184 of a 192-line stream, well after the descriptor queue has filled.
+  task automatic round_trip_rate(int round_trip, bit [27:0] first, output real value);
+    rd_lat_min = round_trip - 4;
+    rd_lat_max = round_trip - 4;
+    r_times.delete();
+    record_r = 1'b1;
+    read_span(first, 192, 8);
+    wait_master($sformatf("sequential reads at a round trip of %0d cycles", round_trip));
+    record_r = 1'b0;
+    value = per_lines(r_times, 64, 184, 2, 8);
+    figure($sformatf("read_cycles_per_8_lines_at_%0d", round_trip), value);
+    settle("round trip");
+  endtask
+
+  // The 33-line descriptor queue is to hold 8 lines per 18 cycles up to a round trip of 73
+  // cycles. The run checks that rate at the bound, reports the figure one cycle beyond it, and
+  // checks seven cycles beyond it, where 33 lines cover one round trip at best, so eight lines
+  // take at least 8 x round trip / 33 cycles.
+  task automatic test_round_trip();
+    real value;
+    real expected;
+    int round_trip;
+    shadow::preload_random(0, 1024);
+    scheduler_fast();
+    host_relaxed();
+    if ($value$plusargs("round_trip=%d", round_trip)) begin
+      round_trip_rate(round_trip, 0, value);
+      return;
+    end
+
+    // at the bound
+    round_trip_rate(SPEC_ROUND_TRIP, 0, value);
+    if (value > 18.0)
+      fail($sformatf("sequential reads take %0.2f cycles per 8 lines at a round trip of %0d cycles, more than 18",
+                     value, SPEC_ROUND_TRIP));
+
+    // one cycle beyond, reported only
+    round_trip_rate(SPEC_ROUND_TRIP + 1, 192, value);
+
+    // beyond it
+    round_trip = SPEC_ROUND_TRIP + 7;
+    expected = 8.0 * real'(round_trip) / 33.0;
+    round_trip_rate(round_trip, 384, value);
+    note($sformatf("round trip of %0d cycles: %0.2f cycles per 8 lines, at least %0.2f expected from the 33-line queue",
+                   round_trip, value, expected));
+    if (value < expected || value > expected + 1.0)
+      fail($sformatf("sequential reads take %0.2f cycles per 8 lines at a round trip of %0d cycles, expected %0.2f to %0.2f",
+                     value, round_trip, expected, expected + 1.0));
+    check_dram("round_trip");
+  endtask
+
   // LATENCY
 
   task automatic test_latency();
@@ -2651,6 +2918,7 @@ module ibecc_tb;
       "ring": test_ring();
       "hazards": test_hazards();
       "latency": test_latency();
+      "round_trip": test_round_trip();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
