@@ -6,8 +6,9 @@ SIGNOFF_CORES ?= 8
 
 # CI
 # The checks run beside the flow. Mutants run in a sign-off session of their
-# own on one job: with several, a bench script was once started while another
-# job still held it open for writing ("Text file busy").
+# own on four jobs; at eight jobs a bench script was once started while
+# another job still held it open for writing ("Text file busy"), and on one
+# job they took longer than the rest of CI.
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-steps
 
@@ -26,7 +27,7 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage -j 4 --out build/signoff/function
 
 mutants:
-	signoff run $(CONFIG) --only mutants -j 1 --out build/signoff/mutants
+	signoff run $(CONFIG) --only mutants -j 4 --out build/signoff/mutants
 
 xprop-rtl:
 	$(MAKE) --no-print-directory xprop
@@ -41,6 +42,7 @@ model:
 # FLOW AND OWN CHECKS
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # The feed points in the configuration must be those of the floorplan built.

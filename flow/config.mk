@@ -17,6 +17,12 @@ export IBECC_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
+# REPORTS
+# The stock metrics report of each stage times every path again and takes
+# minutes at this size. The stages' own logs and the sign-off run give the
+# same figures.
+export SKIP_REPORT_METRICS = 1
+
 # SYNTHESIS
 # The stock adder map (FAx1, HAxp5) and ABC inside the coarse pass gave
 # slow carry chains on this kit, so both are left out.
@@ -54,10 +60,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
 
 # CLOCK TREE
+# SLVT buffers from x8 to x16f, clusters of at most 16 sinks within 30 um.
+# The specification derives them (Clocks, Tree).
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_ASAP7_75t_SL \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 # Setup repair after the tree and after global routing works on the worst 10%
 # of failing endpoints, without the last-gasp pass. The remaining failures

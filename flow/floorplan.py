@@ -36,6 +36,13 @@ CHANNEL = 16.0               # between facing pin edges
 STAGING_BANKS = 2
 REORDER_BANKS = 4
 
+# CLOCK PIN
+# The clock sinks of a placed design lie around (116.5, 113.7) um, since the
+# logic fills the west rectangle. The north edge straight above that point is
+# the nearest outer edge: 83 um of trunk, against 116 um from the west edge
+# and 164 um from the south edge between the DFI read lanes.
+CLOCK_PIN_X = 116.5
+
 # POWER FEED
 BUMP_PITCH = 50.0            # between bumps of one rail
 PAD_SIZE = 16.0
@@ -174,11 +181,9 @@ def pin_order(ports, scheduler_path):
     dfi_write = byte_lanes(ports, "dfi_wrdata", "dfi_wrdata_mask") + bits(ports, "dfi_wrdata_en")
     read_data = bits(ports, "dfi_rddata")
     half = len(read_data) // 2
-    # The core clock enters from the south edge, between the two halves of the
-    # read data lanes, which lies nearest the clock sinks' centroid.
-    dfi_read = read_data[:half] + bits(ports, "dfi_rddata_valid", "clk") + read_data[half:]
+    dfi_read = read_data[:half] + bits(ports, "dfi_rddata_valid") + read_data[half:]
     scheduler = read_scheduler_order(scheduler_path)
-    order = {"west": west, "dfi_write": dfi_write, "dfi_read": dfi_read,
+    order = {"west": west, "north": bits(ports, "clk"), "dfi_write": dfi_write, "dfi_read": dfi_read,
              "notch_west": scheduler.get("notch_west", []), "notch_south": scheduler.get("notch_south", [])}
 
     every = [pin for direction, names in ports.values() for pin in names]
@@ -231,6 +236,7 @@ def place_pins(order, width):
     reorder_end = m + macro_row_width()
     groups = [
         ("west", order["west"], ["M4", "M6"], m, height - m, PIN_LENGTH / 2),
+        ("north", order["north"], ["M5"], CLOCK_PIN_X - 1.0, CLOCK_PIN_X + 1.0, height - PIN_LENGTH / 2),
         ("south", order["dfi_write"], ["M5"], row_start, staging_end, PIN_LENGTH / 2),
         ("south", order["dfi_read"], ["M5"], staging_end, reorder_end, PIN_LENGTH / 2),
     ]
@@ -331,7 +337,7 @@ def write_geometry(args):
         "target_utilization": TARGET_UTILIZATION,
         "macros": slots, "channels": channels(slots), "pin_pitch_um": pitches,
         "pins": {edge: sum(1 for p in pins if p["edge"] == edge) for edge in
-                 ("west", "south", "notch_west", "notch_south")},
+                 ("west", "north", "south", "notch_west", "notch_south")},
     }
     (out / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"floorplan: W {width} um, H {height} um, core {core_area:.0f} um2, "

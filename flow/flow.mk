@@ -36,13 +36,18 @@ FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH) $(FLOORPLAN_WIDTH),$(addprefix
 	flow/config.mk flow/floorplan.py floorplan/scheduler_pins.txt flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/scan_swap.tcl flow/parasitics.tcl))
 PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),$(FLOW_ROOT)/flow/scan_stitch.tcl)
-DETAIL_PLACE_HASH := $(call stage_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/resize_post.tcl)
-CTS_HASH := $(call stage_hash,$(DETAIL_PLACE_HASH),$(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl)
+RESIZE_HOOKS = PRE_RESIZE_TCL=$(FLOW_ROOT)/flow/resize_pre.tcl
+DETAIL_PLACE_HASH := $(call stage_hash,$(PLACE_HASH) $(RESIZE_HOOKS),$(addprefix $(FLOW_ROOT)/,flow/resize_pre.tcl \
+	flow/resize_post.tcl flow/test_controls.tcl))
+# Hold margins at the tree and after global routing, in ps (specification,
+# Clocks, Hold margins). They are given here rather than in flow/config.mk so
+# that a change restarts the flow at the stage that reads it.
+CTS_SETTINGS = HOLD_SLACK_MARGIN=10
+GRT_SETTINGS = GRT_HOLD_MARGIN=20
+CTS_HASH := $(call stage_hash,$(DETAIL_PLACE_HASH) $(CTS_SETTINGS),$(addprefix $(FLOW_ROOT)/,flow/cts_pre.tcl flow/cts_post.tcl flow/vt_swap.tcl flow/hold.tcl))
 # Timing repair after global routing is left to the ECO stage, which works on
-# the routed database with extracted parasitics. The flow's metrics reports
-# are left out from global routing on: each takes minutes at this size, and
-# the stages' own logs and the sign-off run report the same figures.
-ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1 SKIP_REPORT_METRICS=1
+# the routed database with extracted parasitics.
+ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1
 # Antenna repair after detailed routing is left out: the kit has no diode
 # cell, global routing found no antenna violation, and each round would
 # rerun the router. What remains is reported by the sign-off run.
@@ -60,10 +65,10 @@ DRT_MALLOC = $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 # check takes the feed points of the specification.
 FINAL_SETTINGS = $(ROUTE_SETTINGS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 ECO_HOOK = POST_DENSITY_FILL_TCL=$(FLOW_ROOT)/flow/eco.tcl
-GRT_HOOK = PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_pre.tcl
-GRT_HASH := $(call stage_hash,$(CTS_HASH) $(ROUTE_SETTINGS),$(FLOW_ROOT)/flow/grt_pre.tcl)
+GRT_HOOK = PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_pre.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_post.tcl
+GRT_HASH := $(call stage_hash,$(CTS_HASH) $(ROUTE_SETTINGS) $(GRT_SETTINGS),$(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/grt_post.tcl $(FLOW_ROOT)/flow/hold.tcl)
 ROUTE_HASH := $(call stage_hash,$(GRT_HASH) $(DRT_SETTINGS) $(DRT_THREADS),)
-FINAL_HASH := $(call stage_hash,$(ROUTE_HASH) $(FINAL_SETTINGS),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_extract.tcl)
+FINAL_HASH := $(call stage_hash,$(ROUTE_HASH) $(FINAL_SETTINGS),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/vt_swap.tcl)
 
 define stage_done
 	rm -f $(FLOW_STAMPS)/$(1)-*
@@ -116,12 +121,12 @@ $(FLOW_STAMPS)/place-$(PLACE_HASH): | $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
 	$(call stage_done,place,$(PLACE_HASH))
 
 $(FLOW_STAMPS)/detail_place-$(DETAIL_PLACE_HASH): | $(FLOW_STAMPS)/place-$(PLACE_HASH)
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) $(RESIZE_HOOKS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call stage_done,detail_place,$(DETAIL_PLACE_HASH))
 
 # CLOCK TREE
 $(FLOW_STAMPS)/cts-$(CTS_HASH): | $(FLOW_STAMPS)/detail_place-$(DETAIL_PLACE_HASH)
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) $(CTS_SETTINGS) do-4_1_cts do-4_cts
 	$(call stage_done,cts,$(CTS_HASH))
 
 # ROUTING
@@ -129,7 +134,7 @@ $(FLOW_STAMPS)/cts-$(CTS_HASH): | $(FLOW_STAMPS)/detail_place-$(DETAIL_PLACE_HAS
 # whole block takes several hours and must be able to start from a saved
 # global route.
 $(FLOW_STAMPS)/grt-$(GRT_HASH): | $(FLOW_STAMPS)/cts-$(CTS_HASH)
-	$(ORFS) $(ROUTE_SETTINGS) $(GRT_HOOK) do-5_1_grt
+	$(ORFS) $(ROUTE_SETTINGS) $(GRT_SETTINGS) $(GRT_HOOK) do-5_1_grt
 	$(call stage_done,grt,$(GRT_HASH))
 
 $(FLOW_STAMPS)/route-$(ROUTE_HASH): | $(FLOW_STAMPS)/grt-$(GRT_HASH)

@@ -128,8 +128,14 @@ def check_utilization(block, unit, core_area, plan):
         cell_area, _ = floorplan.read_synth_area(stat, liberty)
         synthesized = (cell_area + plan["macro_area_um2"]) / core_area
         notes.append(f"fixed outline: utilization at synthesis {synthesized:.4f}")
-    check(abs(synthesized - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"synthesized utilization {synthesized:.3f}, target {TARGET_UTILIZATION}")
+    # Once the outline is fixed, the RTL may shrink below the utilization that
+    # sized it, but must not outgrow it.
+    if plan.get("utilization") is None:
+        check(synthesized <= TARGET_UTILIZATION + UTILIZATION_TOLERANCE,
+              f"synthesized utilization {synthesized:.3f} over the {TARGET_UTILIZATION} that fixed the outline")
+    else:
+        check(abs(synthesized - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+              f"synthesized utilization {synthesized:.3f}, target {TARGET_UTILIZATION}")
     check(placed <= PLACED_UTILIZATION_LIMIT, f"placed utilization {placed:.3f} over {PLACED_UTILIZATION_LIMIT}")
 
 
@@ -215,7 +221,9 @@ def check_pins(block, unit, plan, scheduler_path):
         elif name.startswith("dfi_wrdata"):
             check(y0 < 1e-3 and staging_span[0] - 1 <= x0 <= staging_span[1] + 1,
                   f"pin {name} is not on the south edge under the staging pair")
-        elif name.startswith("dfi_rd") or name == "clk":
+        elif name == "clk":
+            check(abs(y1 - height) < 1e-3, f"pin {name} is not on the north edge")
+        elif name.startswith("dfi_rd"):
             check(y0 < 1e-3 and reorder_span[0] - 1 <= x0 <= reorder_span[1] + 1,
                   f"pin {name} is not on the south edge under the reorder pairs")
     edge = None
