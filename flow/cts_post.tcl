@@ -98,10 +98,11 @@ foreach root_name [lsort -unique $roots] {
 puts "Clock tree: $moved registers moved from mixed nets to leaves."
 
 # SRAM CLOCKS
-# Each SRAM gets a clock buffer of its own, driven from the net above the
-# leaf nearest to its clock pin. Hung on the leaf itself, its pin load made
-# that leaf's flops the latest of the tree.
-set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+# Each SRAM gets a clock buffer of its own, driven from the net two levels
+# above the leaf nearest to its clock pin. Hung on the leaf itself, its pin
+# load made that leaf's flops the latest of the tree, and one level above it
+# the macro's pin and wire still put it 45 to 60 ps after the mean.
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach entry $::sram_clocks {
   lassign $entry inst root_name
   lassign [clock_nets_below [$block findNet $root_name]] leaves mixed
@@ -111,9 +112,12 @@ foreach entry $::sram_clocks {
   set box [[$inst findITerm clk] getBBox]
   set leaf [nearest_net $leaves [$box xMin] [$box yMin]]
   set parent $leaf
-  foreach term [$leaf getITerms] {
-    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
-      set parent [[[$term getInst] findITerm A] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    foreach term [$parent getITerms] {
+      if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+        set parent [[[$term getInst] findITerm A] getNet]
+        break
+      }
     }
   }
   set buffer [odb::dbInst_create $block $sram_buffer "[$inst getName]_clock_buffer"]
@@ -134,19 +138,24 @@ set ::clock_tree_built 1
 read_sdc $::env(IBECC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# Every input port has a minimum delay of 0 at the mean clock arrival, and
-# every chain link is a flop-to-flop wire, so hold repair needs more buffers
-# than the stock cap of a fifth of the instances. The platform's delay cells
-# (HB*, barred by its *xp* pattern) are freed for it, which takes fewer cells.
-unset_dont_use [get_lib_cells */HB*]
-# Only hold is repaired here. Most setup misses are long RTL paths. Setup
-# repair ran for 40 minutes on 10% of the failing endpoints, and was still
-# running on 1% of them, while the worst slack stayed on a clock gate's enable.
-repair_timing_helper -hold -max_buffer_percent 40
-set_dont_use [get_lib_cells */HB*]
+
+# SETUP
+# Hold repair adds no delay on a path that still fails setup, so setup is
+# closed first. Vt swaps take the worst path of each failing endpoint; sizing
+# and buffering at this size held earlier repairs for the better part of an
+# hour on long RTL paths. The cap keeps room for the final stage's swaps.
+source [file join [file dirname [info script]] vt_swap.tcl]
+vt_swap_passes 0.0 12.0 4 0
+
+# HOLD
+source [file join [file dirname [info script]] hold.tcl]
+repair_hold $::env(HOLD_SLACK_MARGIN)
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+vt_report "tree stage"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+write_hold_slacks $::env(REPORTS_DIR)/4_hold_slacks.tsv

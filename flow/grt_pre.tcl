@@ -7,3 +7,7 @@
 # Set here and not at floorplan, so that placement sees the stock capacity.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
+
+# The tree is estimated on M5 during placement and the tree stage, so its
+# nets are routed on M4 to M7, where the resistance is close to that figure.
+set_routing_layers -signal M2-M7 -clock M4-M7

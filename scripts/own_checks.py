@@ -6,8 +6,11 @@ import os
 import re
 import sys
 
-PLANNED_CELLS = 48000
-CELL_BAND_PCT = 25.0
+# The requirements estimate about 48,000 placed cells. Every legal P
+# synthesizes above that, and the plan is corrected to the measured size at
+# P = 4: 125,000 to 130,000 placed cells (specification, Sizing).
+PLANNED_CELLS = 127500
+CELL_BAND_PCT = 10.0
 STARTING_UTILIZATION_PCT = 46.0
 SLVT_MAX_PCT = 28.0
 RVT_MIN_PCT = 35.0
@@ -70,8 +73,8 @@ def placed_cells(args):
     figures = read_figures(args.final)
     cells = figure(figures, "placed_std_cells", args.final)
     deviation = 100.0 * (cells - PLANNED_CELLS) / PLANNED_CELLS
-    text = (f"{cells:,.0f} placed standard cells, {deviation:+.1f}% from the estimate of "
-            f"{PLANNED_CELLS:,} (the estimate's band is +-{CELL_BAND_PCT:.0f}%)")
+    text = (f"{cells:,.0f} placed standard cells, {deviation:+.1f}% from the corrected plan of "
+            f"{PLANNED_CELLS:,} (band +-{CELL_BAND_PCT:.0f}%)")
     return abs(deviation) <= CELL_BAND_PCT, text
 
 

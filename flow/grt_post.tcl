@@ -1,0 +1,21 @@
+# POST_GLOBAL_ROUTE_TCL: hold on global route parasitics.
+# The tree stage repairs hold on placement estimates, which miss most of the
+# change to the routed clock and data wires. Each endpoint's slack is written
+# before and after a second repair here, and the margin is the one derived in
+# the specification (Clocks, Hold margins).
+source [file join [file dirname [info script]] hold.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+write_hold_slacks $::env(REPORTS_DIR)/5_1_hold_slacks_routed.tsv
+
+global_route -start_incremental
+repair_hold $::env(GRT_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+
+estimate_parasitics -global_routing
+write_hold_slacks $::env(REPORTS_DIR)/5_1_hold_slacks_repaired.tsv
+report_worst_slack -max
+report_worst_slack -min
+report_tns
