@@ -12,7 +12,9 @@ SIGNOFF_CORES ?= 8
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-steps
 
-ci-steps: check-model units function mutants xprop-rtl own-checks-selftest flow-ci early
+# The flow is named first so that synthesis and placement, the longest
+# step, start at once.
+ci-steps: flow-ci early function mutants units check-model xprop-rtl own-checks-selftest eco-selftest
 
 check-model:
 	python3 model/test_model.py

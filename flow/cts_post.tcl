@@ -146,6 +146,8 @@ estimate_parasitics -placement
 # hour on long RTL paths. The cap keeps room for the final stage's swaps.
 source [file join [file dirname [info script]] vt_swap.tcl]
 vt_swap_passes 0.0 12.0 4 0
+# The swaps leave the resizer's parasitics stale (EST-0104).
+estimate_parasitics -placement
 
 # HOLD
 source [file join [file dirname [info script]] hold.tcl]

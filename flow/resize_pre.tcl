@@ -2,16 +2,19 @@
 # Every input is captured by a register next to its pin, but global placement
 # pulls a capture register towards the logic it feeds. The AR queue's entries
 # sat 45 um north of the axi_araddr pins, and that input path missed setup by
-# 17 ps after the first routing. Each input with at most eight capture
+# 17 ps after the first routing. Each AXI input with at most eight capture
 # registers has them, and the cells between pin and register, moved beside
-# its pin here; the detailed placer then legalizes them.
+# its pin here; the detailed placer then legalizes them. The scheduler's and
+# the DFI's inputs are left where placement put them: pulled to the notch
+# edges, the scheduler's capture registers loaded the corridor between the
+# macro row and the notch's inner corner until global routing overflowed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pull_distance [expr {20 * $dbu}]
 set inset [expr {3 * $dbu}]
 set core [$block getCoreArea]
 set moved 0
-foreach port [get_ports -filter "direction == input" {axi_* sch_* dfi_*}] {
+foreach port [get_ports -filter "direction == input" axi_*] {
   set bterm [$block findBTerm [get_full_name $port]]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set pin_x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
