@@ -567,6 +567,26 @@ interface has the tighter budget given under port budgets.
   therefore clocked one branch depth ahead of its flops, and its enable is
   formed from flops through little logic.
 
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired twice, in ``func`` with ``scan_en`` released so that the
+scan links are timed, and with the reset pins' removal at their
+synchronizers, which only ``shift`` checks.
+
+* At the tree, after the setup misses are closed by Vt swaps, because a
+  hold repair adds no delay on a path that still fails setup. The margin is
+  10 ps on placement estimates.
+* After global routing, on its estimates, again to 10 ps.
+
+From the tree to global routing each endpoint's slack at FF changed by
++0.0 ps on average with a standard deviation of 6.8 ps, but 1% of the
+endpoints lost more than 29 ps and the worst 52 ps (``runs/closure_pass.rst``).
+A margin that covers that tail at the tree would buffer thousands of paths
+that gain slack later. The repair on global route parasitics sees most of
+the change, and what detailed routing adds is left to a scripted ECO stage
+on the routed database, which is to stay within a few tens of endpoints.
+
 Modes
 -----
 

@@ -4,6 +4,10 @@
 # before and after a second repair here, and the margin is the one derived in
 # the specification (Clocks, Hold margins).
 source [file join [file dirname [info script]] hold.tcl]
+# The stage loads the constraints as the tree stage wrote them. They are read
+# from the source again, which also defines the mean-arrival helper.
+set ::clock_tree_built 1
+read_sdc $::env(IBECC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 write_hold_slacks $::env(REPORTS_DIR)/5_1_hold_slacks_routed.tsv

@@ -8,6 +8,23 @@
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 
-# The tree is estimated on M5 during placement and the tree stage, so its
-# nets are routed on M4 to M7, where the resistance is close to that figure.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# The corridor between the macro row and the notch's inner corner carries
+# every wire between the west rectangle and the east end of the south band.
+# In the closure pass it overflowed by 139 units in the stock 25% reserve
+# of M4 to M7 (44 of them on M4), which global routing could not remove. The
+# upper layers carry a quarter of the demand or less, so their reserve is
+# cut to 10%.
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+
+# Clock nets route on the signal layers. The tree's root nets carry the
+# tool's double-spacing rule, which the router could not hold in that
+# corridor either: it dropped the rule one net at a time and ran 30 extra
+# iterations after each. The rule is taken off every net before routing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}

@@ -6,7 +6,7 @@ proc write_hold_slacks { path } {
   set count 0
   foreach path_end [find_timing_paths -path_delay min -sort_by_slack -slack_max 150 \
                       -group_path_count 1000000 -endpoint_path_count 1] {
-    puts $out "[get_full_name [$path_end pin]]\t[format %.2f [$path_end slack]]"
+    puts $out "[get_full_name [$path_end pin]]\t[format %.2f [sta::time_sta_ui [$path_end slack]]]"
     incr count
   }
   close $out

@@ -23,6 +23,7 @@ read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_db $::env(HOLD_DB)
 set ::env(PLATFORM_DIR) $platform
 source $root/flow/parasitics.tcl
+set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 switch $::env(HOLD_PARASITICS) {
