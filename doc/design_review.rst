@@ -186,3 +186,136 @@ that covers it. Bench runs are selected with ``test=NAME``.
      - model check (``pipeline``), ``test=hazards`` (40 timings under the
        request-port window check of every run, and the directed case of a
        write encoded behind a waiting read)
+
+Review of the first full pass
+=============================
+
+The first pass of the post-freeze RTL to a routed database was read against
+its sign-off run, and each shortfall was traced to its cause. The rows give
+the failing case, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - ``clk`` skew was 192 ps and mean insertion 617 ps on the routed
+       database, port-register skew 77.9 ps, and clock gate enables led the
+       setup misses before the Vt swaps, because every gate was clocked 100
+       to 340 ps ahead of its flops. The tree was built with the stock
+       settings, and the ``clk`` pin sat 120 um from the sinks' centroid.
+     - high
+     - The pin moved to the north edge above the centroid of the placed
+       sinks (83 um of trunk). The tree is built from SLVT BUFx8 to x16f
+       with clusters of 16 sinks within 30 um, and each SRAM hangs two
+       levels above its nearest leaf. After the tree, on placement
+       estimates, skew 89.3 ps and mean insertion 417 ps. Gate copies at
+       the leaves were tried twice and did not pay (mean 666 ps, or skew
+       219 ps), so the gates stay one per group and are still clocked one
+       branch ahead of their flops.
+     - ``runs/closure_trials.rst``, own check ``clock_tree_clk`` and
+       sign-off ``clocks`` on the routed database
+   * - C2
+     - Hold missed by 72.2 ps at FF on 1,292 endpoints after routing,
+       mostly scan links, after a tree-stage repair that stopped at
+       -27.2 ps because setup still failed; removal in ``shift`` missed by
+       35 to 43 ps at the reset synchronizers.
+     - high
+     - The flow's constraints held ``scan_en`` at 0, so no scan link was
+       ever repaired, and they false-pathed the reset pins' removal, which
+       only ``shift`` checks. Both are now repaired with the case and the
+       false paths lifted (``flow/hold.tcl``). The tree stage closes setup
+       by Vt swaps first (-208.7 to +4.9 ps), then repairs hold to 10 ps;
+       global routing repairs again to 10 ps. The margin follows the
+       measured change from tree to global routing (sd 6.8 ps, 1% beyond
+       -29 ps). The final stage's swaps are taken back where they worsen an
+       endpoint's hold. The chains are still ordered on the first
+       placement.
+     - ``runs/closure_pass.rst``, sign-off ``slack``
+   * - C3
+     - The clock gates' test enables (SE) saw up to 2.3 ns of slew at SS,
+       because ``scan_mode`` reaches them unbuffered. Port buffering and
+       repair skip an input held by case analysis.
+     - medium
+     - After the resizer, ``scan_en`` and ``scan_mode`` are repaired with
+       their case analysis lifted (``flow/test_controls.tcl``), so both get
+       a buffer tree to every load: 7 loads on the ``scan_mode`` port net
+       after repair (33 before), 11 on ``scan_en`` (20,883 before).
+     - sign-off ``electrical`` (SE pin slew)
+   * - C4
+     - Setup missed by 16.8 ps at SS on 91 endpoints from ``axi_araddr``
+       into the AR queue, whose entries sat 45 um north of their pins.
+     - medium
+     - A hook before the resizer moves each AXI input's capture registers
+       and the cells before them beside the pin (1,821 cells); the
+       araddr paths went from -0.6 to +185 ps at global placement on the
+       placement of ``c337590``. The final swaps aim at 15 ps of slack,
+       since sign-off read the first pass 17 ps below the flow.
+     - sign-off ``slack``
+   * - C5
+     - VSS dropped 3.46% against 3%. Its feed points were 17 against 38 for
+       VDD, because the lattice's origin put a VSS row across the notch
+       edge at y = 98.28 um.
+     - medium
+     - The origin is searched for equal bump and feed point counts with
+       every row at least a pad's half-width from the notch edge: origin
+       (34.5, 11.0) um, 24 bumps and 36 feed points per rail
+       (specification, Feed points). The SRAM power is the specified 3 mW
+       a macro, so the drop is an estimate.
+     - sign-off ``ir``
+   * - C6
+     - The east end of the south band held no standard cells while the
+       west rectangle placed at a density of 0.60.
+     - low
+     - Decided at global placement by WNS, TNS and congestion: 0.45 fills
+       the L and costs 63 ps of WNS and 91 ns of TNS, 0.52 fills two
+       thirds of the band and five times the TNS of 0.60. A fence for the
+       solver and search in the east end made the placer diverge. Density
+       stays 0.60 (``runs/closure_trials.rst``).
+     - ``runs/closure_trials.rst``
+   * - C7
+     - The rtl check paired netlist registers with the wrong RTL registers;
+       mutants 25 of 30 against 26; R21 not shown in the RTL.
+     - medium
+     - Synthesis maps arrays to registers before its coarse passes
+       (``c337590``). The bench gained the request-port window check, a
+       directed R21 case, short resets in test mode (the ``slow_ready``
+       survivor), and every host slot handed out: mutants 27 of 30. The
+       zero-error-value survivor cannot be reached at the ports, since the
+       solver returns the shortest locator; its unit bench catches it. A
+       bench assertion on the gates' idle state reached inside the design,
+       which the design check refuses, so the two staging-gate survivors
+       stay.
+     - sign-off ``rtl`` and ``mutants``, ``test=hazards``, ``test=core_reset``
+   * - C8
+     - With the host descriptor queue at 33 lines, reorder slots 38 to 62
+       and 100 to 125 were never handed out.
+     - low
+     - The slot table holds the 75 host slots the queue reaches (2,270
+       fewer cells); reaching all 126 would have cost about 6,100 cells for
+       a 59-line queue. The sequential rate holds to a round trip of
+       73 cycles (65 ns) from the scheduler's acceptance to assembly.
+     - ``read_reorder_tb`` (every slot handed out), ``test=backpressure``
+       (all 75 host tags, none above), ``test=round_trip`` (73, 74, 80)
+   * - C9
+     - The plan gave about 48,000 placed cells and the limits 96,000; the
+       block synthesizes to about 115,000 at P = 4, the smallest legal P.
+     - low
+     - The specification's sizing section gives the synthesized cells and
+       flops unit by unit and the corrected plan of 125,000 to 130,000
+       placed cells; the own check ``placed_cells`` holds that plan. The
+       size check's ceiling of 144,000 synthesized cells is met.
+     - sign-off ``size``, own check ``placed_cells``
+   * - C10
+     - ``make ci`` took 31 minutes against an aim of 20.
+     - low
+     - The flow starts first in CI, the stage metrics reports are left out
+       (about 5 minutes of floorplan and placement), and mutants run on
+       4 jobs. A clean clone with an empty HOME took 19 min 20 s, with the
+       flow on 8 threads.
+     - CI rehearsal of commit ``39438a0``

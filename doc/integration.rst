@@ -10,114 +10,169 @@ L-shaped space left by the scheduler, which sits in the notch at the block's
 north-east corner.
 
 The ports and their protocols are specified in *ibecc interface*, and the
-floorplan, power grid and port budgets in *ibecc specification*.
+floorplan, power grid and port budgets are derived in *ibecc
+specification*.
 
 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from the routed block. They are
-written to the build folder and are not kept in the repository.
-
-==========  ================================================================
-view        content
-==========  ================================================================
-GDS         layout of the block, with the SRAM macros as kit abstracts
-LEF         abstract with the L-shaped outline, pins and obstructions
-Liberty     timing model of the block at the SS and FF sign-off corners
-netlist     Verilog netlist after routing, with scan chains stitched
-SPEF        extracted parasitics of the routed block
-SDC         constraints of the ``func`` and ``shift`` modes
-==========  ================================================================
+``make views`` builds the GDS, the abstract LEF, the Liberty models at SS
+and FF, the netlist, the SPEF and the SDC of both modes from the routed
+block. The leakage-recovery ECO (``make eco``) writes its own database, GDS
+and netlist from the same layout, with SLVT cells that have slack to spare
+moved back to RVT. The swap is made in place, so the ECO changes no pin,
+placement or wire, only the threshold implants of the swapped cells.
 
 The six SRAM macros are the kit's ``fakeram7_64x256``, which comes as an
 abstract view only. Timing, power and IR figures that rest on that model are
-estimates. The README states which targets have been signed off and
-with what figures.
-
-
-Clocks and resets
-=================
-
-======================  =======================================================
-input                   what the SoC provides
-======================  =======================================================
-``clk``                 core clock, 1.125 GHz in function, 100 MHz in shift
-``ring_clk``            ring clock, 200 MHz in function, 100 MHz in shift,
-                        asynchronous to ``clk``
-``rst_n``               channel reset, active low, asserted asynchronously
-``ring_rst_n``          ring reset, active low, asserted asynchronously
-======================  =======================================================
-
-* ``rst_n`` is the channel reset. It must reset the channel scheduler and the
-  DFI read path at the same time, because the engine forgets every
-  outstanding tag. The NoC port must also be reset or drained with it,
-  because transactions in flight are dropped without a response.
-* ``ring_rst_n`` resets the ring node only. It is normally shared with the
-  rest of the register ring.
-* Both resets are synchronized inside the block. The clock must run during a
-  reset and for 6 cycles after its release.
-* Port budgets count from the mean clock arrival at the port registers. The
-  SoC clock tree must deliver the block's clock pin at the insertion delay
-  given in the Liberty model, so that the external delays of the
-  specification hold at the boundary.
-
-
-Scheduler obligations
-=====================
-
-The scheduler is part of the engine's correctness. It must:
-
-* accept burst requests on valid and ready, with 29-bit burst addresses in
-  units of 64 bytes (row in bits 28:6, burst within the row in bits 5:0),
-* keep requests to the same burst address in acceptance order, for reads and
-  writes alike,
-* give each accepted write one write-data request with its tag, no earlier
-  than the cycle after acceptance and at least 2 cycles after the previous
-  one, and take the two beats from DFI 4 and 5 cycles later,
-* announce each read return with its tag exactly 2 cycles before the first
-  beat, at most one announce every 2 cycles, and then deliver both beats on
-  consecutive cycles with ``dfi_rddata_valid``,
-* reset with ``rst_n`` and drop every queued request, so that no tag or
-  write-data request from before a reset reaches the engine after it,
-* place its matching pins in the order of ``floorplan/scheduler_pins.txt``
-  along the notch edges.
-
-The exact cycle rules are in *ibecc interface* under *Scheduler port*.
-
-
-Address map
-===========
-
-The engine keeps 56 host lines in each 4 KiB DRAM row, so the host sees 7/8
-of the channel's raw capacity. The SoC address map must give each channel no
-more than that, starting at host address 0 of the engine's 34-bit space. The
-DRAM row of a host line is its line number divided by 56. The engine never
-uses burst 63 of a row.
+estimates.
 
 
 Pins and floorplan
 ==================
 
-======================  ===================================  =================
-edge                    signals                              layers
-======================  ===================================  =================
-west                    AXI, ring, strap, scan, clocks,      M4, M6
-                        resets
-south                   DFI, toward the PHY                  M5, M7
-notch, west edge        scheduler requests, write-data       M4, M6
-                        requests
-notch, south edge       scheduler read-return tags           M5, M7
-======================  ===================================  =================
+The outline was fixed at RTL freeze: 393.12 x 196.56 um with a 196.56 x
+98.28 um notch at the north-east corner. The scheduler's footprint is that
+notch, and it abuts both inner edges.
 
-* The scheduler abuts the notch. Its pin order on both inner edges is the
-  file ``floorplan/scheduler_pins.txt``, which the floorplan script reads. The
-  scheduler block must use the same order so that the connections run
-  straight across the abutment.
+=================  ======================================  ======  ========
+edge               signals                                 pins    layers
+=================  ======================================  ======  ========
+west               AXI, ring, strap, scan, ``ring_clk``,   829     M4, M6
+                   resets
+north              ``clk``, at x = 116.5 um                1       M5
+south              DFI, toward the PHY                     546     M5
+notch, west edge   ``sch_req_*``, ``sch_wdata_*``          47      M4
+notch, south edge  ``sch_rtag_valid``, ``sch_rtag``        8       M5
+=================  ======================================  ======  ========
+
+* On the west edge the pins run from south to north in these groups: scan,
+  ring and strap, AXI W, AXI AW and B, ``rst_n``, AXI AR, AXI R.
+  Successive pins alternate between M4 and M6.
+* On the south edge the DFI write pins (data, masks and
+  ``dfi_wrdata_en``) sit under the two staging macros, and the DFI read pins
+  under the four reorder macros, with ``dfi_rddata_valid`` in the middle of
+  the read data.
 * Signals route on M2 to M7 inside the block. M8 and M9 carry power only.
-* The outline was fixed at RTL freeze: 393.12 x 196.56 um with a 196.56 x
-  98.28 um notch at the north-east corner, so the scheduler's footprint is
-  that notch. The LEF gives the same outline.
+
+Scheduler pin order
+-------------------
+
+The scheduler's matching pins must follow the order of
+``floorplan/scheduler_pins.txt``, which the floorplan script reads. Both
+rows start at the notch's inner corner and run outwards at a 0.48 um pitch,
+so that every connection runs straight across the abutment.
+
+===========  ==================  ============================================
+edge         direction, layer    order
+===========  ==================  ============================================
+notch west   south to north, M4  ``sch_req_valid``, ``sch_req_ready``,
+                                 ``sch_req_write``, ``sch_req_tag[0]`` to
+                                 ``[6]``, ``sch_req_addr[0]`` to ``[28]``,
+                                 ``sch_wdata_valid``, ``sch_wdata_tag[0]``
+                                 to ``[6]``
+notch south  west to east, M5    ``sch_rtag_valid``, ``sch_rtag[0]`` to
+                                 ``[6]``
+===========  ==================  ============================================
+
+A change of the order is a change of that file. It moves the block's pins,
+and the block must be laid out again.
+
+
+Clocks and port budgets
+=======================
+
+======================  =======================================================
+input                   what the SoC provides
+======================  =======================================================
+``clk``                 core clock, 1.125 GHz (889 ps) in function, 100 MHz
+                        in shift
+``ring_clk``            ring clock, 200 MHz in function, 100 MHz in shift,
+                        asynchronous to ``clk``
+======================  =======================================================
+
+Insertion delay
+---------------
+
+The insertion delay is the mean arrival of the clock at the block's
+registers, measured from the clock pin. The Liberty models carry it, and the
+SoC clock tree must be balanced against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - clock
+     - SS
+     - FF
+     - note
+   * - ``clk``
+     - PLACEHOLDER ps
+     - PLACEHOLDER ps
+     - **placeholder**, to be filled from the closure run's final database
+   * - ``ring_clk``
+     - PLACEHOLDER ps
+     - PLACEHOLDER ps
+     - **placeholder**, to be filled from the closure run's final database
+
+Port budgets
+------------
+
+Every port is driven from or captured by a flop next to its pin. The
+external delay of a port is counted from the mean clock arrival at the
+block's port registers, at each corner, so the insertion delay is not
+charged to the SoC's paths. A path of the SoC into the block therefore has
+the external delay below, counted from the clock edge as it reaches the
+block's registers, and the same holds for a path out of the block.
+
+==========  ============  ==============  ==============================
+ports       clock         external delay  left inside the block
+==========  ============  ==============  ==============================
+``axi_*``   ``clk``       480 ps          382 ps
+``sch_*``   ``clk``       355 ps          507 ps
+``dfi_*``   ``clk``       400 ps          462 ps
+``ring_*``  ``ring_clk``  2.5 ns          2.35 ns
+==========  ============  ==============  ==============================
+
+* Budgets are met with 27 ps of setup uncertainty on ``clk`` and 150 ps on
+  ``ring_clk``, 5% on-chip variation, a ``BUFx2_ASAP7_75t_R`` driving each
+  input and 4 fF on each output.
+* Hold is met with zero external delay and 8 ps of hold uncertainty.
+* The skew among the port registers of one interface is held to 5% of the
+  period, 44 ps on ``clk``, so that the mean arrival stands for every one of
+  them.
+* In shift the scan, ``rst_n`` and ``ring_rst_n`` pins have 4 ns of the
+  10 ns period, and every other port keeps its functional budget.
+
+
+Resets and clock domains
+========================
+
+======================  =======================================================
+input                   rule
+======================  =======================================================
+``rst_n``               channel reset, active low, asserted asynchronously
+``ring_rst_n``          ring reset, active low, asserted asynchronously
+======================  =======================================================
+
+* ``rst_n`` must reset the channel scheduler and the DFI read path at the
+  same time, because the engine forgets every outstanding tag. The NoC port
+  must also be reset or drained with it, because transactions in flight are
+  dropped without a response.
+* ``ring_rst_n`` resets the ring node only. It is normally shared with the
+  rest of the register ring.
+* Both resets are synchronized inside the block, each on its own clock. The
+  clock must run during a reset and for 6 cycles after its release. A pulse
+  of any length that the synchronizer registers gives a full reset.
+* The reset pins have no input delay budget. Inside, each is bounded to one
+  period of its clock from the pin to its synchronizer, so the SoC's reset
+  net only has to be free of glitches.
+* ``clk`` and ``ring_clk`` are asynchronous. The only crossings are inside
+  the block, through its own synchronizers, and the SoC must declare the two
+  clocks asynchronous to each other at the top level.
+* ``rst_n`` and ``ring_rst_n`` must be held high during shift, because
+  ``scan_mode`` bypasses the synchronizers.
 
 
 Power
@@ -125,11 +180,45 @@ Power
 
 * One supply, VDD and VSS, without power gating or retention.
 * The block's power pins are its M9 straps. The SoC grid must connect to
-  every VDD and VSS strap on M9. The feed points are listed in the
-  power-grid section of *ibecc specification*.
-* The block holds static IR drop to 3% per rail measured from its M9 straps.
-  The drop of the SoC grid down to those straps is the SoC's share and adds
-  to it.
+  every VDD and VSS strap on M9.
+
+Feed points and IR drop
+-----------------------
+
+The block was analysed with the SoC feeding it through bumps on a 50 um
+pitch for each rail, the VSS array offset by half a pitch in both directions
+from the VDD array. Each bump has a 16 um pad, and every M9 strap of its own
+rail under the pad is a feed point. Bumps whose pad would leave the die or
+reach into the notch are left out. ``signoff/power_sources.toml`` lists the
+feed points of the floorplan in use.
+
+The block's share of static IR drop is 3% of the supply per rail (21 mV at
+0.7 V), at the typical corner, measured from those feed points to every
+cell and macro pin. The drop of the SoC grid and package down to the bumps
+is the SoC's share, and the two add. A bump plan other than the one above
+changes the block's drop and must be analysed again.
+
+Power at the workload
+---------------------
+
+The sign-off run's workload (sequential and random reads and writes at
+889 ps) gave 76.0 mW at TT for the routed block of the last full pass. The
+figure includes 3 mW for each of the six SRAM macros, as the specification
+takes them. Leakage rises steeply at the hot corner, so the SoC's thermal
+budget should use the SS leakage of the ECO database, which the Vt mix
+report gives (**placeholder**, from the ECO of the closure run).
+
+
+Read rate and round trip
+========================
+
+The block sustains 8 sequential host lines every 18 cycles while the read
+round trip, from the scheduler's acceptance of a read request to the
+engine's taking of the burst's last beat from DFI, is at most 73 cycles
+(65 ns at 1.125 GHz). The host descriptor queue holds 33 lines, so a longer
+round trip lowers the rate to about 8 x round trip / 33 cycles per 8 lines,
+with correct data (19.9 cycles at 80). The 75 host reorder slots are what
+that queue reaches and never bind first.
 
 
 Scan
@@ -148,11 +237,10 @@ port            width  use
 
 Shift runs at 100 MHz on both clocks, and capture runs at the shift clock.
 No chain crosses a clock domain. The chain lengths come with the netlist.
-``rst_n`` and ``ring_rst_n`` must be held high during shift.
 
 
-Tie-offs
-========
+Tie-offs and address map
+========================
 
 ======================  ======================================================
 input                   tie in function
@@ -164,7 +252,33 @@ input                   tie in function
                         unique on the ring, static
 ======================  ======================================================
 
-``scan_out`` may be left open outside test. The AXI lock, cache, prot, qos,
-region and user signals of the NoC port have no pins on the engine and must
-be tied off or left unused on the NoC side. The engine returns R in AR order
-across IDs, which the NoC may rely on.
+* ``scan_out`` may be left open outside test. The AXI lock, cache, prot,
+  qos, region and user signals of the NoC port have no pins on the engine
+  and must be tied off or left unused on the NoC side. The engine returns R
+  in AR order across IDs, which the NoC may rely on.
+* The engine keeps 56 host lines in each 4 KiB DRAM row, so the host sees
+  7/8 of the channel's raw capacity. The SoC address map must give each
+  channel no more than that, starting at host address 0 of the engine's
+  34-bit space.
+* The scheduler obligations (request order, write-data and read-return
+  timing, reset) are in *ibecc interface*, section *Scheduler port*.
+
+
+Open items
+==========
+
+* The insertion delay of both clocks at SS and FF is a placeholder until the
+  closure run's final database is measured.
+* Port-register skew on ``clk`` was 77.9 ps against 44 ps on the last full
+  pass, so the mean-arrival convention does not yet hold for every AXI, DFI
+  and scheduler port register.
+* The VSS drop was 3.46% against 3% on the first routed grid. The bump plan
+  above has to be agreed with the SoC before the drop can be closed by the
+  grid alone.
+* Hold is not yet met at every corner, and the scan enable's slew at the
+  clock gates is over its limit.
+* ``make views`` reads the flow's final database. Once the ECO database is
+  adopted, the views must be written from it.
+* The SS leakage after the ECO is a placeholder until the ECO has run on the
+  closure run's database.
+

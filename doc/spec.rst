@@ -872,22 +872,25 @@ Pin edges
 =================  ====================================  ======  ========
 edge               signals                               pins    layers
 =================  ====================================  ======  ========
-west               ``axi_*``, ``ring_*``, ``scan_*``,    830     M4, M6
-                   clocks, resets
-south              ``dfi_*``                             546     M5, M7
-notch, west edge   ``sch_req_*``, ``sch_wdata_*``        47      M4, M6
-notch, south edge  ``sch_rtag*``                         8       M5, M7
+west               ``axi_*``, ``ring_*``, ``scan_*``,    829     M4, M6
+                   ``ring_clk``, resets
+north              ``clk``                               1       M5
+south              ``dfi_*``                             546     M5
+notch, west edge   ``sch_req_*``, ``sch_wdata_*``        47      M4
+notch, south edge  ``sch_rtag*``                         8       M5
 =================  ====================================  ======  ========
 
-* On the west edge the order from north to south is ring and strap, AW, W
-  and B, then AR and R, then scan, clocks and resets. The 830 pins over
-  160 um give an average pitch of 0.19 um, 0.39 um on each of two layers.
-* DFI write pins (289) sit under the staging pair, 82.5 um wide, and DFI
-  read pins (257) under the two reorder pairs.
+* On the west edge the order from south to north is scan, ring and strap,
+  W data and strobes by byte lane, W control, AW, B, ``rst_n``, AR, then R.
+  The pins alternate between M4 and M6 at 0.43 and 0.45 um on each layer.
+* ``clk`` sits on the north edge at x = 116.5 um (Clocks, Tree).
+* DFI write pins (289) sit under the staging pair, 82.5 um wide, at 0.24 um,
+  and DFI read pins (257) under the two reorder pairs at 0.48 um.
 * Request and write-data request pins run along the notch's west edge next to
   remap. Read-return tag pins run along the notch's south edge next to the
-  reorder control. On both edges the order follows the scheduler pin order
-  file ``floorplan/scheduler_pins.txt``.
+  reorder control. On both edges the pins start at the notch's inner corner
+  and follow the scheduler pin order file ``floorplan/scheduler_pins.txt``,
+  at 0.48 um.
 
 Layers
 ------

@@ -180,3 +180,39 @@ figure.
      - router 0; deck and routing check open (`post_freeze_pass.rst`)
      - 130,038 cells, 1.05 m of wire, SLVT 13.4%
      - `post_freeze_pass.rst`
+   * - placement densities 0.45 and 0.52 on the synthesis of ``c337590``
+     - global placement (scratch builds)
+     - -143 and -84 (-80 at 0.60)
+     - -95.5 and -20.6 (-4.0 at 0.60)
+     - \-
+     - 24.9% and 22.9% of GPL tiles (13.5% at 0.60)
+     - \-
+     - density 0.60 kept
+     - `closure_trials.rst`
+   * - clock tree settings, seven trials on the placement of ``c337590``
+     - clock tree, no repair (scratch sessions)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - skew 128 ps stock to 89 ps (SLVT, 16-sink clusters, SRAMs two levels up), insertion 553 to 400 ps mean
+     - `closure_trials.rst`
+   * - CI rehearsal, commit ``39438a0``
+     - ``make ci`` on a clean clone, empty HOME
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 min 20 s, every step passed; mutants 27 of 30
+     - this table
+   * - closure pass, RTL ``bb9a57f``, flow of ``3556ed1``
+     - global routing, with the hold repair on its parasitics
+     - -39.2 (-27.2 after the tree)
+     - -1.14
+     - +9.7 at FF after 1,049 more buffers (+7.9 after the tree)
+     - 0 (139 before the M4 to M7 reserve was cut)
+     - \-
+     - 113,873 synthesized cells, 1.307 m of global route wire, SLVT 10.3%, skew 89.3 ps after the tree
+     - `closure_pass.rst`
