@@ -108,13 +108,14 @@ SoC clock tree must be balanced against it.
      - FF
      - note
    * - ``clk``
-     - PLACEHOLDER ps
-     - PLACEHOLDER ps
-     - **placeholder**, to be filled from the closure run's final database
+     - 417 ps
+     - 258 ps
+     - after the tree of the closure pass, placement estimates; the routed
+       figures replace them
    * - ``ring_clk``
-     - PLACEHOLDER ps
-     - PLACEHOLDER ps
-     - **placeholder**, to be filled from the closure run's final database
+     - 88 ps
+     - 53 ps
+     - as for ``clk``
 
 Port budgets
 ------------
@@ -206,7 +207,7 @@ The sign-off run's workload (sequential and random reads and writes at
 figure includes 3 mW for each of the six SRAM macros, as the specification
 takes them. Leakage rises steeply at the hot corner, so the SoC's thermal
 budget should use the SS leakage of the ECO database, which the Vt mix
-report gives (**placeholder**, from the ECO of the closure run).
+report gives once the ECO has run on the closure pass's routed database.
 
 
 Read rate and round trip
@@ -267,8 +268,9 @@ input                   tie in function
 Open items
 ==========
 
-* The insertion delay of both clocks at SS and FF is a placeholder until the
-  closure run's final database is measured.
+* The insertion delays above are measured after the tree on placement
+  estimates. The routed database's extracted figures replace them, and the
+  first pass's routed tree was 617 ps at SS.
 * Port-register skew on ``clk`` was 77.9 ps against 44 ps on the last full
   pass, so the mean-arrival convention does not yet hold for every AXI, DFI
   and scheduler port register.
@@ -279,6 +281,6 @@ Open items
   clock gates is over its limit.
 * ``make views`` reads the flow's final database. Once the ECO database is
   adopted, the views must be written from it.
-* The SS leakage after the ECO is a placeholder until the ECO has run on the
-  closure run's database.
+* The SS leakage after the ECO is not measured until the ECO has run on the
+  closure pass's routed database.
 
