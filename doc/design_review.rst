@@ -283,7 +283,8 @@ the failing case, the fix and the run that covers it.
        mutants 25 of 30 against 26; R21 not shown in the RTL.
      - medium
      - Synthesis maps arrays to registers before its coarse passes
-       (``c337590``). The bench gained the request-port window check, a
+       (``c337590``); the rtl check passes every item on the closure pass's
+       tree-stage database (``runs/closure_pass.rst``). The bench gained the request-port window check, a
        directed R21 case, short resets in test mode (the ``slow_ready``
        survivor), and every host slot handed out: mutants 27 of 30. The
        zero-error-value survivor cannot be reached at the ports, since the

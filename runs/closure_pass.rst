@@ -91,3 +91,25 @@ parasitics, takes every endpoint below 10 ps (1,249 of them) up to that
 margin. A repair to 20 ps (5,797 endpoints) was started first and stopped
 after 6 minutes and about 1,000 endpoints, because at that rate it would
 have held the routing back by half an hour.
+
+RTL check
+---------
+
+``signoff run --only rtl -D database=4_cts`` on the tree-stage database of
+this pass, the first synthesis with arrays mapped to registers before the
+coarse passes (``c337590``):
+
+::
+
+   ports      the same port bits as the RTL
+   outputs    658 of 658 outputs proved equal to the RTL
+   registers  20619 of 21019 registers' next states proved equal to the RTL
+   clocks     20929 of 20929 registers' clocks and edges proved equal to the RTL
+   resets     20929 of 20929 registers' resets and sets proved equal to the RTL
+   macros     1590 of 1590 macro inputs proved equal to the RTL
+   random     0 differences from the RTL in 64 random runs of 20000 cycles
+   note: not a full proof: 400 of 65125 compare points rest on 20000 random cycles
+
+Every item passed, and the first pass's 5,784 unmatched registers are gone;
+the pending row ``ibecc:rtl`` is removed. The final database of this pass
+has not been checked.
