@@ -54,6 +54,8 @@ signoff: final views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_FINAL_NETLIST) XPROP_STITCHED=1
 	$(MAKE) --no-print-directory scan-shift own-checks
+	$(MAKE) --no-print-directory eco-targets
+	signoff run signoff/ibecc_eco.toml -j $(SIGNOFF_CORES)
 
 clean:
 	rm -rf build/flow build/signoff build/checks

@@ -90,7 +90,7 @@ needs rumur (Debian package `rumur`).
 | `make model` | the Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `detail_place`, `cts`, `grt`, `route`, `final` | the flow by stage; a stage is redone when the content of its inputs changes |
 | `make views` | the hand-off views from the final database: GDS, LEF, Liberty at SS and FF (each from a session of its own), netlist, SPEF and both modes' SDC, in `build/views` |
-| `make signoff` | the whole flow, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. About 2.5 hours of flow here, detailed routing on 12 threads at up to 42 GB, then about an hour of sign-off |
+| `make signoff` | the whole flow, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), then the leakage-recovery ECO with its Vt-mix report and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. About 2.5 hours of flow here, detailed routing on 12 threads at up to 42 GB, then about an hour of sign-off; the ECO has not yet run on a routed database |
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 | `make eco`, `make vt-mix`, `make eco-selftest` | the leakage-recovery ECO on a copy of the final database (not yet run on a routed database), the Vt-mix report (cells, area and SS leakage by Vt), and the report's bad-input self-test |
