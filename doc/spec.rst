@@ -552,9 +552,11 @@ interface has the tighter budget given under port budgets.
 * Clusters. Leaves drive at most 16 sinks within 30 um. Against 24 sinks
   within 40 um this lowered the skew from 118 to 106 ps in the tree trials,
   for the same mean insertion.
-* Layers. The tree is estimated on M5 during placement and routed on M4 to
-  M7, where the wire resistance is close to that estimate. Nets of the tree
-  get the tool's double-spacing rule near the root.
+* Layers. The tree is estimated on M5 during placement and the tree stage
+  and routes on the signal layers, M2 to M7. Held to M4 to M7 with the
+  tool's double-spacing rule on its root nets, it could not pass the
+  corridor between the macro row and the notch's inner corner, so the rule
+  is taken off before global routing (``runs/closure_pass.rst``).
 * SRAMs. Their clock pins are taken off the net before the tree is built,
   since the tool would give them a tree of their own that clocks them ahead
   of their flops. Each then gets a BUFx12 of its own, driven two levels above
