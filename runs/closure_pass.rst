@@ -111,5 +111,6 @@ coarse passes (``c337590``):
    note: not a full proof: 400 of 65125 compare points rest on 20000 random cycles
 
 Every item passed, and the first pass's 5,784 unmatched registers are gone;
-the pending row ``ibecc:rtl`` is removed. The final database of this pass
-has not been checked.
+the pending row ``ibecc:rtl`` is removed. ``signoff run --only equiv`` on
+the same database passed as well. The final database of this pass has not
+been checked by either.
