@@ -255,7 +255,9 @@ the failing case, the fix and the run that covers it.
        and the cells before them beside the pin (1,821 cells); the
        araddr paths went from -0.6 to +185 ps at global placement on the
        placement of ``c337590``. The final swaps aim at 15 ps of slack,
-       since sign-off read the first pass 17 ps below the flow.
+       since sign-off read the first pass 17 ps below the flow. Pulling the
+       whole W queue to its pins crowded the west edge and slowed detailed
+       routing, so the pull is to be limited to inputs that need it.
      - sign-off ``slack``
    * - C5
      - VSS dropped 3.46% against 3%. Its feed points were 17 against 38 for

@@ -92,6 +92,40 @@ margin. A repair to 20 ps (5,797 endpoints) was started first and stopped
 after 6 minutes and about 1,000 endpoints, because at that rate it would
 have held the routing back by half an hour.
 
+Detailed routing
+----------------
+
+Detailed routing started at 22:16 on 12 threads and was still running when
+this record was written. Violations by iteration:
+
+=========  ==========  =========
+iteration  violations  minutes
+=========  ==========  =========
+0          38,535      10.3
+1          6,828       11.9
+2          5,194       7.5
+3          1,222       6.4
+4          850         4.5
+5          783         3.9
+6          656         3.7
+7          450         3.1
+8          395         3.7
+9          338         3.4
+=========  ==========  =========
+
+The first pass went from 22,428 to 0 in seven iterations. Here 781 of the
+783 violations after iteration 5 (365 end-of-line keep-outs, 206 shorts)
+lie in one 20 x 20 um square at the west edge, x = 0 to 20 um and y = 60 to
+80 um, where the AXI W data pins enter. The port pull before the resizer put
+the W queue's entries and their multiplexers beside those pins: that square
+holds 250 um2 of cells (1,751 instances) against 185 um2 in the placement
+of ``c337590`` without the pull, 63% of its area against 46%. The pull was
+meant for the AR inputs, whose capture registers sat 45 um from their pins,
+and is to be limited to inputs whose path to the capture register fails or
+nearly fails at global placement, with the moved cells set some microns in
+from the pins. The routed database, the final stage and the sign-off run of
+this pass are therefore not in this record.
+
 RTL check
 ---------
 

@@ -103,10 +103,14 @@ block are most of it.
 
 ## Open points
 
-- The closure pass is routed and signed off in the next session: detailed
-  routing, the final Vt swaps with their hold check, the whole sign-off run
-  and the own checks on its final database. Every figure of the first pass
-  above stands until then.
+- Detailed routing of the closure pass converges slowly (38,535 to 338
+  violations in ten iterations), nearly all of them in a 20 um square at
+  the west edge where the AXI W data pins enter: the port pull put the W
+  queue beside those pins, 63% cell area there against 46% without it
+  ([record](runs/closure_pass.rst)). The pull is to be limited to the
+  inputs that need it. The final stage, the sign-off run and the own checks
+  of this pass are still to come, and every figure of the first pass above
+  stands until then.
 - Clock skew after the tree is 89.3 ps on placement estimates, at the 89 ps
   bar before routing adds its part. The gates are still clocked one branch
   ahead of their flops; copies at the leaves did not pay in two forms
