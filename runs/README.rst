@@ -216,3 +216,12 @@ figure.
      - \-
      - 113,873 synthesized cells, 1.307 m of global route wire, SLVT 10.3%, skew 89.3 ps after the tree
      - `closure_pass.rst`
+   * - closure pass, detailed routing
+     - detailed routing, 10 iterations on 12 threads (still running)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 338 after iteration 9 (38,535 after iteration 0), 781 of 783 at iteration 5 in one 20 um square at the west edge
+     - \-
+     - `closure_pass.rst`
