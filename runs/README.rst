@@ -217,11 +217,11 @@ figure.
      - 113,873 synthesized cells, 1.307 m of global route wire, SLVT 10.3%, skew 89.3 ps after the tree
      - `closure_pass.rst`
    * - closure pass, detailed routing
-     - detailed routing, 10 iterations on 12 threads (still running)
+     - detailed routing, stopped after 12 iterations on 12 threads
      - \-
      - \-
      - \-
      - \-
-     - 338 after iteration 9 (38,535 after iteration 0), 781 of 783 at iteration 5 in one 20 um square at the west edge
+     - 170 after iteration 11 (38,535 after iteration 0), 781 of 783 at iteration 5 in one 20 um square at the west edge
      - \-
      - `closure_pass.rst`

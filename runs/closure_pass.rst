@@ -95,8 +95,9 @@ have held the routing back by half an hour.
 Detailed routing
 ----------------
 
-Detailed routing started at 22:16 on 12 threads and was still running when
-this record was written. Violations by iteration:
+Detailed routing started at 22:16 on 12 threads and was stopped after its
+twelfth iteration, at the end of the session, with 170 violations left.
+Violations by iteration:
 
 =========  ==========  =========
 iteration  violations  minutes
@@ -110,7 +111,9 @@ iteration  violations  minutes
 6          656         3.7
 7          450         3.1
 8          395         3.7
-9          338         3.4
+9          338         3.7
+10         248         4.1
+11         170         3.2
 =========  ==========  =========
 
 The first pass went from 22,428 to 0 in seven iterations. Here 781 of the

@@ -103,8 +103,8 @@ block are most of it.
 
 ## Open points
 
-- Detailed routing of the closure pass converges slowly (38,535 to 338
-  violations in ten iterations), nearly all of them in a 20 um square at
+- Detailed routing of the closure pass converged slowly (38,535 to 170
+  violations in twelve iterations, then stopped), nearly all of them in a 20 um square at
   the west edge where the AXI W data pins enter: the port pull put the W
   queue beside those pins, 63% cell area there against 46% without it
   ([record](runs/closure_pass.rst)). The pull is to be limited to the
