@@ -81,6 +81,46 @@ proc read_table {path} {
   return $table
 }
 
+# CLOCK NETWORK
+# Every cell between a clock port and the clock pins of the registers and
+# macros, found by following the nets forward from the ports. The timer's
+# is_clock property did not mark the tree's buffers, and swapping them moved
+# clock arrivals under paths that held no swapped cell.
+proc clock_network_cells {} {
+  global block
+  set cells [dict create]
+  set pending {}
+  foreach port {clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE"} continue
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+      dict set cells [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+set ::clock_cells [clock_network_cells]
+puts "ECO view: [dict size $::clock_cells] cells on the clock network stay as they are"
+
 # SWAPS
 # The file holds every instance that is to be RVT. Instances that left the
 # list go back to SLVT, so a session can start from any list.
@@ -127,6 +167,12 @@ proc apply_swaps {path} {
 # or driving another input of one of its cells. The last counts because a
 # pin's slew is the worst over all arcs into the cell, so a slower side
 # input slows the path's own arc out of the next cell.
+# The swap lists hold the database's names, in which brackets are escaped;
+# the timer gives them plain.
+proc db_name {instance} {
+  return [[sta::sta_to_db_inst $instance] getName]
+}
+
 proc touching {path_end} {
   global swapped
   set on_path [dict create]
@@ -142,7 +188,7 @@ proc touching {path_end} {
     dict set path_pins [get_full_name $pin] 1
   }
   foreach pin $pins {
-    set name [get_full_name [$pin instance]]
+    set name [db_name [$pin instance]]
     if {[dict exists $swapped $name]} {
       dict set on_path $name 1
     }
@@ -155,7 +201,7 @@ proc touching {path_end} {
         while {[$others has_next]} {
           set other [$others next]
           if {[$other is_driver] && ![$other is_top_level_port]} {
-            set driver [get_full_name [$other instance]]
+            set driver [db_name [$other instance]]
             if {[dict exists $swapped $driver]} {
               dict set side $driver 1
             }
@@ -170,7 +216,7 @@ proc touching {path_end} {
       while {[$others has_next]} {
         set other [$others next]
         if {[$other is_load] && ![$other is_top_level_port]} {
-          set name [get_full_name [$other instance]]
+          set name [db_name [$other instance]]
           if {[dict exists $swapped $name]} {
             dict set loading $name 1
           }
@@ -229,7 +275,7 @@ proc limit_culprits {pin} {
   while {[$others has_next]} {
     set other [$others next]
     if {[$other is_top_level_port]} continue
-    set name [get_full_name [$other instance]]
+    set name [db_name [$other instance]]
     if {[dict exists $swapped $name] && ($other eq $object || [$other is_driver])} {
       lappend found $name
     }
@@ -307,26 +353,19 @@ proc report_view {dir} {
     }
     if {![string match *_ASAP7_75t_SL $master]} continue
     incr slvt
-    if {[string match ICG* $master]} continue
     set name [$inst getName]
+    if {[dict exists $::clock_cells $name]} continue
     set setup 1e9
     set hold 1e9
-    set clock 0
     set pins [[sta::find_instance $name] pin_iterator]
     while {[$pins has_next]} {
       set pin [$pins next]
       if {![$pin is_driver]} continue
-      if {[get_property $pin is_clock]} {
-        set clock 1
-        break
-      }
       set setup [expr {min($setup, [number [get_property $pin slack_max]])}]
       set hold [expr {min($hold, [number [get_property $pin slack_min]])}]
     }
     $pins finish
-    if {!$clock} {
-      lappend candidates [list $name [format %.3f $setup] [format %.3f $hold]]
-    }
+    lappend candidates [list $name [format %.3f $setup] [format %.3f $hold]]
   }
   write_lines $dir/candidates.tsv $candidates
 
