@@ -11,7 +11,11 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # From flow/eco_extract.tcl, run on the routed database before this step.
-read_spef $::env(RESULTS_DIR)/5_eco.spef
+# Read once for each corner: read once, the fast corner's hold was seen to
+# differ from the sign-off run's by several ps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
+}
 
 source [file join [file dirname [info script]] vt_swap.tcl]
 
@@ -22,6 +26,17 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 # extraction, read the first pass's worst endpoints 17 ps below this stage.
 vt_swap_passes 15.0 25.0 6 1
 vt_report after
+
+# HOLD
+# Endpoints that routing took below 5 ps of hold get a delay cell, as long
+# as their setup keeps 10 ps. Five picoseconds stands for the difference
+# between this session's extraction and the sign-off run's; the constraints
+# are read from the source again for the mean-arrival helper.
+set ::clock_tree_built 1
+read_sdc $::env(IBECC_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] hold_eco.tcl]
+hold_eco 5.0 10.0
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
