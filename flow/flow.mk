@@ -150,19 +150,24 @@ $(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing models by corner, netlist, parasitics and the
-# constraints of both modes, each timing view from a session of its own.
+# constraints of both modes, from the leakage ECO's database, each timing
+# view from a session of its own. The ECO changes no wire, so the
+# extraction of its start serves it; the kit's extraction rules have one
+# corner, and that file serves both.
 VIEWS_DIR = $(FLOW_ROOT)/build/views
 views_session = VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_SDC=$(FLOW_ROOT)/constraints/$(2).sdc \
-	VIEWS_RESULTS=$(FLOW_RESULTS) VIEWS_OUT=$(VIEWS_DIR) VIEWS_FAST_SRAM_LIB=$(FAKERAM_FAST) \
+	VIEWS_DB=$(ECO_DIR)/ibecc_eco.odb VIEWS_SPEF=$(ECO_DIR)/start/ibecc.spef VIEWS_OUT=$(VIEWS_DIR) \
+	VIEWS_FAST_SRAM_LIB=$(FAKERAM_FAST) \
 	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/views.tcl \
 	> $(VIEWS_DIR)/views_$(1)_$(2).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$(1)_$(2).log; false; }
 
 .PHONY: views
-views: final
+views: eco-targets
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/ibecc.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/ibecc.spef
+	cp $(ECO_DIR)/ibecc_eco.gds $(VIEWS_DIR)/ibecc.gds
+	cp $(ECO_DIR)/start/ibecc.spef $(VIEWS_DIR)/ibecc.spef
+	cp $(ECO_DIR)/vt_mix.log $(VIEWS_DIR)/ibecc_vt_mix.txt
 	$(call views_session,slow,func)
 	$(call views_session,fast,func)
 	$(call views_session,slow,shift)

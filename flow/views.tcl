@@ -2,7 +2,6 @@
 # takes the slow corner's clock-to-output.
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
-set results $::env(VIEWS_RESULTS)
 set out $::env(VIEWS_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set process [dict get {slow SS fast FF} $corner]
@@ -23,8 +22,8 @@ if {$corner eq "slow"} {
 }
 
 # DESIGN
-read_db $results/6_final.odb
-read_spef $results/6_final.spef
+read_db $::env(VIEWS_DB)
+read_spef $::env(VIEWS_SPEF)
 set ::env(IBECC_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
