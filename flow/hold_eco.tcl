@@ -42,8 +42,7 @@ proc hold_eco { target setup_floor } {
   puts "Hold ECO: [llength $ends] endpoints below $target ps"
   if { [llength $ends] > 0 } {
     source $::hold_eco_dir/grt_pre.tcl
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     global_route -start_incremental
   }
   set inserted {}
@@ -56,8 +55,13 @@ proc hold_eco { target setup_floor } {
     set old_net [$load getNet]
     set name hold_eco_$index
     incr index
-    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
-      -buffer_name $name -net_name ${name}_net]]
+    set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
+      -buffer_name $name -net_name ${name}_net]
+    # The command returns the database's instance in the flow's sessions and
+    # the timer's in a plain one.
+    if { ![string match *odb__dbInst* $inst] } {
+      set inst [sta::sta_to_db_inst $inst]
+    }
     lassign [[$load getInst] getLocation] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -66,12 +70,12 @@ proc hold_eco { target setup_floor } {
     set chosen 0
     for { set size 0 } { $size < [llength $cells] } { incr size } {
       if { $size > 0 } {
-        replace_cell $inst [lindex $cells $size]
+        replace_cell [get_cells [$inst getName]] [lindex $cells $size]
       }
       set setup [pin_slack $pin max]
       if { $setup < $setup_floor } {
         if { $size > 0 } {
-          replace_cell $inst [lindex $cells [expr { $size - 1 }]]
+          replace_cell [get_cells [$inst getName]] [lindex $cells [expr { $size - 1 }]]
         }
         break
       }
@@ -100,6 +104,15 @@ proc hold_eco { target setup_floor } {
   # PLACEMENT
   # Only the new cells move: every other cell is locked while the delay
   # cells are legalized, and the fillers are put back afterwards.
+  # The final stage does not carry the platform's list of fill cells, so
+  # the fillers are put back with the masters that routing's fill used.
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+      lappend fillers [[$inst getMaster] getName]
+    }
+  }
+  set fillers [lsort -unique $fillers]
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
@@ -112,7 +125,7 @@ proc hold_eco { target setup_floor } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  filler_placement $::env(FILL_CELLS)
+  filler_placement $fillers
   check_placement
 
   # ROUTING
