@@ -586,8 +586,16 @@ From the tree to global routing each endpoint's slack at FF changed by
 endpoints lost more than 29 ps and the worst 52 ps (``runs/closure_pass.rst``).
 A margin that covers that tail at the tree would buffer thousands of paths
 that gain slack later. The repair on global route parasitics sees most of
-the change, and what detailed routing adds is left to a scripted ECO stage
-on the routed database, which is to stay within a few tens of endpoints.
+the change. From there to the routed database the change was -0.5 ps on
+average with a standard deviation of 4.0 ps, 1% beyond -11.6 ps
+(``runs/closure_route.rst``), which left 58 endpoints below 5 ps at FF.
+
+* On the routed database, in the final stage, each endpoint below 5 ps gets
+  the smallest delay cell (HB1 to HB4) that brings it to 5 ps while its
+  setup keeps 10 ps (``flow/hold_eco.tcl``). The 5 ps stand for the
+  difference between the flow's extraction and the sign-off run's. Only the
+  split nets and the nets of the cells beside each new one are routed
+  again.
 
 Modes
 -----

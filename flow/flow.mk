@@ -60,9 +60,11 @@ DRT_SETTINGS = $(ROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATIO
 # peaked at 41.8 GB of the machine's 47 and took 79 minutes.
 DRT_THREADS = 12
 DRT_MALLOC = $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
-# The final stage runs the Vt ECO in the fill step's hook. The flow's own drop
-# analysis is left out: it feeds every top strap, while the sign-off run's ir
-# check takes the feed points of the specification.
+# The final stage runs the Vt swaps and the hold ECO in the fill step's
+# hook. The hold ECO's detailed routing works over the whole block and, with
+# the stock allocator, held 46.7 GB, so this stage also runs with jemalloc.
+# The flow's own drop analysis is left out: it feeds every top strap, while
+# the sign-off run's ir check takes the feed points of the specification.
 FINAL_SETTINGS = $(ROUTE_SETTINGS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 ECO_HOOK = POST_DENSITY_FILL_TCL=$(FLOW_ROOT)/flow/eco.tcl
 GRT_HOOK = PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_pre.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_post.tcl
@@ -145,7 +147,7 @@ $(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
 	ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_eco.spef RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
 	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/eco_extract.tcl > $(FLOW_BUILD)/eco_extract.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/eco_extract.log; false; }
-	$(ORFS) $(FINAL_SETTINGS) $(ECO_HOOK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(if $(DRT_MALLOC),LD_PRELOAD=$(DRT_MALLOC)) $(ORFS) $(FINAL_SETTINGS) $(ECO_HOOK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call stage_done,final,$(FINAL_HASH))
 
 # HAND-OFF VIEWS

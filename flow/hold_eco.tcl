@@ -103,9 +103,9 @@ proc hold_eco { target setup_floor } {
 
   # PLACEMENT
   # Only the new cells move: every other cell is locked while the delay
-  # cells are legalized, and the fillers are put back afterwards.
-  # The final stage does not carry the platform's list of fill cells, so
-  # the fillers are put back with the masters that routing's fill used.
+  # cells are legalized. The final stage does not carry the platform's list
+  # of fill cells, so the fillers are put back later with the masters that
+  # routing's fill used.
   set fillers {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
@@ -121,23 +121,80 @@ proc hold_eco { target setup_floor } {
       lappend locked $inst
     }
   }
+  # The new cells keep a site free on each side, so that they take no
+  # access point from a neighbour's pins (DRT-1231).
+  set_placement_padding -masters $cells -left 1 -right 1
   detailed_placement
+  set_placement_padding -masters $cells -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  filler_placement $fillers
   check_placement
 
   # ROUTING
-  # The split nets lose their wires and are routed again; the router's
-  # incremental mode was opened before the first edit.
-  foreach net [lsort -unique $nets] {
+  # The split nets lose their wires and are routed again, and so do the
+  # signal nets of the cells beside each new one, whose pin access the new
+  # cell changes. The router's incremental mode was opened before the
+  # first edit.
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst $inserted {
+    set box [$inst getBBox]
+    set reach [expr { $dbu / 2 }]
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if { [$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
+           || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach } {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 64 } {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_hold_eco_drc.rpt
+  puts "Hold ECO: [llength $nets] nets to route again"
+
+  # A pin that still has no access point stops the router. Its net loses
+  # its wires too, and the router runs again.
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -droute_end_iter 64 -verbose 1 \
+                          -output_drc $::env(REPORTS_DIR)/6_hold_eco_drc.rpt } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if { $attempt >= 4 || [llength $blocked] == 0 } {
+      error $message
+    }
+    foreach { line name } $blocked {
+      set iterm [$block findITerm $name]
+      if { $iterm eq "NULL" } {
+        error "Hold ECO: no pin $name in the database"
+      }
+      set net [$iterm getNet]
+      puts "Hold ECO: no access point on $name, net [$net getName] routed again"
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
+  # The fillers go back only after routing, as in the flow: the decap
+  # cells' shapes in place during a first try left pins without access
+  # points and gave the router 2,637 new violations.
+  filler_placement $fillers
+  check_placement
   puts "Hold ECO: [llength $inserted] delay cells, [llength $left] endpoints still below $target ps"
   return [llength $inserted]
 }
