@@ -28,15 +28,20 @@ vt_swap_passes 15.0 25.0 6 1
 vt_report after
 
 # HOLD
-# Endpoints that routing took below 5 ps of hold get a delay cell, as long
-# as their setup keeps 10 ps. Five picoseconds stands for the difference
-# between this session's extraction and the sign-off run's; the constraints
-# are read from the source again for the mean-arrival helper.
-set ::clock_tree_built 1
-read_sdc $::env(IBECC_SDC)
-set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] hold_eco.tcl]
-hold_eco 5.0 10.0
+# With HOLD_ECO_TARGET set, endpoints that routing took below it get a delay
+# cell, as long as their setup keeps 10 ps; 5 ps would stand for the
+# difference between this session's extraction and the sign-off run's. The
+# ECO's routing stopped each time on a pin without an access point
+# (DRT-1231) on a net it had not touched, so it is left off until that is
+# solved; the constraints are read from the source again for the
+# mean-arrival helper.
+if { [info exists ::env(HOLD_ECO_TARGET)] && $::env(HOLD_ECO_TARGET) ne "" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(IBECC_SDC)
+  set_propagated_clock [all_clocks]
+  source [file join [file dirname [info script]] hold_eco.tcl]
+  hold_eco $::env(HOLD_ECO_TARGET) 10.0
+}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 

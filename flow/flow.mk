@@ -61,11 +61,15 @@ DRT_SETTINGS = $(ROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATIO
 DRT_THREADS = 12
 DRT_MALLOC = $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 # The final stage runs the Vt swaps and the hold ECO in the fill step's
-# hook. The hold ECO's detailed routing works over the whole block and, with
-# the stock allocator, held 46.7 GB, so this stage also runs with jemalloc.
+# hook. The hold ECO's detailed routing works over the whole block and held
+# 46.7 GB with the fillers in place. With jemalloc, its detailed placement
+# did not leave the grid set-up in 15 minutes, against seconds without.
 # The flow's own drop analysis is left out: it feeds every top strap, while
 # the sign-off run's ir check takes the feed points of the specification.
-FINAL_SETTINGS = $(ROUTE_SETTINGS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+# The hold ECO on the routed database is off: its routing stops on DRT-1231
+# (runs/closure_route.rst). HOLD_ECO_TARGET=5 turns it on.
+HOLD_ECO_TARGET =
+FINAL_SETTINGS = $(ROUTE_SETTINGS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= HOLD_ECO_TARGET=$(HOLD_ECO_TARGET)
 ECO_HOOK = POST_DENSITY_FILL_TCL=$(FLOW_ROOT)/flow/eco.tcl
 GRT_HOOK = PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_pre.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_post.tcl
 GRT_HASH := $(call stage_hash,$(CTS_HASH) $(ROUTE_SETTINGS) $(GRT_SETTINGS),$(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/grt_post.tcl $(FLOW_ROOT)/flow/hold.tcl)
@@ -147,7 +151,7 @@ $(FLOW_STAMPS)/final-$(FINAL_HASH): | $(FLOW_STAMPS)/route-$(ROUTE_HASH)
 	ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_eco.spef RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
 	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/eco_extract.tcl > $(FLOW_BUILD)/eco_extract.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/eco_extract.log; false; }
-	$(if $(DRT_MALLOC),LD_PRELOAD=$(DRT_MALLOC)) $(ORFS) $(FINAL_SETTINGS) $(ECO_HOOK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) $(FINAL_SETTINGS) $(ECO_HOOK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call stage_done,final,$(FINAL_HASH))
 
 # HAND-OFF VIEWS
