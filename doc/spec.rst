@@ -590,12 +590,12 @@ the change. From there to the routed database the change was -0.5 ps on
 average with a standard deviation of 4.0 ps, 1% beyond -11.6 ps
 (``runs/closure_route.rst``), which left 58 endpoints below 5 ps at FF.
 
-* On the routed database, in the final stage, each endpoint below 5 ps gets
-  the smallest delay cell (HB1 to HB4) that brings it to 5 ps while its
-  setup keeps 10 ps (``flow/hold_eco.tcl``). The 5 ps stand for the
-  difference between the flow's extraction and the sign-off run's. Only the
-  split nets and the nets of the cells beside each new one are routed
-  again.
+* On the routed database, in the final stage, each endpoint below 5 ps is
+  to get the smallest delay cell (HB1 to HB4) that brings it to 5 ps while
+  its setup keeps 10 ps (``flow/hold_eco.tcl``). The 5 ps stand for the
+  difference between the flow's extraction and the sign-off run's. This
+  step is off for now, because its routing stops on a pin without an
+  access point (``runs/closure_route.rst``).
 
 Modes
 -----
