@@ -10,15 +10,22 @@ if {![file exists $::env(CLOCK_DB)]} {
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# SLOW CORNER
+# CORNER
+# The slow corner unless CLOCK_CORNER is FF; the checks judge skew at SS.
+set process [expr {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) eq "FF" ? "FF" : "SS"}]
 foreach group {AO INVBUF OA SIMPLE SEQ} {
   foreach vt {RVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*] {
+      if {[string match *SIMPLE*250407* $lib]} continue
       read_liberty $lib
     }
   }
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+if {$process eq "FF" && [info exists ::env(CLOCK_FAST_SRAM_LIB)]} {
+  read_liberty $::env(CLOCK_FAST_SRAM_LIB)
+} else {
+  read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+}
 read_db $::env(CLOCK_DB)
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   if {![file exists $::env(CLOCK_SPEF)]} {
