@@ -217,9 +217,12 @@ the failing case, the fix and the run that covers it.
        estimates, skew 89.3 ps and mean insertion 417 ps. Gate copies at
        the leaves were tried twice and did not pay (mean 666 ps, or skew
        219 ps), so the gates stay one per group and are still clocked one
-       branch ahead of their flops.
-     - ``runs/closure_trials.rst``, own check ``clock_tree_clk`` and
-       sign-off ``clocks`` on the routed database
+       branch ahead of their flops. Routed and extracted: skew 90.5 ps and
+       mean insertion 401 ps at SS (83.6 and 253 ps at FF), port-register
+       skew 49.0 ps and clock pin slew 78.3 ps at TT on 2 pins, all three
+       still a little over their bars (``signoff/pending``).
+     - ``runs/closure_trials.rst``, ``runs/closure_route.rst``, own check
+       ``clock_tree_clk`` and sign-off ``clocks``
    * - C2
      - Hold missed by 72.2 ps at FF on 1,292 endpoints after routing,
        mostly scan links, after a tree-stage repair that stopped at
@@ -234,9 +237,14 @@ the failing case, the fix and the run that covers it.
        global routing repairs again to 10 ps. The margin follows the
        measured change from tree to global routing (sd 6.8 ps, 1% beyond
        -29 ps). The final stage's swaps are taken back where they worsen an
-       endpoint's hold. The chains are still ordered on the first
+       endpoint's hold. From global routing to the routed database the
+       change was sd 4.0 ps, 1% beyond -11.6 ps; sign-off then read hold
+       -7.4 ps at FF on 6 endpoints, and removal passes. The hold ECO for
+       those endpoints on the routed database stops in its routing
+       (DRT-1231) and is off. The chains are still ordered on the first
        placement.
-     - ``runs/closure_pass.rst``, sign-off ``slack``
+     - ``runs/closure_pass.rst``, ``runs/closure_route.rst``, sign-off
+       ``slack``
    * - C3
      - The clock gates' test enables (SE) saw up to 2.3 ns of slew at SS,
        because ``scan_mode`` reaches them unbuffered. Port buffering and
@@ -245,19 +253,24 @@ the failing case, the fix and the run that covers it.
      - After the resizer, ``scan_en`` and ``scan_mode`` are repaired with
        their case analysis lifted (``flow/test_controls.tcl``), so both get
        a buffer tree to every load: 7 loads on the ``scan_mode`` port net
-       after repair (33 before), 11 on ``scan_en`` (20,883 before).
-     - sign-off ``electrical`` (SE pin slew)
+       after repair (33 before), 11 on ``scan_en`` (20,883 before). No
+       test enable is over the limit on the routed database; 32 data pins
+       are, up to 0.398 ns, since no repair runs after routing.
+     - sign-off ``electrical`` (``runs/closure_route.rst``)
    * - C4
      - Setup missed by 16.8 ps at SS on 91 endpoints from ``axi_araddr``
        into the AR queue, whose entries sat 45 um north of their pins.
      - medium
-     - A hook before the resizer moves each AXI input's capture registers
-       and the cells before them beside the pin (1,821 cells); the
-       araddr paths went from -0.6 to +185 ps at global placement on the
-       placement of ``c337590``. The final swaps aim at 15 ps of slack,
-       since sign-off read the first pass 17 ps below the flow. Pulling the
-       whole W queue to its pins crowded the west edge and slowed detailed
-       routing, so the pull is to be limited to inputs that need it.
+     - A hook before the resizer moves an AXI input's capture registers
+       and the cells before them beside its pin, but only for an input with
+       less than 50 ps of setup slack at global placement and at most eight
+       capture registers. Moving every input's (1,821 cells, the whole W
+       queue) raised a 20 um square at the west edge to 63% cell area, and
+       detailed routing did not converge there. On the closure placement no
+       input qualifies (``axi_araddr`` +184 ps, ``axi_wdata`` +193 ps), and
+       detailed routing converged in 34 minutes
+       (``runs/closure_route.rst``). The final swaps aim at 15 ps of slack,
+       since sign-off read the first pass 17 ps below the flow.
      - sign-off ``slack``
    * - C5
      - VSS dropped 3.46% against 3%. Its feed points were 17 against 38 for
@@ -268,8 +281,8 @@ the failing case, the fix and the run that covers it.
        every row at least a pad's half-width from the notch edge: origin
        (34.5, 11.0) um, 24 bumps and 36 feed points per rail
        (specification, Feed points). The SRAM power is the specified 3 mW
-       a macro, so the drop is an estimate.
-     - sign-off ``ir``
+       a macro, so the drop is an estimate. Routed: VDD 1.48%, VSS 1.68%.
+     - sign-off ``ir`` (``runs/closure_route.rst``)
    * - C6
      - The east end of the south band held no standard cells while the
        west rectangle placed at a density of 0.60.
@@ -322,3 +335,55 @@ the failing case, the fix and the run that covers it.
        4 jobs. A clean clone with an empty HOME took 19 min 20 s, with the
        flow on 8 threads.
      - CI rehearsal of commit ``39438a0``
+
+Review of the leakage ECO and hand-off
+======================================
+
+The leakage-recovery ECO and the hand-off views were read against the
+databases and views they must serve. The rows give the failing case, the
+fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - An ECO that swaps SLVT to LVT leaves cells in the database that the
+       GDS stream, ``flow/views.tcl`` and the Vt-mix script do not know: a
+       Liberty view built without the LVT libraries drops every path
+       through them, and the GDS lacks their layouts.
+     - high
+     - The ECO swaps SLVT to RVT only, both flavours that every view
+       reads. The Vt-mix report fails on any cell of neither flavour.
+     - ``make eco-selftest`` (an LVT cell fails the report), ``make eco``
+       on the closure pass's final database (``runs/closure_route.rst``)
+   * - E2
+     - A swap back to RVT reopens a path closed at SS or FF. In the first
+       trial on the tree-stage database, 508 clock buffers were among the
+       candidates and swapped, and the take-back found no culprit on the
+       failing paths, because the timer named registers without the
+       database's escapes; whole batches were dropped.
+     - high
+     - Each batch is timed in four sessions (both modes at SS and FF) on
+       the extraction; a path or pin that loses its margin (10 ps, or its
+       slack before the ECO where that was less, with 0.5 ps of
+       delay-calculation noise) gets the batch's swaps on it, loading it or
+       driving its side inputs taken back. The clock network is traced in
+       the database and left alone, and names are compared in the
+       database's form.
+     - ``make eco`` on the tree-stage copy and on the final database
+       (``runs/closure_route.rst``), sign-off ``slack`` of ``ibecc_eco``
+   * - E3
+     - A hand-off SDC that sources a file of the sign-off installation
+       cannot be read at the SoC.
+     - medium
+     - ``make views`` writes each mode's SDC from a timing session with
+       ``write_sdc``, so the file holds the constraints' values and no
+       ``source`` line; the views come from the ECO's database.
+     - ``make views`` (``build/views/ibecc_func.sdc``,
+       ``ibecc_shift.sdc``)

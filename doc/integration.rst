@@ -18,10 +18,11 @@ Hand-off views
 ==============
 
 ``make views`` builds the GDS, the abstract LEF, the Liberty models at SS
-and FF, the netlist, the SPEF and the SDC of both modes from the routed
-block. The leakage-recovery ECO (``make eco``) writes its own database, GDS
-and netlist from the same layout, with SLVT cells that have slack to spare
-moved back to RVT. The swap is made in place, so the ECO changes no pin,
+and FF, the netlist, the SPEF, the SDC of both modes and the Vt-mix report
+from the database of the leakage-recovery ECO (``make eco``), which takes
+the routed block and moves SLVT cells that have slack to spare back to
+RVT. The SDC files are written by the timer and read no other file. The
+kit's extraction rules have one corner, so one SPEF serves SS and FF. The swap is made in place, so the ECO changes no pin,
 placement or wire, only the threshold implants of the swapped cells.
 
 The six SRAM macros are the kit's ``fakeram7_64x256``, which comes as an
@@ -108,13 +109,14 @@ SoC clock tree must be balanced against it.
      - FF
      - note
    * - ``clk``
-     - 417 ps
-     - 258 ps
-     - after the tree of the closure pass, placement estimates; the routed
-       figures replace them
+     - 401 ps
+     - 253 ps
+     - routed database of the closure pass with its extraction
+       (``scripts/clock_figures.tcl``); 362 to 452 ps over the sinks at SS,
+       222 to 305 ps at FF. The leakage ECO leaves the tree as it is.
    * - ``ring_clk``
-     - 88 ps
-     - 53 ps
+     - 87 ps
+     - 52 ps
      - as for ``clk``
 
 Port budgets
@@ -197,17 +199,20 @@ The block's share of static IR drop is 3% of the supply per rail (21 mV at
 0.7 V), at the typical corner, measured from those feed points to every
 cell and macro pin. The drop of the SoC grid and package down to the bumps
 is the SoC's share, and the two add. A bump plan other than the one above
-changes the block's drop and must be analysed again.
+changes the block's drop and must be analysed again. With 24 bumps and 36
+feed points a rail, the closure pass's final database drops 1.48% on VDD
+and 1.68% on VSS (sign-off ``ir``); the SRAM power is the specified 3 mW a
+macro, so the figures are estimates.
 
 Power at the workload
 ---------------------
 
 The sign-off run's workload (sequential and random reads and writes at
-889 ps) gave 76.0 mW at TT for the routed block of the last full pass. The
-figure includes 3 mW for each of the six SRAM macros, as the specification
-takes them. Leakage rises steeply at the hot corner, so the SoC's thermal
-budget should use the SS leakage of the ECO database, which the Vt mix
-report gives once the ECO has run on the closure pass's routed database.
+889 ps) gave 75.0 mW at TT for the closure pass's final database, before
+the ECO. The figure includes 3 mW for each of the six SRAM macros, as the
+specification takes them. Leakage rises steeply at the hot corner: at SS,
+0.63 V and 100 C the ECO database's standard cells leak 1.20 mW (1.91 mW
+before the ECO) and the macro models 0.77 mW (Vt-mix report).
 
 
 Read rate and round trip
@@ -268,19 +273,18 @@ input                   tie in function
 Open items
 ==========
 
-* The insertion delays above are measured after the tree on placement
-  estimates. The routed database's extracted figures replace them, and the
-  first pass's routed tree was 617 ps at SS.
-* Port-register skew on ``clk`` was 77.9 ps against 44 ps on the last full
-  pass, so the mean-arrival convention does not yet hold for every AXI, DFI
-  and scheduler port register.
-* The VSS drop was 3.46% against 3% on the first routed grid. The bump plan
-  above has to be agreed with the SoC before the drop can be closed by the
-  grid alone.
-* Hold is not yet met at every corner, and the scan enable's slew at the
-  clock gates is over its limit.
-* ``make views`` reads the flow's final database. Once the ECO database is
-  adopted, the views must be written from it.
-* The SS leakage after the ECO is not measured until the ECO has run on the
-  closure pass's routed database.
+The figures are those of the closure pass's final database and its ECO
+(``runs/closure_route.rst``).
 
+* Hold misses by up to 7.4 ps at FF on 6 scan links into the DFI capture
+  registers. They matter only in scan shift and capture at the fast
+  corner, but the block is not signed off until they are fixed.
+* Port-register skew on ``clk`` is 49.0 ps against 44.45 ps on 56 of
+  1,725 port registers, led by the DFI read data registers, so the
+  mean-arrival convention holds to within about 5 ps more than the bar for
+  those ports.
+* 32 data pins inside the block and 2 register clock pins exceed their slew
+  limits. Neither reaches a port.
+* The IR drop above (VDD 1.48%, VSS 1.68%) assumes the bump pattern of
+  *Power* and the specified 3 mW a macro; it is the block's own share, and
+  the SoC's grid adds its part at the feed points.

@@ -225,3 +225,30 @@ figure.
      - 170 after iteration 11 (38,535 after iteration 0), 781 of 783 at iteration 5 in one 20 um square at the west edge
      - \-
      - `closure_pass.rst`
+   * - closure pass routed, from detailed placement with the port pull limited, flow of ``71c464e``
+     - final database and whole sign-off run (27 min, 8 jobs)
+     - +11.5 (sign-off, SS); -20.2 on global route parasitics
+     - 0.0
+     - -7.4 at FF on 6 endpoints (sign-off); +9.6 on global route parasitics after 674 buffers
+     - 0, 1.277 m
+     - 0 after 13 iterations (35,613 after iteration 0), 34 min on 12 threads; sign-off drc, lvs, routing pass
+     - 127,239 placed cells, 19,200.7 um2, SLVT 11.5%; ``clk`` skew 90.5 ps, 401 ps mean insertion; VDD 1.48%, VSS 1.68%
+     - `closure_route.rst`
+   * - hold ECO in the final stage, three tries
+     - final stage, stopped in the ECO's detailed routing
+     - \-
+     - \-
+     - 58 endpoints below 5 ps given delay cells, all then at 8.6 ps or more
+     - \-
+     - DRT-1231 on an untouched net in the router's second iteration, twice; 2,637 violations after its first
+     - \-
+     - `closure_route.rst`
+   * - leakage-recovery ECO on the final database
+     - ``make eco`` (14 min, 4 sessions) and ``signoff run signoff/ibecc_eco.toml``
+     - +9.6 by the ECO's sessions (SS, func)
+     - 0.0
+     - -7.4 at FF, unchanged
+     - \-
+     - unchanged wires (sign-off ``frozen`` passes)
+     - 9,382 swaps, SLVT 11.5% to 4.1%, standard-cell leakage at SS 1,907 to 1,198 uW
+     - `closure_route.rst`

@@ -127,7 +127,8 @@ meant for the AR inputs, whose capture registers sat 45 um from their pins,
 and is to be limited to inputs whose path to the capture register fails or
 nearly fails at global placement, with the moved cells set some microns in
 from the pins. The routed database, the final stage and the sign-off run of
-this pass are therefore not in this record.
+this pass are therefore not in this record; they are in
+``runs/closure_route.rst``.
 
 RTL check
 ---------

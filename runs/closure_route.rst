@@ -134,3 +134,159 @@ The hold ECO is therefore off (``HOLD_ECO_TARGET`` empty in
 ``flow/flow.mk``), and the final database below has no delay cells from it.
 Computing the pin access of every instance before the router starts, or
 routing the whole block again from its guides, are the next tries.
+
+Final database
+--------------
+
+The final stage ran with the hold ECO off (commit ``71c464e``): 1,289 Vt
+swaps took setup from -37.3 to +15.9 ps by the flow's own extraction, with
+every swap checked against hold, and left 14,601 SLVT cells (11.5%).
+127,239 standard cells are placed.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ibecc.toml -j 8 --record`` on the final database took
+27 minutes. The verdict was SIGNOFF FAIL: 24 checks passed, ``ir`` failed
+only because its pending row had nothing left under it, and three stayed
+open.
+
+=====================================  ==============================================
+checks                                 result
+=====================================  ==============================================
+lock, design, size, bench, coverage,   PASS
+mutants, rtl, equiv, gatesim
+structure, crossings, placement,       PASS
+macros, grid, power, parasitics,
+corners, routing, drc, lvs
+sdc, constrained, exceptions, goals    PASS
+ir                                     every own item passed: VDD 1.48%, VSS 1.68%
+                                       at 36 feed points each (an estimate: the SRAM
+                                       power is the specified 3 mW a macro)
+slack                                  OPEN, 43 of 45: setup met in both modes at
+                                       every corner (+11.5 ps at SS); hold -7.4 ps
+                                       at FF on 6 endpoints (30 ps in all)
+clocks                                 OPEN, 11 of 16: port-register skew 49.0 ps
+                                       at SS against 44.45 (56 of 1,725 port
+                                       registers); clock pin slew 78.3 ps at TT on
+                                       2 pins
+electrical                             OPEN, 11 of 13: 32 pins over the 0.32 ns
+                                       slew limit at SS, worst 0.398 ns
+=====================================  ==============================================
+
+The first pass had setup -16.8 ps, hold -72.2 ps on 1,292 endpoints, port
+skew 77.9 ps, clock pin slew 143.7 ps on 9 pins, test-enable slew of 2.3 ns,
+VSS drop 3.46%, and fails in drc, lvs, routing and rtl.
+
+The six hold misses are scan links into ``reorder.dfi_data_q``, whose clock
+arrives 100 ps after the launching solver registers':
+
+::
+
+   solver.theta[10][0]$_SDFF_PN0_/QN  ->  place22524/Y (BUFx3_ASAP7_75t_R)
+     -> reorder.dfi_data_q[177]$_DFF_P_/SI      arrival 0.3037, required 0.3112 ns
+                                                slack -0.0074 ns (VIOLATED)
+
+Every cell on these paths is RVT already, so no swap can slow them; they
+need the delay cells of the hold ECO.
+
+The slew misses sit on nets that the resizer left before routing, led by
+the solver context gate's enable net (``_164660_/Y``, 0.398 ns), and the
+port-register skew on the DFI read data capture registers, whose leaf nets
+are up to 49 ps later than the mean. Neither is repaired after routing.
+
+Own checks
+----------
+
+``make xprop`` on ``6_final.v``: PASS, 600 idle cycles, 0 unknown samples.
+``make scan-shift``: PASS, 16 chains, 20,883 of 20,883 scan flops, 640
+comparisons without a mismatch. ``make own-checks``:
+
+::
+
+   PASS  placed_cells               127,239 placed standard cells, -0.2% from the corrected plan of 127,500 (band +-10%)
+   PASS  floorplan_utilization      47.7% of the L-shaped core (55,425 um2) at the floorplan, +1.7 points from the starting 46% (reported)
+   PASS  slvt_share                 SLVT 11.5% of standard cells (at most 28%)
+   PASS  rvt_share                  RVT 88.5% of standard cells (at least 35%)
+   PASS  write_cycles_per_8_lines   24 cycles per 8 written lines (at most 24)
+   FAIL  clock_tree_clk             skew 90 ps over 20,771 sinks (at most 89 ps), insertion delay 401 ps mean, 452 ps max
+   PASS  clock_tree_ring_clk        skew 4 ps over 126 sinks (at most 500 ps), insertion delay 87 ps mean, 89 ps max
+
+At FF (``CLOCK_CORNER=FF``) the ``clk`` tree has 83.6 ps of skew and 253 ps
+of mean insertion. The first pass had 192 ps and 617 ps at SS.
+
+Leakage-recovery ECO
+--------------------
+
+A first end-to-end trial on a copy of the closure pass's global routing
+database (placement estimates) found two faults. The candidate filter took
+the timer's ``is_clock`` property to mark the tree, which it did not, so
+508 clock buffers were swapped; and the take-back compared the timer's
+register names with the database's escaped ones, so no register was ever
+found on a failing path and three of four batches were dropped. The tree is
+now traced in the database, names are compared in the database's form, and
+losses under 0.5 ps (a swapped register's clock pin moving its leaf) are
+not counted. The trial then went from 10.17% to 3.79% SLVT in 13 rounds.
+
+``make eco`` with 4 timing sessions on the final database, with a fresh
+extraction, took 14 minutes:
+
+::
+
+   ECO before     SLVT 14601 (11.48%) RVT 112638, leakage at SS 2.6933 mW, func_slow setup 11.5 hold 19.0, func_fast setup 148.7 hold -7.4, ...
+   ECO after      SLVT 5219 (4.10%) RVT 122020, leakage at SS 1.9840 mW, func_slow setup 9.6 hold 19.5, func_fast setup 145.4 hold -7.4, ...
+   ECO swapped 9382 instances from SLVT to RVT in 14 timing rounds
+
+``make eco-targets`` (``scripts/vt_mix_report.tcl``, standard cells, SS,
+0.63 V, 100 C):
+
+=======  ===============  ================  ==================
+flavour  cells before     cells after       leakage after
+=======  ===============  ================  ==================
+RVT      112,638 (88.5%)  122,020 (95.9%)   199.2 uW
+SLVT     14,601 (11.5%)   5,219 (4.1%)      998.8 uW
+total    127,239          127,239           1,197.9 uW
+=======  ===============  ================  ==================
+
+Standard-cell leakage at SS went from 1,907.1 to 1,197.9 uW (-37.2%); the
+six macros add 773.4 uW. Every target of the ECO passes: SLVT at most 28%,
+RVT at least 35%, no cell of another flavour, and every cell with a view.
+
+ECO sign-off run
+----------------
+
+``signoff run signoff/ibecc_eco.toml -j 6`` on the ECO database, beside the
+views, took 34 minutes. It passed 26 checks, among them ``frozen`` (24 of
+24 items: ports, pins and their order, outline, placement, clock tree,
+logic up to swaps, and every layer from M1 to M9 and V1 to V8 unchanged),
+``drc``, ``lvs``, ``routing``, ``ir`` and ``mutants``. It failed the same
+three checks as the block's run with the same figures (hold -7.4 ps at FF
+on 6 endpoints, 32 pins over the slew limit at SS, port-register skew and
+2 clock pins at TT), which had no ``ibecc_eco`` rows in
+``signoff/pending`` yet, and ``record``, since ``runs/signoff.csv`` had no
+row for ``ibecc_eco``. The rows are now listed, and a second run with
+``--record`` was started on the same database; its verdict is in the runs
+table if it finished before this record was committed.
+
+Setup stays met after the ECO: the ECO's sessions read +9.6 ps at SS in
+func against +11.5 ps before it, within the 10 ps margin it keeps, and
+sign-off's ``slack`` has no setup item open.
+
+Views
+-----
+
+``make views`` built ``build/views`` from the ECO database in 4 minutes:
+``ibecc.gds``, ``ibecc.lef``, ``ibecc_slow.lib``, ``ibecc_fast.lib`` (each
+from a session of its own), ``ibecc.v``, ``ibecc.spef``,
+``ibecc_func.sdc``, ``ibecc_shift.sdc`` and ``ibecc_vt_mix.txt``. Neither
+SDC holds a ``source`` line. The views were not read back into another
+tool.
+
+What was not run
+----------------
+
+* The release run, ``make signoff`` from a clean checkout with an empty
+  build folder. The stages here ran one at a time in one build folder.
+* The hold ECO to its end (see above).
+* A repair of the slew and port-register skew misses on the routed
+  database.

@@ -5,18 +5,21 @@ ibecc,bench_corrected_cycles_per_line,18
 ibecc,bench_interleaved_read_bursts_per_line,2
 ibecc,bench_random_read_bursts_per_line,2
 ibecc,bench_read_cycles_per_8_lines,18
+ibecc,bench_read_cycles_per_8_lines_at_73,18
+ibecc,bench_read_cycles_per_8_lines_at_74,18.27
+ibecc,bench_read_cycles_per_8_lines_at_80,19.87
 ibecc,bench_write_cycles_per_8_lines,24
-ibecc,cell_area_um2,19885.6
+ibecc,cell_area_um2,19200.7
 ibecc,core_area_um2,74742.9
 ibecc,corrected_rate_excess,0
 ibecc,die_area_um2,77271.7
 ibecc,excepted_endpoints,608
 ibecc,exceptions,16
-ibecc,hold_slack_ns,-0.072201
+ibecc,hold_slack_ns,-0.007441
 ibecc,max_delays_ns,15.889
 ibecc,period_ns,0.889
-ibecc,power_mw,75.9619
-ibecc,setup_slack_ns,-0.016779
-ibecc,synth_cells,114741
-ibecc,timed_endpoints,89200
-ibecc,wire_length_um,1.04731e+06
+ibecc,power_mw,75.0102
+ibecc,setup_slack_ns,0.011527
+ibecc,synth_cells,113867
+ibecc,timed_endpoints,88124
+ibecc,wire_length_um,1.04946e+06
