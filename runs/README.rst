@@ -244,7 +244,7 @@ figure.
      - \-
      - `closure_route.rst`
    * - leakage-recovery ECO on the final database
-     - ``make eco`` (14 min, 4 sessions) and ``signoff run signoff/ibecc_eco.toml``
+     - ``make eco`` (14 min, 4 sessions) and ``signoff run signoff/ibecc_eco.toml --record`` (26 min, 12 jobs): SIGNOFF OPEN, 26 passed, open slack, clocks, electrical
      - +9.6 by the ECO's sessions (SS, func)
      - 0.0
      - -7.4 at FF, unchanged

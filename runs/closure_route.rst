@@ -264,9 +264,13 @@ three checks as the block's run with the same figures (hold -7.4 ps at FF
 on 6 endpoints, 32 pins over the slew limit at SS, port-register skew and
 2 clock pins at TT), which had no ``ibecc_eco`` rows in
 ``signoff/pending`` yet, and ``record``, since ``runs/signoff.csv`` had no
-row for ``ibecc_eco``. The rows are now listed, and a second run with
-``--record`` was started on the same database; its verdict is in the runs
-table if it finished before this record was committed.
+row for ``ibecc_eco``. With the rows listed, a second run,
+``signoff run signoff/ibecc_eco.toml -j 12 --record``, took 26 minutes on
+the same database:
+
+::
+
+   SIGNOFF OPEN ibecc_eco (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
 
 Setup stays met after the ECO: the ECO's sessions read +9.6 ps at SS in
 func against +11.5 ps before it, within the 10 ps margin it keeps, and

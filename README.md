@@ -23,8 +23,9 @@ drop, DRC, LVS, routing, equivalence, the rtl check and mutants pass, and
 three checks stay open, each by a few picoseconds or one class of pins:
 hold at FF on 6 endpoints, port-register skew and the clock pin slew on 2
 pins, and data slew on 32 pins. The leakage-recovery ECO then took SLVT
-from 11.5% to 4.1% with the wires unchanged, and its own sign-off run gives
-the same three open checks. `signoff/pending` lists every open item.
+from 11.5% to 4.1% with the wires unchanged (sign-off `frozen` passes),
+and its own sign-off run gives the same three open checks (SIGNOFF OPEN,
+26 passed). `signoff/pending` lists every open item.
 
 | target | specification | measured | run |
 |---|---|---|---|
