@@ -568,6 +568,31 @@ interface has the tighter budget given under port budgets.
   219 ps), and neither paid (``runs/closure_trials.rst``). Each gate is
   therefore clocked one branch depth ahead of its flops, and its enable is
   formed from flops through little logic.
+* Distant registers. A register more than 45 um from the leaf buffer that
+  clocks it is moved to a copy of that buffer placed beside it and driven
+  from the same net, so that it keeps its depth in the tree. The closure
+  pass had two registers of ``search.stage1_numerator`` 73.6 um from their
+  leaf, whose clock pins missed the 60 ps slew limit at TT once routed.
+* Port registers. Port budgets count from the mean arrival at the port
+  registers, and each port register must lie within 44.45 ps of it. The tree
+  builder balances all sinks alike, and in the closure pass it left the DFI
+  data registers along the south edge 49 ps late once routed, behind leaf
+  parents placed north of the macro row 57 um from their leaves, and the
+  AXI read data registers behind the send gate 24 ps early. After the tree
+  is built, the tree stage reads every register's arrival on placement
+  estimates at SS (``flow/clock_balance.tcl``) and:
+
+  - gives a clock gate whose port registers average more than 15 ps early
+    one BUFx16f ahead of its clock pin;
+  - moves the buffer above each leaf of a port register more than 20 ps late
+    to the centroid of its loads, so that the long wire carries one input;
+  - moves the buffer above that one, for port registers still more than
+    15 ps late, to the midpoint between its driver and its loads.
+
+  On the placed netlist of the release these steps took the port registers
+  from -32.7 to +36.6 ps about their mean to -15.8 to +23.5 ps on placement
+  estimates (``runs/closure_balance.rst``). The closure pass added about
+  12 ps on the late side from placement estimates to the routed database.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -579,7 +604,7 @@ synchronizers, which only ``shift`` checks.
 * At the tree, after the setup misses are closed by Vt swaps, because a
   hold repair adds no delay on a path that still fails setup. The margin is
   10 ps on placement estimates.
-* After global routing, on its estimates, again to 10 ps.
+* After global routing, on its estimates, to 12 ps.
 
 From the tree to global routing each endpoint's slack at FF changed by
 +0.0 ps on average with a standard deviation of 6.8 ps, but 1% of the
@@ -588,7 +613,11 @@ A margin that covers that tail at the tree would buffer thousands of paths
 that gain slack later. The repair on global route parasitics sees most of
 the change. From there to the routed database the change was -0.5 ps on
 average with a standard deviation of 4.0 ps, 1% beyond -11.6 ps
-(``runs/closure_route.rst``), which left 58 endpoints below 5 ps at FF.
+(``runs/closure_route.rst``), which left 58 endpoints below 5 ps at FF and
+6 below zero, down to -7.4 ps. The margin after global routing is therefore
+12 ps, three standard deviations of that change, which also covers its 1%
+tail. The six endpoints below zero lost 17 ps, behind the late DFI leaves
+that the port-register balancing above now moves.
 
 * On the routed database, in the final stage, each endpoint below 5 ps is
   to get the smallest delay cell (HB1 to HB4) that brings it to 5 ps while

@@ -131,10 +131,39 @@ foreach entry $::sram_clocks {
   puts "Clock tree: [$inst getName] on [$parent getName] through [$buffer getName]"
 }
 
+# CLOCK BALANCE
+# Registers far from their leaf buffer get one beside them, and the port
+# registers are brought toward their mean arrival (flow/clock_balance.tcl;
+# specification, Clocks, Port registers). Arrivals are read on placement
+# estimates at the slow corner, with the constraints read as for repair.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(IBECC_SDC)
+set_propagated_clock [all_clocks]
+split_distant_registers 45.0
+estimate_parasitics -placement
+set ports [port_registers]
+set arrivals [register_arrivals clk]
+set mean [arrival_figures "as built" $arrivals $ports]
+delay_early_gates $arrivals $ports $mean 15.0
+estimate_parasitics -placement
+set arrivals [register_arrivals clk]
+set mean [arrival_figures "early gates delayed" $arrivals $ports]
+relocate_late_parents $arrivals $ports $mean 20.0
+estimate_parasitics -placement
+set arrivals [register_arrivals clk]
+set mean [arrival_figures "late parents moved" $arrivals $ports]
+relocate_late_grandparents $arrivals $ports $mean 15.0
+# The moved and new buffers are legalized before the repairs below, which
+# otherwise see them where they overlap other cells: legalized only after the
+# hold repair, they took the closure trial's hold from +10.0 to -1.8 ps.
+detailed_placement
+estimate_parasitics -placement
+arrival_figures "balanced" [register_arrivals clk] $ports
+
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival, so the constraints are read
-# again now that the tree is built.
-set ::clock_tree_built 1
+# again now that the tree is final.
 read_sdc $::env(IBECC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

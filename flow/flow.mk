@@ -43,8 +43,8 @@ DETAIL_PLACE_HASH := $(call stage_hash,$(PLACE_HASH) $(RESIZE_HOOKS),$(addprefix
 # Clocks, Hold margins). They are given here rather than in flow/config.mk so
 # that a change restarts the flow at the stage that reads it.
 CTS_SETTINGS = HOLD_SLACK_MARGIN=10
-GRT_SETTINGS = GRT_HOLD_MARGIN=10
-CTS_HASH := $(call stage_hash,$(DETAIL_PLACE_HASH) $(CTS_SETTINGS),$(addprefix $(FLOW_ROOT)/,flow/cts_pre.tcl flow/cts_post.tcl flow/vt_swap.tcl flow/hold.tcl))
+GRT_SETTINGS = GRT_HOLD_MARGIN=12
+CTS_HASH := $(call stage_hash,$(DETAIL_PLACE_HASH) $(CTS_SETTINGS),$(addprefix $(FLOW_ROOT)/,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/vt_swap.tcl flow/hold.tcl))
 # Timing repair after global routing is left to the ECO stage, which works on
 # the routed database with extracted parasitics.
 ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR=1

@@ -13,6 +13,12 @@ estimate_parasitics -global_routing
 write_hold_slacks $::env(REPORTS_DIR)/5_1_hold_slacks_routed.tsv
 
 global_route -start_incremental
+# SLEW
+# No repair runs on the tree stage's netlist before this: the closure pass
+# left 32 data pins over the sign-off limit of 320 ps at SS once routed, on
+# high-fanout enables and flop outputs. The margins cover the change from
+# global route to extracted parasitics.
+repair_design -slew_margin 20 -cap_margin 10
 repair_hold $::env(GRT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

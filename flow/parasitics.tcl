@@ -1,7 +1,10 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform estimates clock wires at 51 ohm/um, while the tree is routed on
-# M5 and above with about 19 ohm/um.
+# The platform estimates clock wires at 51 ohm/um. M5 has about 19 ohm/um.
+# The routed closure pass put the tree's upper nets mostly on M4 and M5 and
+# its leaf nets on M2 and M3, so the estimate is optimistic for the leaves;
+# the hold margin after global routing covers that change (specification,
+# Clocks, Hold margins).
 set_wire_rc -clock -layer M5
 
 # The platform leaves M8 and M9 without resistance, which stops the grid
