@@ -205,7 +205,10 @@ proc delay_early_gates {arrivals ports mean early_ps} {
     set pin [$gate findITerm CLK]
     set above [$pin getNet]
     set buffer [odb::dbInst_create $block $master "[$gate getName]_clock_delay"]
-    set net [odb::dbNet_create $block "[$gate getName]_clock_delay"]
+    # The net's name differs from the buffer's: a netlist that names a cell
+    # and a wire alike cannot be read (the release run's first sign-off stopped
+    # on it in Yosys).
+    set net [odb::dbNet_create $block "[$gate getName]_clock_delay_net"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $above
     [$buffer findITerm Y] connect $net
