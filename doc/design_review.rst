@@ -217,12 +217,19 @@ the failing case, the fix and the run that covers it.
        estimates, skew 89.3 ps and mean insertion 417 ps. Gate copies at
        the leaves were tried twice and did not pay (mean 666 ps, or skew
        219 ps), so the gates stay one per group and are still clocked one
-       branch ahead of their flops. Routed and extracted: skew 90.5 ps and
-       mean insertion 401 ps at SS (83.6 and 253 ps at FF), port-register
-       skew 49.0 ps and clock pin slew 78.3 ps at TT on 2 pins, all three
-       still a little over their bars (``signoff/pending``).
-     - ``runs/closure_trials.rst``, ``runs/closure_route.rst``, own check
-       ``clock_tree_clk`` and sign-off ``clocks``
+       branch ahead of their flops. The closure pass, routed and
+       extracted, read skew 90.5 ps, port-register skew 49.0 ps and clock
+       pin slew 78.3 ps at TT on 2 pins, all a little over their bars. The
+       tree stage now splits off registers more than 45 um from their leaf
+       and brings the port registers toward their mean: a buffer ahead of
+       the early send gate, and the late DFI leaves' parents and
+       grandparents moved toward their loads (``flow/clock_balance.tcl``).
+       In the release run, port registers from -16.7 to +31.4 ps about
+       their mean and all registers within 85.3 ps at SS by the flow's
+       extraction; sign-off ``clocks`` passes.
+     - ``runs/closure_trials.rst``, ``runs/closure_route.rst``,
+       ``runs/closure_balance.rst``, own check ``clock_tree_clk`` and
+       sign-off ``clocks``
    * - C2
      - Hold missed by 72.2 ps at FF on 1,292 endpoints after routing,
        mostly scan links, after a tree-stage repair that stopped at
@@ -241,10 +248,13 @@ the failing case, the fix and the run that covers it.
        change was sd 4.0 ps, 1% beyond -11.6 ps; sign-off then read hold
        -7.4 ps at FF on 6 endpoints, and removal passes. The hold ECO for
        those endpoints on the routed database stops in its routing
-       (DRT-1231) and is off. The chains are still ordered on the first
-       placement.
-     - ``runs/closure_pass.rst``, ``runs/closure_route.rst``, sign-off
-       ``slack``
+       (DRT-1231) and is off. The six lay behind the late DFI leaves that
+       the port-register balance (C1) now moves, and the margin after global
+       routing is 12 ps, three standard deviations of that change. The
+       release run meets hold at every corner, worst +0.13 ps at FF. The
+       chains are still ordered on the first placement.
+     - ``runs/closure_pass.rst``, ``runs/closure_route.rst``,
+       ``runs/closure_balance.rst``, sign-off ``slack``
    * - C3
      - The clock gates' test enables (SE) saw up to 2.3 ns of slew at SS,
        because ``scan_mode`` reaches them unbuffered. Port buffering and
@@ -254,9 +264,12 @@ the failing case, the fix and the run that covers it.
        their case analysis lifted (``flow/test_controls.tcl``), so both get
        a buffer tree to every load: 7 loads on the ``scan_mode`` port net
        after repair (33 before), 11 on ``scan_en`` (20,883 before). No
-       test enable is over the limit on the routed database; 32 data pins
-       are, up to 0.398 ns, since no repair runs after routing.
-     - sign-off ``electrical`` (``runs/closure_route.rst``)
+       test enable is over the limit on the routed database. Global routing
+       now repairs slew with a 20% margin (36 pins in the release run), and
+       4 data pins on one 72 um net stay over, up to 0.3415 ns (32 pins and
+       0.398 ns before).
+     - sign-off ``electrical`` (``runs/closure_route.rst``,
+       ``runs/closure_balance.rst``)
    * - C4
      - Setup missed by 16.8 ps at SS on 91 endpoints from ``axi_araddr``
        into the AR queue, whose entries sat 45 um north of their pins.

@@ -109,14 +109,15 @@ SoC clock tree must be balanced against it.
      - FF
      - note
    * - ``clk``
-     - 401 ps
-     - 253 ps
-     - routed database of the closure pass with its extraction
-       (``scripts/clock_figures.tcl``); 362 to 452 ps over the sinks at SS,
-       222 to 305 ps at FF. The leakage ECO leaves the tree as it is.
+     - 400.5 ps
+     - 251.5 ps
+     - routed database of the release run (commit ``b5ee43a``) with its
+       extraction (``scripts/clock_figures.tcl``); 359.8 to 445.1 ps over
+       the sinks at SS, 219.0 to 295.9 ps at FF. The leakage ECO leaves the
+       tree as it is.
    * - ``ring_clk``
-     - 87 ps
-     - 52 ps
+     - 85.5 ps
+     - 51.6 ps
      - as for ``clk``
 
 Port budgets
@@ -273,18 +274,15 @@ input                   tie in function
 Open items
 ==========
 
-The figures are those of the closure pass's final database and its ECO
-(``runs/closure_route.rst``).
+The figures are those of the release run's final database and its ECO
+(``runs/closure_balance.rst``).
 
-* Hold misses by up to 7.4 ps at FF on 6 scan links into the DFI capture
-  registers. They matter only in scan shift and capture at the fast
-  corner, but the block is not signed off until they are fixed.
-* Port-register skew on ``clk`` is 49.0 ps against 44.45 ps on 56 of
-  1,725 port registers, led by the DFI read data registers, so the
-  mean-arrival convention holds to within about 5 ps more than the bar for
-  those ports.
-* 32 data pins inside the block and 2 register clock pins exceed their slew
-  limits. Neither reaches a port.
+* 4 data pins inside the block, on one 72 um net, see up to 0.3415 ns of
+  slew at SS against 0.32 ns. None reaches a port.
+* Hold is met with +0.13 ps at FF on scan links inside the search unit.
+  Flat timing of a block inside a top can read its internal hold a few
+  picoseconds worse than the block alone, so these links may miss there
+  at the fast corner.
 * The IR drop above (VDD 1.48%, VSS 1.68%) assumes the bump pattern of
   *Power* and the specified 3 mW a macro; it is the block's own share, and
   the SoC's grid adds its part at the feed points.

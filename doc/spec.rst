@@ -589,10 +589,11 @@ interface has the tighter budget given under port budgets.
   - moves the buffer above that one, for port registers still more than
     15 ps late, to the midpoint between its driver and its loads.
 
-  On the placed netlist of the release these steps took the port registers
-  from -32.7 to +36.6 ps about their mean to -15.8 to +23.5 ps on placement
-  estimates (``runs/closure_balance.rst``). The closure pass added about
-  12 ps on the late side from placement estimates to the routed database.
+  The moved buffers are legalized before the tree stage's repairs. In the
+  release run these steps took the port registers from -28.4 to +35.7 ps
+  about their mean to -15.9 to +25.6 ps on placement estimates at SS, and
+  the routed database read -16.7 to +31.4 ps with the flow's extraction
+  (``runs/closure_balance.rst``).
 
 Hold margins
 ~~~~~~~~~~~~

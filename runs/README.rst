@@ -252,3 +252,39 @@ figure.
      - unchanged wires (sign-off ``frozen`` passes)
      - 9,382 swaps, SLVT 11.5% to 4.1%, standard-cell leakage at SS 1,907 to 1,198 uW
      - `closure_route.rst`
+   * - tree-stage trial of the port-register balance, RTL ``bb9a57f``, commit ``e1810e2`` without the legalization ahead of the repairs
+     - global routing
+     - -20.5 on global route parasitics
+     - -0.36
+     - +11.0 at FF after 1,050 buffers (-1.8 after the tree)
+     - 0
+     - \-
+     - port registers -15.8 to +23.6 ps about their mean after the tree (-28.4 to +35.7 as built); 42 slew violations repaired with 83 buffers
+     - `closure_balance.rst`
+   * - CI rehearsal, commit ``e1810e2``
+     - ``make ci`` on a clean clone, empty HOME, beside the release run's ECO
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 17 min 17 s, every step passed; mutants 27 of 30
+     - this table
+   * - release run, first try, commit ``e1810e2``
+     - ``make signoff`` from a clean clone with an empty build folder, stopped in the sign-off run
+     - +15.0 by the flow's extraction after 1,228 swaps
+     - 0.0
+     - +0.1 by the flow's extraction
+     - 0
+     - 0 after detailed routing
+     - rtl, structure, crossings, equiv, power and ir stopped: the netlist named the send gate's delay buffer and its net alike, which Yosys refuses; fixed in ``b5ee43a``
+     - `closure_balance.rst`
+   * - release run, commit ``b5ee43a`` (same clone and build folder, restarted at the tree stage), and the block's sign-off again at ``5945e57``
+     - final database, leakage ECO, views, own checks and both sign-off runs; flow from the tree stage 77 min, detailed routing 44 min on 12 threads (peak 41.7 GB), ECO 52 min beside the block's sign-off run (33 min, 8 jobs)
+     - +15.0 worst (sign-off, every mode and corner); +9.9 ps after the ECO
+     - 0.0
+     - +0.13 at FF (sign-off); +11.7 on global route parasitics after 985 buffers
+     - 0
+     - 0 after 8 iterations; sign-off drc, lvs and routing pass
+     - 127,354 placed cells, 19,216.7 um2; ``clk`` skew 85.3 ps, 400.5 ps mean insertion at SS; port registers -16.7 to +31.4 ps; VDD 1.48%, VSS 1.68%; 4 pins over the slew limit; block SIGNOFF OPEN (26 passed, electrical open); ECO 8,541 swaps, SLVT 11.04% to 4.34%, leakage 1,873 to 1,214 uW, SIGNOFF OPEN (27 passed, ``frozen`` among them; ``electrical`` open on the same 4 pins)
+     - `closure_balance.rst`
