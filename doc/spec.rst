@@ -1036,6 +1036,13 @@ Budgets to hold
 * Solver iteration in one cycle, one general GF multiply and add after the
   discrepancy broadcast to 13 elements.
 * Static IR drop 3% per rail at 3 mW per macro.
+* Slew: Liberty's 320 ps at every pin, at SS. The repair after global
+  routing keeps 20% of slew margin on its estimates. On the routed database
+  the final stage moves the driver of every pin within 32 ps of the limit
+  to its SLVT twin, in place (``flow/vt_swap.tcl``), since global routing's
+  estimate once read a 72 um net from an AO21x1 under its margin that the
+  routed extraction put at 337 ps. The leakage ECO takes back any swap that
+  brings a pin above 288 ps.
 * Vt mix: SLVT at most 28% and RVT at least 35% of standard cells, not
   counting tap, fill and decap cells. The flow closes with RVT first and
   SLVT kept near 20%, so that the recovery ECO has room. The encoder and

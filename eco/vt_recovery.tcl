@@ -18,6 +18,11 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD
 
 # A candidate needs this much setup slack above the margin in every view,
 # about what one swap costs a gate at SS.
+# A pin's slew stays under Liberty's 320 ps less the 32 ps that the flow's
+# final stage keeps (flow/eco.tcl), since a swap back to RVT slows the
+# driver; pins already above it before the ECO may not get worse in count.
+set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT_PS)] ? $::env(ECO_SLEW_LIMIT_PS) : 288}]
+
 set room [expr {[info exists ::env(ECO_ROOM_PS)] ? $::env(ECO_ROOM_PS) : 8}]
 set batch_size [expr {[info exists ::env(ECO_BATCH)] ? $::env(ECO_BATCH) : 4000}]
 set batch_limit [expr {[info exists ::env(ECO_BATCHES)] ? $::env(ECO_BATCHES) : 12}]
@@ -25,6 +30,7 @@ set retries 6
 
 set ::env(ECO_SETUP_MARGIN_PS) $setup_margin
 set ::env(ECO_HOLD_MARGIN_PS) $hold_margin
+set ::env(ECO_SLEW_LIMIT_PS) $slew_limit
 
 proc log {text} {
   global work

@@ -56,6 +56,11 @@ if {$::env(ECO_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# SLEW LIMIT
+# Tighter than Liberty's 320 ps by the flow's final-stage margin
+# (eco/vt_recovery.tcl); a pin that a swap takes above it is a violation.
+set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+
 proc number {value} {
   if {[string is double -strict $value]} {
     return $value

@@ -27,6 +27,14 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 vt_swap_passes 15.0 25.0 6 1
 vt_report after
 
+# SLEW
+# Liberty's limit is 320 ps at every pin. The margin of 32 ps (10%) covers
+# the difference between this session's extraction and the sign-off run's,
+# which read the worst pin of the release run of commit b5ee43a 4 ps
+# higher at the load than here at the driver.
+vt_slew_swaps 320 32
+vt_report slew
+
 # HOLD
 # With HOLD_ECO_TARGET set, endpoints that routing took below it get a delay
 # cell, as long as their setup keeps 10 ps; 5 ps would stand for the
