@@ -1039,7 +1039,7 @@ Budgets to hold
 * Slew: Liberty's 320 ps at every pin, at SS. The repair after global
   routing keeps 20% of slew margin on its estimates. On the routed database
   the final stage moves the driver of every pin within 32 ps of the limit
-  to its SLVT twin, in place (``flow/vt_swap.tcl``), since global routing's
+  to its SLVT twin, in place (``flow/slew_swap.tcl``), since global routing's
   estimate once read a 72 um net from an AO21x1 under its margin that the
   routed extraction put at 337 ps. The leakage ECO takes back any swap that
   brings a pin above 288 ps.

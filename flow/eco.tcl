@@ -32,6 +32,7 @@ vt_report after
 # the difference between this session's extraction and the sign-off run's,
 # which read the worst pin of the release run of commit b5ee43a 4 ps
 # higher at the load than here at the driver.
+source [file join [file dirname [info script]] slew_swap.tcl]
 vt_slew_swaps 320 32
 vt_report slew
 
