@@ -32,12 +32,17 @@ proc vt_slew_swaps { limit_ps margin_ps } {
   puts "SLEW [llength $pins] pins above [expr { $limit_ps - $margin_ps }] ps at the limit less the margin"
   set drivers [dict create]
   foreach name $pins {
+    # An output port's net is driven by the block's own output buffer.
     set pin [get_pins -quiet $name]
-    if { [llength $pin] == 0 } {
-      puts "SLEW left $name: a port"
+    if { [llength $pin] } {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if { [llength $net] == 0 } {
+      puts "SLEW left $name: no net found"
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     set driver {}
     foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set driver $candidate
