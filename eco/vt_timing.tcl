@@ -271,11 +271,15 @@ proc limit_violators {check} {
   return $pins
 }
 
+# A pin over its limit is charged to the swapped cells on its net: the pin's
+# own cell and the net's driver. An output port has no cell of its own, and
+# its net's driver is the culprit; left out, a port over the limit had no
+# swap to take back and its whole batch was dropped.
 proc limit_culprits {pin} {
   global swapped
   set found {}
   set object [sta::find_pin $pin]
-  if {$object eq "NULL" || $object eq "" || [$object is_top_level_port]} {
+  if {$object eq "NULL" || $object eq ""} {
     return $found
   }
   set others [$object connected_pin_iterator]
