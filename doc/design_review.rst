@@ -265,11 +265,14 @@ the failing case, the fix and the run that covers it.
        a buffer tree to every load: 7 loads on the ``scan_mode`` port net
        after repair (33 before), 11 on ``scan_en`` (20,883 before). No
        test enable is over the limit on the routed database. Global routing
-       now repairs slew with a 20% margin (36 pins in the release run), and
-       4 data pins on one 72 um net stay over, up to 0.3415 ns (32 pins and
-       0.398 ns before).
+       now repairs slew with a 20% margin (36 pins in the release run),
+       which left 4 data pins on one 72 um net over, up to 0.3415 ns (32
+       pins and 0.398 ns before). The final stage now moves the driver of
+       every pin within 32 ps of the limit on the routed extraction to its
+       SLVT twin in place (12 drivers), and the leakage ECO keeps pins under
+       288 ps: no pin is over on either database, worst 0.2869 ns at SS.
      - sign-off ``electrical`` (``runs/closure_route.rst``,
-       ``runs/closure_balance.rst``)
+       ``runs/closure_balance.rst``, ``runs/closure_slew.rst``)
    * - C4
      - Setup missed by 16.8 ps at SS on 91 endpoints from ``axi_araddr``
        into the AR queue, whose entries sat 45 um north of their pins.
@@ -400,3 +403,14 @@ fix and the run that covers it.
        ``source`` line; the views come from the ECO's database.
      - ``make views`` (``build/views/ibecc_func.sdc``,
        ``ibecc_shift.sdc``)
+   * - E4
+     - With the slew margin added to the ECO (288 ps), the port
+       ``scan_out[13]`` went over it when its driver was swapped back to
+       RVT, and the take-back charged a pin's excess only to cells on the
+       pin itself or its net's driver, skipping ports: with no culprit the
+       ECO dropped a whole batch of 3,747 swaps and ended at 7.00% SLVT and
+       -24.1% leakage, against 4.34% and -35.2% in the run before.
+     - medium
+     - A port over its limit is charged to its net's driver
+       (``limit_culprits`` in ``eco/vt_timing.tcl``).
+     - ``make eco`` of the release run (``runs/closure_slew.rst``)

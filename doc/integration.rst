@@ -111,10 +111,11 @@ SoC clock tree must be balanced against it.
    * - ``clk``
      - 400.5 ps
      - 251.5 ps
-     - routed database of the release run (commit ``b5ee43a``) with its
-       extraction (``scripts/clock_figures.tcl``); 359.8 to 445.1 ps over
-       the sinks at SS, 219.0 to 295.9 ps at FF. The leakage ECO leaves the
-       tree as it is.
+     - routed database of the release run (flow of commit ``44934a3``)
+       with its extraction (``scripts/clock_figures.tcl``): 359.8 to
+       445.1 ps over the sinks at SS. The FF figures, 219.0 to 295.9 ps,
+       were read on the release run of ``b5ee43a``, whose tree and wires
+       are the same. The leakage ECO leaves the tree as it is.
    * - ``ring_clk``
      - 85.5 ps
      - 51.6 ps
@@ -201,19 +202,20 @@ The block's share of static IR drop is 3% of the supply per rail (21 mV at
 cell and macro pin. The drop of the SoC grid and package down to the bumps
 is the SoC's share, and the two add. A bump plan other than the one above
 changes the block's drop and must be analysed again. With 24 bumps and 36
-feed points a rail, the closure pass's final database drops 1.48% on VDD
-and 1.68% on VSS (sign-off ``ir``); the SRAM power is the specified 3 mW a
-macro, so the figures are estimates.
+feed points a rail, the release run's final database drops 1.48% on VDD
+and 1.68% on VSS (sign-off ``ir``, ``runs/closure_slew.rst``); the SRAM
+power is the specified 3 mW a macro, so the figures are estimates.
 
 Power at the workload
 ---------------------
 
 The sign-off run's workload (sequential and random reads and writes at
-889 ps) gave 75.0 mW at TT for the closure pass's final database, before
-the ECO. The figure includes 3 mW for each of the six SRAM macros, as the
-specification takes them. Leakage rises steeply at the hot corner: at SS,
-0.63 V and 100 C the ECO database's standard cells leak 1.20 mW (1.91 mW
-before the ECO) and the macro models 0.77 mW (Vt-mix report).
+889 ps) gave 74.8 mW at TT for the release run's final database, before
+the ECO, and 74.2 mW after it. The figure includes 3 mW for each of
+the six SRAM macros, as the specification takes them. Leakage rises
+steeply at the hot corner: at SS, 0.63 V and 100 C the ECO database's
+standard cells leak 1.22 mW (1.87 mW before the ECO) and the macro models
+0.77 mW (Vt-mix report of the release run).
 
 
 Read rate and round trip
@@ -275,10 +277,8 @@ Open items
 ==========
 
 The figures are those of the release run's final database and its ECO
-(``runs/closure_balance.rst``).
+(``runs/closure_slew.rst``).
 
-* 4 data pins inside the block, on one 72 um net, see up to 0.3415 ns of
-  slew at SS against 0.32 ns. None reaches a port.
 * Hold is met with +0.13 ps at FF on scan links inside the search unit.
   Flat timing of a block inside a top can read its internal hold a few
   picoseconds worse than the block alone, so these links may miss there

@@ -288,3 +288,21 @@ figure.
      - 0 after 8 iterations; sign-off drc, lvs and routing pass
      - 127,354 placed cells, 19,216.7 um2; ``clk`` skew 85.3 ps, 400.5 ps mean insertion at SS; port registers -16.7 to +31.4 ps; VDD 1.48%, VSS 1.68%; 4 pins over the slew limit; block SIGNOFF OPEN (26 passed, electrical open); ECO 8,541 swaps, SLVT 11.04% to 4.34%, leakage 1,873 to 1,214 uW, SIGNOFF OPEN (27 passed, ``frozen`` among them; ``electrical`` open on the same 4 pins)
      - `closure_balance.rst`
+   * - CI rehearsal, commit ``6bd4b92``
+     - ``make ci`` on a clean clone, empty HOME, beside the release run's final stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 17 min 45 s, every step passed
+     - this table
+   * - release run, flow and ECO of commit ``44934a3`` (a clean clone of ``34cdd5a`` with an empty build folder through detailed routing, whose inputs are unchanged since; then pulled for the final stage, the ECO, the views, the own checks and both sign-off runs)
+     - final database, leakage ECO, views, own checks and both sign-off runs; 47 min to the tree stage, 71 min to the routed database (detailed routing 44 min on 12 threads, peak 41.7 GB), final stage 10 min, ECO 65 min, block sign-off 30 min (8 jobs) beside the own checks
+     - +15.0 worst (sign-off); +9.9 after the ECO
+     - 0.0
+     - +0.13 at FF (sign-off); +0.79 after the ECO
+     - 0
+     - 0 after 8 iterations; sign-off drc, lvs and routing pass
+     - 127,354 placed cells, 19,216.7 um2; 12 drivers moved to SLVT for slew, worst slew 0.2869 ns at SS; ``clk`` skew 85.3 ps; VDD 1.48%, VSS 1.68%; block SIGNOFF PASS (28 passed); ECO 8,522 swaps, SLVT 11.05% to 4.36%, leakage 1,874 to 1,215 uW (-35.2%), worst slew 0.2877 ns, SIGNOFF PASS (29 passed, ``frozen`` among them)
+     - `closure_slew.rst`

@@ -11,31 +11,24 @@ L: a 2:1 rectangle with its north-east quarter notched out for the scheduler.
 
 ![routed layout, M3 to M7](runs/routed.png)
 
-*The routed block of the release run (commit `b5ee43a`), layers M3 to M7
+*The routed block of the release run (flow of commit `44934a3`), layers M3 to M7
 from its GDS, drawn by `scripts/gds_picture.py`. The leakage ECO changes no
 shape on these layers. The logic fills the west rectangle and the middle of
 the south band; the SRAM macros sit along the south edge, and the east end
 of the south band holds only the power grid.*
 
-The block is **not signed off**: one check stays open on both databases.
-The release run of `make signoff` from a clean clone with an empty build
-folder passes setup, hold, clocks, IR drop, DRC, LVS, routing, equivalence,
-the rtl check, mutants and every other check of the block except
-`electrical`, where 4 data pins on one 72 um net see 0.3415 ns of slew at
-SS against 0.32 ns. The leakage-recovery ECO took SLVT from 11.0% to 4.34%
-with the wires unchanged, and its own sign-off run gives SIGNOFF OPEN (27 passed, `frozen` among them; `electrical` open on the same 4 pins).
-`signoff/pending` lists every open item.
+The block is **signed off**. The release run of `make signoff` from a clean clone with an empty build folder (flow and ECO of commit `44934a3`; the commits after it change only docs and `runs/`) gives SIGNOFF PASS for the block (`ibecc`, 28 checks passed) and for the leakage-recovery ECO's database (`ibecc_eco`, 29 passed, `frozen` among them: no port, cell place, clock tree or wire changed). Setup, hold, slew, clocks, IR drop, DRC, LVS, routing, equivalence, the rtl check and mutants pass on both. The ECO took SLVT from 11.05% to 4.36% of standard cells and their leakage at SS from 1,874 to 1,215 uW (-35.2%). Hold is met by only +0.13 ps at FF on the block's database (+0.79 ps after the ECO); the open points below list that and the rest. `signoff/pending` holds one own target, `timing_at_placement`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, SS and FF, 5% OCV | met at 889 ps | met at SS, TT and FF in both modes, worst +15.0 ps; +9.9 ps after the ECO | release run: sign-off of `ibecc` and `ibecc_eco` on the final database of `b5ee43a` |
+| setup, every mode, SS and FF, 5% OCV | met at 889 ps | met at SS, TT and FF in both modes, worst +15.0 ps; +9.9 ps after the ECO | release run: sign-off of `ibecc` and `ibecc_eco` on the final database of the flow of `44934a3` |
 | hold, every mode and corner | met | met: +0.13 ps worst (FF); +0.79 ps after the ECO | as above |
 | static IR drop | 3% per rail | VDD 1.48%, VSS 1.68% at 36 feed points each (an estimate: the SRAM power is the specified 3 mW a macro) | release run, sign-off of `ibecc` |
 | DRC, LVS and routing | clean | clean: the router reports 0 violations; sign-off drc, lvs (metal traced to the cells' pins, the kit has no LVS deck) and routing pass | as above |
-| slew, capacitance | 0.32 ns at SS | 4 pins over on one net, worst 0.3415 ns (32 pins and 0.398 ns in the closure pass) | as above |
-| clock tree: port-register skew, clock pin slew | 44.45 ps; 60 ps at TT | met (sign-off `clocks`); port registers from -16.7 to +31.4 ps about their mean at SS by the flow's extraction | as above, and `runs/closure_balance.rst` |
-| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | after the ECO 4.34% SLVT, 95.66% RVT (11.04% and 88.96% before it) | release run, `make eco-targets` |
-| leakage at the hot corner (SS, 100 C) | recovered by the ECO | standard cells 1,873 uW before, 1,214 uW after (-35.2%) | release run, `make eco-targets` |
+| slew, capacitance | 0.32 ns at SS | met: worst 0.2869 ns at SS, 12.98 fF against 23.04 fF; 0.2877 ns after the ECO (4 pins over, 0.3415 ns, in the release run of `b5ee43a`) | as above, `runs/closure_slew.rst` |
+| clock tree: port-register skew, clock pin slew | 44.45 ps; 60 ps at TT | met (sign-off `clocks`): port-register skew 32.6 ps at SS, 26.9 ps at FF; clock pin slew 38.2 ps at TT | as above, and `runs/closure_balance.rst` |
+| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | after the ECO 4.36% SLVT, 95.64% RVT (11.05% and 88.95% before it) | release run, `make eco-targets` |
+| leakage at the hot corner (SS, 100 C) | recovered by the ECO | standard cells 1,874 uW before, 1,215 uW after (-35.2%) | release run, `make eco-targets` |
 | clean read latency | <= 8 cycles | 7 cycles | bench `test=latency` |
 | sequential read rate | 8 lines per 18 cycles | 18.0 cycles, held up to a read round trip of 73 cycles (18.27 at 74, 19.87 at 80) | bench `test=workload`, `test=round_trip` |
 | random read | 2 bursts a line | 2.0 bursts | bench `test=workload` |
@@ -44,23 +37,14 @@ with the wires unchanged, and its own sign-off run gives SIGNOFF OPEN (27 passed
 | key-equation iterations | one per cycle | 8 cycles for the 8 iterations of a codeword | `tests/unit/check_units.py` |
 | placed cells (an estimate) | about 48,000; the plan corrected to 125,000 to 130,000 at P = 4 | 113,867 synthesized (flat), 127,354 placed | release run, sign-off and `make own-checks` |
 | utilization of the L-shaped core | 46% at floorplan | 44.9% at synthesis (outline fixed at RTL freeze), 47.7% at the floorplan with scan flops | release run, `make own-checks` |
-| clock tree skew | 10% of the period (89 ps on `clk`) | 85.3 ps at SS with extraction, over 20,771 sinks; mean insertion 400.5 ps at SS (359.8 to 445.1 ps), 251.5 ps at FF (skew 76.8 ps) | release run, `scripts/clock_figures.tcl` |
+| clock tree skew | 10% of the period (89 ps on `clk`) | 85.3 ps at SS with extraction, over 20,771 sinks; mean insertion 400.5 ps at SS (359.8 to 445.1 ps), 251.5 ps at FF (skew 76.8 ps; read on the release run of `b5ee43a`, whose tree and wires are the same) | release run, `scripts/clock_figures.tcl` |
 | bench | every run passes | 12 of 12 runs pass (16 of 16 items) | release run, sign-off |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | release run, sign-off |
 | mutants | 85% caught | 27 of 30 (90%); control 19 of 20; survivors: the search's zero-value rule, a window gate's test enable, a staging slot's busy bit | release run, sign-off |
 | scan | full scan, 16 chains, one domain each | 16 chains, 20,883 of 20,883 scan flops, a pattern shifted through every chain of the final netlist intact | release run, `make scan-shift` |
 | no control output unknown after reset | four-state simulation (Icarus) | 600 idle cycles, 0 unknown samples, on RTL and on the final netlist | release run, `make xprop` |
 
-The release run: `make signoff` on a clean clone of `e1810e2` with an
-empty build folder ran the flow, the ECO and the views, and its block
-sign-off run stopped in six checks on a name that the tree stage gave both
-a cell and a net. `b5ee43a` fixed the name; `make` in the same clone then
-redid the flow from the tree stage, the first stage whose inputs changed,
-and the remaining steps of `make signoff`, with the block's sign-off run
-beside the ECO. Its first sign-off run failed `slack` and `clocks` only
-because their pending rows had nothing left under them; with the rows
-removed (`5945e57`) the block's run gives SIGNOFF OPEN, 26 passed, `electrical` open. The record is
-`runs/closure_balance.rst`, and the runs table gives the times.
+The release run (`runs/closure_slew.rst`): a clean clone of `34cdd5a` with an empty build folder ran `make cts` and `make route`; no file that synthesis, placement, the tree stage or routing reads has changed since. The clone was then pulled to the commits that add the final stage's slew repair and the ECO's fix for ports, and ran `make final` and the rest of `make signoff`, with the block's sign-off run beside the ECO and the ECO's sign-off run beside the views. Every stage up to detailed routing gave the figures of the release run of `b5ee43a` (`runs/closure_balance.rst`). `make signoff` at the release commit repeats this run from an empty build folder. The lock check is not applicable in a clone outside this workspace; `signoff run --only lock` in the working checkout passes it for both configurations.
 
 The size is the largest departure from the requirements' estimate. The
 correction path's XOR trees alone (syndromes of 576 bits, the beat-serial
@@ -102,25 +86,20 @@ needs rumur (Debian package `rumur`).
 | `make model` | the Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `detail_place`, `cts`, `grt`, `route`, `final` | the flow by stage; a stage is redone when the content of its inputs changes |
 | `make views` | the hand-off views from the leakage ECO's database: GDS, LEF, Liberty at SS and FF (each from a session of its own), netlist, SPEF, both modes' SDC and the Vt-mix report, in `build/views` |
-| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. About 1 h 30 min of flow from synthesis here (detailed routing 44 min on 12 threads at up to 41.7 GB), 15 to 50 minutes of ECO and about 30 minutes for each sign-off run |
+| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In the release run: 47 min from synthesis through the tree stage on 8 threads, 71 min of global and detailed routing (detailed routing 44 min on 12 threads at up to 41.7 GB), 10 min for the final stage, 65 min of ECO and about 30 minutes for each sign-off run |
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 | `make eco`, `make vt-mix`, `make eco-selftest` | the leakage-recovery ECO on a copy of the final database (SLVT to RVT in batches timed at SS and FF in both modes, with take-back), the Vt-mix report (cells, area and SS leakage by Vt), and the report's bad-input self-test |
 | `scripts/hold_change.py EARLIER LATER` | the change of each endpoint's hold slack between two stages' `*_hold_slacks*.tsv` files |
 
-The test command is `make ci`. It took 17 min 17 s on a clean clone of
-commit `e1810e2` with an empty HOME, the flow on 8 threads, beside the
-release run's leakage ECO. Synthesis and global placement of the full-size
+The test command is `make ci`. It took 17 min 45 s on a clean clone of
+commit `6bd4b92` with an empty HOME, the flow on 8 threads, beside the
+release run's final stage; the commits after it change the final stage,
+the ECO and the docs, which CI does not run. Synthesis and global placement of the full-size
 block are most of it.
 
 ## Open points
 
-- 4 data pins exceed the 0.32 ns slew limit at SS, worst 0.3415 ns, all on
-  one two-pin net of 72 um driven by an AO21x1 (`_119803_/Y`). The repair
-  after global routing (20% slew margin) fixed 36 pins but read this net
-  under its target on global-route parasitics, and no repair runs after
-  detailed routing. A repair with a wire-length limit, or a buffer on the
-  routed database, is the next step.
 - Hold is met with +0.13 ps at FF, on scan links into
   `search.search_data`: no margin is left for the difference between this
   sign-off and the SoC's. The final stage's hold ECO (`flow/hold_eco.tcl`)
@@ -136,3 +115,10 @@ block are most of it.
   apart yet.
 - The block is about 2.6 times the requirements' estimate of 48,000 cells
   (specification, Sizing parameter P).
+- Setup at global placement misses the project's own target of about
+  -45 ps before the clock tree (`timing_at_placement` in
+  `signoff/pending`); the tree stage's Vt swaps close it.
+- The slew repair on the routed database moves drivers to SLVT and cannot
+  help a pin whose driver is SLVT already; in the release run none was
+  left, but such a pin would need a buffer and the ECO routing that stops
+  on DRT-1231.
