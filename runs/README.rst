@@ -306,3 +306,12 @@ figure.
      - 0 after 8 iterations; sign-off drc, lvs and routing pass
      - 127,354 placed cells, 19,216.7 um2; 12 drivers moved to SLVT for slew, worst slew 0.2869 ns at SS; ``clk`` skew 85.3 ps; VDD 1.48%, VSS 1.68%; block SIGNOFF PASS (28 passed); ECO 8,522 swaps, SLVT 11.05% to 4.36%, leakage 1,874 to 1,215 uW (-35.2%), worst slew 0.2877 ns, SIGNOFF PASS (29 passed, ``frozen`` among them)
      - `closure_slew.rst`
+   * - CI rehearsal, commit ``62f5c81``
+     - ``make ci`` on a clean clone, empty HOME, alone on the machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 25 min 44 s, every step passed; global placement was the last step to end
+     - this table

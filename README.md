@@ -94,8 +94,8 @@ needs rumur (Debian package `rumur`).
 
 The test command is `make ci`. It took 17 min 45 s on a clean clone of
 commit `6bd4b92` with an empty HOME, the flow on 8 threads, beside the
-release run's final stage; the commits after it change the final stage,
-the ECO and the docs, which CI does not run. Synthesis and global placement of the full-size
+release run's final stage, and 25 min 44 s at `62f5c81`, alone on the
+machine (runs table); the aim is 20 minutes. Synthesis and global placement of the full-size
 block are most of it.
 
 ## Open points
