@@ -17,6 +17,23 @@ shape on these layers. The logic fills the west rectangle and the middle of
 the south band; the SRAM macros sit along the south edge, and the east end
 of the south band holds only the power grid.*
 
+## Releases
+
+| release | commit | verdict | what changed |
+|---|---|---|---|
+| 1.0 | `526c8df` | SIGNOFF PASS for `ibecc` and `ibecc_eco` | first signed-off release: flow and leakage ECO of `44934a3`; the commits after it change only the README, `runs/` and `doc/` |
+
+Release 1.0 was signed off on the release run described below. A later run
+of `make signoff` on a clean checkout of `526c8df`, with an empty build
+folder and the lock beside the checkout, gave SIGNOFF PASS for `ibecc` (29
+checks passed, `lock` among them) with setup +15.0 ps, hold +0.134 ps,
+74.77 mW and 113,867 synthesized cells, and its final stage and leakage ECO
+logged the swaps, SLVT shares and leakage of `runs/closure_slew.rst`. It
+took 6 h 41 min on this 15-core machine from synthesis to the block's
+verdict, the block's sign-off run alone 65 min at 8 jobs.
+
+## Status
+
 The block is **signed off**. The release run of `make signoff` from a clean clone with an empty build folder (flow and ECO of commit `44934a3`; the commits after it change only docs and `runs/`) gives SIGNOFF PASS for the block (`ibecc`, 28 checks passed) and for the leakage-recovery ECO's database (`ibecc_eco`, 29 passed, `frozen` among them: no port, cell place, clock tree or wire changed). Setup, hold, slew, clocks, IR drop, DRC, LVS, routing, equivalence, the rtl check and mutants pass on both. The ECO took SLVT from 11.05% to 4.36% of standard cells and their leakage at SS from 1,874 to 1,215 uW (-35.2%). Hold is met by only +0.13 ps at FF on the block's database (+0.79 ps after the ECO); the open points below list that and the rest. `signoff/pending` holds one own target, `timing_at_placement`.
 
 | target | specification | measured | run |
@@ -86,7 +103,7 @@ needs rumur (Debian package `rumur`).
 | `make model` | the Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `detail_place`, `cts`, `grt`, `route`, `final` | the flow by stage; a stage is redone when the content of its inputs changes |
 | `make views` | the hand-off views from the leakage ECO's database: GDS, LEF, Liberty at SS and FF (each from a session of its own), netlist, SPEF, both modes' SDC and the Vt-mix report, in `build/views` |
-| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. In the release run: 47 min from synthesis through the tree stage on 8 threads, 71 min of global and detailed routing (detailed routing 44 min on 12 threads at up to 41.7 GB), 10 min for the final stage, 65 min of ECO and about 30 minutes for each sign-off run |
+| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Release 1.0's clean run took 6 h 41 min from synthesis to the block's verdict, its steps one after another (47 min through the tree stage on 8 threads, 71 min of global and detailed routing, detailed routing 44 min on 12 threads at up to 41.7 GB, the block's sign-off run 65 min at 8 jobs). After the final stage, the block's sign-off run now goes beside the leakage ECO and the own checks, and the ECO's sign-off run beside the views |
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 | `make eco`, `make vt-mix`, `make eco-selftest` | the leakage-recovery ECO on a copy of the final database (SLVT to RVT in batches timed at SS and FF in both modes, with take-back), the Vt-mix report (cells, area and SS leakage by Vt), and the report's bad-input self-test |
