@@ -12,7 +12,9 @@
 # within the margin of its limit has its net's driver moved to the SLVT
 # twin, in place, which changes no wire. The limit is tightened for this
 # session only; the SDC of the later steps is the flow's own. A swap whose
-# path then misses hold at either corner is taken back and its pin listed.
+# path then falls below the hold guard at either corner, scan links and
+# reset removal timed, is taken back and its pin listed. A pin left over
+# gets a buffer from the routed ECO (flow/route_eco.tcl).
 proc vt_slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -26,7 +28,7 @@ proc vt_slew_violators {} {
   return [lsort -unique $pins]
 }
 
-proc vt_slew_swaps { limit_ps margin_ps } {
+proc vt_slew_swaps { limit_ps margin_ps { hold_guard 0.0 } } {
   set_max_transition [expr { $limit_ps - $margin_ps }] [current_design]
   set pins [vt_slew_violators]
   puts "SLEW [llength $pins] pins above [expr { $limit_ps - $margin_ps }] ps at the limit less the margin"
@@ -54,7 +56,7 @@ proc vt_slew_swaps { limit_ps margin_ps } {
     dict set drivers [get_full_name $driver] $name
   }
   set swapped 0
-  set hold_before [sta::worst_slack -min]
+  route_eco_hold_timing 1
   foreach driver_name [dict keys $drivers] {
     set driver [get_pins $driver_name]
     set inst [get_cells -of_objects $driver]
@@ -74,11 +76,11 @@ proc vt_slew_swaps { limit_ps margin_ps } {
       continue
     }
     set hold_paths [find_timing_paths -path_delay min -through $driver -group_path_count 1]
-    set hold_pin [expr { [llength $hold_paths] ? [[lindex $hold_paths 0] slack] : 1e30 }]
+    set hold_pin [expr { [llength $hold_paths] ? [sta::time_sta_ui [[lindex $hold_paths 0] slack]] : 1e30 }]
     replace_cell $inst [lindex $twin 0]
     set hold_paths [find_timing_paths -path_delay min -through $driver -group_path_count 1]
-    set hold_after [expr { [llength $hold_paths] ? [[lindex $hold_paths 0] slack] : 1e30 }]
-    if { $hold_after < 0 && $hold_after < $hold_pin } {
+    set hold_after [expr { [llength $hold_paths] ? [sta::time_sta_ui [[lindex $hold_paths 0] slack]] : 1e30 }]
+    if { $hold_after < $hold_guard && $hold_after < $hold_pin } {
       replace_cell $inst [lindex [get_lib_cells */$cell] 0]
       puts [format "SLEW left %s: the SLVT driver misses hold through it (%.1f ps)" $pin_name $hold_after]
       continue
@@ -86,6 +88,7 @@ proc vt_slew_swaps { limit_ps margin_ps } {
     incr swapped
     puts "SLEW swapped $driver_name $cell for $pin_name"
   }
+  route_eco_hold_timing 0
   set left [vt_slew_violators]
   puts "SLEW $swapped drivers moved to SLVT, [llength $left] pins still above the limit less the margin"
   foreach name $left {

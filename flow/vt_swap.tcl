@@ -45,21 +45,37 @@ proc vt_data_instances { path_end } {
   return $instances
 }
 
+# Hold slack of every endpoint below the guard, by full name. The scan
+# links and the reset pins' removal are timed as in the hold repairs
+# (flow/hold.tcl), since sign-off times them.
+proc vt_hold_below { guard } {
+  unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
+  set slacks [dict create]
+  foreach path_end [find_timing_paths -path_delay min -sort_by_slack -slack_max $guard \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [$path_end pin]] [list [$path_end slack] [vt_data_instances $path_end]]
+  }
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $slacks
+}
+
 # SWAP PASSES
 # Each pass takes the worst path to every setup endpoint below the target
 # slack and moves its RVT cells to SLVT. Clock gates stay as they are, since their delay is part
 # of the tree's balance. With check_hold set, a swap on the data path of an
-# endpoint that then misses hold by more than before the pass is taken back.
-proc vt_swap_passes { target slvt_cap passes check_hold } {
+# endpoint that then falls below the hold guard, and below its slack before
+# the pass, is taken back.
+proc vt_swap_passes { target slvt_cap passes check_hold { hold_guard 0.0 } } {
   set swapped_total 0
   vt_report before
   for { set pass 1 } { $pass <= $passes } { incr pass } {
     set hold_before [dict create]
     if { $check_hold } {
-      foreach path_end [find_timing_paths -path_delay min -sort_by_slack -slack_max 0 \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-        dict set hold_before [get_full_name [$path_end pin]] [$path_end slack]
-      }
+      set hold_before [vt_hold_below $hold_guard]
     }
     set swapped [dict create]
     foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max $target \
@@ -83,13 +99,12 @@ proc vt_swap_passes { target slvt_cap passes check_hold } {
     }
     set taken_back 0
     if { $check_hold && [dict size $swapped] } {
-      foreach path_end [find_timing_paths -path_delay min -sort_by_slack -slack_max 0 \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-        set endpoint [get_full_name [$path_end pin]]
-        if { [dict exists $hold_before $endpoint] && [$path_end slack] >= [dict get $hold_before $endpoint] } {
+      dict for { endpoint entry } [vt_hold_below $hold_guard] {
+        lassign $entry slack instances
+        if { [dict exists $hold_before $endpoint] && $slack >= [lindex [dict get $hold_before $endpoint] 0] } {
           continue
         }
-        foreach inst [vt_data_instances $path_end] {
+        foreach inst $instances {
           set name [get_full_name $inst]
           if { ![dict exists $swapped $name] } {
             continue
