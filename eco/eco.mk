@@ -11,7 +11,7 @@ ECO_PARASITICS ?= extract
 ECO_FLOW_SPEF ?= $(FLOW_RESULTS)/5_eco.spef
 ECO_CLOCKS ?= propagated
 ECO_SETUP_MARGIN_PS ?= 10
-ECO_HOLD_MARGIN_PS ?= 10
+ECO_HOLD_TARGET_PS ?= $(HOLD_TARGET)
 ECO_SLEW_LIMIT_PS ?= 288
 ECO_ROOM_PS ?= 8
 ECO_BATCH ?= 4000
@@ -29,7 +29,7 @@ ECO_OPENROAD = openroad -no_init -no_splash -threads 1 -exit < /dev/null
 # INPUT HASH
 # The ECO is redone when the content of its inputs or its settings change.
 # The hash reads the whole database, so it is formed only when eco is made.
-ECO_SETTINGS = $(ECO_START) $(ECO_PARASITICS) $(ECO_CLOCKS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_LIMIT_PS) \
+ECO_SETTINGS = $(ECO_START) $(ECO_PARASITICS) $(ECO_CLOCKS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_TARGET_PS) $(ECO_SLEW_LIMIT_PS) \
 	$(ECO_ROOM_PS) $(ECO_BATCH) $(ECO_BATCHES) $(ECO_GDS)
 ECO_INPUTS = $(ECO_START).odb $(ECO_START).sdc $(if $(filter spef,$(ECO_PARASITICS)),$(ECO_FLOW_SPEF)) \
 	$(wildcard $(FLOW_ROOT)/eco/*.tcl) $(FLOW_ROOT)/eco/eco.mk $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
@@ -57,7 +57,7 @@ $(ECO_STAMP): | $(FAKERAM_FAST)
 # swaps
 	ECO_WORK=$(ECO_DIR) ECO_DB=$(ECO_DIR)/start/ibecc.odb \
 	  ECO_PARASITICS=$(if $(filter placement,$(ECO_PARASITICS)),placement,$(abspath $(ECO_DIR))/start/ibecc.spef) \
-	  ECO_CLOCKS=$(ECO_CLOCKS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS) \
+	  ECO_CLOCKS=$(ECO_CLOCKS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS) \
 	  ECO_ROOM_PS=$(ECO_ROOM_PS) ECO_BATCH=$(ECO_BATCH) ECO_BATCHES=$(ECO_BATCHES) ECO_SESSIONS=$(ECO_SESSIONS) \
 	  ECO_FAST_SRAM_LIB=$(FAKERAM_FAST) FLOW_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  $(ECO_OPENROAD) eco/vt_recovery.tcl > $(ECO_DIR)/recovery.log 2>&1 \

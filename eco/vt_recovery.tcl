@@ -8,13 +8,16 @@ set work $::env(ECO_WORK)
 set views {{func slow} {func fast} {shift slow} {shift fast}}
 
 # MARGINS
-# A path keeps 10 ps of setup and of hold slack at both corners, or what it
-# had before the ECO where that was less. Ten picoseconds is the flow's own
-# hold margin (HOLD_SLACK_MARGIN), and it covers the difference between
-# these sessions, which read one extraction, and the sign-off run, which
-# extracts afresh and times each mode and corner on its own.
+# A path keeps 10 ps of setup slack at both corners, or what it had before
+# the ECO where that was less, which covers the difference between these
+# sessions, which read one extraction, and the sign-off run, which extracts
+# afresh and times each mode and corner on its own. Hold is held to the
+# block's target (ECO_HOLD_TARGET_PS): the margin is the target plus the
+# 0.5 ps tolerance of eco/vt_timing.tcl, and no endpoint that met the target
+# before the ECO may fall below it.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 10}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 10}]
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : 6}]
+set hold_margin [expr {$hold_target + 0.5}]
 
 # A candidate needs this much setup slack above the margin in every view,
 # about what one swap costs a gate at SS.
@@ -30,6 +33,7 @@ set retries 6
 
 set ::env(ECO_SETUP_MARGIN_PS) $setup_margin
 set ::env(ECO_HOLD_MARGIN_PS) $hold_margin
+set ::env(ECO_HOLD_TARGET_PS) $hold_target
 set ::env(ECO_SLEW_LIMIT_PS) $slew_limit
 
 proc log {text} {

@@ -7,6 +7,7 @@ set process [dict get {slow SS fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set hold_target $::env(ECO_HOLD_TARGET_PS)
 
 # Slack that moves by less than this between two reports is not counted as
 # a loss. A swapped register's clock pin loads its leaf net a little
@@ -54,6 +55,16 @@ if {$::env(ECO_CLOCKS) eq "propagated"} {
 read_sdc $::env(ECO_SDC)
 if {$::env(ECO_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
+}
+
+# CLOCK GATES IN SHIFT
+# scan_mode holds every ICG's SE at 1 in shift, and OpenSTA then passes no
+# rising edge through the gate, which would leave the registers behind it
+# (search.search_data among them) untimed here while sign-off times them.
+# A case of 0 on the SE pins themselves lets the clock through; the gate's
+# delay does not depend on which enable holds it open.
+if {$mode eq "shift"} {
+  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
 }
 
 # SLEW LIMIT
@@ -325,7 +336,11 @@ proc report_view {dir} {
       if {[dict exists $baseline $name]} {
         set floor [expr {min($margin, [dict get $baseline $name])}]
       }
-      if {$slack < $floor - $::tolerance} {
+      set limit [expr {$floor - $::tolerance}]
+      if {$kind eq "hold" && $floor >= $::hold_target} {
+        set limit [expr {max($limit, $::hold_target)}]
+      }
+      if {$slack < $limit} {
         lappend violations [list $kind $name [format %.3f $slack] [format %.3f $floor] \
                               {*}[touching [dict get $ends $name]]]
       }
