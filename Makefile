@@ -2,7 +2,8 @@ SHELL := /bin/bash
 CONFIG := signoff/ibecc.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-steps check-model units function mutants early xprop-rtl model signoff views clean
+.PHONY: ci ci-steps check-model units function mutants early xprop-rtl model signoff signoff-block signoff-own \
+	signoff-eco views clean
 
 # CI
 # The checks run beside the flow. Mutants run in a sign-off session of their
@@ -47,15 +48,25 @@ include scripts/checks.mk
 include eco/eco.mk
 
 # SIGN-OFF
+# Once the final stage is done, three parts run side by side: the block's
+# sign-off run (SIGNOFF_CORES jobs), the leakage-recovery ECO (two timing
+# sessions) with the own checks, and after the ECO its sign-off run beside
+# the hand-off views. SIGNOFF_FLAGS reaches both sign-off runs.
 # The feed points in the configuration must be those of the floorplan built.
-signoff: final views
+signoff:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-block signoff-own signoff-eco views
+
+signoff-block: final
 	tail -n +3 signoff/power_sources.toml | cmp - $(FLOW_BUILD)/floorplan/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from this floorplan's feed points: regenerate it"; false; }
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-own: final
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_FINAL_NETLIST) XPROP_STITCHED=1
 	$(MAKE) --no-print-directory scan-shift own-checks
-	$(MAKE) --no-print-directory eco-targets
-	signoff run signoff/ibecc_eco.toml -j $(SIGNOFF_CORES)
+
+signoff-eco: eco-targets
+	signoff run signoff/ibecc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/flow build/signoff build/checks
