@@ -620,12 +620,49 @@ average with a standard deviation of 4.0 ps, 1% beyond -11.6 ps
 tail. The six endpoints below zero lost 17 ps, behind the late DFI leaves
 that the port-register balancing above now moves.
 
-* On the routed database, in the final stage, each endpoint below 5 ps is
-  to get the smallest delay cell (HB1 to HB4) that brings it to 5 ps while
-  its setup keeps 10 ps (``flow/hold_eco.tcl``). The 5 ps stand for the
-  difference between the flow's extraction and the sign-off run's. This
-  step is off for now, because its routing stops on a pin without an
-  access point (``runs/closure_route.rst``).
+Hold target
+~~~~~~~~~~~
+
+The block must hold at least 6 ps of hold slack at FF in both modes, as
+the sign-off run reads it. Flat timing of a block inside its SoC has read
+hold inside the block 4 to 6 ps worse than the block alone, so the 6 ps
+are kept for the SoC's own timing of it. The sign-off configurations hold
+the target as a goal on ``hold_slack_ns``.
+
+The final stage works in this order on the routed database, with the scan
+links and the reset pins' removal timed as above:
+
+1. Vt swaps for setup (``flow/vt_swap.tcl``). A swap whose endpoint then
+   falls below the target, and below its slack before the pass, is taken
+   back.
+2. Slew repair by SLVT drivers in place (``flow/slew_swap.tcl``), with the
+   same guard.
+3. The routed ECO (``flow/route_eco.tcl``), the last edit. Each endpoint
+   below 9 ps gets the smallest delay cell (HB1 to HB4) that brings it to
+   9 ps while its setup keeps 10 ps, and each pin still over the slew
+   limit less its margin gets a buffer beside its driver. The 3 ps above
+   the target cover the change that the new cells' own wires bring, since
+   they are chosen on the extraction made before them.
+4. The ECO's result is extracted again and timed again, and a second pass
+   takes every endpoint still below 6 ps.
+
+The routed ECO places its cells with every other cell locked, each with a
+free site on either side, and routes only the nets that its cells split.
+The router works in a session of its own on a DEF in which every other
+routed net is a special net whose wiring is special wiring, so that it can
+move no other wire, and clock nets least of all. Its wiring of the split
+nets is then copied into the database. A clock net is never among the nets
+routed again. What the ECO changed is checked against the database it
+started from by ``signoff/ibecc_route_eco.toml`` (``frozen``, with the new
+cells and the nets it routed under ``except``).
+
+The leakage-recovery ECO keeps every endpoint at the target as well: its
+hold margin is the target plus its 0.5 ps tolerance, and no endpoint that
+met the target before it may fall below it. Its shift-mode sessions set a
+case of 0 on the SE pin of every clock gate. ``scan_mode`` holds SE at 1
+in shift, and OpenSTA then passes no rising edge through the gate, which
+left 29,000 of 44,000 hold endpoints untimed in those sessions while the
+sign-off run times them.
 
 Modes
 -----
@@ -1042,7 +1079,9 @@ Budgets to hold
   to its SLVT twin, in place (``flow/slew_swap.tcl``), since global routing's
   estimate once read a 72 um net from an AO21x1 under its margin that the
   routed extraction put at 337 ps. The leakage ECO takes back any swap that
-  brings a pin above 288 ps.
+  brings a pin above 288 ps. A pin whose driver is SLVT already, or left
+  over for hold, gets a buffer (BUFx4f, SLVT) beside its driver from the
+  routed ECO, which then drives the net's loads.
 * Vt mix: SLVT at most 28% and RVT at least 35% of standard cells, not
   counting tap, fill and decap cells. The flow closes with RVT first and
   SLVT kept near 20%, so that the recovery ECO has room. The encoder and

@@ -2,7 +2,8 @@
 # POST_DENSITY_FILL_TCL of the final stage. The platform's fill step has no
 # density fill rules on this kit: it loads the routed database, copies it to
 # 6_1_fill.odb and sources this hook, which rewrites 6_1_fill.odb with the
-# swapped masters. The final report and the GDS are made from it.
+# swapped masters and the routed ECO's cells and wires. The final report and
+# the GDS are made from it.
 #
 # The swaps are made here rather than by repair_timing -sequence vt_swap,
 # which crashes on a routed database (a segmentation fault in the global
@@ -18,13 +19,29 @@ foreach corner {slow fast} {
 }
 
 source [file join [file dirname [info script]] vt_swap.tcl]
+source [file join [file dirname [info script]] slew_swap.tcl]
+source [file join [file dirname [info script]] route_eco.tcl]
+
+# CONSTRAINTS
+# Read from the source again, as the sign-off run reads them: the port
+# budgets then count from the mean clock arrival of the routed tree, and the
+# hold checks below can lift the scan enable's case analysis.
+set ::clock_tree_built 1
+read_sdc $::env(IBECC_SDC)
+set_propagated_clock [all_clocks]
+
+# Hold target of the block and the aim of its repair, in ps (specification,
+# Clocks, Hold margins). Every edit from here on keeps each endpoint at the
+# target, or at its slack before the edit where that is lower.
+set hold_target $::env(HOLD_TARGET)
+set hold_aim $::env(HOLD_AIM)
 
 # SWAP PASSES
 # Every swap is checked against hold at both corners, since a faster cell on a
 # path can break hold that the tree stage repaired. Endpoints are swapped up
 # to 15 ps of slack: the sign-off run, one corner at a time with its own
 # extraction, read the first pass's worst endpoints 17 ps below this stage.
-vt_swap_passes 15.0 25.0 6 1
+vt_swap_passes 15.0 25.0 6 1 $hold_target
 vt_report after
 
 # SLEW
@@ -32,25 +49,84 @@ vt_report after
 # the difference between this session's extraction and the sign-off run's,
 # which read the worst pin of the release run of commit b5ee43a 4 ps
 # higher at the load than here at the driver.
-source [file join [file dirname [info script]] slew_swap.tcl]
-vt_slew_swaps 320 32
+vt_slew_swaps 320 32 $hold_target
 vt_report slew
 
-# HOLD
-# With HOLD_ECO_TARGET set, endpoints that routing took below it get a delay
-# cell, as long as their setup keeps 10 ps; 5 ps would stand for the
-# difference between this session's extraction and the sign-off run's. The
-# ECO's routing stopped each time on a pin without an access point
-# (DRT-1231) on a net it had not touched, so it is left off until that is
-# solved; the constraints are read from the source again for the
-# mean-arrival helper.
-if { [info exists ::env(HOLD_ECO_TARGET)] && $::env(HOLD_ECO_TARGET) ne "" } {
-  set ::clock_tree_built 1
-  read_sdc $::env(IBECC_SDC)
-  set_propagated_clock [all_clocks]
-  source [file join [file dirname [info script]] hold_eco.tcl]
-  hold_eco $::env(HOLD_ECO_TARGET) 10.0
+# ROUTED ECO
+# Delay cells for endpoints below the aim and buffers for pins still over
+# the slew limit less its margin, routed as one change. The cells are
+# chosen on the extraction made before them, so the result is extracted
+# again and a second pass takes any endpoint still below the target.
+set work $::env(RESULTS_DIR)/route_eco
+file delete -force $work
+file mkdir $work
+set ::route_eco_summary [open $::env(REPORTS_DIR)/6_route_eco.txt w]
+set ::env(ROUTE_ECO_THREADS) $::env(NUM_CORES)
+set fillers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    lappend fillers [[$inst getMaster] getName]
+  }
 }
+set fillers [lsort -unique $fillers]
+set eco_start [clock seconds]
+set eco_cells 0
+set eco_nets {}
+
+# The database before the routed ECO is the start of the check of what it
+# changed (signoff/ibecc_route_eco.toml).
+write_db $work/start.odb
+
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  set select [expr { $pass == 1 ? $hold_aim : $hold_target }]
+  lassign [route_eco_hold $select $hold_aim 10.0 $pass] hold_cells hold_nets
+  lassign [route_eco_slew 320 32 $pass] slew_cells slew_nets
+  set cells [concat $hold_cells $slew_cells]
+  if { [llength $cells] == 0 } {
+    break
+  }
+
+  # The fillers come out for the placement and go back after routing, as
+  # in the flow.
+  remove_fillers
+  route_eco_place $cells
+  file mkdir $work/pass$pass
+  lappend eco_nets {*}[route_eco_route [concat $hold_nets $slew_nets] $work/pass$pass]
+  filler_placement $fillers
+  check_placement
+  incr eco_cells [llength $cells]
+
+  # EXTRACTION
+  # In a session of its own (flow/eco_extract.tcl), read for each corner.
+  write_db $work/pass$pass/eco.odb
+  set ::env(ECO_DB) $work/pass$pass/eco.odb
+  set ::env(ECO_SPEF) $work/pass$pass/eco.spef
+  set ::env(RCX_RULES) $::env(PLATFORM_DIR)/rcx_patterns.rules
+  exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] eco_extract.tcl] \
+    > $work/pass$pass/extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $work/pass$pass/eco.spef
+  }
+  file delete $work/pass$pass/eco.odb $work/pass$pass/eco_in.def
+}
+
+# RESULT
+set eco_nets [lsort -unique $eco_nets]
+set except [open $work/frozen_except.toml w]
+puts $except "\[frozen\]"
+puts $except "except = \[\"FILLER_*\", \"route_eco_*\"[join [lmap name $eco_nets { format {, "%s"} [string map {\\ \\\\} $name] }] {}]\]"
+puts $except "reason = \"cells added by the routed ECO, the fillers put back around them, and the nets it routed again (reports/6_route_eco.txt)\""
+close $except
+route_eco_log "nets routed again: [llength $eco_nets]"
+route_eco_hold_timing 1
+set hold_worst [sta::worst_slack -min]
+set hold_left [llength [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 100000 \
+  -endpoint_path_count 1]]
+route_eco_hold_timing 0
+route_eco_log [format "result: %d cells added in %d s, hold worst %.2f ps with scan links timed, %d endpoints below %s ps, setup worst %.2f ps" \
+  $eco_cells [expr { [clock seconds] - $eco_start }] $hold_worst $hold_left $hold_target [sta::worst_slack -max]]
+close $::route_eco_summary
+unset ::route_eco_summary
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 

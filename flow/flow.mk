@@ -60,21 +60,22 @@ DRT_SETTINGS = $(ROUTE_SETTINGS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATIO
 # peaked at 41.8 GB of the machine's 47 and took 79 minutes.
 DRT_THREADS = 12
 DRT_MALLOC = $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
-# The final stage runs the Vt swaps and the hold ECO in the fill step's
-# hook. The hold ECO's detailed routing works over the whole block and held
-# 46.7 GB with the fillers in place. With jemalloc, its detailed placement
-# did not leave the grid set-up in 15 minutes, against seconds without.
-# The flow's own drop analysis is left out: it feeds every top strap, while
-# the sign-off run's ir check takes the feed points of the specification.
-# The hold ECO on the routed database is off: its routing stops on DRT-1231
-# (runs/closure_route.rst). HOLD_ECO_TARGET=5 turns it on.
-HOLD_ECO_TARGET =
-FINAL_SETTINGS = $(ROUTE_SETTINGS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= HOLD_ECO_TARGET=$(HOLD_ECO_TARGET)
+# The final stage runs the Vt swaps, the slew repair and the routed ECO in
+# the fill step's hook, with the stock allocator: under jemalloc the ECO's
+# detailed placement did not leave its grid set-up in 15 minutes. The hold
+# target and the aim of the routed ECO are in ps (specification, Clocks,
+# Hold margins). The flow's own drop analysis is left out: it feeds every
+# top strap, while the sign-off run's ir check takes the feed points of the
+# specification.
+HOLD_TARGET = 6
+HOLD_AIM = 9
+FINAL_SETTINGS = $(ROUTE_SETTINGS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= HOLD_TARGET=$(HOLD_TARGET) HOLD_AIM=$(HOLD_AIM)
 ECO_HOOK = POST_DENSITY_FILL_TCL=$(FLOW_ROOT)/flow/eco.tcl
 GRT_HOOK = PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_pre.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_post.tcl
 GRT_HASH := $(call stage_hash,$(CTS_HASH) $(ROUTE_SETTINGS) $(GRT_SETTINGS),$(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/grt_post.tcl $(FLOW_ROOT)/flow/hold.tcl)
 ROUTE_HASH := $(call stage_hash,$(GRT_HASH) $(DRT_SETTINGS) $(DRT_THREADS),)
-FINAL_HASH := $(call stage_hash,$(ROUTE_HASH) $(FINAL_SETTINGS),$(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_extract.tcl vt_swap.tcl slew_swap.tcl hold_eco.tcl grt_pre.tcl))
+FINAL_HASH := $(call stage_hash,$(ROUTE_HASH) $(FINAL_SETTINGS),$(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_extract.tcl vt_swap.tcl \
+	slew_swap.tcl route_eco.tcl route_eco_scratch.tcl def_eco.py grt_pre.tcl))
 
 define stage_done
 	rm -f $(FLOW_STAMPS)/$(1)-*

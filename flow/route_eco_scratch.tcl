@@ -1,0 +1,38 @@
+# ROUTER SESSION OF THE ROUTED ECO
+# Reads the DEF of flow/def_eco.py, in which only the nets to route are
+# regular nets, and routes them against the fixed special wiring of the
+# rest. Started by flow/route_eco.tcl.
+set start [clock seconds]
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_R_1x_*.lef $platform/lef/asap7sc7p5t_28_SL_1x_*.lef] {
+  read_lef $lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $::env(ROUTE_ECO_DEF)
+set_thread_count $::env(ROUTE_ECO_THREADS)
+
+set regular 0
+set special 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isSpecial] } {
+    incr special
+  } elseif { [$net getSigType] eq "SIGNAL" } {
+    incr regular
+  }
+}
+
+# GLOBAL ROUTING
+# The flow's layer capacities (flow/grt_pre.tcl); special wiring takes its
+# own share of each global cell.
+source [file join [file dirname [info script]] grt_pre.tcl]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -verbose
+
+# DETAILED ROUTING
+# A violation against the fixed wiring was seen to stay from the fifth
+# iteration on; the calling round then gives its nets to the router.
+detailed_route -output_drc $::env(ROUTE_ECO_DRC) -droute_end_iter 20 -verbose 1
+
+write_def $::env(ROUTE_ECO_ROUTED)
+puts "ROUTE ECO SCRATCH: $regular nets routed against $special special nets, [expr { [clock seconds] - $start }] s in this session"
