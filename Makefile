@@ -54,7 +54,7 @@ include eco/eco.mk
 # the hand-off views. SIGNOFF_FLAGS reaches both sign-off runs.
 # The feed points in the configuration must be those of the floorplan built.
 signoff:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-block signoff-own signoff-eco views
+	$(MAKE) --no-print-directory -j 4 -k --output-sync=target signoff-block signoff-own signoff-eco views
 
 signoff-block: final
 	tail -n +3 signoff/power_sources.toml | cmp - $(FLOW_BUILD)/floorplan/power_sources.toml \

@@ -414,3 +414,97 @@ fix and the run that covers it.
      - A port over its limit is charged to its net's driver
        (``limit_culprits`` in ``eco/vt_timing.tcl``).
      - ``make eco`` of the release run (``runs/closure_slew.rst``)
+
+Release 1.1 was read as a block owner reads a block before hand-off, for
+the margins it leaves to the SoC and for the edits it can still take. The
+rows give the failing case, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - H1
+     - A delay cell added to the routed database cannot be routed: the
+       hold ECO's detailed routing in a new session took every net of the
+       block as its own (43 to 46 GB from its first iteration, 2,637
+       violations after it) and stopped on a pin without an access point
+       (DRT-1231) on nets that no change had touched.
+     - high
+     - The router gets only the nets that the ECO split. It runs in a
+       session of its own on a DEF in which every other routed net is a
+       special net with its wiring as special wiring, and its wiring of
+       the split nets is copied back into the database
+       (``flow/route_eco.tcl``, ``flow/def_eco.py``).
+     - final stage of ``runs/route_eco.rst``: 377 nets routed with 0 violations, one neighbour given to the router
+   * - H2
+     - Hold is met by +0.13 ps at FF on the block (+0.79 ps after the
+       leakage ECO). Flat timing inside the SoC has read hold inside a
+       block 4 to 6 ps worse than the block alone, so the block would miss
+       there.
+     - high
+     - Own target of 6 ps at FF in both modes (specification, Hold
+       target), reached by the routed ECO, aimed at 9 ps, with a second
+       pass on a fresh extraction; kept by a goal on ``hold_slack_ns``.
+     - final stage of ``runs/route_eco.rst`` (+6.70 ps by the flow's extraction); the sign-off figure is in that record
+   * - H3
+     - A pin over the slew limit whose driver is SLVT already cannot be
+       repaired by a swap in place.
+     - medium
+     - The routed ECO puts a buffer beside such a driver and routes its
+       two nets.
+     - not exercised: the final stage of ``runs/route_eco.rst`` left no pin over the limit after the swaps; try 2 there buffered 22 drivers
+   * - H4
+     - The Vt swaps and the slew repair after a hold repair protect only
+       0 ps of hold, so they can eat the margin that the repair left.
+     - medium
+     - Both take back a swap that brings an endpoint below the hold
+       target (and below its slack before), with the scan links timed.
+     - final stage of ``runs/route_eco.rst`` (23 swaps taken back for hold)
+   * - H5
+     - The router of an ECO moves neighbours and clock trunks even where
+       their wires are fixed, and a rerouted clock net moves hold at every
+       sink below it; nothing measured what the ECO moved.
+     - high
+     - No other net is given to the router, a clock net among the nets
+       to route stops the stage, and ``signoff/ibecc_route_eco.toml``
+       compares the result with the database before the ECO, layer by
+       layer, with only the ECO's cells and nets excepted.
+     - ``signoff run signoff/ibecc_route_eco.toml --only frozen`` in ``runs/route_eco.rst``
+   * - H6
+     - The ECO picks endpoints on an extraction made before its own cells
+       and wires exist, so its new wires can take an endpoint back under
+       the target.
+     - medium
+     - It aims 3 ps above the target, extracts its result again and runs
+       a second pass for any endpoint still below the target.
+     - final stage of ``runs/route_eco.rst`` (pass 2 took one endpoint)
+   * - H7
+     - In a session loaded with ``constraints/shift.sdc``, ``scan_mode``
+       holds every ICG's SE at 1 and OpenSTA passes no rising edge through
+       the gate, so the registers behind ``u_accept_gate`` and
+       ``u_unit_gate`` (``search.search_data`` among them) are untimed in
+       the leakage ECO's shift sessions, while sign-off times them.
+     - medium
+     - The ECO's shift sessions set a case of 0 on every ICG's SE pin;
+       the flow's hold sessions time ``func`` with ``scan_en`` free. The
+       shift-mode verdict is taken from ``signoff run --only slack``.
+     - hold endpoints in a shift session on the placed database: 15,019 before, 44,053 after (``runs/route_eco.rst``)
+   * - H8
+     - ``SIGNOFF_FLAGS`` reached only the block's sign-off run, so the
+       ECO's rows of ``runs/signoff.csv`` kept release 1.0's figures.
+     - low
+     - ``make signoff`` passes ``SIGNOFF_FLAGS`` to both runs.
+     - ``Makefile``, target ``signoff-eco``; not yet run with ``--record``
+   * - H9
+     - A clean ``make signoff`` ran about eight hours step after step,
+       longer than a working session.
+     - medium
+     - After the final stage, the block's sign-off run goes beside the
+       leakage ECO and the own checks, and the ECO's sign-off run beside
+       the views.
+     - ``Makefile``, target ``signoff``; a clean run of it has not been made yet

@@ -279,10 +279,12 @@ Open items
 The figures are those of the release run's final database and its ECO
 (``runs/closure_slew.rst``).
 
-* Hold is met with +0.13 ps at FF on scan links inside the search unit.
+* Release 1.0 meets hold with +0.13 ps at FF inside the search unit.
   Flat timing of a block inside a top can read its internal hold a few
-  picoseconds worse than the block alone, so these links may miss there
-  at the fast corner.
+  picoseconds worse than the block alone, so those paths may miss there at
+  the fast corner. The flow for release 1.1 keeps at least 6 ps at FF in
+  both modes for that difference; its final database read +6.70 ps
+  (``runs/route_eco.rst``), and the views of release 1.1 will carry it.
 * The IR drop above (VDD 1.48%, VSS 1.68%) assumes the bump pattern of
   *Power* and the specified 3 mW a macro; it is the block's own share, and
   the SoC's grid adds its part at the feed points.

@@ -114,8 +114,8 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
 set eco_nets [lsort -unique $eco_nets]
 set except [open $work/frozen_except.toml w]
 puts $except "\[frozen\]"
-puts $except "except = \[\"FILLER_*\", \"route_eco_*\"[join [lmap name $eco_nets { format {, "%s"} [string map {\\ \\\\} $name] }] {}]\]"
-puts $except "reason = \"cells added by the routed ECO, the fillers put back around them, and the nets it routed again (reports/6_route_eco.txt)\""
+puts $except "except = \[\"route_eco_*\"[join [lmap name $eco_nets { format {, "%s"} [string map {\\ \\\\} $name] }] {}]\]"
+puts $except "reason = \"cells added by the routed ECO and the nets it routed again (reports/6_route_eco.txt)\""
 close $except
 route_eco_log "nets routed again: [llength $eco_nets]"
 route_eco_hold_timing 1

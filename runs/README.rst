@@ -315,3 +315,12 @@ figure.
      - \-
      - 25 min 44 s, every step passed; global placement was the last step to end
      - this table
+   * - routed ECO and hold target, flow of ``c4ba198`` (empty build folder, stage by stage)
+     - final database; frozen check of the routed ECO; sign-off ``slack``, ``clocks`` and ``electrical``; leakage ECO started
+     - +15.02 (sign-off, every mode and corner)
+     - 0.0
+     - +6.70 at FF in both modes (sign-off); +0.8 before the routed ECO by the flow's extraction
+     - 0
+     - 0 after detailed routing (peak 40.8 GB); routed ECO 0 in two rounds, one neighbour net given to the router
+     - 189 cells added after routing, 379 nets routed again, no other wire moved (``frozen`` 25 of 25); 12 drivers moved to SLVT for slew, 1,226 setup swaps (23 taken back for hold)
+     - `route_eco.rst`

@@ -132,3 +132,11 @@ reason = "the engine answers OKAY (0) or SLVERR (2) only (Interface, AXI slave, 
 what = "unread_input"
 names = ["axi_wlast"]
 reason = "W beats are counted from AWLEN; the interface requires wlast on each burst's last beat (Interface, AXI slave, Bursts) and the engine does not check it"
+
+# HOLD TARGET
+# At least 6 ps of hold at FF in both modes, kept for the SoC's flat timing
+# of the block, which has read hold inside a block 4 to 6 ps worse than the
+# block alone (specification, Hold target). It tightens the locked limit.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006

@@ -1,0 +1,164 @@
+Routed ECO and hold target
+==========================
+
+Release 1.0 met hold by +0.13 ps at FF, and the flow could not add a cell
+to the routed database: the hold ECO of the final stage stopped in its
+detailed routing on DRT-1231 (``runs/closure_route.rst``). This run
+replaces that ECO with one whose router sees only the nets it must route,
+and closes the block's own hold target of 6 ps (specification, Hold
+target). The flow ran from synthesis in an empty build folder at the
+commits of this record, synthesis to the tree stage on 8 threads and
+detailed routing on 12. Every stage up to detailed routing gave release
+1.0's figures (477 hold buffers at the tree stage, 985 after global
+routing with +11.69 ps on its estimates, 0 routing violations, peak
+40.8 GB).
+
+Cause
+-----
+
+The old ECO opened the global router's incremental mode in the final
+stage's session and then ran ``detailed_route`` on the whole database. In a
+session that did not route the block itself, the detailed router starts
+from nothing it knows: it computes pin access for every instance, assigns
+tracks for every net's guides and works over every net of the block. On a
+small routed block (the flow's ``gcd`` example on this kit) a plain ECO of
+one delay cell done that way ran track assignment on all 2,382 guide wires
+and gave 7 of 441 nets new wiring, the buffer's two and five that it had
+not touched. On this block the same command held 43 to 46 GB from its first
+iteration, left 2,637 violations after it and stopped on pins of untouched
+nets without an access point. The stop is therefore a consequence of the
+router taking the whole block as its own; which pin access it lost on
+those nets was not traced further.
+
+Fix
+---
+
+The routed ECO (``flow/route_eco.tcl``) gives the router only the nets
+that its cells split:
+
+* The new cells are placed with every other cell locked, a free site on
+  either side.
+* The database is written as DEF, and ``flow/def_eco.py`` turns every other
+  routed net into a special net whose wiring is special wiring (each
+  segment and patch as a rectangle, each via in place; an odd side is
+  widened by one unit, since a special wire's centre must be on the grid).
+* ``flow/route_eco_scratch.tcl`` reads that DEF in a session of its own,
+  routes globally and in detail, and writes the result. Special wiring is
+  fixed for the router, so it can move no other wire.
+* The split nets' wiring is read from that DEF and encoded into the
+  database, path by path, as the database's own DEF reader does.
+* Where the router leaves a violation against the fixed wiring, the nets
+  in it are given to the router too, for at most three rounds.
+
+Tries
+-----
+
+=====  ==========================================================  =================================================
+try    what ran                                                    result
+=====  ==========================================================  =================================================
+1      ``gcd``, 5 delay cells                                      0 violations in 4 s; ``drt::check_drc`` found the
+                                                                   same 5 violations as on the database before
+2      final stage, 188 delay cells and 22 slew buffers            pin access of all 127,000 instances without
+                                                                   DRT-1231; 436, 46, 26, 10, then 6 violations
+                                                                   from the fifth iteration on, 5 shorts and one
+                                                                   spacing on M2 beside new cells; stopped
+3      final stage, 188 delay cells, neighbour rounds              round 1: 1 violation left (M2 spacing against
+                                                                   ``_084422_``); round 2 with that net: 0 after 3
+                                                                   iterations; pass 2: 1 cell, 0 violations
+=====  ==========================================================  =================================================
+
+Try 2 also showed two faults of the final stage, fixed before try 3. The
+slew repair compared the timer's slack in seconds with a guard in
+picoseconds, so every swap was taken back ("misses hold through it
+(0.0 ps)") and 24 pins were left for buffers. The buffer step took its
+pins one by one, so a second pin of a net already buffered got a second
+buffer behind the first; it now takes one buffer for each driver.
+
+Router's lines of try 3, pass 1:
+
+::
+
+   [INFO DRT-0166] Complete pin access.
+   [INFO DRT-0267] cpu time = 00:16:29, elapsed time = 00:02:04, memory = 1836.02 (MB), peak = 3830.29 (MB)
+   Number of violations = 258, 32, 14, 1, 1, ... (round 1, 20 iterations)
+   Number of violations = 252, 26, 18, 0 (round 2)
+
+Final stage
+-----------
+
+``reports/6_route_eco.txt`` of the final stage:
+
+::
+
+   pass 1: 188 endpoints below 9 ps of hold
+   pass 1: 0 pins above 288 ps of slew
+   round 1: 376 nets, 1 violations; 393 nets routed against 129164 special nets, 668 s in this session
+   round 1: neighbour _084422_ given to the router
+   round 2: 377 nets, 0 violations; 394 nets routed against 129163 special nets, 613 s in this session
+   routed 377 nets in 1323 s, router's peak 17.4 GB, 0 violations
+   pass 2: 1 endpoints below 6 ps of hold
+   round 1: 2 nets, 0 violations; 19 nets routed against 129539 special nets, 54 s in this session
+   nets routed again: 379
+   result: 189 cells added in 1777 s, hold worst 6.70 ps with scan links timed, 0 endpoints below 6 ps, setup worst 15.02 ps
+
+186 endpoints took HB1 and 2 took HB2; the worst before the ECO was
+``search.search_data[250]`` at +0.8 ps on its D input. The 17 nets beside
+the 377 in each round are nets of one pin, which the router is given but
+which have no wiring to copy. No clock net was among the nets routed
+again: the stage stops on one.
+
+========================================  ==========  =========
+final stage, flow's extraction            release 1.0  this run
+========================================  ==========  =========
+Vt swaps for setup                        1,228       1,226 (23 taken back for hold)
+drivers moved to SLVT for slew            12          12
+hold worst at FF, scan links timed (ps)   \-          +6.70
+setup worst at SS (ps)                    +15.0       +15.02
+cells added after routing                 0           189
+========================================  ==========  =========
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/ibecc.toml --only slack,clocks,electrical -j 8`` on
+the final database: slack passed 45 of 45 items and electrical 13 of 13.
+Worst slack by mode and corner, from the run's ``sta.tsv`` files:
+
+=====  ======  =========  ==========
+mode   corner  setup (ns)  hold (ns)
+=====  ======  =========  ==========
+func   SS      0.015022   0.016870
+func   FF      0.169558   0.006703
+shift  SS      5.171850   0.016870
+shift  FF      5.542303   0.006703
+=====  ======  =========  ==========
+
+Hold at FF is +6.70 ps in both modes, the flow's own reading to the
+hundredth of a picosecond, and the target is held by a goal on
+``hold_slack_ns`` in both sign-off configurations.
+
+``signoff run signoff/ibecc_route_eco.toml --only frozen`` against the
+database written just before the routed ECO: 25 of 25 items passed
+(ports, pins and their order, outline, placement, clock tree, logic, and
+every layer from M1 to M9 and V1 to V8), with the ECO's cells and its 379
+nets excepted. The changed shapes lie on M1 to M7 (379 nets on M1 and M2,
+3 on M7). A first run failed only because its list also excepted the
+fillers, which the ECO puts back where they were.
+
+In a shift-mode session on the placed database, 15,019 endpoints had a
+hold check; with a case of 0 on the SE pins of the 27 clock gates, 44,053
+did, against 44,055 in ``func``. The leakage ECO's shift sessions now set
+that case, and its first report read hold +6.7 ps at FF in shift as in
+func.
+
+What was not run
+----------------
+
+* The clean ``make signoff`` run that makes release 1.1: the stages here
+  ran one after another in one build folder (synthesis to routing, then
+  the final stage twice, after the faults of try 2).
+* The leakage ECO with its new hold rule was started on this final
+  database; its result, the views, the own checks and both full sign-off
+  runs are not in this record.
+* The old ECO's DRT-1231 was not reproduced on this block; the cause
+  above rests on its earlier logs and on the small block.

@@ -32,6 +32,19 @@ logged the swaps, SLVT shares and leakage of `runs/closure_slew.rst`. It
 took 6 h 41 min on this 15-core machine from synthesis to the block's
 verdict, the block's sign-off run alone 65 min at 8 jobs.
 
+Release 1.1 is in preparation on main and not made yet. Its final stage
+ends with a routed ECO that adds delay cells and buffers to the routed
+database and routes only the nets they split, with every other wire held
+fixed, and it holds the block's own hold target of 6 ps at FF. On this
+flow's final database (`runs/route_eco.rst`), 189 delay cells were routed
+with 0 violations and no other wire moved (`signoff run
+signoff/ibecc_route_eco.toml --only frozen`: PASS, 25 of 25), and
+`signoff run --only slack,clocks,electrical` read hold +6.70 ps at FF in
+both modes and setup +15.02 ps at SS. The clean `make signoff` run that
+makes the release, with the leakage ECO and both full sign-off runs, is
+still to come; until then the figures below are release 1.0's. Release
+1.0 is rebuilt by `make signoff` on a checkout of `526c8df`.
+
 ## Status
 
 The block is **signed off**. The release run of `make signoff` from a clean clone with an empty build folder (flow and ECO of commit `44934a3`; the commits after it change only docs and `runs/`) gives SIGNOFF PASS for the block (`ibecc`, 28 checks passed) and for the leakage-recovery ECO's database (`ibecc_eco`, 29 passed, `frozen` among them: no port, cell place, clock tree or wire changed). Setup, hold, slew, clocks, IR drop, DRC, LVS, routing, equivalence, the rtl check and mutants pass on both. The ECO took SLVT from 11.05% to 4.36% of standard cells and their leakage at SS from 1,874 to 1,215 uW (-35.2%). Hold is met by only +0.13 ps at FF on the block's database (+0.79 ps after the ECO); the open points below list that and the rest. `signoff/pending` holds one own target, `timing_at_placement`.
@@ -107,6 +120,7 @@ needs rumur (Debian package `rumur`).
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 | `make eco`, `make vt-mix`, `make eco-selftest` | the leakage-recovery ECO on a copy of the final database (SLVT to RVT in batches timed at SS and FF in both modes, with take-back), the Vt-mix report (cells, area and SS leakage by Vt), and the report's bad-input self-test |
+| `signoff run signoff/ibecc_route_eco.toml --only frozen --out DIR` | what the final stage's routed ECO changed against the database it started from, with its cells and nets (listed by the ECO) excepted |
 | `scripts/hold_change.py EARLIER LATER` | the change of each endpoint's hold slack between two stages' `*_hold_slacks*.tsv` files |
 
 The test command is `make ci`. It took 17 min 45 s on a clean clone of
@@ -117,12 +131,10 @@ block are most of it.
 
 ## Open points
 
-- Hold is met with +0.13 ps at FF, on scan links into
-  `search.search_data`: no margin is left for the difference between this
-  sign-off and the SoC's. The final stage's hold ECO (`flow/hold_eco.tcl`)
-  stays off, since its detailed routing stopped twice on a pin without an
-  access point (DRT-1231) on a net no change had touched
-  ([record](runs/closure_route.rst)).
+- Release 1.0 meets hold with +0.13 ps at FF, on paths into
+  `search.search_data`, with no margin for the SoC's flat timing. The
+  flow on main adds the routed ECO and the 6 ps target (see above); its
+  clean release run is still to be made.
 - The east end of the south band stays without standard cells: densities
   that fill it cost 5 to 24 times the TNS at global placement.
 - The scan chains are ordered on the placement made before global
@@ -135,7 +147,6 @@ block are most of it.
 - Setup at global placement misses the project's own target of about
   -45 ps before the clock tree (`timing_at_placement` in
   `signoff/pending`); the tree stage's Vt swaps close it.
-- The slew repair on the routed database moves drivers to SLVT and cannot
-  help a pin whose driver is SLVT already; in the release run none was
-  left, but such a pin would need a buffer and the ECO routing that stops
-  on DRT-1231.
+- A slew violation whose driver is SLVT already now gets a buffer from the
+  routed ECO; no final database has needed one yet, so that path has run
+  only in a trial (`runs/route_eco.rst`, try 2).
