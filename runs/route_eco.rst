@@ -121,8 +121,9 @@ Sign-off of the final database
 ------------------------------
 
 ``signoff run signoff/ibecc.toml --only slack,clocks,electrical -j 8`` on
-the final database: slack passed 45 of 45 items and electrical 13 of 13.
-Worst slack by mode and corner, from the run's ``sta.tsv`` files:
+the final database: slack passed 45 of 45 items, clocks 16 of 16 and
+electrical 13 of 13 (figures: setup_slack_ns 0.015022, hold_slack_ns
+0.006703). Worst slack by mode and corner, from the run's ``sta.tsv`` files:
 
 =====  ======  =========  ==========
 mode   corner  setup (ns)  hold (ns)

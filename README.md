@@ -39,7 +39,7 @@ fixed, and it holds the block's own hold target of 6 ps at FF. On this
 flow's final database (`runs/route_eco.rst`), 189 delay cells were routed
 with 0 violations and no other wire moved (`signoff run
 signoff/ibecc_route_eco.toml --only frozen`: PASS, 25 of 25), and
-`signoff run --only slack,clocks,electrical` read hold +6.70 ps at FF in
+`signoff run --only slack,clocks,electrical` passed all three and read hold +6.70 ps at FF in
 both modes and setup +15.02 ps at SS. The clean `make signoff` run that
 makes the release, with the leakage ECO and both full sign-off runs, is
 still to come; until then the figures below are release 1.0's. Release
