@@ -324,3 +324,12 @@ figure.
      - 0 after detailed routing (peak 40.8 GB); routed ECO 0 in two rounds, one neighbour net given to the router
      - 189 cells added after routing, 379 nets routed again, no other wire moved (``frozen`` 25 of 25); 12 drivers moved to SLVT for slew, 1,226 setup swaps (23 taken back for hold)
      - `route_eco.rst`
+   * - CI rehearsal, commit ``b641ef0``
+     - ``make ci`` on a clean clone, empty HOME, beside the leakage ECO
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22 min 34 s, every step passed
+     - this table
