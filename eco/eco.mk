@@ -36,7 +36,9 @@ ECO_INPUTS = $(ECO_START).odb $(ECO_START).sdc $(if $(filter spef,$(ECO_PARASITI
 	$(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/config.mk \
 	$(FLOW_ROOT)/scripts/vt_mix_report.tcl $(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 
-eco:
+# With the default start, the final stage comes first, so that a parallel
+# make (make signoff) does not reach the ECO before the flow's final stage.
+eco: $(if $(filter $(FLOW_RESULTS)/6_final,$(ECO_START)),final)
 	@for file in $(ECO_START).odb $(ECO_START).sdc; do \
 	  [ -f $$file ] || { echo "eco: no $$file; the flow's final stage makes it"; exit 1; }; done
 	@$(MAKE) --no-print-directory eco-build ECO_STAMP=$(ECO_DIR)/stamps/eco-$(call stage_hash,$(ECO_SETTINGS),$(wildcard $(ECO_INPUTS)))
