@@ -49,9 +49,11 @@ include eco/eco.mk
 
 # SIGN-OFF
 # Once the final stage is done, three parts run side by side: the block's
-# sign-off run (SIGNOFF_CORES jobs), the leakage-recovery ECO (two timing
-# sessions) with the own checks, and after the ECO its sign-off run beside
-# the hand-off views. SIGNOFF_FLAGS reaches both sign-off runs.
+# sign-off run (SIGNOFF_CORES jobs) and then the own checks, which read the
+# write rate from that run's bench log; the four-state reset check and the
+# scan shift; and the leakage-recovery ECO (two timing sessions), after
+# which its sign-off run goes beside the hand-off views. SIGNOFF_FLAGS
+# reaches both sign-off runs.
 # The feed points in the configuration must be those of the floorplan built.
 signoff:
 	$(MAKE) --no-print-directory -j 4 -k --output-sync=target signoff-block signoff-own signoff-eco views
@@ -59,11 +61,13 @@ signoff:
 signoff-block: final
 	tail -n +3 signoff/power_sources.toml | cmp - $(FLOW_BUILD)/floorplan/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from this floorplan's feed points: regenerate it"; false; }
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks OWN_BENCH_LOG=build/signoff/ibecc/bench/run.test=workload.log || status=1; \
+	exit $$status
 
 signoff-own: final
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_FINAL_NETLIST) XPROP_STITCHED=1
-	$(MAKE) --no-print-directory scan-shift own-checks
+	$(MAKE) --no-print-directory scan-shift
 
 signoff-eco: eco-targets
 	signoff run signoff/ibecc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
