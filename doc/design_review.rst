@@ -440,7 +440,7 @@ rows give the failing case, the fix and the run that covers it.
        special net with its wiring as special wiring, and its wiring of
        the split nets is copied back into the database
        (``flow/route_eco.tcl``, ``flow/def_eco.py``).
-     - final stage of ``runs/route_eco.rst``: 377 nets routed with 0 violations, one neighbour given to the router
+     - final stage of ``runs/route_eco.rst``: 377 nets routed with 0 violations by the router, one neighbour given to it; sign-off then found the corner spacings of H10
    * - H2
      - Hold is met by +0.13 ps at FF on the block (+0.79 ps after the
        leakage ECO). Flat timing inside the SoC has read hold inside a
@@ -499,7 +499,7 @@ rows give the failing case, the fix and the run that covers it.
        ECO's rows of ``runs/signoff.csv`` kept release 1.0's figures.
      - low
      - ``make signoff`` passes ``SIGNOFF_FLAGS`` to both runs.
-     - ``Makefile``, target ``signoff-eco``; not yet run with ``--record``
+     - clean ``make signoff`` at ``81be653`` with ``--record``: the block's rows were written; the ECO's sign-off run was stopped before its verdict (``runs/route_eco.rst``), so its rows were not
    * - H9
      - A clean ``make signoff`` ran about eight hours step after step,
        longer than a working session.
@@ -507,4 +507,28 @@ rows give the failing case, the fix and the run that covers it.
      - After the final stage, the block's sign-off run goes beside the
        leakage ECO and the own checks, and the ECO's sign-off run beside
        the views.
-     - ``Makefile``, target ``signoff``; a clean run of it has not been made yet
+     - clean ``make signoff`` at ``81be653`` (``runs/route_eco.rst``): final database after 2 h 24 min, the block's verdict after 3 h 6 min, the views after 3 h 43 min; the ECO's sign-off run was stopped there
+   * - H10
+     - The routed ECO's wiring passed its own router with 0 violations
+       and failed sign-off: 29 corner spacings on M2 and M3 between a
+       rerouted net and a held one (sign-off ``routing``; the ``drc``
+       deck's M2.S.6 and M3.S.6). The detailed router does not check a
+       corner spacing between its new wires and fixed special wiring.
+     - high
+     - After each round the wiring is copied into the database, where
+       every net is regular again, and the router's rule checker runs
+       there in boxes around the nets routed
+       (``flow/route_eco_check.tcl``). A violation against an ordinary
+       signal net gives that net to the router; one against a clock or
+       special net puts an obstruction over it for the next round.
+     - the run of the fix in ``runs/route_eco.rst``
+   * - H11
+     - Run side by side, ``make signoff`` started the leakage ECO before
+       the final stage had made its database (the ECO had no prerequisite
+       on it), and ran the own checks before the block's sign-off run had
+       written the bench log that the write-rate check reads.
+     - medium
+     - The ECO depends on the final stage when it starts from the final
+       database (``81be653``); the own checks run after the block's
+       sign-off run and are given its bench log (``47c0c4d``).
+     - the first is covered by the clean run at ``81be653``; the second has not run in a clean ``make signoff`` yet

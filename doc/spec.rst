@@ -651,8 +651,14 @@ free site on either side, and routes only the nets that its cells split.
 The router works in a session of its own on a DEF in which every other
 routed net is a special net whose wiring is special wiring, so that it can
 move no other wire, and clock nets least of all. Its wiring of the split
-nets is then copied into the database. A clock net is never among the nets
-routed again. What the ECO changed is checked against the database it
+nets is then copied into the database. That router does not check a
+corner spacing between its wires and special wiring, so the database with
+the new wiring is checked by the router's rule checker, where every net is
+regular, in boxes around the nets routed. A violation against an ordinary
+signal net gives that net to the router for the next round; one against a
+clock net puts an obstruction over the violation. The stage stops after
+five rounds, or when a round would add neither. A clock net is never among
+the nets routed again. What the ECO changed is checked against the database it
 started from by ``signoff/ibecc_route_eco.toml`` (``frozen``, with the new
 cells and the nets it routed under ``except``).
 

@@ -75,7 +75,7 @@ GRT_HOOK = PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/grt_pre.tcl POST_GLOBAL_ROUTE_
 GRT_HASH := $(call stage_hash,$(CTS_HASH) $(ROUTE_SETTINGS) $(GRT_SETTINGS),$(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/grt_post.tcl $(FLOW_ROOT)/flow/hold.tcl)
 ROUTE_HASH := $(call stage_hash,$(GRT_HASH) $(DRT_SETTINGS) $(DRT_THREADS),)
 FINAL_HASH := $(call stage_hash,$(ROUTE_HASH) $(FINAL_SETTINGS),$(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_extract.tcl vt_swap.tcl \
-	slew_swap.tcl route_eco.tcl route_eco_scratch.tcl def_eco.py grt_pre.tcl))
+	slew_swap.tcl route_eco.tcl route_eco_scratch.tcl route_eco_check.tcl def_eco.py grt_pre.tcl))
 
 define stage_done
 	rm -f $(FLOW_STAMPS)/$(1)-*

@@ -280,14 +280,18 @@ proc route_eco_import { path } {
 
 # ROUTING
 # The router sees the other nets' wires as fixed, so a new cell whose pins
-# lie under their M2 wires can leave a short that it cannot mend. The nets
-# that it names in its remaining violations are then given to it as well,
-# and it starts again, for at most three rounds.
+# lie under their M2 wires can leave a short that it cannot mend, and it
+# does not check a corner spacing against them. See the rounds below.
 proc route_eco_check_net { name } {
   set block [ord::get_db_block]
+  # A name read from a report or a Tcl list has lost the escapes of its
+  # brackets, which the database's names keep.
   set net [$block findNet $name]
   if { $net eq "NULL" } {
     set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if { $net eq "NULL" } {
+    set net [$block findNet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
   }
   if { $net eq "NULL" } {
     error "route ECO: no net $name"
@@ -336,14 +340,140 @@ proc route_eco_scratch { work round } {
   return [list [lindex $counts end] $peak $scratch]
 }
 
+# RULE CHECK
+# The database with the new wiring is written and checked in a session of
+# its own (flow/route_eco_check.tcl). A check of the whole block held 38 GB
+# and was stopped, so the session checks boxes: the block is cut into
+# strips 55 um wide, and in each strip that the new wiring or the cells on
+# its nets reach, the box around them, grown by 3 um. Returns the
+# violations that touch one of the nets routed, each as
+# {type layer {x1 y1 x2 y2} {sources}} in database units.
+proc route_eco_rule_check { nets work round } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr { 55 * $dbu }]
+  set grow [expr { 3 * $dbu }]
+  array set strips {}
+  set points {}
+  set stream [open $work/wires.txt]
+  while { [gets $stream line] >= 0 } {
+    if { [lindex $line 0] eq "point" } {
+      lappend points [lindex $line 1] [lindex $line 2]
+    }
+  }
+  close $stream
+  foreach name $nets {
+    set net [route_eco_check_net $name]
+    foreach iterm [$net getITerms] {
+      set rect [[$iterm getInst] getBBox]
+      lappend points [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    }
+  }
+  foreach { x y } $points {
+    set strip [expr { ($x - [$die xMin]) / $width }]
+    if { [info exists strips($strip)] } {
+      set strips($strip) [route_eco_box_union $strips($strip) [list $x $y $x $y]]
+    } else {
+      set strips($strip) [list $x $y $x $y]
+    }
+  }
+  set boxes {}
+  foreach strip [lsort -integer [array names strips]] {
+    lassign $strips($strip) x1 y1 x2 y2
+    lappend boxes [list [expr { max($x1 - $grow, [$die xMin]) }] [expr { max($y1 - $grow, [$die yMin]) }] \
+      [expr { min($x2 + $grow, [$die xMax]) }] [expr { min($y2 + $grow, [$die yMax]) }]]
+  }
+
+  write_db $work/eco_check.odb
+  set ::env(ROUTE_ECO_CHECK_DB) $work/eco_check.odb
+  set ::env(ROUTE_ECO_CHECK_BOXES) [join $boxes ";"]
+  set ::env(ROUTE_ECO_CHECK_REPORT) $work/eco_check_$round
+  foreach file [glob -nocomplain $work/eco_check_$round.*.rpt] {
+    file delete $file
+  }
+  set status [catch { exec openroad -no_init -no_splash -exit $::route_eco_dir/route_eco_check.tcl \
+                        > $work/check_$round.log 2>@1 } message]
+  file delete $work/eco_check.odb
+  set stream [open $work/check_$round.log]
+  set log [read $stream]
+  close $stream
+  if { $status || ![regexp {ROUTE ECO CHECK: (\d+) markers in (\d+) boxes in (\d+) s} $log line markers checked seconds]
+       || $checked != [llength $boxes] } {
+    puts [join [lrange [split $log "\n"] end-30 end] "\n"]
+    error "route ECO: the rule check failed ($work/check_$round.log)"
+  }
+
+  set plain [lmap name $nets { string map {\\ {}} $name }]
+  set report ""
+  for { set index 0 } { $index < [llength $boxes] } { incr index } {
+    if { ![file exists $work/eco_check_$round.$index.rpt] } {
+      error "route ECO: the rule check wrote no report $work/eco_check_$round.$index.rpt"
+    }
+    set stream [open $work/eco_check_$round.$index.rpt]
+    append report [read $stream]
+    close $stream
+  }
+  set found [regexp -all -inline \
+    {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+    $report]
+  if { [llength $found] / 8 != $markers } {
+    error "route ECO: read [expr { [llength $found] / 8 }] of $markers violations in $work/eco_check_$round.*.rpt"
+  }
+  set violations {}
+  foreach { match type sources bx1 by1 bx2 by2 layer } $found {
+    set touched 0
+    foreach source $sources {
+      if { [regexp {^net:(.*)$} $source all name] && [lsearch -exact $plain [string map {\\ {}} $name]] >= 0 } {
+        set touched 1
+      }
+    }
+    set box [lmap value [list $bx1 $by1 $bx2 $by2] { expr { round($value * $dbu) } }]
+    # Boxes overlap at strip edges, so a marker can be read twice.
+    if { $touched && [lsearch -exact $violations [list $type $layer $box $sources]] < 0 } {
+      lappend violations [list $type $layer $box $sources]
+    }
+  }
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set area [expr { $area + ($x2 - $x1) * ($y2 - $y1) / double($dbu) / $dbu }]
+  }
+  route_eco_log [format "round %d check: %d markers in %d boxes of %.0f um2 in all, %d on the nets routed, %d s" \
+    $round $markers [llength $boxes] $area [llength $violations] $seconds]
+  return $violations
+}
+
+proc route_eco_box_union { box add } {
+  if { [llength $box] == 0 } {
+    return $add
+  }
+  lassign $box x1 y1 x2 y2
+  lassign $add a1 b1 a2 b2
+  return [list [expr { min($x1, $a1) }] [expr { min($y1, $b1) }] [expr { max($x2, $a2) }] [expr { max($y2, $b2) }]]
+}
+
+# ROUNDS
+# A round routes the nets in the router's session. If the router leaves
+# violations, the nets it names beside them are given to it for the next
+# round. If it leaves none, its wiring is copied into this database and
+# checked there. A violation there between a net routed and another
+# ordinary signal net gives that net to the router; one against a clock or
+# special net, which may not move, puts a routing obstruction over the
+# violation, grown by 30 nm on its layer, for the next round. At most five
+# rounds.
 proc route_eco_route { nets work } {
   set nets [lsort -unique $nets]
   foreach name $nets {
     route_eco_check_net $name
   }
   route_eco_write_layers $work/layers.txt
+  set keepouts {}
   set start [clock seconds]
   set peak 0
+  set python [expr { [info exists ::env(ROUTE_ECO_PYTHON)] ? $::env(ROUTE_ECO_PYTHON) : "python3" }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set grow [expr { round(0.030 * $dbu) }]
   for { set round 1 } { 1 } { incr round } {
     foreach name $nets {
       set net [route_eco_check_net $name]
@@ -354,25 +484,68 @@ proc route_eco_route { nets work } {
     set list [open $work/nets.txt w]
     puts $list [join $nets "\n"]
     close $list
+    set stream [open $work/keepouts.txt w]
+    foreach keepout $keepouts {
+      puts $stream $keepout
+    }
+    close $stream
+    set ::env(ROUTE_ECO_KEEPOUTS) $work/keepouts.txt
     lassign [route_eco_scratch $work $round] violations round_peak scratch
     set peak [expr { max($peak, $round_peak) }]
-    route_eco_log "round $round: [llength $nets] nets, $violations violations; $scratch"
-    if { $violations == 0 } {
-      break
-    }
+    route_eco_log "round $round: [llength $nets] nets, [llength $keepouts] obstructions, $violations violations; $scratch"
 
-    # NEIGHBOURS
-    set stream [open $work/eco_drc_$round.rpt]
-    set report [read $stream]
-    close $stream
     set neighbours {}
-    foreach { match name } [regexp -all -inline {net:(\S+)} $report] {
-      if { [lsearch -exact $nets $name] < 0 && [lsearch -exact $neighbours $name] < 0 } {
-        lappend neighbours $name
+    set obstructions [llength $keepouts]
+    if { $violations == 0 } {
+      exec $python $::route_eco_dir/def_eco.py wires $work/eco_routed.def $work/wires.txt \
+        --nets $work/nets.txt >@ stdout 2>@ stderr
+      set imported [route_eco_import $work/wires.txt]
+      set found [route_eco_rule_check $nets $work $round]
+      if { [llength $found] == 0 } {
+        break
+      }
+      foreach violation $found {
+        lassign $violation type layer box sources
+        set fixed 0
+        foreach source $sources {
+          if { ![regexp {^net:(.*)$} $source all name] } {
+            set fixed 1
+            continue
+          }
+          if { [lsearch -exact [lmap net $nets { string map {\\ {}} $net }] [string map {\\ {}} $name]] >= 0 } {
+            continue
+          }
+          if { [catch { route_eco_check_net $name } net] } {
+            route_eco_log "round $round check: $name stays: $net"
+            set fixed 1
+          } elseif { [lsearch -exact $neighbours [$net getName]] < 0 } {
+            lappend neighbours [$net getName]
+          }
+        }
+        route_eco_log "round $round check: $type on $layer at [join [lmap value $box { format %.3f [expr { $value / double($dbu) }] }]] um between [join $sources { and }]"
+        if { $fixed } {
+          lassign $box x1 y1 x2 y2
+          lappend keepouts [list $layer [expr { $x1 - $grow }] [expr { $y1 - $grow }] [expr { $x2 + $grow }] [expr { $y2 + $grow }]]
+          route_eco_log "round $round check: obstruction on $layer over it for the next round"
+        }
+      }
+      set violations [llength $found]
+    } else {
+      set stream [open $work/eco_drc_$round.rpt]
+      set report [read $stream]
+      close $stream
+      foreach { match name } [regexp -all -inline {net:(\S+)} $report] {
+        if { [lsearch -exact $nets $name] < 0 && [lsearch -exact $neighbours $name] < 0 } {
+          lappend neighbours $name
+        }
       }
     }
-    if { $round >= 3 || [llength $neighbours] == 0 } {
-      error "route ECO: the router left $violations violations ($work/eco_drc_$round.rpt)"
+    # A round that adds no net and no obstruction would repeat the last.
+    if { [llength $neighbours] == 0 && [llength $keepouts] == $obstructions } {
+      error "route ECO: $violations violations left after round $round, with no net to add ($work)"
+    }
+    if { $round >= 5 } {
+      error "route ECO: $violations violations left after round $round ($work)"
     }
     foreach name $neighbours {
       set net [route_eco_check_net $name]
@@ -382,11 +555,7 @@ proc route_eco_route { nets work } {
     set nets [lsort -unique $nets]
   }
 
-  set python [expr { [info exists ::env(ROUTE_ECO_PYTHON)] ? $::env(ROUTE_ECO_PYTHON) : "python3" }]
-  exec $python $::route_eco_dir/def_eco.py wires $work/eco_routed.def $work/wires.txt \
-    --nets $work/nets.txt >@ stdout 2>@ stderr
-  set imported [route_eco_import $work/wires.txt]
-  route_eco_log [format "routed %d nets in %d s, router's peak %.1f GB, 0 violations" \
+  route_eco_log [format "routed %d nets in %d s, router's peak %.1f GB, 0 violations in the router and in the rule check" \
     $imported [expr { [clock seconds] - $start }] [expr { $peak / 1024.0 }]]
   foreach name $nets {
     route_eco_log "rerouted $name"

@@ -12,6 +12,27 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(ROUTE_ECO_DEF)
 set_thread_count $::env(ROUTE_ECO_THREADS)
 
+# OBSTRUCTIONS
+# Over violations of an earlier round against wiring that may not move
+# (flow/route_eco.tcl): layer and box in database units, one a line.
+set block [ord::get_db_block]
+set obstructions 0
+if { [info exists ::env(ROUTE_ECO_KEEPOUTS)] && [file exists $::env(ROUTE_ECO_KEEPOUTS)] } {
+  set stream [open $::env(ROUTE_ECO_KEEPOUTS)]
+  while { [gets $stream line] >= 0 } {
+    if { [llength $line] != 5 } {
+      error "route ECO scratch: unread obstruction line: $line"
+    }
+    set layer [[ord::get_db_tech] findLayer [lindex $line 0]]
+    if { $layer eq "NULL" } {
+      error "route ECO scratch: no layer [lindex $line 0]"
+    }
+    odb::dbObstruction_create $block $layer {*}[lrange $line 1 4]
+    incr obstructions
+  }
+  close $stream
+}
+
 set regular 0
 set special 0
 foreach net [[ord::get_db_block] getNets] {
@@ -35,4 +56,4 @@ global_route -verbose
 detailed_route -output_drc $::env(ROUTE_ECO_DRC) -droute_end_iter 20 -verbose 1
 
 write_def $::env(ROUTE_ECO_ROUTED)
-puts "ROUTE ECO SCRATCH: $regular nets routed against $special special nets, [expr { [clock seconds] - $start }] s in this session"
+puts "ROUTE ECO SCRATCH: $regular nets routed against $special special nets and $obstructions obstructions, [expr { [clock seconds] - $start }] s in this session"

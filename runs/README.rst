@@ -333,3 +333,12 @@ figure.
      - \-
      - 22 min 34 s, every step passed
      - this table
+   * - release run of release 1.1, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``81be653`` with an empty build folder and the lock beside it
+     - final database, the block's sign-off run, leakage ECO, views, four-state and scan checks; the ECO's sign-off run stopped before its verdict; 28 min to the tree stage, 98 min to the routed database, final stage at 144 min, the block's verdict at 186 min (beside the ECO), views at 223 min
+     - +15.02 (sign-off); +9.89 after the ECO (flow's reading)
+     - 0.0
+     - +6.70 at FF in both modes (sign-off); +6.67 after the ECO (flow's reading)
+     - 0
+     - router 0; sign-off ``routing`` fails on 29 corner spacings on M2 and M3 and ``drc`` on 14 in the windows it drew (M2.S.6, M3.S.6); every routing marker lies between a net of the routed ECO and a held one
+     - block SIGNOFF FAIL (26 passed; ``routing``, ``drc``); own checks 6 of 7, the write rate unjudged (no bench log yet); 189 cells added after routing as in the run of ``c4ba198``; ECO SLVT 11.03% to 4.31%, leakage 1,872 to 1,212 uW (-35.2%)
+     - `route_eco.rst`

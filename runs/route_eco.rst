@@ -48,7 +48,8 @@ that its cells split:
 * The split nets' wiring is read from that DEF and encoded into the
   database, path by path, as the database's own DEF reader does.
 * Where the router leaves a violation against the fixed wiring, the nets
-  in it are given to the router too, for at most three rounds.
+  in it are given to the router too, for at most three rounds (five, with
+  the rule check of the section below).
 
 Tries
 -----
@@ -152,14 +153,109 @@ did, against 44,055 in ``func``. The leakage ECO's shift sessions now set
 that case, and its first report read hold +6.7 ps at FF in shift as in
 func.
 
+Release run at 81be653
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of
+``81be653`` with an empty build folder and the lock beside the clone,
+started at 18:43. A first start at ``54bbf5f`` stopped at once: run side
+by side, the leakage ECO had no prerequisite on the final stage and found
+no final database, so ``81be653`` makes the ECO depend on it.
+
+=====================================  ========  ======================================
+step                                   minutes   result
+=====================================  ========  ======================================
+synthesis to the tree stage            28        477 hold buffers, as before
+global and detailed routing            98        985 hold buffers, 0 routing violations
+final stage                            144       189 cells, 379 nets, hold +6.70 ps
+block's sign-off run (beside the ECO)  186       SIGNOFF FAIL: ``routing``, ``drc``
+leakage ECO                            218       SLVT 11.03% to 4.31%, -35.2% leakage
+views                                  223       written
+ECO's sign-off run                     \-        stopped at about 240 min
+=====================================  ========  ======================================
+
+Every stage through the final stage gave the figures of the run above,
+line for line in ``reports/6_route_eco.txt``. The block's sign-off run
+passed 26 checks, ``slack`` among them (setup +15.02 ps, hold +6.703 ps at
+FF in both modes, goals 6 of 6), and failed two:
+
+::
+
+   FAIL  routing      5 of 7 items passed, 2568 s
+           fail rules/Corner_Spacing/M2: 9 in .../routing/violations.txt: _009068_ and _009069_ at 67.020 5.841 um, ...
+           fail rules/Corner_Spacing/M3: 20 in .../routing/violations.txt: _009772_ and _050813_ at 90.063 108.331 um, ...
+   FAIL  drc          3 of 5 items passed, 2354 s
+           fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
+           fail rule/M3.S.6: 11 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...; stock blocks have none
+
+In each of the 29 routing markers one net is a net of the routed ECO
+and the other a net it held, once the clock net
+``clknet_2_2__leaf_solver.context_clk``. The own checks passed 6 of 7:
+run beside the block's sign-off run, they found no bench log for the
+write rate. ``47c0c4d`` runs them after that run and gives them its bench
+log. The leakage ECO read hold +6.67 ps at FF and setup +9.89 ps at SS
+by its own timing. The ECO's sign-off run was stopped after the block's
+verdict, to free memory and cores for the fix below, so its rows of
+``runs/signoff.csv`` were not written; the block's rows written by the
+clone were not copied, since the run failed.
+
+Cause of the corner spacings
+----------------------------
+
+The router's rule checker (``drt::check_drc``) was run on the same
+15 x 12 um box around the first marker, once on the router's output DEF of
+the ECO, where the held nets are special wiring, and once on the final
+database, where every net is regular. It found 0 markers on the first
+and the corner spacing between ``_009068_`` and ``_009069_`` on the
+second. The detailed router therefore does not check a corner spacing
+between its new wires and fixed special wiring, and its count of 0
+violations says nothing about that rule. A check of the whole final
+database in one session held 38 GB and was stopped by the kernel.
+
+Fix: a rule check on the database after each round
+---------------------------------------------------
+
+After a round in which the router leaves no violation, its wiring is now
+copied into the database and written, and a session of its own
+(``flow/route_eco_check.tcl``) runs the router's rule checker on it,
+where every net is regular. It checks boxes: the die is cut into strips
+55 um wide, and in each strip the box around the new wiring and the cells
+on its nets, grown by 3 um. Without the routing guides and with global
+cells of 1.86 um, six boxes of 32,226 um2 in all took 130 to 202 s and
+12.8 GB. A violation that touches a net routed gives the other net to the
+router for the next round if it is an ordinary signal net; against a
+clock or special net, an obstruction over the violation, grown by 30 nm,
+keeps the router's wire away in the next round. At most five rounds.
+
+Try 4, on the final stage of the build of ``c4ba198`` with this check:
+
+::
+
+   round 1: 376 nets, 0 obstructions, 1 violations; ... 850 s in this session
+   round 2: 377 nets, 0 obstructions, 0 violations; ... 669 s in this session
+   round 2 check: 355 markers in 6 boxes of 32226 um2 in all, 28 on the nets routed, 130 s
+   round 3: 399 nets, 6 obstructions, 1 violations; 416 nets routed against 129141 special nets and 6 obstructions, 893 s
+
+The check found the 28 corner spacings of pass 1 that sign-off had found
+(the 29th was pass 2's). It gave 22 neighbours to the router and put 6
+obstructions, one for the clock net and five for signal nets whose
+names hold brackets: read from the report through a Tcl list, a name
+loses the escapes of its brackets, the database did not find it, and it
+was taken for a net that may not move. In round 3 the router left one
+spacing on M2 between such an obstruction and the new net
+``route_eco_hold_1_58_net35301`` beside it, and the next rounds would
+have repeated round 3. The stage was stopped there. The net lookup now
+escapes brackets again, a net the check cannot give to the router is
+logged with the reason, and a round that adds neither a net nor an
+obstruction stops the stage.
+
 What was not run
 ----------------
 
-* The clean ``make signoff`` run that makes release 1.1: the stages here
-  ran one after another in one build folder (synthesis to routing, then
-  the final stage twice, after the faults of try 2).
-* The leakage ECO with its new hold rule was started on this final
-  database; its result, the views, the own checks and both full sign-off
-  runs are not in this record.
+* Release 1.1: the clean run at ``81be653`` failed the block's sign-off
+  on the routed ECO's corner spacings. No clean ``make signoff`` has run
+  at a commit with the rule check.
+* The ECO's sign-off run of the release run was stopped before its
+  verdict.
 * The old ECO's DRT-1231 was not reproduced on this block; the cause
   above rests on its earlier logs and on the small block.

@@ -32,18 +32,21 @@ logged the swaps, SLVT shares and leakage of `runs/closure_slew.rst`. It
 took 6 h 41 min on this 15-core machine from synthesis to the block's
 verdict, the block's sign-off run alone 65 min at 8 jobs.
 
-Release 1.1 is in preparation on main and not made yet. Its final stage
-ends with a routed ECO that adds delay cells and buffers to the routed
-database and routes only the nets they split, with every other wire held
-fixed, and it holds the block's own hold target of 6 ps at FF. On this
-flow's final database (`runs/route_eco.rst`), 189 delay cells were routed
-with 0 violations and no other wire moved (`signoff run
-signoff/ibecc_route_eco.toml --only frozen`: PASS, 25 of 25), and
-`signoff run --only slack,clocks,electrical` passed all three and read hold +6.70 ps at FF in
-both modes and setup +15.02 ps at SS. The clean `make signoff` run that
-makes the release, with the leakage ECO and both full sign-off runs, is
-still to come; until then the figures below are release 1.0's. Release
-1.0 is rebuilt by `make signoff` on a checkout of `526c8df`.
+Release 1.1 is in preparation on main and not made. Its final stage ends
+with a routed ECO that adds delay cells and buffers to the routed database
+and routes only the nets they split, with every other wire held fixed,
+and it holds the block's own hold target of 6 ps at FF. The clean
+`make signoff SIGNOFF_FLAGS=--record` at `81be653` (runs table,
+`runs/route_eco.rst`) reached the block's verdict in 3 h 6 min and the
+views in 3 h 43 min, with hold +6.70 ps at FF in both modes and setup
++15.02 ps, but gave SIGNOFF FAIL for `ibecc`: the routed ECO's wiring
+left 29 corner spacings on M2 and M3 against nets it held (`routing`,
+`drc`), which its router does not check against fixed special wiring.
+The final stage now checks the wiring on the database after each round
+and reroutes or fences what it finds; the release run is to be made
+again at a commit with that check. Until then the figures below are
+release 1.0's, and release 1.0 is rebuilt by `make signoff` on a
+checkout of `526c8df`.
 
 ## Status
 
@@ -134,7 +137,11 @@ block are most of it.
 - Release 1.0 meets hold with +0.13 ps at FF, on paths into
   `search.search_data`, with no margin for the SoC's flat timing. The
   flow on main adds the routed ECO and the 6 ps target (see above); its
-  clean release run is still to be made.
+  release run at `81be653` failed sign-off on the ECO's corner spacings,
+  and a clean run with the rule check that mends them is still to be
+  made.
+- `make signoff` runs the own checks after the block's sign-off run
+  since `47c0c4d`; that order has not run in a clean run yet.
 - The east end of the south band stays without standard cells: densities
   that fill it cost 5 to 24 times the TNS at global placement.
 - The scan chains are ordered on the placement made before global
