@@ -521,7 +521,7 @@ rows give the failing case, the fix and the run that covers it.
        (``flow/route_eco_check.tcl``). A violation against an ordinary
        signal net gives that net to the router; one against a clock or
        special net puts an obstruction over it for the next round.
-     - the run of the fix in ``runs/route_eco.rst``
+     - not closed: in try 5 of ``runs/route_eco.rst`` the check took 28 spacings to 15 new ones in one round, and the run did not finish
    * - H11
      - Run side by side, ``make signoff`` started the leakage ECO before
        the final stage had made its database (the ECO had no prerequisite

@@ -249,12 +249,34 @@ escapes brackets again, a net the check cannot give to the router is
 logged with the reason, and a round that adds neither a net nor an
 obstruction stops the stage.
 
+Try 5, with those fixes, on the same build (``f954d98``):
+
+::
+
+   round 1: 376 nets, 0 obstructions, 1 violations; ... 728 s in this session
+   round 2: 377 nets, 0 obstructions, 0 violations; ... 587 s in this session
+   round 2 check: clknet_2_2__leaf_solver.context_clk stays: route ECO: net clknet_2_2__leaf_solver.context_clk is CLOCK, not an ordinary signal net
+   round 3: 404 nets, 1 obstructions, 0 violations; 421 nets routed against 129136 special nets and 1 obstructions, 670 s in this session
+   round 3 check: 341 markers in 6 boxes of 36005 um2 in all, 15 on the nets routed, 125 s
+
+Round 2's check gave 27 neighbours to the router and one obstruction, for
+the clock net. Round 3 cleared every one of round 2's 28 corner
+spacings, but 15 new ones came up between the neighbours' new wiring and
+the nets held beside them (for example ``_009069_`` and ``net20498`` on
+M2). The rounds therefore move the fault outward one ring of neighbours
+at a time: 28, then 15. Round 4 was still running when the session's time
+ran out, so whether five rounds reach 0 is not known, and no database of
+this try was judged by sign-off. A router that checks corner spacing
+against special wiring, or held nets near the ECO kept as regular fixed
+wiring that the router sees with every rule, would end this at its
+cause; neither was tried.
+
 What was not run
 ----------------
 
 * Release 1.1: the clean run at ``81be653`` failed the block's sign-off
   on the routed ECO's corner spacings. No clean ``make signoff`` has run
-  at a commit with the rule check.
+  at a commit with the rule check, and try 5 did not finish.
 * The ECO's sign-off run of the release run was stopped before its
   verdict.
 * The old ECO's DRT-1231 was not reproduced on this block; the cause

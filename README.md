@@ -43,8 +43,11 @@ views in 3 h 43 min, with hold +6.70 ps at FF in both modes and setup
 left 29 corner spacings on M2 and M3 against nets it held (`routing`,
 `drc`), which its router does not check against fixed special wiring.
 The final stage now checks the wiring on the database after each round
-and reroutes or fences what it finds; the release run is to be made
-again at a commit with that check. Until then the figures below are
+and reroutes or fences what it finds. In its one run so far the check
+took the 28 spacings of the first pass to 15 new ones between the
+rerouted neighbours and the nets beside them, and the run did not finish
+(`runs/route_eco.rst`, try 5). Main's final stage is therefore not yet
+known to give a clean database, and the release run is still to be made. Until then the figures below are
 release 1.0's, and release 1.0 is rebuilt by `make signoff` on a
 checkout of `526c8df`.
 
