@@ -457,23 +457,41 @@ proc route_eco_box_union { box add } {
 # A round routes the nets in the router's session. If the router leaves
 # violations, the nets it names beside them are given to it for the next
 # round. If it leaves none, its wiring is copied into this database and
-# checked there. A violation there between a net routed and another
-# ordinary signal net gives that net to the router; one against a clock or
-# special net, which may not move, puts a routing obstruction over the
-# violation, grown by 30 nm on its layer, for the next round. At most five
-# rounds.
+# checked there. Every violation that the check finds on a net routed puts
+# a routing obstruction over the violation, grown by 30 nm on its layer,
+# for the next round, whatever the other net is: the corner spacing there
+# is 20 nm, and the router keeps its wires clear of an obstruction. Giving
+# the other net to the router instead moved the fault one ring of
+# neighbours outward each round (runs/route_eco.rst, try 5). If the router
+# then leaves a violation that names no new net, the obstructions beside
+# it are taken away and the ordinary signal nets they kept clear are given
+# to the router in their place. At most eight rounds.
+proc route_eco_violation_boxes { report dbu } {
+  set boxes {}
+  foreach { match x1 y1 x2 y2 layer } [regexp -all -inline \
+    {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
+    lappend boxes [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }]]
+  }
+  return $boxes
+}
+
 proc route_eco_route { nets work } {
   set nets [lsort -unique $nets]
   foreach name $nets {
     route_eco_check_net $name
   }
   route_eco_write_layers $work/layers.txt
+  # Each obstruction is {layer x1 y1 x2 y2}; beside it, the ordinary signal
+  # nets that it keeps clear.
   set keepouts {}
+  set keepout_nets {}
   set start [clock seconds]
   set peak 0
   set python [expr { [info exists ::env(ROUTE_ECO_PYTHON)] ? $::env(ROUTE_ECO_PYTHON) : "python3" }]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set grow [expr { round(0.030 * $dbu) }]
+  set near [expr { round(0.200 * $dbu) }]
+  set last_round 8
   for { set round 1 } { 1 } { incr round } {
     foreach name $nets {
       set net [route_eco_check_net $name]
@@ -495,7 +513,8 @@ proc route_eco_route { nets work } {
     route_eco_log "round $round: [llength $nets] nets, [llength $keepouts] obstructions, $violations violations; $scratch"
 
     set neighbours {}
-    set obstructions [llength $keepouts]
+    set changed 0
+    set plain [lmap net $nets { string map {\\ {}} $net }]
     if { $violations == 0 } {
       exec $python $::route_eco_dir/def_eco.py wires $work/eco_routed.def $work/wires.txt \
         --nets $work/nets.txt >@ stdout 2>@ stderr
@@ -506,26 +525,25 @@ proc route_eco_route { nets work } {
       }
       foreach violation $found {
         lassign $violation type layer box sources
-        set fixed 0
+        set held {}
         foreach source $sources {
-          if { ![regexp {^net:(.*)$} $source all name] } {
-            set fixed 1
-            continue
-          }
-          if { [lsearch -exact [lmap net $nets { string map {\\ {}} $net }] [string map {\\ {}} $name]] >= 0 } {
+          if { ![regexp {^net:(.*)$} $source all name]
+               || [lsearch -exact $plain [string map {\\ {}} $name]] >= 0 } {
             continue
           }
           if { [catch { route_eco_check_net $name } net] } {
-            route_eco_log "round $round check: $name stays: $net"
-            set fixed 1
-          } elseif { [lsearch -exact $neighbours [$net getName]] < 0 } {
-            lappend neighbours [$net getName]
+            route_eco_log "round $round check: $name may not move: $net"
+          } else {
+            lappend held [$net getName]
           }
         }
         route_eco_log "round $round check: $type on $layer at [join [lmap value $box { format %.3f [expr { $value / double($dbu) }] }]] um between [join $sources { and }]"
-        if { $fixed } {
-          lassign $box x1 y1 x2 y2
-          lappend keepouts [list $layer [expr { $x1 - $grow }] [expr { $y1 - $grow }] [expr { $x2 + $grow }] [expr { $y2 + $grow }]]
+        lassign $box x1 y1 x2 y2
+        set keepout [list $layer [expr { $x1 - $grow }] [expr { $y1 - $grow }] [expr { $x2 + $grow }] [expr { $y2 + $grow }]]
+        if { [lsearch -exact $keepouts $keepout] < 0 } {
+          lappend keepouts $keepout
+          lappend keepout_nets $held
+          set changed 1
           route_eco_log "round $round check: obstruction on $layer over it for the next round"
         }
       }
@@ -539,15 +557,42 @@ proc route_eco_route { nets work } {
           lappend neighbours $name
         }
       }
+      if { [llength $neighbours] == 0 } {
+        # Nothing new is named: the violations lie against the wiring held
+        # or against an obstruction. Obstructions within 200 nm of one are
+        # taken away where they keep an ordinary signal net clear, and that
+        # net is routed instead.
+        set kept {}
+        set kept_nets {}
+        foreach keepout $keepouts held $keepout_nets {
+          lassign $keepout layer k1 l1 k2 l2
+          set hit 0
+          foreach violation [route_eco_violation_boxes $report $dbu] {
+            lassign $violation vlayer v1 w1 v2 w2
+            if { $v1 - $near <= $k2 && $k1 <= $v2 + $near && $w1 - $near <= $l2 && $l1 <= $w2 + $near } {
+              set hit 1
+            }
+          }
+          if { $hit && [llength $held] } {
+            route_eco_log "round $round: obstruction $keepout taken away, [join $held { and }] given to the router"
+            lappend neighbours {*}$held
+          } else {
+            lappend kept $keepout
+            lappend kept_nets $held
+          }
+        }
+        set keepouts $kept
+        set keepout_nets $kept_nets
+      }
     }
     # A round that adds no net and no obstruction would repeat the last.
-    if { [llength $neighbours] == 0 && [llength $keepouts] == $obstructions } {
-      error "route ECO: $violations violations left after round $round, with no net to add ($work)"
+    if { [llength $neighbours] == 0 && !$changed } {
+      error "route ECO: $violations violations left after round $round, with no net or obstruction to add ($work)"
     }
-    if { $round >= 5 } {
+    if { $round >= $last_round } {
       error "route ECO: $violations violations left after round $round ($work)"
     }
-    foreach name $neighbours {
+    foreach name [lsort -unique $neighbours] {
       set net [route_eco_check_net $name]
       lappend nets [$net getName]
       route_eco_log "round $round: neighbour [$net getName] given to the router"
