@@ -462,19 +462,10 @@ proc route_eco_box_union { box add } {
 # for the next round, whatever the other net is: the corner spacing there
 # is 20 nm, and the router keeps its wires clear of an obstruction. Giving
 # the other net to the router instead moved the fault one ring of
-# neighbours outward each round (runs/route_eco.rst, try 5). If the router
-# then leaves a violation that names no new net, the obstructions beside
-# it are taken away and the ordinary signal nets they kept clear are given
-# to the router in their place. At most eight rounds.
-proc route_eco_violation_boxes { report dbu } {
-  set boxes {}
-  foreach { match x1 y1 x2 y2 layer } [regexp -all -inline \
-    {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
-    lappend boxes [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }]]
-  }
-  return $boxes
-}
-
+# neighbours outward each round (runs/route_eco.rst, try 5). Where the
+# router then leaves a violation against an obstruction, the obstructions
+# beside it are taken away and the ordinary signal nets they kept clear are
+# given to the router in their place. At most eight rounds.
 proc route_eco_route { nets work } {
   set nets [lsort -unique $nets]
   foreach name $nets {
@@ -557,33 +548,37 @@ proc route_eco_route { nets work } {
           lappend neighbours $name
         }
       }
-      if { [llength $neighbours] == 0 } {
-        # Nothing new is named: the violations lie against the wiring held
-        # or against an obstruction. Obstructions within 200 nm of one are
-        # taken away where they keep an ordinary signal net clear, and that
-        # net is routed instead.
-        set kept {}
-        set kept_nets {}
-        foreach keepout $keepouts held $keepout_nets {
-          lassign $keepout layer k1 l1 k2 l2
-          set hit 0
-          foreach violation [route_eco_violation_boxes $report $dbu] {
-            lassign $violation vlayer v1 w1 v2 w2
-            if { $v1 - $near <= $k2 && $k1 <= $v2 + $near && $w1 - $near <= $l2 && $l1 <= $w2 + $near } {
-              set hit 1
-            }
-          }
-          if { $hit && [llength $held] } {
-            route_eco_log "round $round: obstruction $keepout taken away, [join $held { and }] given to the router"
-            lappend neighbours {*}$held
-          } else {
-            lappend kept $keepout
-            lappend kept_nets $held
+      # A violation against an obstruction: the obstructions within 200 nm
+      # of it are taken away where they keep an ordinary signal net clear,
+      # and that net is routed instead.
+      set against {}
+      foreach { match sources x1 y1 x2 y2 layer } [regexp -all -inline \
+        {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
+        if { [string match *obstruction* $sources] } {
+          lappend against [lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }]
+        }
+      }
+      set kept {}
+      set kept_nets {}
+      foreach keepout $keepouts held $keepout_nets {
+        lassign $keepout layer k1 l1 k2 l2
+        set hit 0
+        foreach box $against {
+          lassign $box v1 w1 v2 w2
+          if { $v1 - $near <= $k2 && $k1 <= $v2 + $near && $w1 - $near <= $l2 && $l1 <= $w2 + $near } {
+            set hit 1
           }
         }
-        set keepouts $kept
-        set keepout_nets $kept_nets
+        if { $hit && [llength $held] } {
+          route_eco_log "round $round: obstruction $keepout taken away, [join $held { and }] given to the router"
+          lappend neighbours {*}$held
+        } else {
+          lappend kept $keepout
+          lappend kept_nets $held
+        }
       }
+      set keepouts $kept
+      set keepout_nets $kept_nets
     }
     # A round that adds no net and no obstruction would repeat the last.
     if { [llength $neighbours] == 0 && !$changed } {
