@@ -518,10 +518,13 @@ rows give the failing case, the fix and the run that covers it.
      - After each round the wiring is copied into the database, where
        every net is regular again, and the router's rule checker runs
        there in boxes around the nets routed
-       (``flow/route_eco_check.tcl``). A violation against an ordinary
-       signal net gives that net to the router; one against a clock or
-       special net puts an obstruction over it for the next round.
-     - not closed: in try 5 of ``runs/route_eco.rst`` the check took 28 spacings to 15 new ones in one round, and the run did not finish
+       (``flow/route_eco_check.tcl``). Each violation it finds puts an
+       obstruction over the spot, grown by 30 nm, for the next round;
+       where the router then leaves a violation against an obstruction,
+       the held signal net is routed in its place (``7fb0a3d``,
+       ``a7b398c``). Giving every such net to the router (try 5) moved
+       the fault outward a ring of neighbours a round.
+     - not closed: in try 6 of ``runs/route_eco.rst`` the obstructions cleared 24 of 28 spots in one round and the router left 4 violations beside the other 4; the run did not reach the end of the final stage
    * - H11
      - Run side by side, ``make signoff`` started the leakage ECO before
        the final stage had made its database (the ECO had no prerequisite

@@ -271,6 +271,86 @@ against special wiring, or held nets near the ECO kept as regular fixed
 wiring that the router sees with every rule, would end this at its
 cause; neither was tried.
 
+Fix: an obstruction for every violation of the check
+----------------------------------------------------
+
+Since ``7fb0a3d``, every violation that the check finds on a net routed
+puts an obstruction over the violation, grown by 30 nm on its layer, for
+the next round, whatever the other net is. The corner spacing on M2 and
+M3 is 20 nm, and the router keeps its wires clear of an obstruction with
+its ordinary spacing, so the rerouted net cannot come back within the
+rule there, and the held net keeps its wiring. The set of nets routed no
+longer grows with the check's findings, so the fault cannot move outward.
+Where the router then leaves a violation against an obstruction (as in
+try 4, an obstruction beside a new cell's pin), the obstructions within
+200 nm of it are taken away and the ordinary signal nets they kept clear
+are given to the router in their place (``a7b398c``; at ``7fb0a3d`` only
+when the round named no new net). At most eight rounds. The rule of the
+rounds was run in ``tclsh`` against stubs of the router and the check
+(one neighbour from the router, check violations against signal nets and
+a clock net, then try 6's round-3 router report below): the rounds gave
+the neighbour, one obstruction a violation, then took away the three
+obstructions that the router's report names and routed their signal
+nets, kept the clock net's, and stopped when the stubbed check returned
+nothing. The stubs say nothing of the router; that run is not committed.
+
+Try 6: clean run at 7fb0a3d
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of
+``7fb0a3d`` with an empty build folder and the lock beside it, started at
+02:43, on a machine of the same kind on which every step took 1.8 to 2.2
+times as long as in the run at ``81be653``:
+
+=====================================  ==========  ======================================
+step                                   ends after  result
+=====================================  ==========  ======================================
+synthesis                              11 min
+placement                              40 min
+tree stage                             52 min
+global routing                         85 min
+detailed routing (12 threads)          178 min     0 violations, 92 min, peak 41.8 GB
+final stage before the routed ECO      216 min     188 endpoints below 9 ps, 0 slew pins
+=====================================  ==========  ======================================
+
+The routed ECO's first rounds repeated the run at ``81be653`` and try 5
+line for line:
+
+::
+
+   round 1: 376 nets, 0 obstructions, 1 violations; 393 nets routed against 129164 special nets and 0 obstructions, 1499 s in this session
+   round 1: neighbour _084422_ given to the router
+   round 2: 377 nets, 0 obstructions, 0 violations; 394 nets routed against 129163 special nets and 0 obstructions, 1310 s in this session
+   round 2 check: 355 markers in 6 boxes of 32226 um2 in all, 28 on the nets routed, 225 s
+   round 3: 377 nets, 28 obstructions, 4 violations; 394 nets routed against 129163 special nets and 28 obstructions, 1743 s in this session
+   round 3: neighbour _084423_ given to the router
+
+Round 3 cleared 24 of the 28 spots with the obstructions alone. The
+router left four violations, flat from its sixth iteration on:
+
+::
+
+   Metal Spacing  obstruction and route_eco_hold_1_58_net35301   (105.046, 134.046) on M2
+   Metal Spacing  obstruction and net24702                       (90.571, 170.730) on M2
+   Metal Spacing  obstruction and _009804_                       (24.691, 114.654) on M2
+   Short          _084423_ and net24702                          (90.603, 170.712) on M2
+
+At these three spots the router found no wiring for the rerouted net
+clear of the obstruction; why (a pin's access points, the tracks beside
+the held wire) was not traced. The short names a held net, which round 4 gets. At
+``7fb0a3d`` the obstructions are swapped for their nets only in a round
+that names no new net, so round 4 was to route ``_084423_`` with the
+three obstructions still in place; ``a7b398c`` swaps them in the same
+round.
+
+ROUND4
+
+Each round of the router's session took 22 to 29 min here (668 to 850 s
+before). Pin access of every instance took 4 min and the first two
+iterations 6 and 8 min: they sweep the whole die, although only the 377
+nets are routed. A DEF cut to windows around the nets routed would take
+most of that away; it has not been written.
+
 What was not run
 ----------------
 

@@ -37,19 +37,22 @@ with a routed ECO that adds delay cells and buffers to the routed database
 and routes only the nets they split, with every other wire held fixed,
 and it holds the block's own hold target of 6 ps at FF. The clean
 `make signoff SIGNOFF_FLAGS=--record` at `81be653` (runs table,
-`runs/route_eco.rst`) reached the block's verdict in 3 h 6 min and the
-views in 3 h 43 min, with hold +6.70 ps at FF in both modes and setup
+`runs/route_eco.rst`) reached hold +6.70 ps at FF in both modes and setup
 +15.02 ps, but gave SIGNOFF FAIL for `ibecc`: the routed ECO's wiring
 left 29 corner spacings on M2 and M3 against nets it held (`routing`,
 `drc`), which its router does not check against fixed special wiring.
 The final stage now checks the wiring on the database after each round
-and reroutes or fences what it finds. In its one run so far the check
-took the 28 spacings of the first pass to 15 new ones between the
-rerouted neighbours and the nets beside them, and the run did not finish
-(`runs/route_eco.rst`, try 5). Main's final stage is therefore not yet
-known to give a clean database, and the release run is still to be made. Until then the figures below are
-release 1.0's, and release 1.0 is rebuilt by `make signoff` on a
-checkout of `526c8df`.
+and puts an obstruction over each spacing it finds for the next round.
+In the clean run at `7fb0a3d` (try 6 of `runs/route_eco.rst`) that
+cleared 24 of the 28 spots in one round, and the router left three
+spacings against obstructions and one short against a held net; `a7b398c`
+routes the held net in place of such an obstruction. That run did not
+reach the end of the final stage within the working session: on the
+machine it ran on, each step took about twice as long as before, and a
+round of the ECO's router 22 to 29 minutes. Main's final stage is
+therefore not yet known to give a clean database, and the release run is
+still to be made. Until then the figures below are release 1.0's, and
+release 1.0 is rebuilt by `make signoff` on a checkout of `526c8df`.
 
 ## Status
 
@@ -141,8 +144,13 @@ block are most of it.
   `search.search_data`, with no margin for the SoC's flat timing. The
   flow on main adds the routed ECO and the 6 ps target (see above); its
   release run at `81be653` failed sign-off on the ECO's corner spacings,
-  and a clean run with the rule check that mends them is still to be
-  made.
+  and the rounds that mend them had not ended in the run at `7fb0a3d`.
+- A round of the routed ECO's router sweeps the whole die in its first
+  iterations and computes pin access for every instance, for a few
+  hundred nets: 11 to 14 min a round on the machine of the run at
+  `81be653`, 22 to 29 min on that of `7fb0a3d`, where a clean
+  `make signoff` would take longer than a working session. A DEF cut to
+  windows around the nets routed has not been written.
 - `make signoff` runs the own checks after the block's sign-off run
   since `47c0c4d`; that order has not run in a clean run yet.
 - The east end of the south band stays without standard cells: densities
