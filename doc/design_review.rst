@@ -524,7 +524,7 @@ rows give the failing case, the fix and the run that covers it.
        the held signal net is routed in its place (``7fb0a3d``,
        ``a7b398c``). Giving every such net to the router (try 5) moved
        the fault outward a ring of neighbours a round.
-     - not closed: in try 6 of ``runs/route_eco.rst`` the obstructions cleared 24 of 28 spots in one round and the router left 4 violations beside the other 4; the run did not reach the end of the final stage
+     - not closed: in try 6 of ``runs/route_eco.rst`` the check found 28, then 4 after round 5 (router 0); round 6 was stopped with the session, and no database of it was judged by sign-off
    * - H11
      - Run side by side, ``make signoff`` started the leakage ECO before
        the final stage had made its database (the ECO had no prerequisite

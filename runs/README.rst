@@ -343,11 +343,11 @@ figure.
      - block SIGNOFF FAIL (26 passed; ``routing``, ``drc``); own checks 6 of 7, the write rate unjudged (no bench log yet); 189 cells added after routing as in the run of ``c4ba198``; ECO SLVT 11.03% to 4.31%, leakage 1,872 to 1,212 uW (-35.2%)
      - `route_eco.rst`
    * - try 6 of the routed ECO, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``7fb0a3d`` with an empty build folder and the lock beside it
-     - routed database, then the final stage up to the routed ECO's fourth round, stopped at the end of the working session; 52 min to the tree stage, 178 min to the routed database (detailed routing 92 min on 12 threads, peak 41.8 GB), about twice the times of the run at ``81be653`` on a machine of the same kind
+     - routed database, then the final stage up to the routed ECO's sixth round, stopped at the end of the working session; 52 min to the tree stage, 178 min to the routed database (detailed routing 92 min on 12 threads, peak 41.8 GB), about twice the times of the run at ``81be653`` on a machine of the same kind
      - \-
      - \-
      - \-
      - 0
-     - 0 after detailed routing; routed ECO: round 2's check found the 28 corner spacings of the run at ``81be653``, round 3's 28 obstructions cleared 24 of them and the router left 4 violations (3 against obstructions, 1 short against a held net)
+     - 0 after detailed routing; routed ECO: round 2's check found the 28 corner spacings of the run at ``81be653``, round 3's 28 obstructions cleared 24 of them and the router left 4 violations (3 against obstructions, 1 short against a held net); round 5: router 0, check 4 corner spacings
      - 188 endpoints below 9 ps before the routed ECO, as before
      - `route_eco.rst`

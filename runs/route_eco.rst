@@ -343,7 +343,38 @@ that names no new net, so round 4 was to route ``_084423_`` with the
 three obstructions still in place; ``a7b398c`` swaps them in the same
 round.
 
-ROUND4
+Round 4, at ``7fb0a3d``'s rule:
+
+::
+
+   round 4: 378 nets, 28 obstructions, 3 violations; 395 nets routed against 129162 special nets and 28 obstructions, 1667 s in this session
+   round 4: obstruction M2 24653 114576 24716 114654 taken away, _009799_ given to the router
+   round 4: obstruction M2 90533 170736 90596 170814 taken away, _084425_ given to the router
+   round 4: obstruction M2 105046 134052 105109 134130 taken away, output_stage.line_data\[161\] given to the router
+
+The short was gone and the same three spacings against obstructions
+stayed (252, 21, 12, then 3 from the fourth iteration on), so the round
+named no new net and the three obstructions gave way to their held nets.
+
+Round 5:
+
+::
+
+   round 5: 381 nets, 25 obstructions, 0 violations; 398 nets routed against 129159 special nets and 25 obstructions, 1232 s in this session
+   round 5 check: 330 markers in 6 boxes of 32251 um2 in all, 4 on the nets routed, 223 s
+   round 5 check: Corner Spacing on M3 at 24.570 93.929 24.588 93.931 um between net:_009799_ and net:_050345_
+   round 5 check: Corner Spacing on M3 at 91.674 80.254 91.692 80.257 um between net:net19615 and net:net21747
+   round 5 check: Corner Spacing on M2 at 91.067 171.504 91.070 171.522 um between net:net24702 and net:_084420_
+   round 5 check: Corner Spacing on M3 at 164.754 115.373 164.772 115.373 um between net:net21081 and net:route_eco_hold_1_116_net35359
+
+The router left none (266, 18, 9, 0), and the check found 4 corner
+spacings on the nets routed, against 28 after round 2 and 15 after
+try 5's round 3. Two lie beside nets that the rounds gave to the router
+(``_009799_``, ``net24702``), two at spots that no earlier round
+reported. Each got an obstruction for round 6, which was running when
+the working session's time for runs ended; the run was stopped there, so
+whether the rounds reach 0 within eight is not known, and no database of
+this try was judged by sign-off.
 
 Each round of the router's session took 22 to 29 min here (668 to 850 s
 before). Pin access of every instance took 4 min and the first two

@@ -43,10 +43,10 @@ left 29 corner spacings on M2 and M3 against nets it held (`routing`,
 `drc`), which its router does not check against fixed special wiring.
 The final stage now checks the wiring on the database after each round
 and puts an obstruction over each spacing it finds for the next round.
-In the clean run at `7fb0a3d` (try 6 of `runs/route_eco.rst`) that
-cleared 24 of the 28 spots in one round, and the router left three
-spacings against obstructions and one short against a held net; `a7b398c`
-routes the held net in place of such an obstruction. That run did not
+In the clean run at `7fb0a3d` (try 6 of `runs/route_eco.rst`) the check
+found 28 spacings after round 2 and 4 after round 5, with the router at 0;
+`a7b398c` routes a held net in place of an obstruction the router cannot
+clear in the same round, which round 4 did a round late. That run did not
 reach the end of the final stage within the working session: on the
 machine it ran on, each step took about twice as long as before, and a
 round of the ECO's router 22 to 29 minutes. Main's final stage is
