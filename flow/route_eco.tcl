@@ -193,9 +193,9 @@ proc route_eco_place { inserted } {
   }
 }
 
-# LAYERS AND VIAS
-# Widths of the routing layers and the metals of each via, for the DEF
-# rewriting in flow/def_eco.py.
+# LAYERS, VIAS AND CELLS
+# Widths of the routing layers, the metals of each via and the size of each
+# cell, for the DEF rewriting in flow/def_eco.py.
 proc route_eco_write_layers { path } {
   set out [open $path w]
   set tech [[ord::get_db] getTech]
@@ -207,12 +207,18 @@ proc route_eco_write_layers { path } {
   foreach via [concat [$tech getVias] [[ord::get_db_block] getVias]] {
     puts $out "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
   }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      puts $out "master [$master getName] [$master getWidth] [$master getHeight]"
+    }
+  }
   close $out
 }
 
 # WIRE IMPORT
 # The steps written by flow/def_eco.py, in the order of the DEF, as the
-# database's own DEF reader encodes regular wiring.
+# database's own DEF reader encodes regular wiring. The points of each net
+# are kept for the rule check's boxes.
 proc route_eco_import { path } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -228,6 +234,7 @@ proc route_eco_import { path } {
         if { $net eq "NULL" } {
           error "route ECO: no net [lindex $fields 1] in the database"
         }
+        set ::route_eco_points([$net getName]) {}
         if { [$net getWire] ne "NULL" } {
           odb::dbWire_destroy [$net getWire]
         }
@@ -243,6 +250,7 @@ proc route_eco_import { path } {
         set open 1
       }
       point {
+        lappend ::route_eco_points([$net getName]) [lindex $fields 1] [lindex $fields 2]
         if { [llength $fields] == 4 } {
           $encoder addPoint [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]
         } else {
@@ -309,13 +317,21 @@ proc route_eco_check_net { name } {
   return $net
 }
 
+# The router's session holds only windows around the nets it routes, each
+# net's box of cells grown by this margin in um (flow/def_eco.py). In try 6
+# a session on the whole block spent 6 min on pin access of every cell and
+# 14 min on its first two iterations over the whole die for 381 nets.
+set ::route_eco_window 5
+
 proc route_eco_scratch { work round } {
   set python [expr { [info exists ::env(ROUTE_ECO_PYTHON)] ? $::env(ROUTE_ECO_PYTHON) : "python3" }]
   write_def $work/eco_in.def
   exec $python $::route_eco_dir/def_eco.py special $work/eco_in.def $work/eco_scratch.def \
-    --layers $work/layers.txt --nets $work/nets.txt >@ stdout 2>@ stderr
+    --layers $work/layers.txt --nets $work/nets.txt --window $::route_eco_window \
+    --outside $work/outside.txt >@ stdout 2>@ stderr
 
   set ::env(ROUTE_ECO_DEF) $work/eco_scratch.def
+  set ::env(ROUTE_ECO_OUTSIDE) $work/outside.txt
   set ::env(ROUTE_ECO_ROUTED) $work/eco_routed.def
   set ::env(ROUTE_ECO_DRC) $work/eco_drc_$round.rpt
   file delete $work/eco_routed.def $work/eco_drc_$round.rpt
@@ -356,15 +372,11 @@ proc route_eco_rule_check { nets work round } {
   set grow [expr { 3 * $dbu }]
   array set strips {}
   set points {}
-  set stream [open $work/wires.txt]
-  while { [gets $stream line] >= 0 } {
-    if { [lindex $line 0] eq "point" } {
-      lappend points [lindex $line 1] [lindex $line 2]
-    }
-  }
-  close $stream
   foreach name $nets {
     set net [route_eco_check_net $name]
+    if { [info exists ::route_eco_points([$net getName])] } {
+      lappend points {*}$::route_eco_points([$net getName])
+    }
     foreach iterm [$net getITerms] {
       set rect [[$iterm getInst] getBBox]
       lappend points [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
@@ -454,23 +466,24 @@ proc route_eco_box_union { box add } {
 }
 
 # ROUNDS
-# A round routes the nets in the router's session. If the router leaves
-# violations, the nets it names beside them are given to it for the next
-# round. If it leaves none, its wiring is copied into this database and
-# checked there. Every violation that the check finds on a net routed puts
-# a routing obstruction over the violation, grown by 30 nm on its layer,
-# for the next round, whatever the other net is: the corner spacing there
-# is 20 nm, and the router keeps its wires clear of an obstruction. Giving
-# the other net to the router instead moved the fault one ring of
-# neighbours outward each round (runs/route_eco.rst, try 5). Where the
-# router then leaves a violation against an obstruction, the obstructions
-# beside it are taken away and the ordinary signal nets they kept clear are
-# given to the router in their place. At most eight rounds.
+# The first round routes every net of the ECO in the router's session. If
+# the router leaves violations, nothing is copied back, and the nets it
+# names beside them are added for the next round. If it leaves none, its
+# wiring is copied into this database and the rule check judges every net
+# of the ECO there. Every violation that the check finds on a net of the
+# ECO puts a routing obstruction over the violation, grown by 30 nm on its
+# layer, for the next round, whatever the other net is: the corner spacing
+# there is 20 nm, and the router keeps its wires clear of an obstruction.
+# Giving the other net to the router instead moved the fault one ring of
+# neighbours outward each round (runs/route_eco.rst, try 5). The next round
+# then routes only the nets of the ECO that the check named; the others
+# keep the wiring copied in, held like every other wire. Where the router
+# leaves a violation against an obstruction, the obstructions beside it are
+# taken away and the ordinary signal nets they kept clear are routed in
+# their place. At most eight rounds.
 proc route_eco_route { nets work } {
-  set nets [lsort -unique $nets]
-  foreach name $nets {
-    route_eco_check_net $name
-  }
+  set nets [lsort -unique [lmap name $nets { [route_eco_check_net $name] getName }]]
+  set todo $nets
   route_eco_write_layers $work/layers.txt
   # Each obstruction is {layer x1 y1 x2 y2}; beside it, the ordinary signal
   # nets that it keeps clear.
@@ -483,15 +496,16 @@ proc route_eco_route { nets work } {
   set grow [expr { round(0.030 * $dbu) }]
   set near [expr { round(0.200 * $dbu) }]
   set last_round 8
+  array unset ::route_eco_points
   for { set round 1 } { 1 } { incr round } {
-    foreach name $nets {
+    foreach name $todo {
       set net [route_eco_check_net $name]
       if { [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
     }
     set list [open $work/nets.txt w]
-    puts $list [join $nets "\n"]
+    puts $list [join $todo "\n"]
     close $list
     set stream [open $work/keepouts.txt w]
     foreach keepout $keepouts {
@@ -501,28 +515,30 @@ proc route_eco_route { nets work } {
     set ::env(ROUTE_ECO_KEEPOUTS) $work/keepouts.txt
     lassign [route_eco_scratch $work $round] violations round_peak scratch
     set peak [expr { max($peak, $round_peak) }]
-    route_eco_log "round $round: [llength $nets] nets, [llength $keepouts] obstructions, $violations violations; $scratch"
+    route_eco_log "round $round: [llength $todo] of the ECO's [llength $nets] nets, [llength $keepouts] obstructions, $violations violations; $scratch"
 
-    set neighbours {}
+    set next {}
     set changed 0
-    set plain [lmap net $nets { string map {\\ {}} $net }]
     if { $violations == 0 } {
       exec $python $::route_eco_dir/def_eco.py wires $work/eco_routed.def $work/wires.txt \
         --nets $work/nets.txt >@ stdout 2>@ stderr
-      set imported [route_eco_import $work/wires.txt]
+      route_eco_import $work/wires.txt
       set found [route_eco_rule_check $nets $work $round]
       if { [llength $found] == 0 } {
         break
       }
+      set plain [lmap net $nets { string map {\\ {}} $net }]
       foreach violation $found {
         lassign $violation type layer box sources
         set held {}
         foreach source $sources {
-          if { ![regexp {^net:(.*)$} $source all name]
-               || [lsearch -exact $plain [string map {\\ {}} $name]] >= 0 } {
+          if { ![regexp {^net:(.*)$} $source all name] } {
             continue
           }
-          if { [catch { route_eco_check_net $name } net] } {
+          set index [lsearch -exact $plain [string map {\\ {}} $name]]
+          if { $index >= 0 } {
+            lappend next [lindex $nets $index]
+          } elseif { [catch { route_eco_check_net $name } net] } {
             route_eco_log "round $round check: $name may not move: $net"
           } else {
             lappend held [$net getName]
@@ -540,12 +556,18 @@ proc route_eco_route { nets work } {
       }
       set violations [llength $found]
     } else {
+      # Nothing was copied in: the nets of this round stay to route, with
+      # the nets the router names beside its violations.
+      set next $todo
       set stream [open $work/eco_drc_$round.rpt]
       set report [read $stream]
       close $stream
       foreach { match name } [regexp -all -inline {net:(\S+)} $report] {
-        if { [lsearch -exact $nets $name] < 0 && [lsearch -exact $neighbours $name] < 0 } {
-          lappend neighbours $name
+        set name [[route_eco_check_net $name] getName]
+        if { [lsearch -exact $next $name] < 0 } {
+          lappend next $name
+          set changed 1
+          route_eco_log "round $round: [expr { [lsearch -exact $nets $name] < 0 ? {neighbour} : {net of the ECO} }] $name given to the router"
         }
       }
       # A violation against an obstruction: the obstructions within 200 nm
@@ -571,7 +593,8 @@ proc route_eco_route { nets work } {
         }
         if { $hit && [llength $held] } {
           route_eco_log "round $round: obstruction $keepout taken away, [join $held { and }] given to the router"
-          lappend neighbours {*}$held
+          lappend next {*}$held
+          set changed 1
         } else {
           lappend kept $keepout
           lappend kept_nets $held
@@ -581,22 +604,18 @@ proc route_eco_route { nets work } {
       set keepout_nets $kept_nets
     }
     # A round that adds no net and no obstruction would repeat the last.
-    if { [llength $neighbours] == 0 && !$changed } {
+    if { !$changed } {
       error "route ECO: $violations violations left after round $round, with no net or obstruction to add ($work)"
     }
     if { $round >= $last_round } {
       error "route ECO: $violations violations left after round $round ($work)"
     }
-    foreach name [lsort -unique $neighbours] {
-      set net [route_eco_check_net $name]
-      lappend nets [$net getName]
-      route_eco_log "round $round: neighbour [$net getName] given to the router"
-    }
-    set nets [lsort -unique $nets]
+    set todo [lsort -unique [lmap name $next { [route_eco_check_net $name] getName }]]
+    set nets [lsort -unique [concat $nets $todo]]
   }
 
-  route_eco_log [format "routed %d nets in %d s, router's peak %.1f GB, 0 violations in the router and in the rule check" \
-    $imported [expr { [clock seconds] - $start }] [expr { $peak / 1024.0 }]]
+  route_eco_log [format "routed %d nets in %d rounds in %d s, router's peak %.1f GB, 0 violations in the router and in the rule check" \
+    [llength $nets] $round [expr { [clock seconds] - $start }] [expr { $peak / 1024.0 }]]
   foreach name $nets {
     route_eco_log "rerouted $name"
   }

@@ -14,23 +14,33 @@ set_thread_count $::env(ROUTE_ECO_THREADS)
 
 # OBSTRUCTIONS
 # Over violations of an earlier round against wiring that may not move
-# (flow/route_eco.tcl): layer and box in database units, one a line.
+# (flow/route_eco.tcl), and over every routing layer outside the windows
+# of the DEF (flow/def_eco.py): layer and box in database units, one a line.
 set block [ord::get_db_block]
-set obstructions 0
-if { [info exists ::env(ROUTE_ECO_KEEPOUTS)] && [file exists $::env(ROUTE_ECO_KEEPOUTS)] } {
-  set stream [open $::env(ROUTE_ECO_KEEPOUTS)]
+proc route_eco_obstructions { path } {
+  set count 0
+  set stream [open $path]
   while { [gets $stream line] >= 0 } {
     if { [llength $line] != 5 } {
-      error "route ECO scratch: unread obstruction line: $line"
+      error "route ECO scratch: unread obstruction line in $path: $line"
     }
     set layer [[ord::get_db_tech] findLayer [lindex $line 0]]
     if { $layer eq "NULL" } {
       error "route ECO scratch: no layer [lindex $line 0]"
     }
-    odb::dbObstruction_create $block $layer {*}[lrange $line 1 4]
-    incr obstructions
+    odb::dbObstruction_create [ord::get_db_block] $layer {*}[lrange $line 1 4]
+    incr count
   }
   close $stream
+  return $count
+}
+set obstructions 0
+if { [info exists ::env(ROUTE_ECO_KEEPOUTS)] && [file exists $::env(ROUTE_ECO_KEEPOUTS)] } {
+  set obstructions [route_eco_obstructions $::env(ROUTE_ECO_KEEPOUTS)]
+}
+set outside 0
+if { [info exists ::env(ROUTE_ECO_OUTSIDE)] } {
+  set outside [route_eco_obstructions $::env(ROUTE_ECO_OUTSIDE)]
 }
 
 set regular 0
@@ -56,4 +66,4 @@ global_route -verbose
 detailed_route -output_drc $::env(ROUTE_ECO_DRC) -droute_end_iter 20 -verbose 1
 
 write_def $::env(ROUTE_ECO_ROUTED)
-puts "ROUTE ECO SCRATCH: $regular nets routed against $special special nets and $obstructions obstructions, [expr { [clock seconds] - $start }] s in this session"
+puts "ROUTE ECO SCRATCH: $regular nets routed against $special special nets, $obstructions obstructions and $outside outside the windows, [expr { [clock seconds] - $start }] s in this session"
