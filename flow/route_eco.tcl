@@ -562,24 +562,46 @@ proc route_eco_route { nets work } {
       set stream [open $work/eco_drc_$round.rpt]
       set report [read $stream]
       close $stream
-      foreach { match name } [regexp -all -inline {net:(\S+)} $report] {
-        set name [[route_eco_check_net $name] getName]
-        if { [lsearch -exact $next $name] < 0 } {
-          lappend next $name
-          set changed 1
-          route_eco_log "round $round: [expr { [lsearch -exact $nets $name] < 0 ? {neighbour} : {net of the ECO} }] $name given to the router"
+      # A net that may not move (a clock net) gets an obstruction over the
+      # violation instead, as for the check below.
+      set against {}
+      set parsed [regexp -all -inline \
+        {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report]
+      if { [llength $parsed] / 7 != [regexp -all {violation type:} $report] } {
+        error "route ECO: read [expr { [llength $parsed] / 7 }] of [regexp -all {violation type:} $report] violations in $work/eco_drc_$round.rpt"
+      }
+      foreach { match sources x1 y1 x2 y2 layer } $parsed {
+        set box [lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }]
+        if { [string match *obstruction* $sources] } {
+          lappend against $box
+        }
+        foreach source $sources {
+          if { ![regexp {^net:(.*)$} $source all name] } {
+            continue
+          }
+          if { [catch { route_eco_check_net $name } net] } {
+            lassign $box b1 c1 b2 c2
+            set keepout [list $layer [expr { $b1 - $grow }] [expr { $c1 - $grow }] [expr { $b2 + $grow }] [expr { $c2 + $grow }]]
+            route_eco_log "round $round: $name may not move ($net)"
+            if { [lsearch -exact $keepouts $keepout] < 0 } {
+              lappend keepouts $keepout
+              lappend keepout_nets {}
+              set changed 1
+              route_eco_log "round $round: obstruction on $layer over [join [lmap value $box { format %.3f [expr { $value / double($dbu) }] }]] um for the next round"
+            }
+            continue
+          }
+          set name [$net getName]
+          if { [lsearch -exact $next $name] < 0 } {
+            lappend next $name
+            set changed 1
+            route_eco_log "round $round: [expr { [lsearch -exact $nets $name] < 0 ? {neighbour} : {net of the ECO} }] $name given to the router"
+          }
         }
       }
       # A violation against an obstruction: the obstructions within 200 nm
       # of it are taken away where they keep an ordinary signal net clear,
       # and that net is routed instead.
-      set against {}
-      foreach { match sources x1 y1 x2 y2 layer } [regexp -all -inline \
-        {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
-        if { [string match *obstruction* $sources] } {
-          lappend against [lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }]
-        }
-      }
       set kept {}
       set kept_nets {}
       foreach keepout $keepouts held $keepout_nets {

@@ -62,8 +62,12 @@ global_route -verbose
 
 # DETAILED ROUTING
 # A violation against the fixed wiring was seen to stay from the fifth
-# iteration on; the calling round then gives its nets to the router.
-detailed_route -output_drc $::env(ROUTE_ECO_DRC) -droute_end_iter 20 -verbose 1
+# iteration on; the calling round then gives its nets to the router or puts
+# an obstruction over it. In try 7's round 3 the router held 4 violations
+# from its fifth iteration to its twentieth, and each of its "stubborn
+# tiles" iterations took 2 min, 13 of the round's 16 min; eight iterations
+# leave the rest to the next round.
+detailed_route -output_drc $::env(ROUTE_ECO_DRC) -droute_end_iter 8 -verbose 1
 
 write_def $::env(ROUTE_ECO_ROUTED)
 puts "ROUTE ECO SCRATCH: $regular nets routed against $special special nets, $obstructions obstructions and $outside outside the windows, [expr { [clock seconds] - $start }] s in this session"
