@@ -467,8 +467,8 @@ proc route_eco_box_union { box add } {
 
 # ROUNDS
 # The first round routes every net of the ECO in the router's session. If
-# the router leaves violations, nothing is copied back, and the nets it
-# names beside them are added for the next round. If it leaves none, its
+# the router leaves violations, the nets it names beside them, its own and
+# its neighbours, are routed in the next round. If it leaves none, its
 # wiring is copied into this database and the rule check judges every net
 # of the ECO there. Every violation that the check finds on a net of the
 # ECO puts a routing obstruction over the violation, grown by 30 nm on its
@@ -477,7 +477,9 @@ proc route_eco_box_union { box add } {
 # Giving the other net to the router instead moved the fault one ring of
 # neighbours outward each round (runs/route_eco.rst, try 5). The next round
 # then routes only the nets of the ECO that the check named; the others
-# keep the wiring copied in, held like every other wire. Where the router
+# keep the wiring copied in, held like every other wire. Likewise, after a
+# round in which the router leaves violations, the wiring of the nets it
+# names in none is copied in, and only the named nets are routed again. Where the router
 # leaves a violation against an obstruction, the obstructions beside it are
 # taken away and the ordinary signal nets they kept clear are routed in
 # their place. At most eight rounds.
@@ -556,9 +558,9 @@ proc route_eco_route { nets work } {
       }
       set violations [llength $found]
     } else {
-      # Nothing was copied in: the nets of this round stay to route, with
-      # the nets the router names beside its violations.
-      set next $todo
+      # The nets that the router names stay to route, with the neighbours
+      # it names; the wiring of the others is copied in, held from now on.
+      set next {}
       set stream [open $work/eco_drc_$round.rpt]
       set report [read $stream]
       close $stream
@@ -594,7 +596,9 @@ proc route_eco_route { nets work } {
           set name [$net getName]
           if { [lsearch -exact $next $name] < 0 } {
             lappend next $name
-            set changed 1
+            if { [lsearch -exact $todo $name] < 0 } {
+              set changed 1
+            }
             route_eco_log "round $round: [expr { [lsearch -exact $nets $name] < 0 ? {neighbour} : {net of the ECO} }] $name given to the router"
           }
         }
@@ -624,6 +628,22 @@ proc route_eco_route { nets work } {
       }
       set keepouts $kept
       set keepout_nets $kept_nets
+      set clean {}
+      foreach name $todo {
+        if { [lsearch -exact $next $name] < 0 } {
+          lappend clean $name
+        }
+      }
+      if { [llength $clean] } {
+        set list [open $work/nets_clean.txt w]
+        puts $list [join $clean "\n"]
+        close $list
+        exec $python $::route_eco_dir/def_eco.py wires $work/eco_routed.def $work/wires.txt \
+          --nets $work/nets_clean.txt >@ stdout 2>@ stderr
+        route_eco_import $work/wires.txt
+        set changed 1
+        route_eco_log "round $round: wiring of [llength $clean] nets that the router named in no violation copied in"
+      }
     }
     # A round that adds no net and no obstruction would repeat the last.
     if { !$changed } {
