@@ -523,8 +523,13 @@ rows give the failing case, the fix and the run that covers it.
        where the router then leaves a violation against an obstruction,
        the held signal net is routed in its place (``7fb0a3d``,
        ``a7b398c``). Giving every such net to the router (try 5) moved
-       the fault outward a ring of neighbours a round.
-     - not closed: in try 6 of ``runs/route_eco.rst`` the check found 28, then 4 after round 5 (router 0); round 6 was stopped with the session, and no database of it was judged by sign-off
+       the fault outward a ring of neighbours a round. Since
+       ``6ec3110`` a later round routes only the nets named, in a DEF
+       cut to windows around them; since ``4f966d6`` a router violation
+       against a clock net gets an obstruction too, and since
+       ``85bf9ae`` only the nets that the router names are routed again
+       after a round with router violations.
+     - not closed: in try 6 of ``runs/route_eco.rst`` the check found 28, then 4 after round 5 (router 0); round 6 was stopped with the session. In try 7 round 3 stopped on a clock net named by the router; the final stage at ``85bf9ae`` reached round 2 (375 nets copied in after round 1, 2 routed in 42 s), and its check found 24 corner spacings, when the run was stopped with the session. No database of these tries was judged by sign-off
    * - H11
      - Run side by side, ``make signoff`` started the leakage ECO before
        the final stage had made its database (the ECO had no prerequisite

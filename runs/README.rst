@@ -351,3 +351,12 @@ figure.
      - 0 after detailed routing; routed ECO: round 2's check found the 28 corner spacings of the run at ``81be653``, round 3's 28 obstructions cleared 24 of them and the router left 4 violations (3 against obstructions, 1 short against a held net); round 5: router 0, check 4 corner spacings
      - 188 endpoints below 9 ps before the routed ECO, as before
      - `route_eco.rst`
+   * - try 7 of the routed ECO: the final stage of try 6's build at ``6ec3110``, and ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``6ec3110`` with an empty build folder and the lock beside it, its final stage started again at ``85bf9ae``
+     - final stage at ``6ec3110`` to the routed ECO's third round, which stopped on a clock net; clean run: 61 min to the tree stage, 165 min to the routed database (detailed routing 67 min 41 s on 12 threads, peak 41.8 GB, the same iterations as try 6), then the final stage at ``85bf9ae`` to the routed ECO's third round, stopped at the end of the working session
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 after detailed routing; routed ECO at ``6ec3110``: round 2's check 24 corner spacings on the nets routed, round 3 (23 nets, set-up 6 s) 4 router violations, one against a clock net; at ``85bf9ae``: round 1 (376 nets, 8 iterations) 6 violations on 2 nets, 1220 s; round 2 the 2 nets in 42 s, 0; its check 24 corner spacings on the nets routed
+     - 188 endpoints below 9 ps before the routed ECO, as before
+     - `route_eco.rst`

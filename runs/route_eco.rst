@@ -382,12 +382,121 @@ iterations 6 and 8 min: they sweep the whole die, although only the 377
 nets are routed. A DEF cut to windows around the nets routed would take
 most of that away; it has not been written.
 
+Try 7: windows and rounds of the named nets only
+------------------------------------------------
+
+Two changes at ``6ec3110``:
+
+* After the first round, a round routes only the nets of the ECO that the
+  rule check or the router named; the others keep the wiring copied in
+  and are held like every other wire. The check still judges every net of
+  the ECO after each round.
+* ``flow/def_eco.py`` cuts the router's DEF to windows: each net to route
+  gets the box of its cells and ports grown by 5 um, on 1 um tiles inside
+  the die's polygon. The die, rows, tracks and global cells are cut to the
+  box of the windows on the global cell lines; components, ports and
+  wiring outside are left out with their connections, the wiring kept is
+  clipped, and every metal is obstructed outside the windows.
+
+On try 6's round-6 input (381 nets, 29 obstructions) the windowed
+session routed the nets to 0 violations (263, 17, 9, 0) in 1248 s against
+1232 s for round 5 on the whole block. Pin access took 4 min 6 s against
+5 min 43 s, and the first iteration 6 min 29 s against 5 min 55 s. For a
+round of a few hundred nets spread over the die the window gains nothing:
+the first two iterations cost what the global cells that the nets cross
+cost, not what the die holds elsewhere. The gain is in the later rounds.
+
+The final stage of try 6's build (same routed database, stage hashes
+unchanged) ran at ``6ec3110``:
+
+::
+
+   round 1: 376 of the ECO's 376 nets, 0 obstructions, 1 violations; 376 nets routed against 75463 special nets, 0 obstructions and 999 outside the windows, 1327 s in this session
+   round 1: neighbour _084422_ given to the router
+   round 2: 377 of the ECO's 377 nets, 0 obstructions, 0 violations; 377 nets routed against 75462 special nets, 0 obstructions and 999 outside the windows, 943 s in this session
+   round 2 check: 350 markers in 6 boxes of 32240 um2 in all, 24 on the nets routed, 207 s
+   def_eco: windows of 8421 um2 around 23 nets in a die of 259.9 x 179.6 um, 28702 components and 568 ports kept, 91207 nets left out, 50 obstruction boxes outside the windows on each metal
+   round 3: 23 of the ECO's 377 nets, 24 obstructions, 4 violations; 23 nets routed against 38327 special nets, 24 obstructions and 450 outside the windows, 954 s in this session
+   Error: density_fill.tcl, 18 route ECO: net clknet_leaf_24_search.accept_clk is CLOCK, not an ordinary signal net
+
+Round 3 routed the 23 nets that round 2's check had named, with 24
+obstructions. Its pin access took 6 s. The router's four violations:
+
+::
+
+   Short          clknet_leaf_24_search.accept_clk and route_eco_hold_1_58_net35301  (104.967, 133.992) on M2
+   Short          _084423_ and net24702                                               (90.603, 170.712) on M2
+   Metal Spacing  obstruction and net24702                                            (90.571, 170.730) on M2
+   Metal Spacing  obstruction and _009804_                                            (24.691, 114.654) on M2
+
+They lie at try 6's four spots of round 3. At the first, where try 6's
+router left a spacing against the obstruction, it now left a short
+against a clock net, which may not move, and the stage stopped on it. The four violations
+stayed from the fifth iteration to the twentieth, and each of the
+router's "stubborn tiles" iterations took about 2 min, 13 of the round's
+16 min.
+
+``4f966d6`` puts an obstruction over a router violation whose other net
+may not move, as the check's violations get, instead of stopping; reads
+the router's report violation by violation and stops if a violation is
+not read; and ends the router's session after eight iterations, leaving
+what stays to the next round. The rule of the rounds was run in tclsh
+against stubs of the router and the check, with a clock net in a router
+report; that stub run is not committed and says nothing about the router.
+
+Clean run at ``6ec3110``, started at 10:59 on an empty build folder in a
+clone beside the lock, beside the final stage above until 12:16:
+
+=====================================  ==========  ======================================
+step                                   ends after  result
+=====================================  ==========  ======================================
+synthesis                              16 min
+placement                              49 min
+tree stage                             61 min
+global routing                         97 min
+detailed routing (12 threads)          165 min     0 violations, 67 min 41 s, peak 41.8 GB
+final stage before the routed ECO      178 min     188 endpoints below 9 ps, 0 slew pins
+=====================================  ==========  ======================================
+
+Its detailed routing gave try 6's iterations line for line (the
+violation counts, wire length 1,049,870 um and via counts of the log), so
+the routed database is the same. Since its routed ECO would have stopped
+on the same clock net, it was stopped in its first round. ``85bf9ae``
+then copies in, after a round in which the router leaves violations, the
+wiring of the nets it names in none, so that only the named nets are
+routed again (round 2 above routed all 377 nets again, 943 s, for one
+violation of round 1). The final stage was started again at ``85bf9ae``
+on the same routed database, at 14:13:
+
+::
+
+   round 1: 376 of the ECO's 376 nets, 0 obstructions, 6 violations; 376 nets routed against 75463 special nets, 0 obstructions and 999 outside the windows, 1220 s in this session
+   round 1: neighbour _084422_ given to the router
+   round 1: net of the ECO net24702 given to the router
+   round 1: wiring of 375 nets that the router named in no violation copied in
+   round 2: 2 of the ECO's 377 nets, 0 obstructions, 0 violations; 2 nets routed against 2059 special nets, 0 obstructions and 36 outside the windows, 42 s in this session
+   round 2 check: 350 markers in 6 boxes of 32240 um2 in all, 24 on the nets routed, 251 s
+
+The routed ECO began 20 min into the stage. With eight iterations, round 1
+left 6 violations on two nets, where twenty had left 1; round 2 routed
+those two in 42 s, against 943 s for all 377. Round 2's check found the
+24 corner spacings on the nets routed that it had found at ``6ec3110``.
+Round 3 was running at 15:02 and the run was stopped there, at the end of
+the working session's time for runs. Whether the rounds reach 0 within
+eight, and the rest of the final stage, are not known.
+
 What was not run
 ----------------
 
 * Release 1.1: the clean run at ``81be653`` failed the block's sign-off
-  on the routed ECO's corner spacings. No clean ``make signoff`` has run
-  at a commit with the rule check, and try 5 did not finish.
+  on the routed ECO's corner spacings. No clean ``make signoff`` with the
+  rule check has reached the end of its final stage: try 5 and try 6 were
+  stopped in the routed ECO's rounds, and try 7's clean run at
+  ``6ec3110`` in its final stage, which was started again at later
+  commits on its routed database.
+* The windowed DEF was judged only by the rule check on the whole
+  database after each round, not by a separate comparison with the
+  session on the whole block.
 * The ECO's sign-off run of the release run was stopped before its
   verdict.
 * The old ECO's DRT-1231 was not reproduced on this block; the cause

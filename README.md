@@ -44,14 +44,20 @@ left 29 corner spacings on M2 and M3 against nets it held (`routing`,
 The final stage now checks the wiring on the database after each round
 and puts an obstruction over each spacing it finds for the next round.
 In the clean run at `7fb0a3d` (try 6 of `runs/route_eco.rst`) the check
-found 28 spacings after round 2 and 4 after round 5, with the router at 0;
-`a7b398c` routes a held net in place of an obstruction the router cannot
-clear in the same round, which round 4 did a round late. That run did not
-reach the end of the final stage within the working session: on the
-machine it ran on, each step took about twice as long as before, and a
-round of the ECO's router 22 to 29 minutes. Main's final stage is
-therefore not yet known to give a clean database, and the release run is
-still to be made. Until then the figures below are release 1.0's, and
+found 28 spacings after round 2 and 4 after round 5, with the router at 0.
+Since `6ec3110`, a round after the first routes only the nets that the
+check or the router named, and the router's session holds only windows
+around them (try 7): round 3 of the final stage on that build's routed
+database set up in 6 s instead of 6 min, and then stopped the stage on a
+clock net that its router named. `4f966d6` puts an obstruction there
+instead, and ends the router's session after eight iterations; `85bf9ae`
+routes again, after a round with router violations, only the nets the
+router named. A clean `make signoff` at `6ec3110` reached the routed
+database in 165 min, the same database as try 6; its final stage was
+started again at `85bf9ae` and had not ended when the working session's
+time for runs ran out.
+Main's final stage is therefore not yet known to give a clean database,
+and the release run is still to be made. Until then the figures below are release 1.0's, and
 release 1.0 is rebuilt by `make signoff` on a checkout of `526c8df`.
 
 ## Status
@@ -145,12 +151,14 @@ block are most of it.
   flow on main adds the routed ECO and the 6 ps target (see above); its
   release run at `81be653` failed sign-off on the ECO's corner spacings,
   and the rounds that mend them had not ended in the run at `7fb0a3d`.
-- A round of the routed ECO's router sweeps the whole die in its first
-  iterations and computes pin access for every instance, for a few
-  hundred nets: 11 to 14 min a round on the machine of the run at
-  `81be653`, 22 to 29 min on that of `7fb0a3d`, where a clean
-  `make signoff` would take longer than a working session. A DEF cut to
-  windows around the nets routed has not been written.
+- A round of the routed ECO's router on a few hundred nets spread over the
+  die takes 16 to 22 min on the machine of the runs at `7fb0a3d` and
+  `6ec3110` (11 to 14 min on that of `81be653`): its first two iterations
+  cost what the global cells that the nets cross cost, and the windows of
+  `6ec3110` do not shrink that. Later rounds of a few dozen nets set up in
+  seconds, but the router's iterations over tiles that keep a violation
+  took about 2 min each. A clean `make signoff` takes longer than a
+  working session on that machine: 165 min to the routed database alone.
 - `make signoff` runs the own checks after the block's sign-off run
   since `47c0c4d`; that order has not run in a clean run yet.
 - The east end of the south band stays without standard cells: densities
