@@ -100,7 +100,8 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The held data of a core to ring crossing cannot race its own capture edge.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# Ring to core: the same handshake in the other direction, bounded to one core period.
+# Ring to core: the same handshake in the other direction, and the ring's view
+# of the core reset into its own synchronizer, bounded to one core period.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The held data of a ring to core crossing cannot race its own capture edge.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

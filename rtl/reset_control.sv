@@ -21,6 +21,8 @@ module reset_control
   logic ring_rst_stage;
   logic core_in_ring_stage;
   logic ring_in_core_stage;
+  logic ring_view_in_core;         // core_rst_in_ring, back on clk
+  logic ring_registered;
 
   // SYNCHRONIZERS
   // Each domain has its own synchronizer for each reset pin, so a short
@@ -53,12 +55,32 @@ module reset_control
     .rst_n_out (core_in_ring_sync_n)
   );
 
+  // RING VIEW OF THE CORE RESET
+  // The core leaves reset only once the ring domain has registered the core
+  // reset. After a pulse shorter than about two ring_clk cycles the ring node
+  // would otherwise raise a request that the core, already out of reset,
+  // serves, and then answer it with the reset error.
+  sync_cell u_ring_view_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (core_rst_in_ring),
+    .q   (ring_view_in_core)
+  );
+
+  always_ff @(posedge clk) begin
+    if (ring_view_in_core) begin
+      ring_registered <= 1'b1;
+    end else if (!core_sync_n) begin
+      ring_registered <= 1'b0;
+    end
+  end
+
   // CORE CLOCK PIPELINE
   // Two plain flops behind each synchronizer. Their output is the
   // synchronous reset of the logic and also gates the handshake outputs, so
   // the logic and its ports enter reset on the same edge.
   always_ff @(posedge clk) begin
-    core_rst_stage <= ~core_sync_n;
+    core_rst_stage <= ~core_sync_n | ~ring_registered;
     ring_in_core_stage <= ~ring_in_core_sync_n;
     ring_rst_in_core <= ring_in_core_stage;
   end

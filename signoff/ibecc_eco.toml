@@ -106,6 +106,11 @@ from = ["ring.u_core.acknowledge"]
 reason = "acknowledge of the four-phase register handshake into a two-flop synchronizer on ring_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["resets.core_rst_in_ring"]
+reason = "ring domain's view of the core reset back into a two-flop synchronizer on clk; the core leaves reset only after it has read high"
+
+[[crossing]]
 scheme = "qualified"
 from = ["ring.u_node.request_write", "ring.u_node.held_address", "ring.u_node.request_data"]
 gated_by = ["ring.u_core.u_request_sync.q"]
