@@ -366,7 +366,11 @@ Rules the engine keeps
 ----------------------
 
 * A read of a line whose write is staged is requested only after that
-  line's write requests have been accepted.
+  line's write requests have been accepted. The exception is an old-line
+  read that was not withdrawn. It can be presented and accepted after later
+  writes have completed the strobes of the line's staging slot, while the
+  line is encoded in staging and before its write requests are accepted.
+  Its data is then discarded.
 * For every line returned to the host or used as an old line, no write
   request to either of its bursts is accepted between the acceptance of the
   two read requests whose data it uses. When a read reuses burst b, no write
@@ -436,9 +440,10 @@ Node behaviour
 * The response is ready at most 16 ``ring_clk`` cycles after the request was
   taken. It is never placed in the empty slot left by its own request.
 * The node serves one request at a time. From the cycle after it takes a
-  request until its response is on ``ring_out``, a further request to this
-  node is forwarded unchanged, and the ring master sees it come back and
-  sends it again.
+  request until the cycle before its response is on ``ring_out``, a further
+  request to this node is forwarded unchanged, and the ring master sees it
+  come back and sends it again. A request that arrives in the cycle in which
+  the response is on ``ring_out`` is taken.
 * ``ring_out_data`` is not defined while ``ring_out_valid`` is low.
 
 Registers
@@ -505,18 +510,23 @@ does not change them. Bits not listed read 0.
 Counters and log
 ----------------
 
-* Counters count host line reads and old lines of partial writes. Each line
-  access of a burst counts once, and a line read again is counted again. A
-  corrected line adds 1 to CORRECTED_LINES and its number of corrected bytes
-  to CORRECTED_BYTES. An uncorrectable line adds 1 to UNCORRECTABLE_LINES.
+* Counters count host line reads and old lines of partial writes. Each host
+  line access of a burst counts once, and a line read again is counted
+  again. An old line counts once for each read, also when several partial
+  writes wait in its slot. An old line that returns after its slot's strobes
+  were completed is discarded, but it is still decoded, counted and logged.
+* A corrected line adds 1 to CORRECTED_LINES and its number of corrected
+  bytes to CORRECTED_BYTES. An uncorrectable line adds 1 to
+  UNCORRECTABLE_LINES.
 * Counters are 16-bit and saturate at 0xFFFF. CORRECTED_BYTES saturates at
   0xFFFF when an addition would pass it.
 * A write sets a counter to bits 15:0 of the written data, for test.
 * The log takes an error event (corrected or uncorrectable) only while valid
   is 0, and then sets valid. After a clear it therefore holds the first
-  error that follows. LAST_ERROR_LINE and the other fields of
-  LAST_ERROR_INFO keep their values when valid is cleared, until the next
-  event is logged.
+  error that follows, in the order in which lines leave the decoder. That is
+  AR order among host lines, with each old line placed by its return.
+  LAST_ERROR_LINE and the other fields of LAST_ERROR_INFO keep their values
+  when valid is cleared, until the next event is logged.
 * The log records events whatever the value of count_enable.
 
 Responses
