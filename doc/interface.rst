@@ -613,7 +613,7 @@ one edge.
        are ignored.
    * - reset released
      - 1st to 5th
-     - No transfer.
+     - No transfer, except on ``ring_in`` at the 5th (*Ring reset alone*).
    * - reset released
      - 6th and later
      - Normal operation. A request waiting at release is accepted.
@@ -621,6 +621,11 @@ one edge.
 A low pulse of any length that the synchronizer flops register gives a full
 reset, even one shorter than a clock cycle. The clock must run during the
 reset and for at least 6 cycles after release.
+
+For a pulse shorter than two cycles, the first asserted row and the first
+released row cover the same edges. A transfer can then complete at the 1st
+and 2nd edges after the fall, and none is made from the 3rd edge after the
+fall to the 5th edge after the release, apart from ``ring_in`` as above.
 
 Core reset alone
 ----------------
@@ -642,9 +647,12 @@ Ring reset alone
 ----------------
 
 * ``ring_out_valid`` is low and packets arriving on ``ring_in`` are dropped,
-  forwarded ones included.
+  forwarded ones included. After the release, packets on ``ring_in`` are
+  dropped up to the 4th ``ring_clk`` edge and are taken or forwarded from
+  the 5th. ``ring_out_valid`` stays low through the 5th edge.
 * A request in service is abandoned without a response. The core side of the
-  handshake is cleared.
+  handshake is cleared. An abandoned write may or may not take effect, and
+  no other register changes.
 * The core keeps running and counting. Registers 1 to 6 keep their values.
   AXI, scheduler and DFI traffic are not affected.
 
