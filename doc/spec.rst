@@ -183,7 +183,9 @@ one requested when the first is shared. The latency runs to the cycle in
 which the line's first R beat is on the AXI pins, with no earlier line
 waiting for R and RREADY high. The assembler takes both beats of the second
 burst from the DFI input stage, so the table holds for every k with
-back-to-back or split bursts.
+back-to-back or split bursts, except when the later burst is b + 1 and
+k < 4. The second beat of b + 1 then holds no byte of the line, and the
+first R beat comes 6 cycles after that beat.
 
 =====  ========================================================================
 cycle  stage
@@ -199,10 +201,10 @@ cycle  stage
 7      first beat at the AXI pins
 =====  ========================================================================
 
-This gives 7 cycles against the bound of 8. The spare cycle is taken by a
-bank conflict between the assembler and a DFI write. No other stage may be
-added on this path. The syndrome module has exactly three register stages
-from its codeword input to its fast outputs.
+This gives 7 cycles, or 6 in that case, against the bound of 8. The spare
+cycle is taken by a bank conflict between the assembler and a DFI write. No
+other stage may be added on this path. The syndrome module has exactly
+three register stages from its codeword input to its fast outputs.
 
 Correction path
 ---------------
@@ -253,7 +255,8 @@ traffic                          rate                     limited by
 sequential read                  8 lines per 18 cycles    DFI beats, assembler
 random read                      2 bursts, 3 beat reads   line layout
 corrected codewords              1 per max(8, 72/P)       solver, search
-sequential write                 8 lines per 24 cycles    staging banks
+sequential write                 8 lines per 24 cycles    staging banks,
+                                                          write-data timing
 partial write                    1 old line in flight     reserved slots
 ===============================  =======================  =====================
 
@@ -270,7 +273,10 @@ partial write                    1 old line in flight     reserved slots
   lines of three beats, so it sees 12 encoder writes and 12 DFI reads. The
   single-port banks need 24 cycles per eight lines, while DFI needs only 18.
   DFI reads have priority over encoder writes, because the scheduler's
-  write-data timing cannot wait.
+  write-data timing cannot wait. The 24 cycles hold with a scheduler that
+  is always ready and sends each write-data request 2 to 4 cycles after it
+  accepts the write request. Other delays give 25.0 cycles per 8 lines at
+  1 cycle (the earliest allowed), 26.0 at 6, 25.0 at 10 and 24.6 at 20.
 * Partial write. Both reserved reorder slots serve one old-line read, so
   partial writes proceed at one line per DRAM read round trip. Further
   partial writes to the same line merge into the waiting slot.
@@ -1233,7 +1239,8 @@ figure                             target
 ``clean_read_latency``             8 or less (planned 7)
 ``corrected_cycles_per_line``      max(8, 72/P) or less
 ``chien_positions``                P
-``write_cycles_per_8_lines``       24 expected
+``write_cycles_per_8_lines``       24 expected (write data 2 cycles
+                                   after acceptance)
 =================================  ====================================
 
 The write rate, cell count, utilization, clock tree skew and insertion delay,
