@@ -222,12 +222,14 @@ Read rate and round trip
 ========================
 
 The block sustains 8 sequential host lines every 18 cycles while the read
-round trip, from the scheduler's acceptance of a read request to the
-engine's taking of the burst's last beat from DFI, is at most 73 cycles
-(65 ns at 1.125 GHz). The host descriptor queue holds 33 lines, so a longer
-round trip lowers the rate to about 8 x round trip / 33 cycles per 8 lines,
-with correct data (19.9 cycles at 80). The 75 host reorder slots are what
-that queue reaches and never bind first.
+round trip is at most 73 cycles (65 ns at 1.125 GHz). The round trip runs
+from the cycle in which the scheduler accepts a read request to the cycle
+after the burst's last beat is on the DFI pins, so at 73 that beat is on
+the pins 72 cycles after the acceptance. The host descriptor queue holds
+33 lines, so a longer round trip lowers the rate to about
+8 x round trip / 33 cycles per 8 lines, with correct data (19.9 cycles at
+80). The 75 host reorder slots are what that queue reaches and never bind
+first.
 
 
 Scan

@@ -313,10 +313,12 @@ writes are never stalled.
   sequential stream issues a line each 2.25 cycles, so 33 lines cover
   33 x 2.25 = 74 cycles, less about one cycle that each line holds its queue
   entry outside the round trip. The read rate of 8 lines per 18 cycles
-  therefore holds up to a round trip of 73 cycles (65 ns at 889 ps), counted
-  from the scheduler's acceptance of the read request to the assembler's
-  taking of the last beat. A longer round trip lowers the read rate, to
-  about 8 x round trip / 33 cycles per 8 lines, but is otherwise correct.
+  therefore holds up to a round trip of 73 cycles (65 ns at 889 ps). The
+  round trip runs from the cycle in which the scheduler accepts a read
+  request to the cycle after the burst's last beat is on the DFI pins, so at
+  73 that beat is on the pins 72 cycles after the acceptance. A longer
+  round trip lowers the read rate, to about 8 x round trip / 33 cycles per
+  8 lines, but is otherwise correct.
   ``test=round_trip`` runs the sequential workload at 73 cycles (18.00
   cycles per 8 lines), 74 (18.27, reported only) and 80 (19.87). A queue of 64
   lines cost about 15,000 cells, a third of the planned size of the whole
