@@ -66,11 +66,11 @@ The block is **signed off**. The release run of `make signoff` from a clean clon
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, SS and FF, 5% OCV | met at 889 ps | met at SS, TT and FF in both modes, worst +15.0 ps; +9.9 ps after the ECO | release run: sign-off of `ibecc` and `ibecc_eco` on the final database of the flow of `44934a3` |
-| hold, every mode and corner | met | met: +0.13 ps worst (FF); +0.79 ps after the ECO | as above |
+| setup, every mode, SS and FF, 5% OCV | met at 889 ps | met at SS, TT and FF in both modes, worst +15.0 ps; +9.9 ps after the ECO (estimates: the SRAM macro's only Liberty model is TT, 0.7 V and 25 C, and is read at SS and FF with a 10% derate on its delays) | release run: sign-off of `ibecc` and `ibecc_eco` on the final database of the flow of `44934a3` |
+| hold, every mode and corner | met | met: +0.13 ps worst (FF); +0.79 ps after the ECO (estimates, as for setup) | as above |
 | static IR drop | 3% per rail | VDD 1.48%, VSS 1.68% at 36 feed points each (an estimate: the SRAM power is the specified 3 mW a macro) | release run, sign-off of `ibecc` |
 | DRC, LVS and routing | clean | clean: the router reports 0 violations; sign-off drc, lvs (metal traced to the cells' pins, the kit has no LVS deck) and routing pass | as above |
-| slew, capacitance | 0.32 ns at SS | met: worst 0.2869 ns at SS, 12.98 fF against 23.04 fF; 0.2877 ns after the ECO (4 pins over, 0.3415 ns, in the release run of `b5ee43a`) | as above, `runs/closure_slew.rst` |
+| slew, capacitance | 0.32 ns at SS | met: worst 0.2869 ns at SS, 12.98 fF against 23.04 fF; 0.2877 ns after the ECO (4 pins over, 0.3415 ns, in the release run of `b5ee43a`); estimates, as for setup | as above, `runs/closure_slew.rst` |
 | clock tree: port-register skew, clock pin slew | 44.45 ps; 60 ps at TT | met (sign-off `clocks`): port-register skew 32.6 ps at SS, 26.9 ps at FF; clock pin slew 38.2 ps at TT | as above, and `runs/closure_balance.rst` |
 | Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | after the ECO 4.36% SLVT, 95.64% RVT (11.05% and 88.95% before it) | release run, `make eco-targets` |
 | leakage at the hot corner (SS, 100 C) | recovered by the ECO | standard cells 1,874 uW before, 1,215 uW after (-35.2%) | release run, `make eco-targets` |
@@ -78,7 +78,7 @@ The block is **signed off**. The release run of `make signoff` from a clean clon
 | sequential read rate | 8 lines per 18 cycles | 18.0 cycles, held up to a read round trip of 73 cycles (18.27 at 74, 19.87 at 80) | bench `test=workload`, `test=round_trip` |
 | random read | 2 bursts a line | 2.0 bursts | bench `test=workload` |
 | corrected codewords | one per max(8, 72/P) = 18 cycles at P = 4 | 18.0 cycles | bench `test=workload` |
-| sequential write rate | 8 lines per 24 cycles | 24.0 cycles | bench `test=workload` |
+| sequential write rate | 8 lines per 24 cycles | 24.0 cycles, write data 2 cycles after acceptance | bench `test=workload` |
 | key-equation iterations | one per cycle | 8 cycles for the 8 iterations of a codeword | `tests/unit/check_units.py` |
 | placed cells (an estimate) | about 48,000; the plan corrected to 125,000 to 130,000 at P = 4 | 113,867 synthesized (flat), 127,354 placed | release run, sign-off and `make own-checks` |
 | utilization of the L-shaped core | 46% at floorplan | 44.9% at synthesis (outline fixed at RTL freeze), 47.7% at the floorplan with scan flops | release run, `make own-checks` |
