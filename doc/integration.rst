@@ -170,6 +170,8 @@ input                   rule
 * Both resets are synchronized inside the block, each on its own clock. The
   clock must run during a reset and for 6 cycles after its release. A pulse
   of any length that the synchronizer registers gives a full reset.
+  ``ring_clk`` must also run during a core reset, because the core leaves
+  reset only once the ring domain has registered it.
 * The reset pins have no input delay budget. Inside, each is bounded to one
   period of its clock from the pin to its synchronizer, so the SoC's reset
   net only has to be free of glitches.

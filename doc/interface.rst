@@ -579,11 +579,14 @@ Accesses that meet in the registers
   logs the event, and both are accepted. In the RTL the clear wins.
 * Events within a few core cycles of a CONTROL write take the old or the new
   count_enable.
-* A request whose handling overlaps the assertion of the core reset gets
-  either its normal response or the error response. A request taken while
-  ``rst_n`` is low gets the error response. A request taken within 16
-  ``ring_clk`` cycles after ``rst_n`` rises may get either, and later ones
-  are served normally.
+* A request taken before the fall of ``rst_n`` whose handling overlaps the
+  assertion of the core reset gets either its normal response or the error
+  response. A request taken at or after the fall, while ``rst_n`` is low,
+  gets the error response. A request taken within 16 ``ring_clk`` cycles
+  after ``rst_n`` rises may get either, and later ones are served normally.
+* An error response to a write means that the write was ignored. The
+  register holds the value it had before, or its reset value where the core
+  reset has loaded it.
 
 
 Resets
@@ -621,6 +624,13 @@ one edge.
 A low pulse of any length that the synchronizer flops register gives a full
 reset, even one shorter than a clock cycle. The clock must run during the
 reset and for at least 6 cycles after release.
+
+The core leaves reset only once the ring clock domain has registered the
+core reset, which it does at the 2nd ``ring_clk`` edge after the fall of
+``rst_n``. The core's release edges therefore count from the rise of
+``rst_n`` or, when it is later, from the first ``clk`` edge after that
+``ring_clk`` edge. The later start applies to pulses shorter than about two
+``ring_clk`` cycles, and ``ring_clk`` must run during a core reset.
 
 For a pulse shorter than two cycles, the first asserted row and the first
 released row cover the same edges. A transfer can then complete at the 1st

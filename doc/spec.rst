@@ -472,7 +472,8 @@ clock           func        shift        setup unc.  hold unc.
 
 The two clocks are asynchronous. The only crossings are the ring register
 handshake (request and acknowledge through ``sync_cell``, with data held
-stable while they are in flight) and the reset indications. Setup and hold
+stable while they are in flight), the reset indications and the ring's view
+of the core reset returned to ``clk``. Setup and hold
 are met in both modes at SS (0.63 V, 100 C) and at FF, with 5% OCV.
 
 Clock gates (``clock_gate``, enable forced by ``scan_mode``) stop three
@@ -701,6 +702,14 @@ indication for the other domain. Each domain takes the other's indication
 through its own ``reset_sync`` and two flops. Because the logic, the port
 gates and the indication are driven by one signal, the logic and its ports
 enter reset on the same edge.
+
+The core's release also waits for the ring domain. The ring's indication of
+the core reset returns to ``clk`` through a ``sync_cell``, and a flag that
+the core reset clears is set once it reads high. The core stays in reset
+while the flag is clear. After a pulse shorter than about two ``ring_clk``
+cycles the ring would otherwise see the core reset only after the core had
+left it, raise a request that the core serves, and then answer that request
+with the reset error.
 
 No ASAP7 scan flop has an asynchronous reset, so every unit uses synchronous
 reset behind the synchronizers. Data registers have no reset.
