@@ -2052,6 +2052,89 @@ module ibecc_tb;
     host_relaxed();
     read_all("backpressure read back");
     check_dram("backpressure");
+    test_rready_stall();
+  endtask
+
+  // WRITES BESIDE A STALLED READ
+
+  int stall_cases_late = 0;
+
+  // A missing B is counted and the case goes on, so that every case is reported.
+  task automatic b_within(txn t, longint issued, int limit, string what);
+    while (!t.done && cyc - issued < limit) @(posedge clk);
+    if (!t.done) begin
+      stall_cases_late++;
+      fail($sformatf("%s: no B within %0d cycles while RREADY is low", what, limit));
+    end
+  endtask
+
+  // Lines are counted from the first line of a DRAM row. With RREADY low from the start, the read
+  // of 44 lines fills the R buffer and the descriptor queue, and the next line waits in the
+  // sharing decision. The first write (cycle 400) goes to line 38 or 39, the second (cycle 500)
+  // to the same line, to the line 42 on, which has the same staging slot, or to one 10 on.
+  task automatic rready_stall_case(bit [27:0] row_first, int offset, bit partial, int distance);
+    txn first;
+    txn second;
+    longint start;
+    longint bursts;
+    bit [27:0] line;
+    bit [27:0] other;
+    string what;
+    line = row_first + 28'(offset);
+    other = line + 28'(distance);
+    what = partial ? "partial" : "full";
+    what = $sformatf("%s write of line R+%0d at cycle 400, partial write of line R+%0d at cycle 500", what, offset,
+                     offset + distance);
+    shadow::preload_random(row_first, 44);
+    if (distance > 4) shadow::preload_random(other, 1);
+    scheduler_fast();
+    rd_order = 2;
+    rd_lat_min = 4;
+    rd_lat_max = 26;
+    wr_lat_min = 2;
+    wr_lat_max = 12;
+    host_relaxed();
+    rready_low = 1'b1;
+
+    // long read held by RREADY
+    bursts = rd_req_count;
+    issue(shadow::make(1'b0, {row_first, 6'd0}, 87, 5, INCR));
+    start = cyc;
+    cycles(400);
+
+    // two writes while R stays stalled
+    note($sformatf("%s: %0d read bursts accepted before the first write", what, rd_req_count - bursts));
+    first = line_write(line, shadow::random_line(), partial ? 64'h0000_0000_FFFF_0000 : '1);
+    issue(first);
+    cycles(100);
+    second = line_write(other, shadow::random_line(), 64'h00FF_00FF_00FF_00FF);
+    issue(second);
+    // 400 cycles are many times what a partial write needs, one staging slot written out and one
+    // old line read at a round trip of at most 30 cycles.
+    b_within(first, start + 400, 400, {what, ", first write"});
+    b_within(second, start + 500, 400, {what, ", second write"});
+    if (r_q.size() != 1 || r_beat != 0) fail($sformatf("%s: the long read is not the one open read", what));
+
+    // read data, then the written lines
+    rready_low = 1'b0;
+    settle(what);
+    read_line(line);
+    read_line(other);
+    settle({what, ", read back"});
+  endtask
+
+  task automatic test_rready_stall();
+    int distances[3] = '{0, 42, 10};
+    int n;
+    n = 0;
+    for (int offset = 38; offset < 40; offset++)
+      for (int partial = 0; partial < 2; partial++)
+        foreach (distances[i]) begin
+          rready_stall_case(28'(56 * (10 + 3 * n)), offset, partial[0], distances[i]);
+          n++;
+        end
+    note($sformatf("%0d writes of %0d without a B in time while RREADY was low", stall_cases_late, 2 * n));
+    check_dram("rready_stall");
   endtask
 
   // CORE RESET
@@ -2881,7 +2964,8 @@ module ibecc_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     timeout_ns = 30000;
-    if (!$value$plusargs("timeout_ns=%d", timeout_ns)) timeout_ns = 30000;
+    if (test_name == "backpressure") timeout_ns = 50000;
+    void'($value$plusargs("timeout_ns=%d", timeout_ns));
     fork
       begin
         #(timeout_ns * 1.0);
@@ -2919,6 +3003,7 @@ module ibecc_tb;
       "hazards": test_hazards();
       "latency": test_latency();
       "round_trip": test_round_trip();
+      "rready_stall": test_rready_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
