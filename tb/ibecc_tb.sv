@@ -2261,6 +2261,7 @@ module ibecc_tb;
     for (int offset = 0; offset < 4; offset++) short_reset(28'(320 + 32 * offset), offset, 1'b1);
     for (int offset = 0; offset < 2; offset++) short_reset(28'(448 + 32 * offset), offset, 1'b0);
     check_dram("core_reset");
+    test_pulse_writes();
   endtask
 
   // SHORT RESETS IN MID-DECODE
@@ -2628,6 +2629,141 @@ module ibecc_tb;
     end
   endtask
 
+  // RING WRITES ACROSS SHORT CORE RESETS
+
+  real pulse_delay = 0.0;
+  real pulse_length = 0.0;
+  event pulse_start;
+
+  initial forever begin
+    @(pulse_start);
+    #(pulse_delay);
+    rst_n = 1'b0;
+    #(pulse_length);
+    rst_n = 1'b1;
+  end
+
+  int pulse_writes_done = 0;
+  int pulse_writes_ignored = 0;
+  int pulse_writes_wrong = 0;
+
+  // The write is taken at the ring_clk edge `take` ns after rst_n falls for `length` ns, so a
+  // negative take is before the fall. Its response is then held against a read-back made more
+  // than 16 ring_clk cycles after the rise. The pulse always resets the core, so a write ignored
+  // leaves the reset value, and one answered normally after the rise must be applied.
+  task automatic pulse_write(input bit [4:0] address, input string name, input bit [31:0] value,
+                             input bit [31:0] reset_value, input bit [31:0] previous, input real length,
+                             input real take, output bit [31:0] result);
+    bit [47:0] response;
+    bit [31:0] data;
+    bit error;
+    bit low;
+    bit applied_allowed;
+    bit ignored_allowed;
+    int lead;
+    int waited;
+    realtime rise;
+    string when;
+    string text;
+    if (take < 0.0) when = "before the fall";
+    else if (take < length) when = "while rst_n is low";
+    else when = "after the rise";
+    text = $sformatf("%s write of %08x taken %0.2f ns from the fall of a %0.2f ns core reset (%s)", name, value,
+                     take, length, when);
+
+    // pulse and request placed against the ring_clk edge that takes the request
+    @(negedge ring_clk);
+    lead = take > 7.0 ? int'($ceil((take - 7.0) / 5.0)) : 0;
+    pulse_delay = 7.5 + 5.0 * real'(lead) - take;
+    pulse_length = length;
+    rise = $realtime + pulse_delay + length;
+    -> pulse_start;
+    repeat (lead) @(negedge ring_clk);
+    ring_rx.delete();
+    ring_back.delete();
+    ring_tx.push_back({2'b01, 1'b0, ring_node_id, address, value});
+    ring_cycles(2);
+    low = !rst_n;
+
+    // response
+    waited = 0;
+    while (ring_rx.size() == 0 && ring_back.size() == 0 && waited < 18) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    pulse_writes_done++;
+    result = previous;
+    if (ring_back.size() != 0) begin
+      fail($sformatf("%s: request passed on by an idle node", text));
+      return;
+    end
+    if (ring_rx.size() == 0) begin
+      fail($sformatf("%s: no response within 17 ring_clk cycles", text));
+      return;
+    end
+    response = ring_rx.pop_front();
+    error = response[45];
+    data = response[31:0];
+    if (response[47:46] != 2'b11 || response[36:32] != address)
+      fail($sformatf("%s: response %012x", text, response));
+    if (error ? data != RESET_ERROR_VALUE : data != 0)
+      fail($sformatf("%s: answered error %0d data %08x", text, error, data));
+    if (low && !error) fail($sformatf("%s: normal response to a write taken while rst_n is low", text));
+    if (error) pulse_writes_ignored++;
+
+    // read-back once requests are served normally
+    while ($realtime < rise + 80.0) @(posedge ring_clk);
+    ring_read(address, result, error);
+    if (error) begin
+      fail($sformatf("%s: read-back more than 16 ring_clk cycles after the rise answered error, data %08x", text,
+                     result));
+      return;
+    end
+    applied_allowed = !response[45];
+    ignored_allowed = response[45] || take < length;
+    if (!(applied_allowed && result == value || ignored_allowed && result == reset_value)) begin
+      pulse_writes_wrong++;
+      when = response[45] ? "error 1 data dead0000, write ignored" : "normally";
+      fail($sformatf("%s: answered %s, reads back %08x (value before the pulse %08x, reset value %08x)", text, when,
+                     result, previous, reset_value));
+    end
+  endtask
+
+  // Pulses of 0.9 to 6 ns, each with writes taken before the fall, while rst_n is low and in the
+  // eight ring_clk cycles after the rise. Each place takes a write of CONTROL and then of a
+  // counter, which meet the clk edges at other phases.
+  task automatic test_pulse_writes();
+    real lengths[9] = '{0.9, 1.4, 2.0, 2.6, 3.3, 4.1, 4.9, 5.44, 6.0};
+    real later[10] = '{0.2, 1.3, 2.6, 3.9, 5.2, 7.7, 11.3, 16.4, 24.0, 39.0};
+    real takes[$];
+    bit [31:0] control;
+    bit [31:0] count;
+    int n;
+    ring_write(1, 0);
+    ring_expect(1, 0, "CONTROL written before the pulses");
+    ring_write(2, 32'h0ABC);
+    ring_expect(2, 32'h0ABC, "CORRECTED_LINES written before the pulses");
+    control = 0;
+    count = 32'h0ABC;
+    n = 0;
+    foreach (lengths[i]) begin
+      takes = '{-4.3, -2.1, -0.7, -0.25, 0.15, lengths[i] / 2.0, lengths[i] - 0.15};
+      if (lengths[i] > 1.5) takes.push_back(lengths[i] - 0.88);
+      foreach (later[j]) takes.push_back(lengths[i] + later[j]);
+      foreach (takes[j]) begin
+        pulse_write(1, "CONTROL", 0, 1, control, lengths[i], takes[j], control);
+        pulse_write(2, "CORRECTED_LINES", 32'(16'h1000 + n), 0, count, lengths[i], takes[j], count);
+        n++;
+      end
+    end
+    note($sformatf("%0d ring writes across core reset pulses, %0d answered write ignored, %0d read back at odds with their response",
+                   pulse_writes_done, pulse_writes_ignored, pulse_writes_wrong));
+    ring_write(1, 1);
+    ring_expect(1, 1, "CONTROL after the pulses");
+    ring_write(2, 32'h0123);
+    ring_expect(2, 32'h0123, "CORRECTED_LINES after the pulses");
+  endtask
+
   // HAZARDS
 
   task automatic test_hazards();
@@ -2964,6 +3100,7 @@ module ibecc_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     timeout_ns = 30000;
+    if (test_name == "core_reset" || test_name == "pulse_writes") timeout_ns = 80000;
     if (test_name == "backpressure") timeout_ns = 50000;
     void'($value$plusargs("timeout_ns=%d", timeout_ns));
     fork
@@ -3003,6 +3140,7 @@ module ibecc_tb;
       "hazards": test_hazards();
       "latency": test_latency();
       "round_trip": test_round_trip();
+      "pulse_writes": test_pulse_writes();
       "rready_stall": test_rready_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
