@@ -1211,11 +1211,18 @@ this document and *ibecc interface*. Its runs are selected as ``test=NAME``.
    * - ``backpressure``
      - RREADY held low on long reads while a partial write waits for B,
        BREADY held low, scheduler ready held low, and random reads on long,
-       reordered returns that keep the descriptor queue full.
+       reordered returns that keep the descriptor queue full. With RREADY
+       low from the start of an 88-beat read, full and partial writes to
+       lines 38 and 39 of it, then partial writes to the same line, to the
+       line 42 on (the same staging slot) and to an unrelated line, each
+       B within 400 cycles (``+test=rready_stall`` alone).
    * - ``core_reset``
      - ``rst_n`` asserted between edges in mid-traffic with valid high, the
        scheduler model reset with it, ring reads running across short core
-       reset pulses, and an access in the first cycle after release.
+       reset pulses, and an access in the first cycle after release. Ring
+       writes of CONTROL and CORRECTED_LINES taken before, during and after
+       core reset pulses of 0.9 to 6 ns, each response checked against a
+       later read-back (``+test=pulse_writes`` alone).
    * - ``ring_reset``
      - ``ring_rst_n`` asserted in mid-traffic and during a ring access while
        the core keeps counting, and a ring access in the first cycle after
