@@ -39,7 +39,7 @@ module addr_remap
   output logic                    rreq_first,      // request burst b as well as b+1
   output logic [TAG_W-1:0]        rreq_slot0,
   output logic [TAG_W-1:0]        rreq_slot1,
-  output logic                    dec_valid,       // line in the decision stage
+  output logic                    dec_valid,       // decision line that can be pushed
   output logic [BURST_ADDR_W-1:0] dec_addr,
 
   // WRITE REQUESTS
@@ -88,6 +88,8 @@ module addr_remap
   logic                    dec_noaccess;
   logic                    dec_push;
   logic                    dec_free;
+  logic                    dec_hold;         // cannot be pushed, looks up staging instead
+  logic                    dec_hit;          // its last lookup found a staged line
 
   // CANDIDATE
   logic                    cand_valid;
@@ -109,8 +111,12 @@ module addr_remap
   assign remap_enable = ~remap_valid | wait_load;
   assign racc_ready = remap_enable;
 
-  assign raw_valid = wait_valid & ~wait_meta[NOACCESS_BIT];
-  assign raw_addr = wait_addr;
+  // A decision line that cannot be pushed holds no write back. It takes the lookup port
+  // instead and is pushed only after a lookup has found no staged line, so a write that passed
+  // it has placed both bursts before its read.
+  assign dec_hold = dec_full & ~dec_noaccess & (~hdesc_ready | dec_hit);
+  assign raw_valid = dec_hold | (wait_valid & ~wait_meta[NOACCESS_BIT]);
+  assign raw_addr = dec_hold ? dec_burst : wait_addr;
 
   // A line that hits a staged write waits here until the staging slot has placed both burst
   // requests or was freed, so the scheduler orders the read after the write.
@@ -129,7 +135,7 @@ module addr_remap
       end else if (wait_move) begin
         wait_valid <= 1'b0;
       end
-      wait_checked <= wait_valid & ~wait_load;
+      wait_checked <= wait_valid & ~wait_load & ~dec_hold;
       wait_hit <= raw_hit;
     end
   end
@@ -150,8 +156,8 @@ module addr_remap
   // holds back, so share leaves the write match out and the slot choice does not wait for it.
   assign share = cand_valid & ~dec_noaccess & share_match;
 
-  assign hdesc_valid = dec_full & ~cand_written & (dec_noaccess | (free_two & rreq_ready));
-  assign rreq_valid = dec_full & ~cand_written & ~dec_noaccess & free_two & hdesc_ready;
+  assign hdesc_valid = dec_full & ~cand_written & ~dec_hit & (dec_noaccess | (free_two & rreq_ready));
+  assign rreq_valid = dec_full & ~cand_written & ~dec_hit & ~dec_noaccess & free_two & hdesc_ready;
   assign dec_push = hdesc_valid & hdesc_ready;
   assign dec_free = ~dec_full | dec_push;
   assign cand_push = dec_push & ~dec_noaccess;
@@ -173,14 +179,18 @@ module addr_remap
   assign rreq_first = ~share;
   assign rreq_slot0 = hdesc_slot0;
   assign rreq_slot1 = hdesc_slot1;
-  assign dec_valid = dec_full & ~dec_noaccess;
+  assign dec_valid = dec_full & ~dec_noaccess & ~dec_hold;
   assign dec_addr = dec_burst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dec_full <= 1'b0;
-    end else if (dec_free) begin
-      dec_full <= wait_move;
+      dec_hit <= 1'b0;
+    end else begin
+      if (dec_free) begin
+        dec_full <= wait_move;
+      end
+      dec_hit <= dec_hold & raw_hit;
     end
   end
 

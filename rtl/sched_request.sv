@@ -70,8 +70,10 @@ module sched_request
   end
 
   // WRITE HAZARD
-  // From its sharing decision until its last burst is placed, a read line holds back every
-  // write to its bursts, so the two bursts of the line are read from the same data.
+  // From the cycle its decision stage can push it until its last burst is placed, a read line
+  // holds back every write to its bursts, so the two bursts of the line are read from the same
+  // data. A decision line that waits for a descriptor entry holds nothing back, because it looks
+  // up staging again before it is pushed.
   // Each queue entry is compared where it sits, and the head pointer only qualifies the
   // results, so the pointer mux is not in front of the compares.
   logic                    write_blocked;
