@@ -410,8 +410,10 @@ Reads and writes of one line
 Writes of one line and its neighbours
 -------------------------------------
 
-* A write to a line that is staged and not yet issued is merged into its
-  slot. A write to a line that is issued waits until the slot is free.
+* A write is merged into its line only while that line is still in its
+  bank's line buffer, where a line takes at most two writes. Once the line
+  has gone to the encoder, a further write to it waits until the slot is
+  free, even if none of its bursts has been requested yet.
 * Only an encoded neighbour is merged into a shared burst. A raw
   read-modify-write slot's bytes are masked, because merging them would put
   raw data over the neighbour's check bytes.
