@@ -2635,11 +2635,29 @@ module ibecc_tb;
   real pulse_length = 0.0;
   event pulse_start;
 
+  // A pulse edge that falls within 30 ps of a clk edge is moved 60 ps later. The interface
+  // counts edges for a change between clock edges, and a change at the same time as an edge
+  // races the synchronizer in simulation.
+  function automatic real clk_edge_clearance();
+    real time_ns;
+    longint now;
+    longint period;
+    longint phase;
+    time_ns = $realtime;
+    now = longint'($rtoi(time_ns * 1000.0 + 0.5));
+    period = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    phase = now % period;
+    if (phase < 30 || phase > period - 30) return 0.06;
+    return 0.0;
+  endfunction
+
   initial forever begin
     @(pulse_start);
     #(pulse_delay);
+    #(clk_edge_clearance());
     rst_n = 1'b0;
     #(pulse_length);
+    #(clk_edge_clearance());
     rst_n = 1'b1;
   end
 
