@@ -540,3 +540,45 @@ rows give the failing case, the fix and the run that covers it.
        database (``81be653``); the own checks run after the block's
        sign-off run and are given its bench log (``47c0c4d``).
      - the first is covered by the clean run at ``81be653``; the second has not run in a clean ``make signoff`` yet
+
+Two defects were found at the block's ports after release 1.0, each with a
+case worked through the RTL. Both are mended in the RTL of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - A ring write of CONTROL taken at the first ``ring_clk`` edge after
+       the fall of a 5.4 ns core reset pulse. The ring domain registers
+       the core reset only at the 2nd ``ring_clk`` edge after the fall,
+       after the core has left reset, so the node raises the request, the
+       core serves it, and the node then answers with the reset error.
+       CONTROL reads 0 after a "write ignored" response. The R10 fix
+       covered reads only.
+     - high
+     - The ring domain's view of the core reset returns to ``clk``
+       through a two-flop synchronizer, and the core leaves reset only
+       after it has read high (``reset_control``). The core's release is
+       later after a pulse shorter than about two ``ring_clk`` cycles
+       (*ibecc interface*, Resets).
+     - bench ``test=core_reset`` (``+test=pulse_writes``): 320 ring writes of CONTROL and CORRECTED_LINES around pulses of 0.9 to 6 ns, each response held against a read-back; before the fix 91 of them were answered with the error and applied
+   * - P2
+     - RREADY low from the start of an 88-beat read, then a write and a
+       second, partial write to line 38 of it or to the line 42 on (the
+       same staging slot). Line 39 waits in the remap's decision stage
+       for a descriptor entry, which stays full while R is stalled, and
+       holds back every write to its two bursts. The staged write of line
+       38 cannot request its bursts, its slot stays busy, and the second
+       write gets no B until RREADY rises.
+     - high
+     - A decision line that cannot be pushed holds no write back. It
+       looks up staging itself and is pushed only after a lookup finds
+       no staged line of its own, so a write that passed it has placed
+       both bursts before the read's requests (``addr_remap``).
+     - bench ``test=backpressure`` (``+test=rready_stall``): 12 cases, every second B within 400 cycles with RREADY low; before the fix the 8 cases with the same line or slot had no B
