@@ -567,7 +567,7 @@ case worked through the RTL. Both are mended in the RTL of release 1.1.
        after it has read high (``reset_control``). The core's release is
        later after a pulse shorter than about two ``ring_clk`` cycles
        (*ibecc interface*, Resets).
-     - bench ``test=core_reset`` (``+test=pulse_writes``): 320 ring writes of CONTROL and CORRECTED_LINES around pulses of 0.9 to 6 ns, each response held against a read-back; before the fix 91 of them were answered with the error and applied
+     - bench ``test=core_reset`` (``+test=pulse_writes``): 320 ring writes of CONTROL and CORRECTED_LINES around pulses of 0.9 to 6 ns, each response held against a read-back; on the RTL before the fix, a copy of the bench without its stop after 30 errors counted 91 writes answered with the error and applied
    * - P2
      - RREADY low from the start of an 88-beat read, then a write and a
        second, partial write to line 38 of it or to the line 42 on (the
