@@ -528,6 +528,7 @@ module ibecc_tb;
   int rd_lat_max = 16;
   int wr_lat_min = 4;
   int wr_lat_max = 4;
+  int write_data_delay = 2;        // fast scheduler, write acceptance to write-data request
   int rd_order = 0;                // 0 in order, 1 random, 2 by ready time
   int rd_gap_pct = 0;
   int spurious_pct = 0;
@@ -1433,8 +1434,8 @@ module ibecc_tb;
     rd_order = 0;
     rd_lat_min = 24;
     rd_lat_max = 24;
-    wr_lat_min = 2;
-    wr_lat_max = 2;
+    wr_lat_min = write_data_delay;
+    wr_lat_max = write_data_delay;
     rd_gap_pct = 0;
   endtask
 
@@ -1505,7 +1506,9 @@ module ibecc_tb;
     record_w = 1'b0;
     value = per_lines(w_times, 16, 56, 2, 8);
     figure("write_cycles_per_8_lines", value);
-    if (value > 24.0) fail($sformatf("sequential writes take %0.2f cycles per 8 lines, more than 24", value));
+    // The 24-cycle goal assumes write data 2 to 4 cycles after acceptance, so other delays are only reported.
+    if (write_data_delay >= 2 && write_data_delay <= 4 && value > 24.0)
+      fail($sformatf("sequential writes take %0.2f cycles per 8 lines, more than 24", value));
     settle("sequential writes");
 
     // every line corrected
@@ -3121,6 +3124,8 @@ module ibecc_tb;
     if (test_name == "core_reset" || test_name == "pulse_writes") timeout_ns = 80000;
     if (test_name == "backpressure") timeout_ns = 50000;
     void'($value$plusargs("timeout_ns=%d", timeout_ns));
+    void'($value$plusargs("write_data_delay=%d", write_data_delay));
+    if (write_data_delay < 1) fail($sformatf("write_data_delay %0d, the earliest is 1", write_data_delay));
     fork
       begin
         #(timeout_ns * 1.0);
