@@ -275,8 +275,12 @@ partial write                    1 old line in flight     reserved slots
   DFI reads have priority over encoder writes, because the scheduler's
   write-data timing cannot wait. The 24 cycles hold with a scheduler that
   is always ready and sends each write-data request 2 to 4 cycles after it
-  accepts the write request. Other delays give 25.0 cycles per 8 lines at
-  1 cycle (the earliest allowed), 26.0 at 6, 25.0 at 10 and 24.6 at 20.
+  accepts the write request (24.0 at 2 cycles, 23.4 at 3 and 4). Other
+  delays give 24.8 cycles per 8 lines at 1 cycle (the earliest allowed),
+  27.4 at 5, 25.8 at 6, 25.0 at 8, 24.6 at 10 and 26.0 at 20. The interface
+  sets no latest delay, and the rate does not settle as the delay grows
+  (25.8 at 30 and 25.0 at 40). These figures come from the ``workload`` run
+  with ``+write_data_delay=N``.
 * Partial write. Both reserved reorder slots serve one old-line read, so
   partial writes proceed at one line per DRAM read round trip. Further
   partial writes to the same line merge into the waiting slot.
