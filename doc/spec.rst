@@ -282,8 +282,9 @@ partial write                    1 old line in flight     reserved slots
   (25.8 at 30 and 25.0 at 40). These figures come from the ``workload`` run
   with ``+write_data_delay=N``.
 * Partial write. Both reserved reorder slots serve one old-line read, so
-  partial writes proceed at one line per DRAM read round trip. Further
-  partial writes to the same line merge into the waiting slot.
+  partial writes proceed at one line per DRAM read round trip. A second
+  partial write to the same line merges into its line buffer, and a later
+  one waits for the slot (see *Writes of one line and its neighbours*).
 
 Figures the testbench measures are listed under *Verification*.
 
