@@ -3,14 +3,16 @@
 -- request it serves. This model leaves out: read return and write-data latencies (a return
 -- fills its slot in the cycle it is announced and write data is read from staging one
 -- cycle after its request, one request in flight), the syndrome and correction latency
--- (one shared stage of PIPE_DEPTH lines), bank conflicts, narrow and WRAP bursts, and
--- resets. Line data is a version number as in messages.m. An old line for a
--- read-modify-write may stay in the shared stages for any number of cycles.
+-- (one shared stage of PIPE_DEPTH lines), bank conflicts, narrow and WRAP bursts, the read
+-- request queue of the request port, and resets. Line data is a version number as in
+-- messages.m. An old line for a read-modify-write may stay in the shared stages for any
+-- number of cycles.
 
 const
   WRITES: 2;
-  READS: 2;
+  READS: 3;
   HOST_SLOTS: 3;
+  HDESC_DEPTH: 1;                  -- host descriptor queue, lines not yet taken by the assembler
   QUEUE_DEPTH: 2;
   WRITE_TAGS: 2;
   PIPE_DEPTH: 1;                   -- lines in the shared stages
@@ -27,6 +29,8 @@ const
   FREE_AFTER_OLD_READ: true;       -- staging slot kept until its old-line read has returned
   RELEASE_ON_FREE: true;
   FULL_WITHOUT_OLD: true;
+  PUSHABLE_BLOCKS: true;           -- a decision line waiting for a descriptor entry holds no write
+  LOOKUP_BEFORE_PUSH: true;        -- and is pushed only after a lookup finds no staged line
 
 type
   Line: 0..1;
@@ -56,7 +60,7 @@ type
   end;
   ReadRecord: record
     line: Line;
-    state: enum {R_LOOKUP, R_WAIT, R_ALLOCATED, R_ASSEMBLED, R_DONE};
+    state: enum {R_LOOKUP, R_WAIT, R_DECIDE, R_ALLOCATED, R_ASSEMBLED, R_DONE};
     floor: Version;
     share: boolean;
     slot: array [Half] of HostSlot;
@@ -120,6 +124,7 @@ var
   candidate_valid: boolean;
   candidate_slot: HostSlot;
   candidate_burst: Burst;
+  decision_hit: boolean;           -- last lookup of the decision line found a staged line
 
   -- read-modify-write order queue and reserved slots 126, 127
   rmw_queue: array [0..1] of Line;
@@ -187,11 +192,36 @@ begin
   return 0;
 end;
 
+function staged(line: Line): boolean;
+begin
+  return staging[line].state != S_EMPTY & !(staging[line].issued[0] & staging[line].issued[1]);
+end;
+
+function descriptor_room(): boolean;
+var count: 0..READS;
+begin
+  count := 0;
+  for r: ReadId do
+    if r < read_count & reads[r].state = R_ALLOCATED then count := count + 1; end;
+  end;
+  return count < HDESC_DEPTH;
+end;
+
+-- The decision line cannot be pushed and takes the staging lookup instead.
+function decision_waits(): boolean;
+begin
+  return PUSHABLE_BLOCKS & (!descriptor_room() | (LOOKUP_BEFORE_PUSH & decision_hit));
+end;
+
+function holds_writes(r: ReadId): boolean;
+begin
+  return r < read_count
+         & (reads[r].window | (reads[r].state = R_DECIDE & !decision_waits()));
+end;
+
 function read_in_window(burst: Burst): boolean;
 begin
-  return exists r: ReadId do
-    r < read_count & reads[r].window & uses(reads[r].line, burst)
-  end;
+  return exists r: ReadId do holds_writes(r) & uses(reads[r].line, burst) end;
 end;
 
 function write_wanted(burst: Burst): boolean;
@@ -302,7 +332,7 @@ end;
 
 function line_in_window(line: Line): boolean;
 begin
-  return exists r: ReadId do r < read_count & reads[r].window & reads[r].line = line end;
+  return exists r: ReadId do holds_writes(r) & reads[r].line = line end;
 end;
 
 -- A request presented before a read's window opened can be accepted inside it. It must
@@ -644,22 +674,42 @@ begin
   end;
 end;
 
--- READ LOOKUP
+-- READ LOOKUP AND DECISION
 
+-- A line that misses staging moves to the decision stage, which holds one line.
 procedure look_up();
-var r: ReadId; line: Line; share: boolean; first: HostSlot;
+var r: ReadId;
 begin
   for q: ReadId do
     if q < read_count & reads[q].state = R_LOOKUP & isundefined(r)
-       & forall p: ReadId do p < q -> (reads[p].state != R_LOOKUP & reads[p].state != R_WAIT) end then
+       & forall p: ReadId do p < q -> (reads[p].state != R_LOOKUP & reads[p].state != R_WAIT) end
+       & forall p: ReadId do p < read_count -> reads[p].state != R_DECIDE end then
       r := q;
     end;
   end;
   if !isundefined(r) then
-    line := reads[r].line;
-    if staging[line].state != S_EMPTY & !(staging[line].issued[0] & staging[line].issued[1]) then
+    if staged(reads[r].line) then
       reads[r].state := R_WAIT;
     else
+      reads[r].state := R_DECIDE;
+      decision_hit := false;
+    end;
+  end;
+end;
+
+-- A write can pass a decision line that waits for a descriptor entry, so the line looks up
+-- staging again each cycle it waits and is pushed only after a miss.
+procedure decide();
+var r: ReadId; line: Line; share: boolean; first: HostSlot;
+begin
+  for q: ReadId do
+    if q < read_count & reads[q].state = R_DECIDE then r := q; end;
+  end;
+  if !isundefined(r) then
+    line := reads[r].line;
+    if decision_waits() then
+      if LOOKUP_BEFORE_PUSH then decision_hit := staged(line); end;
+    elsif descriptor_room() then
       share := candidate_valid & candidate_burst = line;
       if (share & free_host_slots() >= 1) | free_host_slots() >= 2 then
         reads[r].share := share;
@@ -682,6 +732,7 @@ begin
         reorder[candidate_slot].references := 2;
         reads[r].state := R_ALLOCATED;
         reads[r].window := true;
+        decision_hit := false;
       end;
     end;
   end;
@@ -759,6 +810,7 @@ ruleset ready: boolean; event: 0..QUEUE_DEPTH; rready: boolean; hold: boolean do
 
     free_staging();
     take_write();
+    decide();
     look_up();
   end;
 end;
@@ -808,6 +860,7 @@ begin
   rmw_requested[0] := false; rmw_requested[1] := false;
   rmw_arrived[0] := false; rmw_arrived[1] := false;
   candidate_valid := false;
+  decision_hit := false;
   presenting := false;
   wdata_valid := false;
   write_count := 0; next_response := 0;
@@ -844,6 +897,7 @@ begin
   rmw_requested[0] := false; rmw_requested[1] := false;
   rmw_arrived[0] := false; rmw_arrived[1] := false;
   candidate_valid := false;
+  decision_hit := false;
   presenting := false;
   wdata_valid := false;
   write_count := 0; next_response := 0;
