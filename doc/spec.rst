@@ -406,13 +406,22 @@ Reads and writes of one line
   address. The read then takes its data from DRAM.
 * A waiting read is released when the slot is freed for any reason, for
   example when an uncorrectable old line frees it without a write.
-* A read reserves all its reorder slots before its first request. From its
-  sharing decision, or from its first burst request, until its last burst
-  request is accepted, write requests to the bursts of that line wait. The
-  request port compares the pending read bursts with each write burst.
-  Otherwise a write of line k + 1 could pass between the two bursts of a read
-  of line k + 1 that reuses the shared burst held for line k, and the read
-  would combine an old and a new burst.
+* A read reserves all its reorder slots before its first request. From the
+  cycle in which its decision stage can push it until its last burst request
+  is accepted, write requests to the bursts of that line wait. The request
+  port compares the pending read bursts with each write burst. Otherwise a
+  write of line k + 1 could pass between the two bursts of a read of line
+  k + 1 that reuses the shared burst held for line k, and the read would
+  combine an old and a new burst.
+* A line in the decision stage that waits for a host descriptor queue entry
+  holds no write back. While it waits it looks up staging in every cycle,
+  and it is pushed only in a cycle after a lookup found no staged line of its
+  own with bursts still to request. The descriptor queue stays full while R
+  is stalled by RREADY, so a waiting line that held writes back would keep
+  the staging slots of its line and its neighbours busy, and a later write
+  to one of those slots would get no B until RREADY rose. Without the new lookup, a
+  write that passed the waiting line could place one burst before its read
+  and the other after it.
 * Any write request to a burst clears it as a sharing candidate.
 
 Writes of one line and its neighbours
@@ -1271,26 +1280,34 @@ Protocol models
 ---------------
 
 The Murphi models in ``model/murphi`` are run by ``make model`` outside CI.
-Both finish in under 20 s (run on this machine with rumur 2025.02.02 and
-four threads):
+The figures are from one ``make model`` run on this machine with rumur
+2025.02.02 and four threads:
 
-=============  ===========  ============  ========
-model          states       rules fired   result
-=============  ===========  ============  ========
-``messages``   3,784,057    13,575,459    no error
-``pipeline``   1,457,046    5,149,841     no error
-=============  ===========  ============  ========
+=============  ===========  ============  ======  ========
+model          states       rules fired   time    result
+=============  ===========  ============  ======  ========
+``messages``   3,784,057    13,575,459    13 s    no error
+``pipeline``   9,281,748    35,058,173    69 s    no error
+=============  ===========  ============  ======  ========
 
 The message model covers lines 0 and 1 of one group (bursts 0 to 2 with
 burst 1 shared), two writes, two reads and a small scheduler queue, with line
 data abstracted to the version of the last write. It runs one
-read-modify-write at a time and leaves out R credits and RREADY. The pipeline
-model adds staging slots, reorder slots with reference counts and the sharing
-candidate, the read-modify-write order queue (two entries) and the R-buffer
-credits. It shortens the read-return and write-data latencies to zero and one
-cycle with one write-data request in flight, treats the correction path as
-one stage that may hold a line for any number of cycles, and leaves out bank
-conflicts, narrow and WRAP bursts and resets.
+read-modify-write at a time and leaves out R credits, RREADY and the
+descriptor queue. The pipeline model adds staging slots, reorder slots with
+reference counts and the sharing candidate, the read-modify-write order
+queue (two entries) and the R-buffer credits. Its three reads pass through
+the decision stage of ``addr_remap`` into a host descriptor queue of one
+line, which the assembler empties. With three host slots the reorder slots
+never ran short before that queue (a run with the slot check turned into an
+error found none), so the queue bounds the reads in flight, as in the RTL.
+The model shortens the read-return and write-data latencies to zero and one
+cycle with one write-data request in flight, and treats the correction path
+as one stage that may hold a line for any number of cycles. It leaves out
+bank conflicts, narrow and WRAP bursts, resets and the read request queue of
+``sched_request``. It also looks up the next read only once the decision
+stage is empty, whereas the RTL wait stage looks up while the decision line
+can be pushed.
 
 Each adopted rule of *Hazards and their rules* is a switch in the models, and
 ``make counterexample MODEL=pipeline RULE=NAME`` in ``model/`` rebuilds a
@@ -1325,5 +1342,23 @@ new line k+1, and the read gets one new and one old burst. We adopted this
 rule: a neighbour whose read is inside its request window is not merged. Its
 bytes in that burst are masked, and its own burst requests write them later.
 
-Every counterexample is a directed case of ``test=hazards`` or
-``test=partial`` (see *Verification*).
+The rule for a decision line that waits for a descriptor entry has two
+switches. With ``PUSHABLE_BLOCKS`` off, the line holds writes back from the
+cycle it enters the decision stage, and the pipeline model reports a
+deadlock: one read sits in the R buffer with RREADY low (the model's master
+holds RREADY low while a B is outstanding), the next waits in the
+descriptor queue for a credit, and the third waits in the decision stage
+over the second burst of a staged write, while a second write to that
+staging slot waits without a B. With ``LOOKUP_BEFORE_PUSH`` off, the line is
+pushed as soon as an entry is free, without a new lookup. A write that
+passed it then places one burst before the read and the other after it, and
+the model reports that a read returned a mix of two versions. Each of these
+runs ends within 10 s. With ``MERGE_AT_ACCEPT`` off the pipeline model
+finds no error, in this version and in the version before the decision
+stage was added, so that rule has no trace in these models.
+
+The counterexamples of the earlier rules are directed cases of
+``test=hazards`` or ``test=partial``, and the deadlock of
+``PUSHABLE_BLOCKS`` is the case that the ``rready_stall`` cases of
+``test=backpressure`` check (see *Verification*). We have not matched the
+trace of ``LOOKUP_BEFORE_PUSH`` to a bench case.
