@@ -1249,7 +1249,9 @@ this document and *ibecc interface*. Its runs are selected as ``test=NAME``.
    * - ``hazards``
      - A write passing between the two bursts of a read, writes to a line
        whose bytes were merged into a neighbour's burst, leftover old-line
-       reads and staging slot reuse, and reads after B.
+       reads and staging slot reuse, and reads after B. A read of a line
+       whose write reached the idle engine must return while that write's
+       W beats are held back.
    * - ``latency``
      - Clean read latency for k = 0 to 7 with back-to-back and split
        bursts.

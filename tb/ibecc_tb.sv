@@ -2992,6 +2992,29 @@ module ibecc_tb;
       settle("write to another row beside a read window");
     end
 
+    // read of a line whose write waits for its W beats
+    // The AW reaches an idle engine and the W beats are held until the read of the same line has
+    // returned. The staging group is clocked again only by the first beat, so the write is not
+    // staged yet and must not hold the read.
+    for (int n = 0; n < 6; n++) begin
+      bit [27:0] line = 28'(8 * (165 + n) + n);
+      txn held;
+      txn r;
+      wvalid_pct = 0;
+      held = line_write(line, shadow::random_line(), n % 3 == 2 ? random_strobes() : '1);
+      issue(held);
+      for (waited = 0; waited < 200 && held.handshake_cycle == 0; waited++) @(posedge clk);
+      cycles(8 * n);
+      r = shadow::make(1'b0, {line, 6'd0}, 1, 5, INCR);
+      issue(r);
+      for (waited = 0; waited < 400 && !r.done; waited++) @(posedge clk);
+      if (!r.done) fail($sformatf("read of line %07x held for 400 cycles behind a write without W beats", line));
+      wvalid_pct = 100;
+      settle("write released after the read of its line");
+      read_line(line);
+      settle("read after the released write");
+    end
+
     scheduler_fast();
     read_all("hazards read back");
     check_dram("hazards");
