@@ -1250,8 +1250,11 @@ this document and *ibecc interface*. Its runs are selected as ``test=NAME``.
      - A write passing between the two bursts of a read, writes to a line
        whose bytes were merged into a neighbour's burst, leftover old-line
        reads and staging slot reuse, and reads after B. A read of a line
-       whose write reached the idle engine must return while that write's
-       W beats are held back.
+       whose AW has reached the idle engine, with the W beats held back,
+       returns without waiting for them. The interface leaves this free;
+       the case holds the RTL's behaviour, in which the write waits in the
+       remap stages until its first W beat starts the staging clock gate,
+       and a design that staged the write at once would fail it.
    * - ``latency``
      - Clean read latency for k = 0 to 7 with back-to-back and split
        bursts.
