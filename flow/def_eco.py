@@ -496,7 +496,10 @@ def make_window(lines, target, widths, vias, masters, rules, routed_names, margi
     out[special_end:special_end] = special
     with open(target, 'w') as stream:
         stream.writelines(out)
-    boxes = [box for box in (clip(box, cut) for box in region.outside()) if box is not None]
+    # The die's notch is held by obstructions that the DEF does not carry, and
+    # a tile whose centre lies in the die can reach past its edge.
+    boxes = [box for box in (clip(box, cut) for box in region.outside() + outside_die(die_polygon(lines)))
+             if box is not None]
     with open(outside_path, 'w') as stream:
         for layer in sorted(widths):
             if re.fullmatch(r'M\d+', layer):
@@ -507,6 +510,23 @@ def make_window(lines, target, widths, vias, masters, rules, routed_names, margi
           f'{(cut[2] - cut[0]) / 1000:.1f} x {(cut[3] - cut[1]) / 1000:.1f} um, '
           f'{len(kept_components)} components and {len(kept_ports)} ports kept, {dropped} nets left out, '
           f'{len(boxes)} obstruction boxes outside the windows on each metal')
+
+
+def outside_die(polygon):
+    """Boxes that cover the die's box outside its rectilinear polygon (the
+    notch of an L), one run per band between the polygon's y values."""
+    xs = [x for x, _ in polygon]
+    ys = sorted({y for _, y in polygon})
+    boxes = []
+    for low, high in zip(ys, ys[1:]):
+        middle = (low + high) / 2
+        crossings = sorted(ax for (ax, ay), (bx, by) in zip(polygon, polygon[1:] + polygon[:1])
+                           if ax == bx and min(ay, by) <= middle < max(ay, by))
+        edges = [min(xs)] + crossings + [max(xs)]
+        for left, right in zip(edges[0::2], edges[1::2]):
+            if left < right:
+                boxes.append((left, low, right, high))
+    return boxes
 
 
 def inside(box, cut):

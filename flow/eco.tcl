@@ -77,21 +77,30 @@ set eco_nets {}
 # changed (signoff/ibecc_route_eco.toml).
 write_db $work/start.odb
 
+# The flow's detailed router can end with a violation that its last
+# iterations do not mend, such as a spacing against the notch obstruction.
+# The first pass routes the signal nets it names again, with the others held.
+set left_nets [route_eco_router_left $::env(REPORTS_DIR)/5_route_drc.rpt $::env(LOG_DIR)/5_2_route.log]
+route_eco_log "nets left in violations by detailed routing: [llength $left_nets] [join $left_nets]"
+
 for { set pass 1 } { $pass <= 2 } { incr pass } {
   set select [expr { $pass == 1 ? $hold_aim : $hold_target }]
   lassign [route_eco_hold $select $hold_aim 10.0 $pass] hold_cells hold_nets
   lassign [route_eco_slew 320 32 $pass] slew_cells slew_nets
   set cells [concat $hold_cells $slew_cells]
-  if { [llength $cells] == 0 } {
+  set left [expr { $pass == 1 ? $left_nets : {} }]
+  if { [llength $cells] == 0 && [llength $left] == 0 } {
     break
   }
 
   # The fillers come out for the placement and go back after routing, as
   # in the flow.
   remove_fillers
-  route_eco_place $cells
+  if { [llength $cells] } {
+    route_eco_place $cells
+  }
   file mkdir $work/pass$pass
-  lappend eco_nets {*}[route_eco_route [concat $hold_nets $slew_nets] $work/pass$pass]
+  lappend eco_nets {*}[route_eco_route [concat $hold_nets $slew_nets $left] $work/pass$pass]
   filler_placement $fillers
   check_placement
   incr eco_cells [llength $cells]

@@ -317,6 +317,45 @@ proc route_eco_check_net { name } {
   return $net
 }
 
+# LEFT BY DETAILED ROUTING
+# Nets that the flow's detailed router named in the violations it could not
+# mend. The report must be read whole. The router writes no report when it
+# ends clean, and its log must then say so.
+proc route_eco_router_left { path log } {
+  if { ![file exists $path] } {
+    set stream [open $log]
+    set counts [regexp -all -inline {Number of violations = (\d+)} [read $stream]]
+    close $stream
+    if { [llength $counts] == 0 || [lindex $counts end] != 0 } {
+      error "route ECO: no report $path, and $log does not end with 0 violations"
+    }
+    return {}
+  }
+  set stream [open $path]
+  set report [read $stream]
+  close $stream
+  set parsed [regexp -all -inline \
+    {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report]
+  if { [llength $parsed] / 7 != [regexp -all {violation type:} $report] } {
+    error "route ECO: read [expr { [llength $parsed] / 7 }] of [regexp -all {violation type:} $report] violations in $path"
+  }
+  set nets {}
+  foreach { match sources x1 y1 x2 y2 layer } $parsed {
+    set named 0
+    foreach source $sources {
+      if { [regexp {^net:(.*)$} $source all name] } {
+        lappend nets [[route_eco_check_net $name] getName]
+        set named 1
+      }
+    }
+    route_eco_log "detailed routing left a violation on $layer at $x1 $y1 $x2 $y2 um between [join [lsort -unique $sources] { and }]"
+    if { !$named } {
+      error "route ECO: a violation of detailed routing names no signal net ($path)"
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # The router's session holds only windows around the nets it routes, each
 # net's box of cells grown by this margin in um (flow/def_eco.py). In try 6
 # a session on the whole block spent 6 min on pin access of every cell and
