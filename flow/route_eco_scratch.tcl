@@ -16,8 +16,12 @@ set_thread_count $::env(ROUTE_ECO_THREADS)
 # Over violations of an earlier round against wiring that may not move
 # (flow/route_eco.tcl), and over every routing layer outside the windows
 # of the DEF (flow/def_eco.py): layer and box in database units, one a line.
+# Each is cut to the die of the DEF, which holds only the windows' box: the
+# global router crashed in its capacity adjustments (signal 11) on an
+# obstruction outside the die.
 set block [ord::get_db_block]
 proc route_eco_obstructions { path } {
+  set die [[ord::get_db_block] getDieArea]
   set count 0
   set stream [open $path]
   while { [gets $stream line] >= 0 } {
@@ -28,7 +32,15 @@ proc route_eco_obstructions { path } {
     if { $layer eq "NULL" } {
       error "route ECO scratch: no layer [lindex $line 0]"
     }
-    odb::dbObstruction_create [ord::get_db_block] $layer {*}[lrange $line 1 4]
+    lassign [lrange $line 1 4] x1 y1 x2 y2
+    set x1 [expr { max($x1, [$die xMin]) }]
+    set y1 [expr { max($y1, [$die yMin]) }]
+    set x2 [expr { min($x2, [$die xMax]) }]
+    set y2 [expr { min($y2, [$die yMax]) }]
+    if { $x1 >= $x2 || $y1 >= $y2 } {
+      continue
+    }
+    odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2
     incr count
   }
   close $stream
