@@ -485,6 +485,76 @@ Round 3 was running at 15:02 and the run was stopped there, at the end of
 the working session's time for runs. Whether the rounds reach 0 within
 eight, and the rest of the final stage, are not known.
 
+Try 8: the release run of release 1.1
+-------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of ``b10a634``
+(the RTL of release 1.1, ``runs/rtl_1_1.rst``) with an empty build folder
+and the lock beside it, from 00:27, on a machine on which every step took
+about as long as in the run at ``81be653``. The clone was pulled to later
+commits that changed only the bench, documents and, from the final stage
+on, the flow's final stage.
+
+=====================================  ==========  ======================================
+step                                   ends after  result
+=====================================  ==========  ======================================
+synthesis                              7 min
+placement                              22 min      timing-driven placement's worst slack -480 ps
+tree stage                             about 40    setup -0.2 ps, hold +9.5 ps, SLVT 12.8%
+global routing                         55 min      0 overflow, setup -44.5 ps, hold +11.7 ps on estimates
+detailed routing (12 threads)          103 min     1 violation, 47 min 49 s, peak 41.5 GB
+=====================================  ==========  ======================================
+
+Detailed routing ended with one spacing it did not mend over its last
+iterations:
+
+::
+
+   violation type: Metal Spacing
+           srcs: obstruction: ... net:net17200
+           bbox = (196.5470, 115.6680) - (196.5600, 115.6860) on Layer M2
+
+The obstruction is the notch's, whose west edge lies at x = 196.56 um, and
+the wire of ``net17200`` ran 13 nm from it. Since ``677f079`` the final
+stage reads the detailed router's report, which must be read whole, and
+the routed ECO's first pass routes the signal nets it names again, with
+the others held. The router's session did not see the notch: its DEF
+carries no system obstruction, and a window tile whose centre lies in the
+die reached past its edge. ``flow/def_eco.py`` now adds obstructions over
+the die's box outside its polygon.
+
+The final stage at ``677f079``:
+
+::
+
+   nets left in violations by detailed routing: 1 net17200
+   pass 1: 127 endpoints below 9 ps of hold
+   pass 1: 2 pins above 288 ps of slew
+   round 1: 257 of the ECO's 257 nets, 0 obstructions, 1 violations; 258 nets routed against 85234 special nets, 0 obstructions and 1179 outside the windows, 697 s in this session
+   round 2: 2 of the ECO's 258 nets, 0 obstructions, 0 violations; 2 nets routed against 2456 special nets, 0 obstructions and 54 outside the windows, 24 s in this session
+   round 2 check: 431 markers in 6 boxes of 43649 um2 in all, 22 on the nets routed, 167 s
+   round 3: 22 of the ECO's 258 nets, 22 obstructions, 3 violations; 22 nets routed against 46078 special nets, 22 obstructions and 369 outside the windows, 330 s in this session
+   round 4: 4 of the ECO's 260 nets, 21 obstructions, 0 violations; 4 nets routed against 7300 special nets, 21 obstructions and 72 outside the windows, 42 s in this session
+   round 4 check: 412 markers in 6 boxes of 43668 um2 in all, 6 on the nets routed, 160 s
+
+``net17200`` was routed clear of the notch; the check then found corner
+spacings of its new wiring on M3, which the rounds treat like the others.
+Round 5's router session crashed in the global router:
+
+::
+
+   [WARNING GRT-0037] Found blockage outside die area.
+   Signal 11 received
+    2# grt::FastRouteCore::getEdgeCapacity(int, int, int, int, int) in /usr/local/bin/openroad.bin
+    4# grt::GlobalRouter::findObstructions(odb::Rect&) in /usr/local/bin/openroad.bin
+
+The obstructions of earlier rounds are kept for the whole block, and round
+5's DEF held only the windows' box (1.7 to 290.1 um by 74.7 to 123.1 um),
+so some lay outside its die. Since ``4427e45`` the session cuts each
+obstruction to its die and drops the rest. Round 5's session, run again by
+hand on its saved DEF with that script, ended without a crash and with 1
+violation, in 326 s. The final stage was started again at ``4427e45``.
+
 What was not run
 ----------------
 
