@@ -540,6 +540,26 @@ rows give the failing case, the fix and the run that covers it.
        database (``81be653``); the own checks run after the block's
        sign-off run and are given its bench log (``47c0c4d``).
      - the first is covered by the clean run at ``81be653``; the second has not run in a clean ``make signoff`` yet
+   * - H12
+     - Detailed routing of the release run ended with one spacing on M2
+       between ``net17200`` and the notch's obstruction, unchanged over
+       its last iterations. The routed ECO's router did not see the notch:
+       its DEF carries no system obstruction, and a window tile whose
+       centre lies in the die reached 440 nm past the notch's edge.
+     - high
+     - The final stage reads the detailed router's report, and the routed
+       ECO's first pass routes the signal nets it names again with the
+       others held (``677f079``). The router's session obstructs the die's
+       box outside its polygon.
+     - release run, try 8 of ``runs/route_eco.rst``: ``net17200`` routed clear of the notch in round 1
+   * - H13
+     - Round 5 of the routed ECO crashed in the global router (signal 11
+       in its capacity adjustments) on obstructions of earlier rounds that
+       lay outside the DEF's die, which holds only the windows' box.
+     - high
+     - The router's session cuts each obstruction to its die and drops
+       the rest (``4427e45``).
+     - round 5's session run again by hand on its saved DEF: no crash, 1 violation left to the next round
 
 Two defects were found at the block's ports after release 1.0, each with a
 case worked through the RTL. Both are mended in the RTL of release 1.1.
