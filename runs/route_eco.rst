@@ -108,15 +108,15 @@ the 377 in each round are nets of one pin, which the router is given but
 which have no wiring to copy. No clock net was among the nets routed
 again: the stage stops on one.
 
-========================================  ==========  =========
+========================================  ===========  ==============================
 final stage, flow's extraction            release 1.0  this run
-========================================  ==========  =========
-Vt swaps for setup                        1,228       1,226 (23 taken back for hold)
-drivers moved to SLVT for slew            12          12
-hold worst at FF, scan links timed (ps)   \-          +6.70
-setup worst at SS (ps)                    +15.0       +15.02
-cells added after routing                 0           189
-========================================  ==========  =========
+========================================  ===========  ==============================
+Vt swaps for setup                        1,228        1,226 (23 taken back for hold)
+drivers moved to SLVT for slew            12           12
+hold worst at FF, scan links timed (ps)   \-           +6.70
+setup worst at SS (ps)                    +15.0        +15.02
+cells added after routing                 0            189
+========================================  ===========  ==============================
 
 Sign-off of the final database
 ------------------------------

@@ -1,5 +1,5 @@
 RTL of release 1.1: ring writes across short core resets, writes beside a stalled read
-=====================================================================================
+======================================================================================
 
 Two defects at the block's ports were mended in one RTL change, which was
 then laid out once in the release run.
