@@ -126,14 +126,14 @@ the final database: slack passed 45 of 45 items, clocks 16 of 16 and
 electrical 13 of 13 (figures: setup_slack_ns 0.015022, hold_slack_ns
 0.006703). Worst slack by mode and corner, from the run's ``sta.tsv`` files:
 
-=====  ======  =========  ==========
+=====  ======  ==========  ==========
 mode   corner  setup (ns)  hold (ns)
-=====  ======  =========  ==========
-func   SS      0.015022   0.016870
-func   FF      0.169558   0.006703
-shift  SS      5.171850   0.016870
-shift  FF      5.542303   0.006703
-=====  ======  =========  ==========
+=====  ======  ==========  ==========
+func   SS      0.015022    0.016870
+func   FF      0.169558    0.006703
+shift  SS      5.171850    0.016870
+shift  FF      5.542303    0.006703
+=====  ======  ==========  ==========
 
 Hold at FF is +6.70 ps in both modes, the flow's own reading to the
 hundredth of a picosecond, and the target is held by a goal on
