@@ -521,7 +521,7 @@ proc route_eco_box_union { box add } {
 # names in none is copied in, and only the named nets are routed again. Where the router
 # leaves a violation against an obstruction, the obstructions beside it are
 # taken away and the ordinary signal nets they kept clear are routed in
-# their place. At most eight rounds.
+# their place. At most twelve rounds.
 proc route_eco_route { nets work } {
   set nets [lsort -unique [lmap name $nets { [route_eco_check_net $name] getName }]]
   set todo $nets
@@ -530,13 +530,14 @@ proc route_eco_route { nets work } {
   # nets that it keeps clear.
   set keepouts {}
   set keepout_nets {}
+  set taken {}
   set start [clock seconds]
   set peak 0
   set python [expr { [info exists ::env(ROUTE_ECO_PYTHON)] ? $::env(ROUTE_ECO_PYTHON) : "python3" }]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set grow [expr { round(0.030 * $dbu) }]
   set near [expr { round(0.200 * $dbu) }]
-  set last_round 8
+  set last_round 12
   array unset ::route_eco_points
   for { set round 1 } { 1 } { incr round } {
     foreach name $todo {
@@ -588,7 +589,15 @@ proc route_eco_route { nets work } {
         route_eco_log "round $round check: $type on $layer at [join [lmap value $box { format %.3f [expr { $value / double($dbu) }] }]] um between [join $sources { and }]"
         lassign $box x1 y1 x2 y2
         set keepout [list $layer [expr { $x1 - $grow }] [expr { $y1 - $grow }] [expr { $x2 + $grow }] [expr { $y2 + $grow }]]
-        if { [lsearch -exact $keepouts $keepout] < 0 } {
+        # A spot whose obstruction was taken away before comes back when the
+        # two nets are routed one against the other's fixed wiring, which
+        # the router does not check for corner spacing. Both are then routed
+        # in one session, where it does.
+        if { [lsearch -exact $taken $keepout] >= 0 && [llength $held] } {
+          lappend next {*}$held
+          set changed 1
+          route_eco_log "round $round check: the spot of an obstruction taken away before, [join $held { and }] given to the router"
+        } elseif { [lsearch -exact $keepouts $keepout] < 0 } {
           lappend keepouts $keepout
           lappend keepout_nets $held
           set changed 1
@@ -657,6 +666,7 @@ proc route_eco_route { nets work } {
           }
         }
         if { $hit && [llength $held] } {
+          lappend taken $keepout
           route_eco_log "round $round: obstruction $keepout taken away, [join $held { and }] given to the router"
           lappend next {*}$held
           set changed 1
