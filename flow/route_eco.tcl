@@ -592,11 +592,11 @@ proc route_eco_route { nets work } {
         # A spot whose obstruction was taken away before comes back when the
         # two nets are routed one against the other's fixed wiring, which
         # the router does not check for corner spacing. Both are then routed
-        # in one session, where it does.
-        if { [lsearch -exact $taken $keepout] >= 0 && [llength $held] } {
+        # in one session, where it does, and the spot gets no obstruction.
+        if { [lsearch -exact $taken $keepout] >= 0 } {
           lappend next {*}$held
           set changed 1
-          route_eco_log "round $round check: the spot of an obstruction taken away before, [join $held { and }] given to the router"
+          route_eco_log "round $round check: the spot of an obstruction taken away before, both nets routed in one session"
         } elseif { [lsearch -exact $keepouts $keepout] < 0 } {
           lappend keepouts $keepout
           lappend keepout_nets $held
