@@ -32,33 +32,35 @@ logged the swaps, SLVT shares and leakage of `runs/closure_slew.rst`. It
 took 6 h 41 min on this 15-core machine from synthesis to the block's
 verdict, the block's sign-off run alone 65 min at 8 jobs.
 
-Release 1.1 is in preparation on main and not made. Its final stage ends
-with a routed ECO that adds delay cells and buffers to the routed database
-and routes only the nets they split, with every other wire held fixed,
-and it holds the block's own hold target of 6 ps at FF. The clean
-`make signoff SIGNOFF_FLAGS=--record` at `81be653` (runs table,
-`runs/route_eco.rst`) reached hold +6.70 ps at FF in both modes and setup
-+15.02 ps, but gave SIGNOFF FAIL for `ibecc`: the routed ECO's wiring
-left 29 corner spacings on M2 and M3 against nets it held (`routing`,
-`drc`), which its router does not check against fixed special wiring.
-The final stage now checks the wiring on the database after each round
-and puts an obstruction over each spacing it finds for the next round.
-In the clean run at `7fb0a3d` (try 6 of `runs/route_eco.rst`) the check
-found 28 spacings after round 2 and 4 after round 5, with the router at 0.
-Since `6ec3110`, a round after the first routes only the nets that the
-check or the router named, and the router's session holds only windows
-around them (try 7): round 3 of the final stage on that build's routed
-database set up in 6 s instead of 6 min, and then stopped the stage on a
-clock net that its router named. `4f966d6` puts an obstruction there
-instead, and ends the router's session after eight iterations; `85bf9ae`
-routes again, after a round with router violations, only the nets the
-router named. A clean `make signoff` at `6ec3110` reached the routed
-database in 165 min, the same database as try 6; its final stage was
-started again at `85bf9ae` and had not ended when the working session's
-time for runs ran out.
-Main's final stage is therefore not yet known to give a clean database,
-and the release run is still to be made. Until then the figures below are release 1.0's, and
-release 1.0 is rebuilt by `make signoff` on a checkout of `526c8df`.
+Release 1.1 is in preparation on main and not made. It holds three
+changes against release 1.0:
+
+- RTL (`runs/rtl_1_1.rst`): the core now leaves reset only once the ring
+  clock domain has registered the core reset, so a ring write answered
+  "write ignored" after a short core reset pulse is no longer applied; and
+  a read line that waits for a host descriptor entry no longer holds back
+  writes, so no write response waits for RREADY. The bench has a case for
+  each (`+test=pulse_writes`, `+test=rready_stall`) that fails on the RTL
+  of release 1.0.
+- The final stage ends with a routed ECO that adds delay cells and
+  buffers to the routed database and routes only the nets they split,
+  with every other wire held fixed, for the block's own hold target of
+  6 ps at FF (`runs/route_eco.rst`).
+- The routed ECO also routes again the nets that detailed routing left in
+  a violation.
+
+The release run (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+`b10a634` with an empty build folder, try 8 of `runs/route_eco.rst`)
+reached the routed database in 103 min with one spacing left against the
+notch's obstruction. Its final stage was started again at later commits
+that mend what it met: the notch spacing, a crash of the router's session
+on obstructions outside its die, and a spot where two nets met again after
+an obstruction had been taken away, which left one violation after the
+eighth round. The last of these starts had not ended when the working
+session's time for runs ran out (see the open points). No database of
+release 1.1 has been judged by sign-off, and until one is, the layout
+figures below are release 1.0's, which `make signoff` rebuilds on a
+checkout of `526c8df`. The bench figures are the same on both RTLs.
 
 ## Status
 
@@ -148,26 +150,31 @@ block are most of it.
 
 - Release 1.0 meets hold with +0.13 ps at FF, on paths into
   `search.search_data`, with no margin for the SoC's flat timing. The
-  flow on main adds the routed ECO and the 6 ps target (see above); its
-  release run at `81be653` failed sign-off on the ECO's corner spacings,
-  and the rounds that mend them had not ended in the run at `7fb0a3d`.
-- A round of the routed ECO's router on a few hundred nets spread over the
-  die takes 16 to 22 min on the machine of the runs at `7fb0a3d` and
-  `6ec3110` (11 to 14 min on that of `81be653`): its first two iterations
-  cost what the global cells that the nets cross cost, and the windows of
-  `6ec3110` do not shrink that. Later rounds of a few dozen nets set up in
-  seconds, but the router's iterations over tiles that keep a violation
-  took about 2 min each. A clean `make signoff` takes longer than a
-  working session on that machine: 165 min to the routed database alone.
+  flow on main adds the routed ECO and the 6 ps target (see above). No
+  run of it has yet ended its rounds with 0 violations in the router and
+  in the rule check: the release run at `81be653` failed sign-off on the
+  ECO's corner spacings, later runs stopped in the rounds, and the
+  release run of release 1.1 left one violation after its eighth round
+  (try 8 of `runs/route_eco.rst`).
+- A clean `make signoff` took 103 min to the routed database in the
+  release run of release 1.1, and 165 min on the slower machine of try 7.
+  With the final stage (about 45 min when the routed ECO ends in a few
+  rounds), the leakage ECO and both sign-off runs, it is longer than what
+  a working session leaves after the work that precedes the run.
 - `make signoff` runs the own checks after the block's sign-off run
   since `47c0c4d`; that order has not run in a clean run yet.
 - The east end of the south band stays without standard cells: densities
   that fill it cost 5 to 24 times the TNS at global placement.
 - The scan chains are ordered on the placement made before global
   placement, not on the final one.
-- Three mutants survive (the search's zero-value rule, a window gate's test
-  enable, a staging slot's busy bit); the bench has no case that tells them
-  apart yet.
+- On main's RTL the mutant draw moved. The bench catches 27 of 30 and 20
+  of 20 in control logic (`signoff run --only mutants`), after a new
+  `hazards` case that holds a behaviour the interface leaves free (a read
+  beside a write whose W beats are held back returns first). Three
+  mutants survive, each unobservable at the ports by the reasoning in
+  `runs/rtl_1_1.rst`, which no run has checked: the old-line descriptor
+  queue's count reset, the search's zero-value rule and the solver's
+  `slow_ready` reset.
 - The block is about 2.6 times the requirements' estimate of 48,000 cells
   (specification, Sizing parameter P).
 - Setup at global placement misses the project's own target of about
