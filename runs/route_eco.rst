@@ -555,6 +555,37 @@ obstruction to its die and drops the rest. Round 5's session, run again by
 hand on its saved DEF with that script, ended without a crash and with 1
 violation, in 326 s. The final stage was started again at ``4427e45``.
 
+At ``4427e45`` rounds 1 to 4 repeated the lines above, and round 5
+went through with 1 violation. The rounds then turned on one spot:
+
+::
+
+   round 5: obstruction M2 11734 110058 11797 110136 taken away, _026174_ given to the router
+   round 6 check: Corner Spacing on M3 at 13.518 103.811 13.536 103.814 um between net:_003758_ and net:net20200
+   round 7 check: Corner Spacing on M2 at 11.764 110.088 11.767 110.106 um between net:_026174_ and net:net20200
+   round 8: 2 of the ECO's 261 nets, 28 obstructions, 1 violations; 2 nets routed against 2994 special nets, 2 obstructions and 36 outside the windows, 62 s in this session
+   Error: route ECO: 1 violations left after round 8
+
+Round 5 had taken the obstruction at (11.76, 110.09) away and routed the
+held ``_026174_``; in round 7 it met ``net20200`` at the same spot, each
+routed in its round against the other's fixed wiring, and the obstruction
+came back. Since ``2ad7744`` a spot whose obstruction was taken away before
+gets no obstruction again, and both nets are routed in one session, where
+the router checks the corner spacing between them; at most twelve rounds.
+The final stage started again at ``2ad7744``:
+
+::
+
+   round 7 check: Corner Spacing on M2 at 11.764 110.088 11.767 110.106 um between net:_026174_ and net:net20200
+   round 7 check: the spot of an obstruction taken away before, both nets routed in one session
+   round 8: 2 of the ECO's 261 nets, 27 obstructions, 0 violations; 2 nets routed against 2994 special nets, 1 obstructions and 36 outside the windows, 30 s in this session
+   round 8 check: 406 markers in 6 boxes of 43638 um2 in all, 0 on the nets routed, 158 s
+   routed 261 nets in 8 rounds in 2321 s, router's peak 15.6 GB, 0 violations in the router and in the rule check
+
+This is the first run in which the routed ECO's rounds ended with 0
+violations in the router and in the rule check. The check after each
+round takes 150 to 185 s, and rounds after the second 24 to 330 s.
+
 What was not run
 ----------------
 
