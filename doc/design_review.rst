@@ -529,7 +529,7 @@ rows give the failing case, the fix and the run that covers it.
        against a clock net gets an obstruction too, and since
        ``85bf9ae`` only the nets that the router names are routed again
        after a round with router violations.
-     - not closed: in try 6 of ``runs/route_eco.rst`` the check found 28, then 4 after round 5 (router 0); round 6 was stopped with the session. In try 7 round 3 stopped on a clock net named by the router; the final stage at ``85bf9ae`` reached round 2 (375 nets copied in after round 1, 2 routed in 42 s), and its check found 24 corner spacings, when the run was stopped with the session. No database of these tries was judged by sign-off
+     - release run of release 1.1, final stage at ``2ad7744`` (try 8 of ``runs/route_eco.rst``): 22 corner spacings after round 2, 0 in the router and the rule check after round 8, and the block's sign-off run passed ``routing`` and ``drc`` on its final database
    * - H11
      - Run side by side, ``make signoff`` started the leakage ECO before
        the final stage had made its database (the ECO had no prerequisite

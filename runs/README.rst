@@ -360,3 +360,12 @@ figure.
      - 0 after detailed routing; routed ECO at ``6ec3110``: round 2's check 24 corner spacings on the nets routed, round 3 (23 nets, set-up 6 s) 4 router violations, one against a clock net; at ``85bf9ae``: round 1 (376 nets, 8 iterations) 6 violations on 2 nets, 1220 s; round 2 the 2 nets in 42 s, 0; its check 24 corner spacings on the nets routed
      - 188 endpoints below 9 ps before the routed ECO, as before
      - `route_eco.rst`
+   * - release run of release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``b10a634`` with an empty build folder and the lock beside it, the final stage started again at ``677f079``, ``4427e45`` and ``2ad7744``
+     - block sign-off; the leakage ECO and its sign-off run stopped with the working session; 7 min synthesis, 55 min to global routing, 103 min to the routed database (detailed routing 47 min 49 s on 12 threads, peak 41.5 GB), final stage at ``2ad7744`` 59 min, the block's sign-off run 36 min (8 jobs)
+     - +14.6
+     - 0
+     - +8.94 (FF)
+     - 0
+     - 1 after detailed routing (M2 spacing against the notch), mended by the routed ECO; routed ECO 0 after 8 rounds; sign-off ``routing`` and ``drc`` pass
+     - 128,634 placed cells; SIGNOFF PASS for ``ibecc`` (28 checks); own checks 6 of 7, ``clock_tree_clk`` 125 ps against 89 ps
+     - `route_eco.rst`, `rtl_1_1.rst`

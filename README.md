@@ -11,11 +11,11 @@ L: a 2:1 rectangle with its north-east quarter notched out for the scheduler.
 
 ![routed layout, M3 to M7](runs/routed.png)
 
-*The routed block of the release run (flow of commit `44934a3`), layers M3 to M7
-from its GDS, drawn by `scripts/gds_picture.py`. The leakage ECO changes no
-shape on these layers. The logic fills the west rectangle and the middle of
-the south band; the SRAM macros sit along the south edge, and the east end
-of the south band holds only the power grid.*
+*The routed block of the release run of release 1.1 (final stage at
+`2ad7744`, block sign-off PASS), layers M3 to M7 from its GDS, drawn by
+`scripts/gds_picture.py`. The logic fills the west rectangle and the
+middle of the south band; the SRAM macros sit along the south edge, and
+the east end of the south band holds only the power grid.*
 
 ## Releases
 
@@ -50,21 +50,30 @@ changes against release 1.0:
   a violation.
 
 The release run (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-`b10a634` with an empty build folder, try 8 of `runs/route_eco.rst`)
-reached the routed database in 103 min with one spacing left against the
-notch's obstruction. Its final stage was started again at later commits
-that mend what it met: the notch spacing, a crash of the router's session
-on obstructions outside its die, and a spot where two nets met again after
-an obstruction had been taken away, which left one violation after the
-eighth round. The last of these starts had not ended when the working
-session's time for runs ran out (see the open points). No database of
-release 1.1 has been judged by sign-off, and until one is, the layout
-figures below are release 1.0's, which `make signoff` rebuilds on a
-checkout of `526c8df`. The bench figures are the same on both RTLs.
+`b10a634` with an empty build folder and the lock beside it, try 8 of
+`runs/route_eco.rst`) reached the routed database in 103 min with one
+spacing left against the notch's obstruction. Its final stage was started
+again at later commits that mend what it met (the notch spacing, a crash
+of the router's session on obstructions outside its die, and a spot where
+two nets met again after an obstruction had been taken away), the last at
+`2ad7744`; the commits between `b10a634` and `2ad7744` change nothing
+that the stages before the final one read. There the routed ECO added 129
+cells and ended its eight rounds with 0 violations in the router and in
+the rule check, with hold +8.94 ps at FF and setup +15.02 ps in the flow.
+The block's sign-off run on that final database gave **SIGNOFF PASS for
+`ibecc`** (28 checks passed): setup +14.6 ps at SS, hold +8.94 ps at FF in
+both modes, IR drop 1.60%, 0 DRC and router violations, 128,634 placed
+cells, 75.25 mW, 27 of 30 mutants and 20 of 20 in control logic. One own
+check fails: the clock tree skew on `clk` is 125 ps against the project's
+89 ps (`clock_tree_clk` in `signoff/pending`). The leakage ECO and its
+sign-off run (`ibecc_eco`) had not ended when the working session's time
+for runs ran out. Release 1.1 is therefore not made, and the table below
+keeps release 1.0's figures, which `make signoff` rebuilds on a checkout
+of `526c8df`. The bench figures are the same on both RTLs.
 
 ## Status
 
-The block is **signed off**. The release run of `make signoff` from a clean clone with an empty build folder (flow and ECO of commit `44934a3`; the commits after it change only docs and `runs/`) gives SIGNOFF PASS for the block (`ibecc`, 28 checks passed) and for the leakage-recovery ECO's database (`ibecc_eco`, 29 passed, `frozen` among them: no port, cell place, clock tree or wire changed). Setup, hold, slew, clocks, IR drop, DRC, LVS, routing, equivalence, the rtl check and mutants pass on both. The ECO took SLVT from 11.05% to 4.36% of standard cells and their leakage at SS from 1,874 to 1,215 uW (-35.2%). Hold is met by only +0.13 ps at FF on the block's database (+0.79 ps after the ECO); the open points below list that and the rest. `signoff/pending` holds one own target, `timing_at_placement`.
+Release 1.0 is **signed off**. Its release run of `make signoff` from a clean clone with an empty build folder (flow and ECO of commit `44934a3`; the commits after it change only docs and `runs/`) gives SIGNOFF PASS for the block (`ibecc`, 28 checks passed) and for the leakage-recovery ECO's database (`ibecc_eco`, 29 passed, `frozen` among them: no port, cell place, clock tree or wire changed). Setup, hold, slew, clocks, IR drop, DRC, LVS, routing, equivalence, the rtl check and mutants pass on both. The ECO took SLVT from 11.05% to 4.36% of standard cells and their leakage at SS from 1,874 to 1,215 uW (-35.2%). Hold is met by only +0.13 ps at FF on the block's database (+0.79 ps after the ECO); the open points below list that and the rest. `signoff/pending` holds two own targets of main's flow, `timing_at_placement` and `clock_tree_clk`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -156,6 +165,9 @@ block are most of it.
   ECO's corner spacings, later runs stopped in the rounds, and the
   release run of release 1.1 left one violation after its eighth round
   (try 8 of `runs/route_eco.rst`).
+- The clock tree skew on `clk` in the release run of release 1.1 is 125 ps
+  over 20,775 sinks (insertion 441 ps mean, 504 ps max), against the
+  project's 89 ps and release 1.0's 85.3 ps. Its cause has not been traced.
 - A clean `make signoff` took 103 min to the routed database in the
   release run of release 1.1, and 165 min on the slower machine of try 7.
   With the final stage (about 45 min when the routed ECO ends in a few
