@@ -499,7 +499,7 @@ rows give the failing case, the fix and the run that covers it.
        ECO's rows of ``runs/signoff.csv`` kept release 1.0's figures.
      - low
      - ``make signoff`` passes ``SIGNOFF_FLAGS`` to both runs.
-     - clean ``make signoff`` at ``81be653`` with ``--record``: the block's rows were written; the ECO's sign-off run was stopped before its verdict (``runs/route_eco.rst``), so its rows were not
+     - release run of release 1.1 (clean ``make signoff SIGNOFF_FLAGS=--record`` at ``237b661``): the rows of both configurations were written to ``runs/signoff.csv``
    * - H9
      - A clean ``make signoff`` ran about eight hours step after step,
        longer than a working session.
@@ -507,7 +507,7 @@ rows give the failing case, the fix and the run that covers it.
      - After the final stage, the block's sign-off run goes beside the
        leakage ECO and the own checks, and the ECO's sign-off run beside
        the views.
-     - clean ``make signoff`` at ``81be653`` (``runs/route_eco.rst``): final database after 2 h 24 min, the block's verdict after 3 h 6 min, the views after 3 h 43 min; the ECO's sign-off run was stopped there
+     - release run of release 1.1 at ``237b661``: 89 min to the routed database, final stage 55 min, the block's verdict 36 min later, the ECO's sign-off run and the views 153 min after the final stage: 297 min in all, in two parts, since the machine killed the final stage's router session once for memory (``runs/route_eco.rst``)
    * - H10
      - The routed ECO's wiring passed its own router with 0 violations
        and failed sign-off: 29 corner spacings on M2 and M3 between a
@@ -539,7 +539,7 @@ rows give the failing case, the fix and the run that covers it.
      - The ECO depends on the final stage when it starts from the final
        database (``81be653``); the own checks run after the block's
        sign-off run and are given its bench log (``47c0c4d``).
-     - the first is covered by the clean run at ``81be653``; the second has not run in a clean ``make signoff`` yet
+     - the first by the clean run at ``81be653``; the second by the release run of release 1.1, whose own checks read the write rate (24 cycles per 8 lines) from its block sign-off run's bench log
    * - H12
      - Detailed routing of the release run ended with one spacing on M2
        between ``net17200`` and the notch's obstruction, unchanged over

@@ -109,16 +109,17 @@ SoC clock tree must be balanced against it.
      - FF
      - note
    * - ``clk``
-     - 400.5 ps
-     - 251.5 ps
-     - routed database of the release run (flow of commit ``44934a3``)
-       with its extraction (``scripts/clock_figures.tcl``): 359.8 to
-       445.1 ps over the sinks at SS. The FF figures, 219.0 to 295.9 ps,
-       were read on the release run of ``b5ee43a``, whose tree and wires
-       are the same. The leakage ECO leaves the tree as it is.
+     - 441.1 ps
+     - 279.9 ps
+     - final database of release 1.1's release run, with its extraction
+       (``scripts/clock_figures.tcl``): 379.7 to 504.3 ps over the sinks
+       at SS, 233.8 to 331.6 ps at FF. The port registers' mean, from
+       which the port budgets count, is 410.1 ps at SS and 260.7 ps at
+       FF (sign-off ``clocks``). The leakage ECO leaves the tree as it
+       is.
    * - ``ring_clk``
-     - 85.5 ps
-     - 51.6 ps
+     - 95.9 ps
+     - 57.4 ps
      - as for ``clk``
 
 Port budgets
@@ -204,20 +205,21 @@ The block's share of static IR drop is 3% of the supply per rail (21 mV at
 cell and macro pin. The drop of the SoC grid and package down to the bumps
 is the SoC's share, and the two add. A bump plan other than the one above
 changes the block's drop and must be analysed again. With 24 bumps and 36
-feed points a rail, the release run's final database drops 1.48% on VDD
-and 1.68% on VSS (sign-off ``ir``, ``runs/closure_slew.rst``); the SRAM
-power is the specified 3 mW a macro, so the figures are estimates.
+feed points a rail, the final database of release 1.1 drops 1.60% on VDD
+and 1.48% on VSS, and the ECO's database 1.59% and 1.47% (sign-off
+``ir``); the SRAM power is the specified 3 mW a macro, so the figures are
+estimates.
 
 Power at the workload
 ---------------------
 
 The sign-off run's workload (sequential and random reads and writes at
-889 ps) gave 74.8 mW at TT for the release run's final database, before
-the ECO, and 74.2 mW after it. The figure includes 3 mW for each of
+889 ps) gave 75.2 mW at TT for the final database of release 1.1, before
+the ECO, and 74.5 mW after it. The figure includes 3 mW for each of
 the six SRAM macros, as the specification takes them. Leakage rises
 steeply at the hot corner: at SS, 0.63 V and 100 C the ECO database's
-standard cells leak 1.22 mW (1.87 mW before the ECO) and the macro models
-0.77 mW (Vt-mix report of the release run).
+standard cells leak 1.28 mW (2.30 mW before the ECO; Vt-mix report of
+release 1.1's release run).
 
 
 Read rate and round trip
@@ -280,15 +282,15 @@ input                   tie in function
 Open items
 ==========
 
-The figures are those of the release run's final database and its ECO
-(``runs/closure_slew.rst``).
+The figures are those of release 1.1's final database and its ECO.
 
-* Release 1.0 meets hold with +0.13 ps at FF inside the search unit.
-  Flat timing of a block inside a top can read its internal hold a few
-  picoseconds worse than the block alone, so those paths may miss there at
-  the fast corner. The flow for release 1.1 keeps at least 6 ps at FF in
-  both modes for that difference; its final database read +6.70 ps
-  (``runs/route_eco.rst``), and the views of release 1.1 will carry it.
-* The IR drop above (VDD 1.48%, VSS 1.68%) assumes the bump pattern of
-  *Power* and the specified 3 mW a macro; it is the block's own share, and
-  the SoC's grid adds its part at the feed points.
+* Hold at FF is +8.94 ps on both, against the block's own target of
+  6 ps, which is left for flat timing of the block inside the SoC: such
+  timing has read hold inside a block 4 to 6 ps worse than the block
+  alone.
+* The IR drop above assumes the bump pattern of *Power* and the
+  specified 3 mW a macro; it is the block's own share, and the SoC's grid
+  adds its part at the feed points.
+* The clock tree's skew over all ``clk`` sinks is 124.6 ps at SS, over
+  the project's own 89 ps. The port registers' skew, which the port
+  budgets rest on, is 29.2 ps at SS, inside its 44.45 ps.

@@ -361,11 +361,29 @@ figure.
      - 188 endpoints below 9 ps before the routed ECO, as before
      - `route_eco.rst`
    * - release run of release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``b10a634`` with an empty build folder and the lock beside it, the final stage started again at ``677f079``, ``4427e45`` and ``2ad7744``
-     - block sign-off; the leakage ECO and its sign-off run stopped with the working session; 7 min synthesis, 55 min to global routing, 103 min to the routed database (detailed routing 47 min 49 s on 12 threads, peak 41.5 GB), final stage at ``2ad7744`` 59 min, the block's sign-off run 36 min (8 jobs)
+     - block sign-off; the leakage ECO and its sign-off run stopped with the working session and were run again in the same clone in the next one (ECO 88 min, then its sign-off run beside the views, held while another run's detailed routing used the memory); 7 min synthesis, 55 min to global routing, 103 min to the routed database (detailed routing 47 min 49 s on 12 threads, peak 41.5 GB), final stage at ``2ad7744`` 59 min, the block's sign-off run 36 min (8 jobs)
      - +14.6
      - 0
      - +8.94 (FF)
      - 0
      - 1 after detailed routing (M2 spacing against the notch), mended by the routed ECO; routed ECO 0 after 8 rounds; sign-off ``routing`` and ``drc`` pass
-     - 128,634 placed cells; SIGNOFF PASS for ``ibecc`` (28 checks); own checks 6 of 7, ``clock_tree_clk`` 125 ps against 89 ps
+     - 128,634 placed cells; SIGNOFF PASS for ``ibecc`` (28 checks); own checks 6 of 7, ``clock_tree_clk`` 125 ps against 89 ps; ECO 12,707 swaps, SLVT 14.56% to 4.68%, leakage 2,299 to 1,277 uW (-44.5%), SIGNOFF PASS for ``ibecc_eco`` (29 checks, ``frozen`` among them), setup +9.8 ps, hold +8.94 ps
      - `route_eco.rst`, `rtl_1_1.rst`
+   * - clock tree skew trials 1 to 3: the tree stage (``make cts``, 4 threads) in a scratch checkout on the placed database of the clone of ``b10a634``
+     - tree stage, stopped after the tree's figures
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - tree stage's estimates at SS: as built 392.3 to 510.0 ps; late delay buffers taken out 392.3 to 499.1; long-wire buffers moved, then delay buffers taken out 392.3 to 497.0; a copy of each clock gate per region (66 copies) 346.2 to 505.3; none in the flow
+     - `clock_skew.rst`
+   * - release run of release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``237b661`` with an empty build folder and the lock beside it; the final stage's router session killed for memory once, ``make signoff`` started again in the same clone and build folder
+     - final database, leakage ECO, views, own checks and both sign-off runs; 6 min synthesis, 25 min to the tree stage, 45 min to global routing, 89 min to the routed database (detailed routing 44 min on 12 threads, peak 41.6 GB); after the stop: final stage 55 min, block's verdict 36 min later, ECO 113 min beside it, ECO's sign-off run and views 40 min; 297 min in all
+     - +14.6 (sign-off); +9.8 after the ECO
+     - 0.0
+     - +8.94 at FF in both modes, on both databases (sign-off)
+     - 0
+     - 1 after detailed routing (M2 spacing against the notch), mended by the routed ECO; routed ECO 0 after 8 rounds (261 nets) and 2 rounds (2 nets); sign-off ``routing`` and ``drc`` pass on both
+     - 128,634 placed cells; the tree stage's figures, the routed ECO's rounds, the ECO's swaps and both sign-off runs' figures as in the clone of ``b10a634`` at ``2ad7744``; SIGNOFF PASS for ``ibecc`` (28 checks) and ``ibecc_eco`` (29, ``frozen`` among them); own checks 6 of 7, ``clock_tree_clk`` 124.6 ps against 89 ps; ECO 12,707 swaps, SLVT 14.56% to 4.68%, leakage 2,299 to 1,277 uW (-44.5%)
+     - `route_eco.rst`, `clock_skew.rst`

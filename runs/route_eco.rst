@@ -586,19 +586,50 @@ This is the first run in which the routed ECO's rounds ended with 0
 violations in the router and in the rule check. The check after each
 round takes 150 to 185 s, and rounds after the second 24 to 330 s.
 
+Release run of release 1.1
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``237b661``
+with an empty build folder and the lock beside it. The tree stage's
+figures equal those of the clone of ``b10a634`` above, compared line by
+line, and detailed routing (44 min on 12 threads, peak 41.6 GB) left the
+same violation against the notch. The
+final stage's router session was killed for memory in its first round
+(the machine's OOM killer, at 15.8 GB of its own, while the ECO sign-off
+run of the earlier clone worked beside it); ``make signoff`` was started
+again in the same clone and build folder, with the final stage's results
+removed, and redid the final stage from the routed database:
+
+::
+
+   VT swapped 2530 instances from RVT to SLVT (68 taken back for hold), setup WNS 15.3 ps
+   ROUTE ECO: nets left in violations by detailed routing: 1 net17200
+   ROUTE ECO: pass 1: 127 endpoints below 9 ps of hold
+   ROUTE ECO: pass 1: 2 pins above 288 ps of slew
+   ROUTE ECO: round 1: 257 of the ECO's 257 nets, 0 obstructions, 1 violations; 258 nets routed against 85234 special nets, 0 obstructions and 1179 outside the windows, 602 s in this session
+   ROUTE ECO: round 2 check: 431 markers in 6 boxes of 43649 um2 in all, 22 on the nets routed, 153 s
+   ROUTE ECO: round 7 check: the spot of an obstruction taken away before, both nets routed in one session
+   ROUTE ECO: round 8: 2 of the ECO's 261 nets, 27 obstructions, 0 violations; 2 nets routed against 2994 special nets, 1 obstructions and 36 outside the windows, 22 s in this session
+   ROUTE ECO: routed 261 nets in 8 rounds in 2172 s, router's peak 15.8 GB, 0 violations in the router and in the rule check
+   ROUTE ECO: pass 2: 0 endpoints below 6 ps of hold
+   ROUTE ECO: pass 2: 1 pins above 288 ps of slew
+   ROUTE ECO: routed 2 nets in 2 rounds in 106 s, router's peak 5.0 GB, 0 violations in the router and in the rule check
+
+The rounds are those of the final stage at ``2ad7744`` above, round for
+round. Pass 2 buffered one slew pin that pass 1's hold cell drove, and
+its two nets met a held net at one corner spacing in round 1, cleared in
+round 2. The block's sign-off run gave SIGNOFF PASS for ``ibecc`` (28
+checks; setup +14.6 ps at SS, hold +8.94 ps at FF in both modes, IR drop
+1.60%, 0 DRC and router violations), and the leakage ECO's database
+SIGNOFF PASS for ``ibecc_eco`` (29 checks, ``frozen`` among them; setup
++9.8 ps, hold +8.94 ps). The own checks passed 6 of 7; ``clock_tree_clk``
+failed at 124.6 ps (``runs/clock_skew.rst``).
+
 What was not run
 ----------------
 
-* Release 1.1: the clean run at ``81be653`` failed the block's sign-off
-  on the routed ECO's corner spacings. No clean ``make signoff`` with the
-  rule check has reached the end of its final stage: try 5 and try 6 were
-  stopped in the routed ECO's rounds, and try 7's clean run at
-  ``6ec3110`` in its final stage, which was started again at later
-  commits on its routed database.
 * The windowed DEF was judged only by the rule check on the whole
   database after each round, not by a separate comparison with the
   session on the whole block.
-* The ECO's sign-off run of the release run was stopped before its
-  verdict.
 * The old ECO's DRT-1231 was not reproduced on this block; the cause
   above rests on its earlier logs and on the small block.

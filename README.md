@@ -11,96 +11,99 @@ L: a 2:1 rectangle with its north-east quarter notched out for the scheduler.
 
 ![routed layout, M3 to M7](runs/routed.png)
 
-*The routed block of the release run of release 1.1 (final stage at
-`2ad7744`, block sign-off PASS), layers M3 to M7 from its GDS, drawn by
-`scripts/gds_picture.py`. The logic fills the west rectangle and the
-middle of the south band; the SRAM macros sit along the south edge, and
-the east end of the south band holds only the power grid.*
+*The routed block of release 1.1 (its release run at `237b661`), layers
+M3 to M7 from its GDS, drawn by `scripts/gds_picture.py`. The logic fills
+the west rectangle and the middle of the south band; the SRAM macros sit
+along the south edge, and the east end of the south band holds only the
+power grid.*
 
 ## Releases
 
 | release | commit | verdict | what changed |
 |---|---|---|---|
 | 1.0 | `526c8df` | SIGNOFF PASS for `ibecc` and `ibecc_eco` | first signed-off release: flow and leakage ECO of `44934a3`; the commits after it change only the README, `runs/` and `doc/` |
+| 1.1 | `237b661` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (125 ps against 89 ps, in `signoff/pending`) | RTL: a ring write answered "write ignored" after a short core reset is no longer applied, and no write response waits for RREADY; the final stage ends with a routed ECO (delay cells and buffers on the routed database, only their nets routed); hold +8.94 ps at FF on both databases against +0.13 ps; the commits after it change only the README, `runs/` and `doc/` |
 
-Release 1.0 was signed off on the release run described below. A later run
-of `make signoff` on a clean checkout of `526c8df`, with an empty build
-folder and the lock beside the checkout, gave SIGNOFF PASS for `ibecc` (29
-checks passed, `lock` among them) with setup +15.0 ps, hold +0.134 ps,
-74.77 mW and 113,867 synthesized cells, and its final stage and leakage ECO
-logged the swaps, SLVT shares and leakage of `runs/closure_slew.rst`. It
-took 6 h 41 min on this 15-core machine from synthesis to the block's
-verdict, the block's sign-off run alone 65 min at 8 jobs.
+Release 1.0 was signed off on the release run described in
+`runs/closure_slew.rst`. A later run of `make signoff` on a clean checkout
+of `526c8df`, with an empty build folder and the lock beside the checkout,
+gave SIGNOFF PASS for `ibecc` (29 checks passed, `lock` among them) with
+setup +15.0 ps, hold +0.134 ps, 74.77 mW and 113,867 synthesized cells. It
+took 6 h 41 min from synthesis to the block's verdict.
 
-Release 1.1 is in preparation on main and not made. It holds three
-changes against release 1.0:
+Release 1.1 holds three changes against release 1.0:
 
-- RTL (`runs/rtl_1_1.rst`): the core now leaves reset only once the ring
-  clock domain has registered the core reset, so a ring write answered
-  "write ignored" after a short core reset pulse is no longer applied; and
-  a read line that waits for a host descriptor entry no longer holds back
-  writes, so no write response waits for RREADY. The bench has a case for
-  each (`+test=pulse_writes`, `+test=rready_stall`) that fails on the RTL
-  of release 1.0.
+- RTL (`runs/rtl_1_1.rst`): the core leaves reset only once the ring clock
+  domain has registered the core reset, so a ring write answered "write
+  ignored" after a short core reset pulse is not applied; and a read line
+  that waits for a host descriptor entry does not hold back writes, so no
+  write response waits for RREADY. The bench has a case for each
+  (`+test=pulse_writes`, `+test=rready_stall`) that fails on the RTL of
+  release 1.0.
 - The final stage ends with a routed ECO that adds delay cells and
   buffers to the routed database and routes only the nets they split,
   with every other wire held fixed, for the block's own hold target of
-  6 ps at FF (`runs/route_eco.rst`).
-- The routed ECO also routes again the nets that detailed routing left in
-  a violation.
+  6 ps at FF in both modes (`runs/route_eco.rst`). It also routes again
+  the nets that detailed routing left in a violation.
+- The Vt swaps and the slew repair before it, and the leakage ECO after
+  it, keep every endpoint's hold at that target.
 
-The release run (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-`b10a634` with an empty build folder and the lock beside it, try 8 of
-`runs/route_eco.rst`) reached the routed database in 103 min with one
-spacing left against the notch's obstruction. Its final stage was started
-again at later commits that mend what it met (the notch spacing, a crash
-of the router's session on obstructions outside its die, and a spot where
-two nets met again after an obstruction had been taken away), the last at
-`2ad7744`; the commits between `b10a634` and `2ad7744` change nothing
-that the stages before the final one read. There the routed ECO added 129
-cells and ended its eight rounds with 0 violations in the router and in
-the rule check, with hold +8.94 ps at FF and setup +15.02 ps in the flow.
-The block's sign-off run on that final database gave **SIGNOFF PASS for
-`ibecc`** (28 checks passed): setup +14.6 ps at SS, hold +8.94 ps at FF in
-both modes, IR drop 1.60%, 0 DRC and router violations, 128,634 placed
-cells, 75.25 mW, 27 of 30 mutants and 20 of 20 in control logic. One own
-check fails: the clock tree skew on `clk` is 125 ps against the project's
-89 ps (`clock_tree_clk` in `signoff/pending`). The leakage ECO and its
-sign-off run (`ibecc_eco`) had not ended when the working session's time
-for runs ran out. Release 1.1 is therefore not made, and the table below
-keeps release 1.0's figures, which `make signoff` rebuilds on a checkout
-of `526c8df`. The bench figures are the same on both RTLs.
+Its release run is `make signoff SIGNOFF_FLAGS=--record` on a clean clone
+of `237b661` with an empty build folder and the lock beside it
+(`runs/README.rst`). Its first pass ran from synthesis to
+the routed database in 89 min (synthesis 6 min, the tree stage at 25 min,
+detailed routing 44 min on 12 threads at up to 41.6 GB); then the machine
+killed the final stage's router session for memory, while the ECO
+sign-off run of an earlier clone worked beside it. `make signoff` was
+started again in the same clone and build folder, with the final stage's
+results removed: the final stage took 55 min (the routed ECO 8 rounds,
+261 nets, 0 violations in the router and in the rule check), the block's
+verdict came 36 min later beside the leakage ECO, the ECO (12,707 swaps)
+took 113 min, and the ECO's sign-off run and the views ended 40 min
+after it: 89 min before the stop and 208 min after it. The tree stage's
+figures, the routed ECO's rounds, the leakage ECO's swaps and both
+sign-off runs' figures equal those of the earlier clone of `b10a634`
+whose final stage ran at `2ad7744` (`runs/route_eco.rst`). `make signoff` ends with an error,
+from the own check `clock_tree_clk` alone.
 
 ## Status
 
-Release 1.0 is **signed off**. Its release run of `make signoff` from a clean clone with an empty build folder (flow and ECO of commit `44934a3`; the commits after it change only docs and `runs/`) gives SIGNOFF PASS for the block (`ibecc`, 28 checks passed) and for the leakage-recovery ECO's database (`ibecc_eco`, 29 passed, `frozen` among them: no port, cell place, clock tree or wire changed). Setup, hold, slew, clocks, IR drop, DRC, LVS, routing, equivalence, the rtl check and mutants pass on both. The ECO took SLVT from 11.05% to 4.36% of standard cells and their leakage at SS from 1,874 to 1,215 uW (-35.2%). Hold is met by only +0.13 ps at FF on the block's database (+0.79 ps after the ECO); the open points below list that and the rest. `signoff/pending` holds two own targets of main's flow, `timing_at_placement` and `clock_tree_clk`.
+Release 1.1 is **signed off**: its release run gives SIGNOFF PASS for the
+block (`ibecc`, 28 checks passed) and for the leakage-recovery ECO's
+database (`ibecc_eco`, 29 passed, `frozen` among them: no port, cell
+place, clock tree or wire changed). Setup, hold, slew, clocks, IR drop,
+DRC, LVS, routing, equivalence, the rtl check and mutants pass on both,
+and hold keeps the block's own 6 ps at FF in both modes on both. One own
+target is missed: the clock tree skew on `clk` (`clock_tree_clk`, 125 ps
+against 89 ps), so `make signoff` ends with an error from the own checks
+after both verdicts. It stands in `signoff/pending` with its cause, beside
+`timing_at_placement`. The figures below are release 1.1's, from its
+release run, unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, SS and FF, 5% OCV | met at 889 ps | met at SS, TT and FF in both modes, worst +15.0 ps; +9.9 ps after the ECO (estimates: the SRAM macro's only Liberty model is TT, 0.7 V and 25 C, and is read at SS and FF with a 10% derate on its delays) | release run: sign-off of `ibecc` and `ibecc_eco` on the final database of the flow of `44934a3` |
-| hold, every mode and corner | met | met: +0.13 ps worst (FF); +0.79 ps after the ECO (estimates, as for setup) | as above |
-| static IR drop | 3% per rail | VDD 1.48%, VSS 1.68% at 36 feed points each (an estimate: the SRAM power is the specified 3 mW a macro) | release run, sign-off of `ibecc` |
-| DRC, LVS and routing | clean | clean: the router reports 0 violations; sign-off drc, lvs (metal traced to the cells' pins, the kit has no LVS deck) and routing pass | as above |
-| slew, capacitance | 0.32 ns at SS | met: worst 0.2869 ns at SS, 12.98 fF against 23.04 fF; 0.2877 ns after the ECO (4 pins over, 0.3415 ns, in the release run of `b5ee43a`); estimates, as for setup | as above, `runs/closure_slew.rst` |
-| clock tree: port-register skew, clock pin slew | 44.45 ps; 60 ps at TT | met (sign-off `clocks`): port-register skew 32.6 ps at SS, 26.9 ps at FF; clock pin slew 38.2 ps at TT | as above, and `runs/closure_balance.rst` |
-| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | after the ECO 4.36% SLVT, 95.64% RVT (11.05% and 88.95% before it) | release run, `make eco-targets` |
-| leakage at the hot corner (SS, 100 C) | recovered by the ECO | standard cells 1,874 uW before, 1,215 uW after (-35.2%) | release run, `make eco-targets` |
+| setup, every mode, SS and FF, 5% OCV | met at 889 ps | met at SS, TT and FF in both modes, worst +14.6 ps at SS; +9.8 ps after the ECO (estimates: the SRAM macro's only Liberty model is TT, 0.7 V and 25 C, and is read at SS and FF with a 10% derate on its delays) | release run: sign-off of `ibecc` and `ibecc_eco` |
+| hold, every mode and corner | met; own target 6 ps at FF in both modes | met: +8.94 ps worst (FF, both modes), on the block and after the ECO (estimates, as for setup) | as above |
+| static IR drop | 3% per rail | VDD 1.60%, VSS 1.48% at 36 feed points each; 1.59% and 1.47% after the ECO (an estimate: the SRAM power is the specified 3 mW a macro) | release run, sign-off |
+| DRC, LVS and routing | clean | clean: the router and the routed ECO's rule check report 0 violations; sign-off drc, lvs (metal traced to the cells' pins, the kit has no LVS deck) and routing pass | as above |
+| slew, capacitance | 0.32 ns at SS | met: worst 0.2853 ns at SS, 12.94 fF against 23.04 fF; 0.2842 ns after the ECO (estimates, as for setup) | as above |
+| clock tree: port-register skew, clock pin slew | 44.45 ps; 60 ps at TT | met (sign-off `clocks`): port-register skew 29.2 ps at SS, 24.5 ps at FF; clock pin slew 28.5 ps at TT | as above |
+| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | after the ECO 4.68% SLVT, 95.32% RVT (14.56% and 85.44% before it) | release run, `make eco-targets` |
+| leakage at the hot corner (SS, 100 C) | recovered by the ECO | standard cells 2,299 uW before, 1,277 uW after (-44.5%) | release run, `make eco-targets` |
 | clean read latency | <= 8 cycles | 7 cycles | bench `test=latency` |
 | sequential read rate | 8 lines per 18 cycles | 18.0 cycles, held up to a read round trip of 73 cycles (18.27 at 74, 19.87 at 80) | bench `test=workload`, `test=round_trip` |
 | random read | 2 bursts a line | 2.0 bursts | bench `test=workload` |
 | corrected codewords | one per max(8, 72/P) = 18 cycles at P = 4 | 18.0 cycles | bench `test=workload` |
 | sequential write rate | 8 lines per 24 cycles | 24.0 cycles, write data 2 cycles after acceptance | bench `test=workload` |
 | key-equation iterations | one per cycle | 8 cycles for the 8 iterations of a codeword | `tests/unit/check_units.py` |
-| placed cells (an estimate) | about 48,000; the plan corrected to 125,000 to 130,000 at P = 4 | 113,867 synthesized (flat), 127,354 placed | release run, sign-off and `make own-checks` |
-| utilization of the L-shaped core | 46% at floorplan | 44.9% at synthesis (outline fixed at RTL freeze), 47.7% at the floorplan with scan flops | release run, `make own-checks` |
-| clock tree skew | 10% of the period (89 ps on `clk`) | 85.3 ps at SS with extraction, over 20,771 sinks; mean insertion 400.5 ps at SS (359.8 to 445.1 ps), 251.5 ps at FF (skew 76.8 ps; read on the release run of `b5ee43a`, whose tree and wires are the same) | release run, `scripts/clock_figures.tcl` |
+| placed cells (an estimate) | about 48,000; the plan corrected to 125,000 to 130,000 at P = 4 | 114,131 synthesized (flat), 128,634 placed | release run, sign-off and `make own-checks` |
+| utilization of the L-shaped core | 46% at floorplan | 47.7% at the floorplan with scan flops | release run, `make own-checks` |
+| clock tree skew (own target) | 10% of the period (89 ps on `clk`) | **missed**: 124.6 ps at SS with extraction over 20,775 sinks (379.7 to 504.3 ps, mean 441.1 ps); release 1.0 had 85.3 ps. Cause and trials in `runs/clock_skew.rst` | release run, `scripts/clock_figures.tcl` |
 | bench | every run passes | 12 of 12 runs pass (16 of 16 items) | release run, sign-off |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | release run, sign-off |
-| mutants | 85% caught | 27 of 30 (90%); control 19 of 20; survivors: the search's zero-value rule, a window gate's test enable, a staging slot's busy bit | release run, sign-off |
-| scan | full scan, 16 chains, one domain each | 16 chains, 20,883 of 20,883 scan flops, a pattern shifted through every chain of the final netlist intact | release run, `make scan-shift` |
+| mutants | 85% caught | 27 of 30 (90%); control 20 of 20; survivors: the old-line descriptor queue's count reset, the search's zero-value rule, the solver's `slow_ready` reset | release run, sign-off |
+| scan | full scan, 16 chains, one domain each | 16 chains, 20,887 of 20,887 scan flops, a pattern shifted through every chain of the final netlist intact | release run, `make scan-shift` |
 | no control output unknown after reset | four-state simulation (Icarus) | 600 idle cycles, 0 unknown samples, on RTL and on the final netlist | release run, `make xprop` |
-
-The release run (`runs/closure_slew.rst`): a clean clone of `34cdd5a` with an empty build folder ran `make cts` and `make route`; no file that synthesis, placement, the tree stage or routing reads has changed since. The clone was then pulled to the commits that add the final stage's slew repair and the ECO's fix for ports, and ran `make final` and the rest of `make signoff`, with the block's sign-off run beside the ECO and the ECO's sign-off run beside the views. Every stage up to detailed routing gave the figures of the release run of `b5ee43a` (`runs/closure_balance.rst`). `make signoff` at the release commit repeats this run from an empty build folder. The lock check is not applicable in a clone outside this workspace; `signoff run --only lock` in the working checkout passes it for both configurations.
 
 The size is the largest departure from the requirements' estimate. The
 correction path's XOR trees alone (syndromes of 576 bits, the beat-serial
@@ -142,7 +145,7 @@ needs rumur (Debian package `rumur`).
 | `make model` | the Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `detail_place`, `cts`, `grt`, `route`, `final` | the flow by stage; a stage is redone when the content of its inputs changes |
 | `make views` | the hand-off views from the leakage ECO's database: GDS, LEF, Liberty at SS and FF (each from a session of its own), netlist, SPEF, both modes' SDC and the Vt-mix report, in `build/views` |
-| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Release 1.0's clean run took 6 h 41 min from synthesis to the block's verdict, its steps one after another (47 min through the tree stage on 8 threads, 71 min of global and detailed routing, detailed routing 44 min on 12 threads at up to 41.7 GB, the block's sign-off run 65 min at 8 jobs). After the final stage, the block's sign-off run now goes beside the leakage ECO and the own checks, and the ECO's sign-off run beside the views |
+| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Release 1.1's release run took 89 min to the routed database, then 55 min of final stage, the block's verdict 36 min later, the leakage ECO 113 min beside the block's sign-off run and the own checks, and the ECO's sign-off run 40 min beside the views: 297 min in all, in two parts (see Releases). Release 1.0's took 6 h 41 min to the block's verdict alone, its steps one after another. After the final stage, the block's sign-off run goes beside the leakage ECO and the own checks, and the ECO's sign-off run beside the views |
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 | `make eco`, `make vt-mix`, `make eco-selftest` | the leakage-recovery ECO on a copy of the final database (SLVT to RVT in batches timed at SS and FF in both modes, with take-back), the Vt-mix report (cells, area and SS leakage by Vt), and the report's bad-input self-test |
@@ -157,41 +160,36 @@ block are most of it.
 
 ## Open points
 
-- Release 1.0 meets hold with +0.13 ps at FF, on paths into
-  `search.search_data`, with no margin for the SoC's flat timing. The
-  flow on main adds the routed ECO and the 6 ps target (see above). No
-  run of it has yet ended its rounds with 0 violations in the router and
-  in the rule check: the release run at `81be653` failed sign-off on the
-  ECO's corner spacings, later runs stopped in the rounds, and the
-  release run of release 1.1 left one violation after its eighth round
-  (try 8 of `runs/route_eco.rst`).
-- The clock tree skew on `clk` in the release run of release 1.1 is 125 ps
-  over 20,775 sinks (insertion 441 ps mean, 504 ps max), against the
-  project's 89 ps and release 1.0's 85.3 ps. Its cause has not been traced.
-- A clean `make signoff` took 103 min to the routed database in the
-  release run of release 1.1, and 165 min on the slower machine of try 7.
-  With the final stage (about 45 min when the routed ECO ends in a few
-  rounds), the leakage ECO and both sign-off runs, it is longer than what
-  a working session leaves after the work that precedes the run.
-- `make signoff` runs the own checks after the block's sign-off run
-  since `47c0c4d`; that order has not run in a clean run yet.
+- The clock tree skew on `clk` is 124.6 ps at SS over 20,775 sinks
+  against the project's 89 ps (release 1.0: 85.3 ps from another
+  placement). The registers behind the clock gates of the search, the
+  solver and the syndromes are the latest: each gate clocks 500 to 830
+  registers spread over most of the die through long upper nets, and the
+  tree builder's delay buffers pad that branch. Three trials at the tree
+  stage (taking out late delay buffers, moving long-wire buffers, a copy
+  of each gate per region) did not bring it under the target
+  (`runs/clock_skew.rst`). The sign-off clock checks pass.
+- The release run was stopped once by the machine: its final stage's
+  router session was killed for memory while another run's sign-off
+  worked beside it, and `make signoff` was started again in the same
+  clone and build folder, where it redid the final stage and went on.
+  The time of a run from synthesis to the last verdict without that stop
+  is the sum given in the runs table, not one measured span.
 - The east end of the south band stays without standard cells: densities
   that fill it cost 5 to 24 times the TNS at global placement.
 - The scan chains are ordered on the placement made before global
   placement, not on the final one.
-- On main's RTL the mutant draw moved. The bench catches 27 of 30 and 20
-  of 20 in control logic (`signoff run --only mutants`), after a new
-  `hazards` case that holds a behaviour the interface leaves free (a read
-  beside a write whose W beats are held back returns first). Three
-  mutants survive, each unobservable at the ports by the reasoning in
-  `runs/rtl_1_1.rst`, which no run has checked: the old-line descriptor
-  queue's count reset, the search's zero-value rule and the solver's
-  `slow_ready` reset.
+- Three mutants survive (27 of 30, 20 of 20 in control logic), each
+  unobservable at the ports by the reasoning in `runs/rtl_1_1.rst`, which
+  no run has checked: the old-line descriptor queue's count reset, the
+  search's zero-value rule and the solver's `slow_ready` reset. The bench's
+  `hazards` case holds a behaviour that the interface leaves free (a read
+  beside a write whose W beats are held back returns first).
 - The block is about 2.6 times the requirements' estimate of 48,000 cells
   (specification, Sizing parameter P).
 - Setup at global placement misses the project's own target of about
   -45 ps before the clock tree (`timing_at_placement` in
   `signoff/pending`); the tree stage's Vt swaps close it.
-- A slew violation whose driver is SLVT already now gets a buffer from the
+- A slew violation whose driver is SLVT already gets a buffer from the
   routed ECO; no final database has needed one yet, so that path has run
   only in a trial (`runs/route_eco.rst`, try 2).
