@@ -625,12 +625,27 @@ A low pulse of any length that the synchronizer flops register gives a full
 reset, even one shorter than a clock cycle. The clock must run during the
 reset and for at least 6 cycles after release.
 
-The core leaves reset only once the ring clock domain has registered the
-core reset, which it does at the 2nd ``ring_clk`` edge after the fall of
-``rst_n``. The core's release edges therefore count from the rise of
-``rst_n`` or, when it is later, from the first ``clk`` edge after that
-``ring_clk`` edge. The later start applies to pulses shorter than about two
-``ring_clk`` cycles, and ``ring_clk`` must run during a core reset.
+The core leaves reset only once the ring clock domain has acknowledged the
+core reset. At the 1st ``clk`` edge after a fall of ``rst_n`` the core sends
+the ring domain a request, and the ring domain answers it at the 2nd
+``ring_clk`` edge after that ``clk`` edge, by which time its own
+synchronizer has registered the reset. The core's release edges count from
+the rise of ``rst_n`` or, when it is later, from the first ``clk`` edge
+after that answering ``ring_clk`` edge. The later start applies to pulses
+shorter than about two ``ring_clk`` cycles, and ``ring_clk`` must run during
+a core reset.
+
+Each fall of ``rst_n`` after the 3rd ``clk`` edge after the previous rise
+needs an answer of its own, also one that comes while the ring domain still
+holds its view of an earlier pulse. A fall at or before that edge continues
+the earlier reset: the release then counts from the new rise or, when it is
+later, from the earlier pulse's answer. One request is on its way at a time.
+A fall whose 1st ``clk`` edge comes before the previous request has been
+answered sends its request at the 3rd ``clk`` edge after the ``ring_clk``
+edge that answered the previous one. While the ring reset holds in the core
+domain, from the 2nd ``clk`` edge after the fall of ``ring_rst_n`` to the
+4th after its rise, no answer is needed and the release counts from the rise
+of ``rst_n``.
 
 For a pulse shorter than two cycles, the first asserted row and the first
 released row cover the same edges. A transfer can then complete at the 1st

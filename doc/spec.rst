@@ -488,8 +488,8 @@ clock           func        shift        setup unc.  hold unc.
 
 The two clocks are asynchronous. The only crossings are the ring register
 handshake (request and acknowledge through ``sync_cell``, with data held
-stable while they are in flight), the reset indications and the ring's view
-of the core reset returned to ``clk``. Setup and hold
+stable while they are in flight), the reset indications and the toggle by
+which the ring domain acknowledges each core reset. Setup and hold
 are met in both modes at SS (0.63 V, 100 C) and at FF, with 5% OCV.
 
 Clock gates (``clock_gate``, enable forced by ``scan_mode``) stop three
@@ -719,13 +719,19 @@ through its own ``reset_sync`` and two flops. Because the logic, the port
 gates and the indication are driven by one signal, the logic and its ports
 enter reset on the same edge.
 
-The core's release also waits for the ring domain. The ring's indication of
-the core reset returns to ``clk`` through a ``sync_cell``, and a flag that
-the core reset clears is set once it reads high. The core stays in reset
-while the flag is clear. After a pulse shorter than about two ``ring_clk``
-cycles the ring would otherwise see the core reset only after the core had
-left it, raise a request that the core serves, and then answer that request
-with the reset error.
+The core's release also waits for the ring domain. At the first ``clk``
+edge of each assertion of the core synchronizer, the core toggles a request
+bit; the ring domain returns it through a ``sync_cell`` on ``ring_clk``, by
+which time its own synchronizer has registered the reset, and the core reads
+the return through a ``sync_cell`` on ``clk``. A flag that the assertion
+clears is set once the return matches the request, and the core stays in
+reset while the flag is clear. One toggle is on its way at a time; an
+assertion that comes while one is on its way is sent once it has returned.
+A ring reset seen on ``clk`` clears the handshake and sets the flag. Without
+the handshake, after a pulse shorter than about two ``ring_clk`` cycles or
+one that falls while the ring domain still holds its view of an earlier
+pulse, the ring node would raise a request that the core serves after its
+own reset, and then answer that request with the reset error.
 
 No ASAP7 scan flop has an asynchronous reset, so every unit uses synchronous
 reset behind the synchronizers. Data registers have no reset.
@@ -1238,7 +1244,12 @@ this document and *ibecc interface*. Its runs are selected as ``test=NAME``.
        reset pulses, and an access in the first cycle after release. Ring
        writes of CONTROL and CORRECTED_LINES taken before, during and after
        core reset pulses of 0.9 to 6 ns, each response checked against a
-       later read-back (``+test=pulse_writes`` alone).
+       later read-back (``+test=pulse_writes`` alone). Pairs of pulses whose
+       second, of 0.42 to 2.7 ns, falls in 21 places from the 2nd to the 5th
+       ``ring_clk`` edge after the first rise, each followed by ring writes
+       of CONTROL and CORRECTED_LINES checked against a read-back and by an
+       AXI read whose first handshake is checked against the release edge of
+       *ibecc interface*, Resets (``+test=pulse_pairs`` alone).
    * - ``ring_reset``
      - ``ring_rst_n`` asserted in mid-traffic and during a ring access while
        the core keeps counting, and a ring access in the first cycle after

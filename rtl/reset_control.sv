@@ -21,7 +21,13 @@ module reset_control
   logic ring_rst_stage;
   logic core_in_ring_stage;
   logic ring_in_core_stage;
-  logic ring_view_in_core;         // core_rst_in_ring, back on clk
+  logic core_sync_q;               // core_sync_n one edge late
+  logic assertion_start;
+  logic ack_request;               // toggle to the ring domain
+  logic ack_return_ring;           // the toggle, returned on ring_clk
+  logic ack_return;                // the returned toggle, back on clk
+  logic ack_idle;
+  logic ack_pending;
   logic ring_registered;
 
   // SYNCHRONIZERS
@@ -55,23 +61,61 @@ module reset_control
     .rst_n_out (core_in_ring_sync_n)
   );
 
-  // RING VIEW OF THE CORE RESET
-  // The core leaves reset only once the ring domain has registered the core
-  // reset. After a pulse shorter than about two ring_clk cycles the ring node
-  // would otherwise raise a request that the core, already out of reset,
-  // serves, and then answer it with the reset error.
-  sync_cell u_ring_view_sync (
-    .clk (clk),
+  // RING DOMAIN'S ACKNOWLEDGE OF THE CORE RESET
+  // The core leaves reset only once the ring domain has registered this
+  // assertion of rst_n. Else the ring node, reading its view of an earlier
+  // or no reset, raises a request that the core serves after its own reset,
+  // and then answers it with the reset error once its view rises.
+  // At the first edge at which the synchronizer reads a new assertion, the
+  // core toggles ack_request; the ring domain returns it through two
+  // ring_clk flops, by which time its own synchronizer, asserted at the fall,
+  // has registered the reset. Each new assertion needs its own return,
+  // also one that comes while the ring domain's view of an earlier pulse is
+  // still high. A fall before the 3rd edge after a rise finds core_sync_q low
+  // and continues the reset: rst_n was then high for less than one ring_clk
+  // cycle, so the ring domain's view has no gap either.
+  // One toggle is on its way at a time, since the ring side would miss two
+  // toggles between its edges; a new assertion waits in ack_pending.
+  // While the ring reset is seen on clk the core side is cleared and no
+  // return is needed: the ring node takes a request only from the 5th
+  // ring_clk edge after its own release, some 20 ns after this one, when its
+  // view holds every core reset that fell before. A toggle still on its way
+  // then returns within that time too, so a return that it stands in for
+  // can release no core reset that the node could meet. The clearing also
+  // sets the handshake at power-up, which asserts both resets.
+  sync_cell u_ack_ring_sync (
+    .clk (ring_clk),
     .rst (1'b0),
-    .d   (core_rst_in_ring),
-    .q   (ring_view_in_core)
+    .d   (ack_request),
+    .q   (ack_return_ring)
   );
 
+  sync_cell u_ack_core_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (ack_return_ring),
+    .q   (ack_return)
+  );
+
+  assign assertion_start = ~core_sync_n & core_sync_q;
+  assign ack_idle = ack_return == ack_request;
+
   always_ff @(posedge clk) begin
-    if (ring_view_in_core) begin
+    core_sync_q <= core_sync_n;
+    if (ring_rst_in_core) begin
+      ack_request <= 1'b0;
+      ack_pending <= 1'b0;
       ring_registered <= 1'b1;
-    end else if (!core_sync_n) begin
-      ring_registered <= 1'b0;
+    end else begin
+      if ((assertion_start | ack_pending) & ack_idle) begin
+        ack_request <= ~ack_request;
+      end
+      ack_pending <= (assertion_start | ack_pending) & ~ack_idle;
+      if (assertion_start) begin
+        ring_registered <= 1'b0;
+      end else if (ack_idle & ~ack_pending) begin
+        ring_registered <= 1'b1;
+      end
     end
   end
 

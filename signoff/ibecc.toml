@@ -100,8 +100,13 @@ reason = "acknowledge of the four-phase register handshake into a two-flop synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["resets.core_rst_in_ring"]
-reason = "ring domain's view of the core reset back into a two-flop synchronizer on clk; the core leaves reset only after it has read high"
+from = ["resets.ack_request"]
+reason = "toggle that asks the ring domain to acknowledge a core reset assertion, into a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["resets.u_ack_ring_sync.q"]
+reason = "the acknowledge toggle returned by the ring domain, into a two-flop synchronizer on clk; the core leaves reset only after it has come back"
 
 [[crossing]]
 scheme = "qualified"

@@ -2265,6 +2265,7 @@ module ibecc_tb;
     for (int offset = 0; offset < 2; offset++) short_reset(28'(448 + 32 * offset), offset, 1'b0);
     check_dram("core_reset");
     test_pulse_writes();
+    test_pulse_pairs();
   endtask
 
   // SHORT RESETS IN MID-DECODE
@@ -2785,6 +2786,214 @@ module ibecc_tb;
     ring_expect(2, 32'h0123, "CORRECTED_LINES after the pulses");
   endtask
 
+  // RING WRITES AND RELEASE ACROSS TWO CORE RESET PULSES
+
+  // Edge times of both clocks while a pair of pulses is measured, and the first AR handshake.
+  bit pair_recording = 1'b0;
+  realtime pair_clk_edges[$];
+  realtime pair_ring_edges[$];
+  realtime pair_transfer = -1.0;
+  bit pair_taken = 1'b0;
+  bit pair_low = 1'b0;
+
+  always @(posedge clk)
+    if (pair_recording) begin
+      pair_clk_edges.push_back($realtime);
+      if (pair_transfer < 0.0 && axi_arvalid && axi_arready) pair_transfer = $realtime;
+    end
+
+  always @(posedge ring_clk)
+    if (pair_recording) pair_ring_edges.push_back($realtime);
+
+  // The n-th edge after a time in one of the recorded lists; an edge at that same time does not
+  // count, since the flops it clocks still read the old level.
+  function automatic realtime edge_after(input realtime edges[$], input realtime t, input int n);
+    int seen;
+    seen = 0;
+    foreach (edges[i])
+      if (edges[i] > t + 0.0005) begin
+        seen++;
+        if (seen == n) return edges[i];
+      end
+    return -1.0;
+  endfunction
+
+  int pair_writes_done = 0;
+  int pair_writes_ignored = 0;
+  int pair_writes_wrong = 0;
+  int pair_releases_wrong = 0;
+
+  // The release of the core as the Resets section of the interface counts it. At the first clk
+  // edge after each fall the core asks the ring domain to register the reset, or, while the
+  // previous request is still on its way, at the 3rd clk edge after the ring_clk edge that
+  // answers it. The answer comes at the 2nd ring_clk edge after the request. The release edges
+  // count from the rise or from the first clk edge after that answer, whichever is later; the
+  // ports are open from the 6th edge. Returns the time of that 6th edge.
+  function automatic realtime pair_release(input realtime fall1, input realtime fall2, input realtime rise2);
+    realtime request1;
+    realtime free1;
+    realtime request2;
+    realtime answer2;
+    realtime from_rise;
+    realtime from_answer;
+    request1 = edge_after(pair_clk_edges, fall1, 1);
+    free1 = edge_after(pair_clk_edges, edge_after(pair_ring_edges, request1, 2), 3);
+    request2 = edge_after(pair_clk_edges, fall2, 1);
+    if (free1 > request2) request2 = free1;
+    answer2 = edge_after(pair_ring_edges, request2, 2);
+    from_rise = edge_after(pair_clk_edges, rise2, 6);
+    from_answer = edge_after(pair_clk_edges, edge_after(pair_clk_edges, answer2, 1), 6);
+    if (request1 < 0.0 || free1 < 0.0 || answer2 < 0.0 || from_rise < 0.0 || from_answer < 0.0) return -1.0;
+    return from_answer > from_rise ? from_answer : from_rise;
+  endfunction
+
+  // Two pulses: the first of `first_length` ns, and the second of `second_length` ns that falls
+  // `second_at` ns after the 2nd ring_clk edge after the first rise. A ring write is taken at the
+  // `take`-th ring_clk edge after the second fall (0 is the first), and its response is held
+  // against a read-back more than 16 ring_clk cycles after the second rise. A read waits at the AR
+  // port from the second fall, and its handshake must come at the release edge of the interface.
+  task automatic pulse_pair(input bit [4:0] address, input string name, input bit [31:0] value,
+                            input bit [31:0] reset_value, input real first_length, input real second_at,
+                            input real second_length, input int take, input bit [27:0] line);
+    bit [47:0] response;
+    bit [31:0] data;
+    bit error;
+    bit low;
+    int push_after;
+    int waited;
+    realtime fall1;
+    realtime rise1;
+    realtime fall2;
+    realtime rise2;
+    realtime release_at;
+    string text;
+    text = $sformatf("%s write of %08x taken at ring_clk edge %0d after the fall of a %0.2f ns pulse %0.2f ns after the 2nd ring_clk edge after a %0.2f ns pulse",
+                     name, value, take + 1, second_length, second_at, first_length);
+    pair_clk_edges.delete();
+    pair_ring_edges.delete();
+    pair_transfer = -1.0;
+    ring_rx.delete();
+    ring_back.delete();
+    @(negedge ring_clk);
+    pair_recording = 1'b1;
+    #(0.9 * real'(pair_writes_done % 5));
+
+    // first pulse
+    #(clk_edge_clearance());
+    rst_n = 1'b0;
+    fall1 = $realtime;
+    #(first_length);
+    #(clk_edge_clearance());
+    rst_n = 1'b1;
+    rise1 = $realtime;
+
+    // second pulse, with the ring write placed against the edge that takes it: the master drives
+    // a packet at the ring_clk edge after it is queued and the node takes it at the next one
+    push_after = int'($floor(second_at / 5.0)) + 1 + take;
+    pair_taken = 1'b0;
+    fork
+      begin
+        repeat (push_after) @(posedge ring_clk);
+        #0.5;
+        ring_tx.push_back({2'b01, 1'b0, ring_node_id, address, value});
+        repeat (2) @(posedge ring_clk);
+        pair_low = !rst_n;
+        pair_taken = 1'b1;
+      end
+    join_none
+    repeat (2) @(posedge ring_clk);
+    #(second_at);
+    #(clk_edge_clearance());
+    rst_n = 1'b0;
+    fall2 = $realtime;
+    read_line(line);
+    #(second_length);
+    #(clk_edge_clearance());
+    rst_n = 1'b1;
+    rise2 = $realtime;
+    wait (pair_taken);
+    low = pair_low;
+
+    // response
+    waited = 0;
+    while (ring_rx.size() == 0 && ring_back.size() == 0 && waited < 18) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    pair_writes_done++;
+    if (ring_back.size() != 0) begin
+      fail($sformatf("%s: request passed on by an idle node", text));
+      return;
+    end
+    if (ring_rx.size() == 0) begin
+      fail($sformatf("%s: no response within 17 ring_clk cycles", text));
+      return;
+    end
+    response = ring_rx.pop_front();
+    error = response[45];
+    if (response[47:46] != 2'b11 || response[36:32] != address)
+      fail($sformatf("%s: response %012x", text, response));
+    if (error ? response[31:0] != RESET_ERROR_VALUE : response[31:0] != 0)
+      fail($sformatf("%s: answered error %0d data %08x", text, error, response[31:0]));
+    if (low && !error) fail($sformatf("%s: normal response to a write taken while rst_n is low", text));
+    if (error) pair_writes_ignored++;
+
+    // first AR handshake against the release edge
+    wait_master($sformatf("read after a pair of core reset pulses (%s)", text), 2000);
+    pair_recording = 1'b0;
+    release_at = pair_release(fall1, fall2, rise2);
+    if (release_at < 0.0 || pair_transfer != release_at) begin
+      pair_releases_wrong++;
+      fail($sformatf("%s: first AR handshake at %0.3f ns, the release edge of the interface at %0.3f ns (falls at %0.3f and %0.3f ns, rises at %0.3f and %0.3f ns)",
+                     text, pair_transfer, release_at, fall1, fall2, rise1, rise2));
+    end
+
+    // read-back once requests are served normally
+    while ($realtime < rise2 + 80.0) @(posedge ring_clk);
+    ring_read(address, data, error);
+    if (error) begin
+      fail($sformatf("%s: read-back more than 16 ring_clk cycles after the rise answered error, data %08x", text,
+                     data));
+      return;
+    end
+    if (!(response[45] ? data == reset_value : data == value)) begin
+      pair_writes_wrong++;
+      fail($sformatf("%s: answered %s, reads back %08x (reset value %08x)", text,
+                     response[45] ? "error 1 data dead0000, write ignored" : "normally", data, reset_value));
+    end
+  endtask
+
+  // Second pulses of 0.42 to 2.7 ns that fall in each part of the three ring_clk cycles from the
+  // 2nd to the 5th edge after the first rise, after first pulses of 0.6 to 25 ns. At each place a
+  // write of CONTROL and one of CORRECTED_LINES are taken at the 1st and at the 2nd ring_clk edge
+  // after the second fall.
+  task automatic test_pulse_pairs();
+    real first_lengths[5] = '{7.9, 18.3, 0.6, 3.3, 25.0};
+    real second_lengths[3] = '{0.42, 1.6, 2.7};
+    real first_length;
+    real second_at;
+    int n;
+    shadow::preload_random(28'h600, 8);
+    scheduler_fast();
+    host_relaxed();
+    ring_rx.delete();
+    n = 0;
+    for (int place = 0; place < 21; place++)
+      foreach (second_lengths[i])
+        for (int take = 0; take < 2; take++) begin
+          second_at = 0.3 + 0.7 * real'(place);
+          first_length = first_lengths[n % 5];
+          pulse_pair(1, "CONTROL", 0, 1, first_length, second_at, second_lengths[i], take, 28'(16'h600 + n % 8));
+          pulse_pair(2, "CORRECTED_LINES", 32'(16'h2000 + n), 0, first_length, second_at, second_lengths[i], take,
+                     28'(16'h600 + (n + 3) % 8));
+          n++;
+        end
+    note($sformatf("%0d ring writes across pairs of core reset pulses, %0d answered write ignored, %0d read back at odds with their response, %0d first AR handshakes off the release edge",
+                   pair_writes_done, pair_writes_ignored, pair_writes_wrong, pair_releases_wrong));
+    ring_write(1, 1);
+    ring_expect(1, 1, "CONTROL after the pairs of pulses");
+  endtask
+
   // HAZARDS
 
   task automatic test_hazards();
@@ -3144,7 +3353,7 @@ module ibecc_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     timeout_ns = 30000;
-    if (test_name == "core_reset" || test_name == "pulse_writes") timeout_ns = 80000;
+    if (test_name == "core_reset" || test_name == "pulse_writes" || test_name == "pulse_pairs") timeout_ns = 200000;
     if (test_name == "backpressure") timeout_ns = 50000;
     void'($value$plusargs("timeout_ns=%d", timeout_ns));
     void'($value$plusargs("write_data_delay=%d", write_data_delay));
@@ -3187,6 +3396,7 @@ module ibecc_tb;
       "latency": test_latency();
       "round_trip": test_round_trip();
       "pulse_writes": test_pulse_writes();
+      "pulse_pairs": test_pulse_pairs();
       "rready_stall": test_rready_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
