@@ -561,8 +561,9 @@ rows give the failing case, the fix and the run that covers it.
        the rest (``4427e45``).
      - round 5's session run again by hand on its saved DEF: no crash, 1 violation left to the next round
 
-Two defects were found at the block's ports after release 1.0, each with a
-case worked through the RTL. Both are mended in the RTL of release 1.1.
+Three defects were found at the block's ports after release 1.0, each with
+a case worked through the RTL. P1 and P2 are mended in the RTL of release
+1.1, P3 in that of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +583,11 @@ case worked through the RTL. Both are mended in the RTL of release 1.1.
        CONTROL reads 0 after a "write ignored" response. The R10 fix
        covered reads only.
      - high
-     - The ring domain's view of the core reset returns to ``clk``
-       through a two-flop synchronizer, and the core leaves reset only
-       after it has read high (``reset_control``). The core's release is
-       later after a pulse shorter than about two ``ring_clk`` cycles
-       (*ibecc interface*, Resets).
+     - The core leaves reset only once the ring domain has registered
+       the core reset (``reset_control``), in release 1.2 by the
+       acknowledge of P3. The core's release is later after a pulse
+       shorter than about two ``ring_clk`` cycles (*ibecc interface*,
+       Resets).
      - bench ``test=core_reset`` (``+test=pulse_writes``): 320 ring writes of CONTROL and CORRECTED_LINES around pulses of 0.9 to 6 ns, each response held against a read-back; on the RTL before the fix, a copy of the bench without its stop after 30 errors counted 91 writes answered with the error and applied
    * - P2
      - RREADY low from the start of an 88-beat read, then a write and a
@@ -602,3 +603,25 @@ case worked through the RTL. Both are mended in the RTL of release 1.1.
        no staged line of its own, so a write that passed it has placed
        both bursts before the read's requests (``addr_remap``).
      - bench ``test=backpressure`` (``+test=rready_stall``): 12 cases, every second B within 400 cycles with RREADY low; before the fix the 8 cases with the same line or slot had no B
+   * - P3
+     - Two core reset pulses: 7.9 ns, then 0.42 ns falling 21.9 ns after
+       the first fall, 2.7 ns after the 3rd ``ring_clk`` edge after the
+       first rise. The core took the ring domain's view of the core reset
+       back as a level, two ``clk`` flops late; it still read the first
+       pulse's view when the second came, so the flag that holds the core
+       in reset was never cleared, and the core left reset four edges
+       after the second rise. In the view's one-cycle gap between the
+       pulses the node raised a request for a write of CONTROL, the core
+       served it, and the node answered it with the reset error. With a
+       second pulse of 1.6 ns falling after the 2nd ``ring_clk`` edge
+       after an 18.3 ns pulse, the view stayed high throughout and no
+       data went wrong, but the ports opened about seven cycles before
+       the count of *ibecc interface*, Resets.
+     - high
+     - The core toggles a request at the first ``clk`` edge of each
+       assertion of its synchronizer, and the ring domain returns it
+       through a two-flop synchronizer on ``ring_clk``; the core leaves
+       reset only once the return, synchronized back on ``clk``, matches
+       the request. One toggle is on its way at a time. The Resets
+       section states the count (``reset_control``).
+     - bench ``test=core_reset`` (``+test=pulse_pairs``): 252 pairs of pulses, the second of 0.42 to 2.7 ns in 21 places from the 2nd to the 5th ``ring_clk`` edge after the first rise, each with a ring write held against a read-back and the first AR handshake held against the release edge
