@@ -16,6 +16,7 @@ def read_layers(path):
     widths = {}
     vias = {}
     masters = {}
+    taken = {}
     with open(path) as layers:
         for line in layers:
             fields = line.split()
@@ -27,9 +28,11 @@ def read_layers(path):
                 vias[fields[1]] = (fields[2], fields[3])
             elif fields[0] == 'master':
                 masters[fields[1]] = (int(fields[2]), int(fields[3]))
+            elif fields[0] == 'taken':
+                taken[fields[1]] = fields[2:]
             else:
                 raise DefError(f'{path}: unread line: {line.strip()}')
-    return widths, vias, masters
+    return widths, vias, (masters, taken)
 
 
 # NET STATEMENTS
@@ -340,13 +343,13 @@ class Region:
 # margin, only the windows around the listed nets are written (WINDOWS
 # above), and the obstructions outside them go to their own file.
 def make_special(source, target, layers_path, routed_names, margin=None, outside_path=None):
-    widths, vias, masters = read_layers(layers_path)
+    widths, vias, (masters, taken) = read_layers(layers_path)
     with open(source) as stream:
         lines = stream.readlines()
     vias.update(block_vias(lines))
     rules = rule_widths(lines)
     if margin is not None:
-        make_window(lines, target, widths, vias, masters, rules, routed_names, margin, outside_path)
+        make_window(lines, target, widths, vias, masters, rules, routed_names, margin, outside_path, taken)
         return
     regular = []
     special = []
@@ -391,7 +394,7 @@ def make_special(source, target, layers_path, routed_names, margin=None, outside
 # every global cell of the die whatever it holds: rows, tracks and the
 # global cell grid are cut to it, components and ports outside it are left
 # out with their connections, and the wiring kept is clipped to it.
-def make_window(lines, target, widths, vias, masters, rules, routed_names, margin, outside_path):
+def make_window(lines, target, widths, vias, masters, rules, routed_names, margin, outside_path, taken):
     region = make_region(lines, routed_names, masters, margin)
     cut = cut_box(lines, region)
     components = component_boxes(lines, masters)
@@ -500,16 +503,33 @@ def make_window(lines, target, widths, vias, masters, rules, routed_names, margi
     # a tile whose centre lies in the die can reach past its edge.
     boxes = [box for box in (clip(box, cut) for box in region.outside() + outside_die(die_polygon(lines)))
              if box is not None]
+    # A component that reaches a window but crosses the die's edge is left
+    # out, and the router would not see it: its box within the die is
+    # obstructed on each routing layer that its master's obstructions and
+    # pins take. An SRAM macro across the edge was otherwise routed over on
+    # M3, and the rule check found the short in every round.
+    crossing = []
+    for name, box in components.items():
+        if box is None or name in kept_components or not region.reaches(box):
+            continue
+        part = clip(box, cut)
+        if part is not None:
+            crossing.append((name, part))
+    masters_of = component_masters(lines)
     with open(outside_path, 'w') as stream:
         for layer in sorted(widths):
             if re.fullmatch(r'M\d+', layer):
                 for box in boxes:
                     stream.write(f'{layer} {box[0]} {box[1]} {box[2]} {box[3]}\n')
+        for name, part in crossing:
+            for layer in taken.get(masters_of[name], []):
+                stream.write(f'{layer} {part[0]} {part[1]} {part[2]} {part[3]}\n')
     print(f'def_eco: {held} routed nets held as special wiring, {nets_count - held - dropped} left to route')
     print(f'def_eco: windows of {region.area():.0f} um2 around {len(routed_names)} nets in a die of '
           f'{(cut[2] - cut[0]) / 1000:.1f} x {(cut[3] - cut[1]) / 1000:.1f} um, '
           f'{len(kept_components)} components and {len(kept_ports)} ports kept, {dropped} nets left out, '
-          f'{len(boxes)} obstruction boxes outside the windows on each metal')
+          f'{len(boxes)} obstruction boxes outside the windows on each metal, '
+          f'{len(crossing)} components across the edge obstructed')
 
 
 def outside_die(polygon):
@@ -688,6 +708,11 @@ def section_lines(lines, name):
             return
         if inside:
             yield line
+
+
+def component_masters(lines):
+    """Master of each component, by name."""
+    return {component_name(line): COMPONENT.match(line).group(2) for line in section_lines(lines, 'COMPONENTS')}
 
 
 def component_boxes(lines, masters):

@@ -42,6 +42,23 @@ set hold_aim $::env(HOLD_AIM)
 # to 15 ps of slack: the sign-off run, one corner at a time with its own
 # extraction, read the first pass's worst endpoints 17 ps below this stage.
 vt_swap_passes 15.0 25.0 6 1 $hold_target
+
+# A pass takes only the worst path to each endpoint. Once that path has no
+# RVT cell left, the next pass finds the endpoint's next path, and each pass
+# gains little: in the release run of commit a548dfd, passes 2 to 6 kept 4
+# or 5 swaps each and setup went from -29.4 to -13.5 ps when the passes
+# ran out. Wide passes then take the ten worst paths to each endpoint below
+# the target, until a pass keeps no swap. They are the same passes with one
+# count changed, made from the procedure's body, which the tree stage also
+# uses unchanged.
+set wide_body [string map {{-group_path_count 50000 -endpoint_path_count 1]} {-group_path_count 50000 -endpoint_path_count 10]}} \
+                 [info body vt_swap_passes]]
+if { $wide_body eq [info body vt_swap_passes] } {
+  error "VT: the path count of vt_swap_passes was not found for the wide passes"
+}
+proc vt_swap_passes_wide { target slvt_cap passes check_hold { hold_guard 0.0 } } $wide_body
+puts "VT wide passes: the ten worst paths to each endpoint"
+vt_swap_passes_wide 15.0 25.0 10 1 $hold_target
 vt_report after
 
 # SLEW

@@ -210,6 +210,28 @@ proc route_eco_write_layers { path } {
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
       puts $out "master [$master getName] [$master getWidth] [$master getHeight]"
+      # Routing layers that the master's obstructions and pins take, for a
+      # component that flow/def_eco.py leaves out of a window that it reaches.
+      set taken {}
+      foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if { $layer ne "NULL" && [$layer getType] eq "ROUTING" } {
+          lappend taken [$layer getName]
+        }
+      }
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if { $layer ne "NULL" && [$layer getType] eq "ROUTING" } {
+              lappend taken [$layer getName]
+            }
+          }
+        }
+      }
+      if { [llength $taken] } {
+        puts $out "taken [$master getName] [lsort -unique $taken]"
+      }
     }
   }
   close $out
