@@ -387,3 +387,30 @@ figure.
      - 1 after detailed routing (M2 spacing against the notch), mended by the routed ECO; routed ECO 0 after 8 rounds (261 nets) and 2 rounds (2 nets); sign-off ``routing`` and ``drc`` pass on both
      - 128,634 placed cells; the tree stage's figures, the routed ECO's rounds, the ECO's swaps and both sign-off runs' figures as in the clone of ``b10a634`` at ``2ad7744``; SIGNOFF PASS for ``ibecc`` (28 checks) and ``ibecc_eco`` (29, ``frozen`` among them); own checks 6 of 7, ``clock_tree_clk`` 124.6 ps against 89 ps; ECO 12,707 swaps, SLVT 14.56% to 4.68%, leakage 2,299 to 1,277 uW (-44.5%)
      - `route_eco.rst`, `clock_skew.rst`
+   * - RTL of ``a548dfd`` (core reset acknowledge): ``signoff --only lock,design,bench,coverage`` and ``--only mutants`` (4 jobs each), ``make units``, ``make xprop-rtl``; the new ``+test=pulse_pairs`` also on the RTL of ``5b7f281`` in an uncommitted bench copy without the 30-error stop
+     - RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `rtl_1_2.rst`
+   * - ``signoff --only crossings`` with ``-D database=3_place`` on the release run's placed database of ``a548dfd``
+     - global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - crossings 11 of 11, the toggle's two synchronizers among them
+     - `rtl_1_2.rst`
+   * - ``.ci/run`` on a clean clone of ``f0dfbb4``, empty HOME, beside the release run's synthesis and placement
+     - global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,096 s
+     - \-
