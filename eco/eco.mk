@@ -4,7 +4,11 @@
 # (the flow's own 5_eco.spef) or placement (estimated, for a database that
 # is not routed yet). ECO_CLOCKS is ideal for a database without a tree.
 # ECO_SESSIONS timing sessions run at a time, one thread each. Each took
-# about 1 GB on the placed block; with 4 they stay open between rounds.
+# about 1 GB on the placed block; with 4, one for each view, they stay open
+# between rounds. With 2, every round loaded the database again in each
+# session, and the ECO took 52 to 113 min in release runs. The count is
+# not among the settings that redo the ECO: each session times one
+# view on its own.
 ECO_DIR ?= build/eco
 ECO_START ?= $(FLOW_RESULTS)/6_final
 ECO_PARASITICS ?= extract
@@ -16,7 +20,7 @@ ECO_SLEW_LIMIT_PS ?= 288
 ECO_ROOM_PS ?= 8
 ECO_BATCH ?= 4000
 ECO_BATCHES ?= 12
-ECO_SESSIONS ?= 2
+ECO_SESSIONS ?= 4
 ECO_GDS ?= 1
 VT_MIX_DB ?= $(ECO_DIR)/ibecc_eco.odb
 VT_MIX_OUT ?= $(ECO_DIR)/vt_mix

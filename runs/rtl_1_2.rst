@@ -90,3 +90,38 @@ coverage``                             figures line 18, 2, 2, 24, 18, 7, 18, 18.
 
 Gate-level runs, equivalence and crossings on the netlist come from the
 release run's sign-off.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``a548dfd``
+with an empty build folder and the lock beside it. Synthesis to the routed
+database took 111 min: synthesis 7 min, the tree stage ended at 26 min
+with setup -26.9 ps and hold +9.5 ps on placement estimates (6,616 hold
+buffers), global routing at 56 min with 0 overflow and setup -47.5 ps on
+its estimates, and detailed routing took 53 min 42 s on 12 threads (peak
+40.9 GB) to 0 violations. Release 1.1's run had -0.2 ps at the tree stage
+and -44.5 ps at global routing.
+
+Its final stage showed two faults of the flow, and was stopped in the
+routed ECO's 9th round:
+
+* The Vt swap passes ended at setup -13.5 ps (-50.6 ps before them, 2,987
+  swaps in the first pass, then 4 or 5 a pass). A pass takes the worst
+  path to each endpoint only, and the endpoints left had few RVT cells on
+  it.
+* The routed ECO's router session did not see the SRAM macro
+  ``staging.bank[0].memory.u_macro``, which crosses its die's edge, and
+  routed ``net23968`` over it on M3 in every round from the 3rd; the rule
+  check found the short each time (``Short on M3 at 23.904 14.352 23.922
+  61.152 um between net:net23968 and inst:staging.bank[0].memory.u_macro``),
+  with the wire a few hundred nm aside.
+
+Both were mended in the final stage alone (``9a8b1ef``): wide passes with
+the ten worst paths to each endpoint follow the swap passes, and a
+component that reaches a window but crosses the edge of the router's die is
+obstructed on its master's layers. The clone was pulled to ``118068c`` and
+``make signoff`` started again in the same build folder; every stage before
+the final one has unchanged inputs and was kept. The wide passes took
+setup from -13.5 ps to +2.6 ps at this stage in 7 passes (11, 8 and then 2
+or 3 swaps each).
