@@ -560,6 +560,24 @@ rows give the failing case, the fix and the run that covers it.
      - The router's session cuts each obstruction to its die and drops
        the rest (``4427e45``).
      - round 5's session run again by hand on its saved DEF: no crash, 1 violation left to the next round
+   * - H14
+     - The routed ECO's router session keeps only the components wholly
+       inside its die. An SRAM macro that crossed the die's edge and
+       reached a window was left out, and the router took a net over it
+       on M3; the rule check found the short in every round, with the
+       wire a few hundred nm aside each time, until the rounds ran out.
+     - high
+     - Each such component is obstructed, within the die, on the routing
+       layers of its master's obstructions and pins (``9a8b1ef``).
+     - the DEF of the failing round written again: the macro's box, the short's span, obstructed on M1 to M4; the release run of release 1.2
+   * - H15
+     - The final stage's swap passes take the worst path to each endpoint.
+       On the layout of release 1.2 they ended at -13.5 ps with 4 or 5
+       swaps a pass, the worst paths having few RVT cells left.
+     - high
+     - Wide passes, with the ten worst paths to each endpoint, follow
+       until a pass keeps no swap (``9a8b1ef``).
+     - release run of release 1.2: +8.9 ps at the final stage after 10 wide passes
 
 Three defects were found at the block's ports after release 1.0, each with
 a case worked through the RTL. P1 and P2 are mended in the RTL of release

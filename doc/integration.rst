@@ -109,17 +109,17 @@ SoC clock tree must be balanced against it.
      - FF
      - note
    * - ``clk``
-     - 441.1 ps
-     - 279.9 ps
-     - final database of release 1.1's release run, with its extraction
-       (``scripts/clock_figures.tcl``): 379.7 to 504.3 ps over the sinks
-       at SS, 233.8 to 331.6 ps at FF. The port registers' mean, from
-       which the port budgets count, is 410.1 ps at SS and 260.7 ps at
-       FF (sign-off ``clocks``). The leakage ECO leaves the tree as it
-       is.
+     - 392.6 ps
+     - 247.9 ps
+     - final database of release 1.2's release run, with its extraction
+       (``scripts/clock_figures.tcl``, at FF with ``CLOCK_CORNER=FF``):
+       352.3 to 456.1 ps over the sinks at SS, 217.6 to 300.7 ps at FF.
+       The port registers' mean, from which the port budgets count, is
+       364.3 ps at SS and 230.5 ps at FF (sign-off ``clocks``). The
+       leakage ECO leaves the tree as it is.
    * - ``ring_clk``
-     - 95.9 ps
-     - 57.4 ps
+     - 99.1 ps
+     - 60.1 ps
      - as for ``clk``
 
 Port budgets
@@ -205,8 +205,8 @@ The block's share of static IR drop is 3% of the supply per rail (21 mV at
 cell and macro pin. The drop of the SoC grid and package down to the bumps
 is the SoC's share, and the two add. A bump plan other than the one above
 changes the block's drop and must be analysed again. With 24 bumps and 36
-feed points a rail, the final database of release 1.1 drops 1.60% on VDD
-and 1.48% on VSS, and the ECO's database 1.59% and 1.47% (sign-off
+feed points a rail, the final database of release 1.2 drops 1.72% on VDD
+and 1.62% on VSS, and the ECO's database 1.72% and 1.61% (sign-off
 ``ir``); the SRAM power is the specified 3 mW a macro, so the figures are
 estimates.
 
@@ -214,12 +214,12 @@ Power at the workload
 ---------------------
 
 The sign-off run's workload (sequential and random reads and writes at
-889 ps) gave 75.2 mW at TT for the final database of release 1.1, before
-the ECO, and 74.5 mW after it. The figure includes 3 mW for each of
+889 ps) gave 74.3 mW at TT for the final database of release 1.2, before
+the ECO, and 73.7 mW after it. The figure includes 3 mW for each of
 the six SRAM macros, as the specification takes them. Leakage rises
 steeply at the hot corner: at SS, 0.63 V and 100 C the ECO database's
-standard cells leak 1.28 mW (2.30 mW before the ECO; Vt-mix report of
-release 1.1's release run).
+standard cells leak 1.23 mW (2.00 mW before the ECO; Vt-mix report of
+release 1.2's release run).
 
 
 Read rate and round trip
@@ -282,15 +282,15 @@ input                   tie in function
 Open items
 ==========
 
-The figures are those of release 1.1's final database and its ECO.
+The figures are those of release 1.2's final database and its ECO.
 
-* Hold at FF is +8.94 ps on both, against the block's own target of
+* Hold at FF is +9.05 ps on the block and +9.08 ps after the ECO, against the block's own target of
   6 ps, which is left for flat timing of the block inside the SoC: such
   timing has read hold inside a block 4 to 6 ps worse than the block
   alone.
 * The IR drop above assumes the bump pattern of *Power* and the
   specified 3 mW a macro; it is the block's own share, and the SoC's grid
   adds its part at the feed points.
-* The clock tree's skew over all ``clk`` sinks is 124.6 ps at SS, over
+* The clock tree's skew over all ``clk`` sinks is 103.9 ps at SS, over
   the project's own 89 ps. The port registers' skew, which the port
-  budgets rest on, is 29.2 ps at SS, inside its 44.45 ps.
+  budgets rest on, is 42.8 ps at SS, inside its 44.45 ps by 1.7 ps.

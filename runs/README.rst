@@ -414,3 +414,12 @@ figure.
      - \-
      - passed in 1,096 s
      - \-
+   * - release run of release 1.2: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``a548dfd`` with an empty build folder and the lock beside it; the final stage stopped and started again at ``118068c``, the ECO and both verdicts at ``b031080``, in the same clone and build folder
+     - final database, leakage ECO, views, own checks and both sign-off runs; 7 min synthesis, 26 min to the tree stage, 56 min to global routing, 111 min to the routed database (detailed routing 53 min 42 s on 12 threads, peak 40.9 GB); final stage at ``118068c`` 98 min; block's verdict 40 min after it, ECO 27 min beside it (four sessions), ECO's sign-off run 36 min beside the views
+     - +8.88 (sign-off); +9.04 after the ECO
+     - 0.0
+     - +9.05 at FF in both modes (sign-off); +9.08 after the ECO
+     - 0
+     - 0 after detailed routing; routed ECO 0 after 5 rounds (192 nets) and 1 round (6 nets); sign-off ``routing`` and ``drc`` pass on both
+     - 114,204 synthesized and 127,511 placed cells; SIGNOFF PASS for ``ibecc`` (28 checks) and ``ibecc_eco`` (29, ``frozen`` among them); own checks 6 of 7, ``clock_tree_clk`` 103.9 ps against 89 ps; ECO 10,571 swaps, SLVT 12.80% to 4.51%, leakage 1,996 to 1,226 uW (-38.6%)
+     - `rtl_1_2.rst`

@@ -1,5 +1,5 @@
 RTL of release 1.2: a second core reset pulse while the ring domain holds the first
-=================================================================================
+===================================================================================
 
 One defect at the block's reset was mended in one RTL change, which was
 then laid out once in the release run.
@@ -81,8 +81,8 @@ Checks on the mended RTL before layout
 =====================================  =========================================================
 check                                  result at ``a548dfd``
 =====================================  =========================================================
-``signoff --only lock,design,bench,    PASS: bench 16 of 16 items (12 runs), coverage 3 of 3;
-coverage``                             figures line 18, 2, 2, 24, 18, 7, 18, 18.27, 19.87
+lock, design, bench, coverage          PASS: bench 16 of 16 items (12 runs), coverage 3 of 3;
+                                       figures line 18, 2, 2, 24, 18, 7, 18, 18.27, 19.87
 ``signoff --only mutants``             PASS: 27 of 30, the same three survivors as release 1.1
 ``make units``                         PASS
 ``make xprop-rtl``                     PASS on RTL
@@ -125,3 +125,34 @@ obstructed on its master's layers. The clone was pulled to ``118068c`` and
 the final one has unchanged inputs and was kept. The wide passes took
 setup from -13.5 ps to +2.6 ps at this stage in 7 passes (11, 8 and then 2
 or 3 swaps each).
+
+The final stage then went on as in release 1.1's run: the slew swaps, and
+the routed ECO with 96 cells (hold worst 9.05 ps with the scan links timed,
+0 endpoints below 6 ps, setup worst 8.88 ps), its router and rule check at
+0 violations after 5 rounds of 192 nets and 1 round of 6. The macro across
+the window's edge was obstructed and met no short.
+
+The clone was pulled to ``b031080`` (the leakage ECO on four sessions) and
+``make signoff`` started again; results:
+
+=====================================  =========================================================
+check                                  result
+=====================================  =========================================================
+block's sign-off run                   SIGNOFF PASS, 28 passed: setup +8.88 ps at SS (func),
+                                       hold +9.05 ps at FF; IR 1.72% VDD, 1.62% VSS; slew
+                                       0.2855 ns; port-register skew 42.8 ps at SS (44.45);
+                                       clock pin slew 50.9 ps at TT; 74.3 mW at TT
+own checks                             6 of 7: ``clock_tree_clk`` 103.9 ps over 20,778 sinks
+                                       at SS (352.3 to 456.1 ps) against 89 ps
+four-state reset, scan shift           PASS: 600 idle cycles, 0 unknown samples; 16 chains,
+                                       20,892 scan flops, 640 comparisons, 0 mismatches
+leakage ECO (27 min, 4 sessions)       10,571 swaps in 16 timing rounds; SLVT 12.80% to 4.51%;
+                                       standard-cell leakage at SS 1,996 to 1,226 uW (-38.6%)
+ECO's sign-off run                     SIGNOFF PASS, 29 passed (``frozen``
+                                       24 of 24): setup +9.04 ps, hold +9.08 ps;
+                                       IR 1.72% VDD, 1.61% VSS; 73.7 mW at TT
+=====================================  =========================================================
+
+The insertion delay at FF (247.9 ps mean over the ``clk`` sinks, 217.6 to
+300.7 ps) comes from ``scripts/clock_figures.tcl`` run by hand on the
+final database with ``CLOCK_CORNER=FF``.

@@ -11,7 +11,7 @@ L: a 2:1 rectangle with its north-east quarter notched out for the scheduler.
 
 ![routed layout, M3 to M7](runs/routed.png)
 
-*The routed block of release 1.1 (its release run at `237b661`), layers
+*The routed block of release 1.2 (its release run, at `b031080`), layers
 M3 to M7 from its GDS, drawn by `scripts/gds_picture.py`. The logic fills
 the west rectangle and the middle of the south band; the SRAM macros sit
 along the south edge, and the east end of the south band holds only the
@@ -23,6 +23,7 @@ power grid.*
 |---|---|---|---|
 | 1.0 | `526c8df` | SIGNOFF PASS for `ibecc` and `ibecc_eco` | first signed-off release: flow and leakage ECO of `44934a3`; the commits after it change only the README, `runs/` and `doc/` |
 | 1.1 | `237b661` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (125 ps against 89 ps, in `signoff/pending`) | RTL: a ring write answered "write ignored" after a short core reset is no longer applied, and no write response waits for RREADY; the final stage ends with a routed ECO (delay cells and buffers on the routed database, only their nets routed); hold +8.94 ps at FF on both databases against +0.13 ps; the commits after it change only the README, `runs/` and `doc/` |
+| 1.2 | `b031080` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (104 ps against 89 ps, in `signoff/pending`) | RTL: the core leaves reset only once the ring domain has acknowledged each assertion of `rst_n`, so a second core reset pulse that falls while the ring domain still holds its view of the first neither lets a ring write answered "write ignored" be applied nor opens the ports before the count of *ibecc interface*, Resets; final stage: wide Vt passes and an obstruction for a component across the edge of the routed ECO's window; leakage ECO on four sessions; the commits after it change only the README, `runs/` and `doc/` |
 
 Release 1.0 was signed off on the release run described in
 `runs/closure_slew.rst`. A later run of `make signoff` on a clean checkout
@@ -48,61 +49,85 @@ Release 1.1 holds three changes against release 1.0:
 - The Vt swaps and the slew repair before it, and the leakage ECO after
   it, keep every endpoint's hold at that target.
 
-Its release run is `make signoff SIGNOFF_FLAGS=--record` on a clean clone
-of `237b661` with an empty build folder and the lock beside it
-(`runs/README.rst`). Its first pass ran from synthesis to
-the routed database in 89 min (synthesis 6 min, the tree stage at 25 min,
-detailed routing 44 min on 12 threads at up to 41.6 GB); then the machine
-killed the final stage's router session for memory, while the ECO
-sign-off run of an earlier clone worked beside it. `make signoff` was
-started again in the same clone and build folder, with the final stage's
-results removed: the final stage took 55 min (the routed ECO 8 rounds,
-261 nets, 0 violations in the router and in the rule check), the block's
-verdict came 36 min later beside the leakage ECO, the ECO (12,707 swaps)
-took 113 min, and the ECO's sign-off run and the views ended 40 min
-after it: 89 min before the stop and 208 min after it. The tree stage's
-figures, the routed ECO's rounds, the leakage ECO's swaps and both
-sign-off runs' figures equal those of the earlier clone of `b10a634`
-whose final stage ran at `2ad7744` (`runs/route_eco.rst`). `make signoff` ends with an error,
-from the own check `clock_tree_clk` alone.
+Its release run, on a clean clone of `237b661` and stopped once by the
+machine for memory in the final stage, is in `runs/README.rst` and
+`runs/route_eco.rst`.
+
+Release 1.2 holds one RTL change against release 1.1, and three changes
+of the flow that its release run needed:
+
+- RTL (`runs/rtl_1_2.rst`): at the first `clk` edge of each assertion of
+  the core reset synchronizer, the core toggles a request that the ring
+  domain returns through two-flop synchronizers, and the core leaves reset
+  only once the return matches. A second pulse that falls while the ring
+  domain still holds its view of the first therefore needs its own
+  acknowledge. The Resets section of *ibecc interface* gives the count.
+  The bench's `+test=pulse_pairs` (252 ring writes across pairs of pulses,
+  each held against a read-back, and the first AR handshake after each
+  pair held against the release edge) fails on the RTL of release 1.1
+  (32 writes applied after a "write ignored" response, 155 handshakes
+  early) and passes on this one.
+- Final stage: after the swap passes, wide passes take the ten worst
+  paths to each endpoint; and the routed ECO's router session obstructs a
+  component that reaches its window but crosses its die's edge, on its
+  master's layers (`runs/rtl_1_2.rst`, design review H14 and H15).
+- The leakage ECO runs four timing sessions, one for each view, kept open
+  between rounds.
+
+No ECO script or metal patch is tied to one layout: the routed ECO and
+the leakage ECO run in every flow run, so none was set aside.
+
+Its release run: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+`a548dfd` (the RTL change) with an empty build folder and the lock beside
+it, through the routed database (111 min). The first final stage ended its
+swap passes at -13.5 ps and met a router fault in the routed ECO, and was
+stopped; both were mended in the final stage's files alone, the clone was
+pulled to `118068c` and `make signoff` started again in the same build
+folder, which kept every earlier stage, since their inputs are unchanged.
+That final stage took 98 min (setup +8.9 ps after 10 wide passes; the
+routed ECO 96 cells, 0 violations). The clone was pulled to `b031080`,
+which among the flow's inputs changes only the leakage ECO's session
+count, and `make signoff` started again: the block's verdict came 40 min later, beside the ECO
+(27 min, 10,571 swaps) and then its sign-off run (36 min) beside the views. `make signoff` ends with
+an error, from the own check `clock_tree_clk` alone.
 
 ## Status
 
-Release 1.1 is **signed off**: its release run gives SIGNOFF PASS for the
+Release 1.2 is **signed off**: its release run gives SIGNOFF PASS for the
 block (`ibecc`, 28 checks passed) and for the leakage-recovery ECO's
 database (`ibecc_eco`, 29 passed, `frozen` among them: no port, cell
 place, clock tree or wire changed). Setup, hold, slew, clocks, IR drop,
 DRC, LVS, routing, equivalence, the rtl check and mutants pass on both,
 and hold keeps the block's own 6 ps at FF in both modes on both. One own
-target is missed: the clock tree skew on `clk` (`clock_tree_clk`, 125 ps
+target is missed: the clock tree skew on `clk` (`clock_tree_clk`, 104 ps
 against 89 ps), so `make signoff` ends with an error from the own checks
 after both verdicts. It stands in `signoff/pending` with its cause, beside
-`timing_at_placement`. The figures below are release 1.1's, from its
+`timing_at_placement`. The figures below are release 1.2's, from its
 release run, unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, SS and FF, 5% OCV | met at 889 ps | met at SS, TT and FF in both modes, worst +14.6 ps at SS; +9.8 ps after the ECO (estimates: the SRAM macro's only Liberty model is TT, 0.7 V and 25 C, and is read at SS and FF with a 10% derate on its delays) | release run: sign-off of `ibecc` and `ibecc_eco` |
-| hold, every mode and corner | met; own target 6 ps at FF in both modes | met: +8.94 ps worst (FF, both modes), on the block and after the ECO (estimates, as for setup) | as above |
-| static IR drop | 3% per rail | VDD 1.60%, VSS 1.48% at 36 feed points each; 1.59% and 1.47% after the ECO (an estimate: the SRAM power is the specified 3 mW a macro) | release run, sign-off |
+| setup, every mode, SS and FF, 5% OCV | met at 889 ps | met at SS, TT and FF in both modes, worst +8.88 ps at SS; +9.04 ps after the ECO (estimates: the SRAM macro's only Liberty model is TT, 0.7 V and 25 C, and is read at SS and FF with a 10% derate on its delays) | release run: sign-off of `ibecc` and `ibecc_eco` |
+| hold, every mode and corner | met; own target 6 ps at FF in both modes | met: +9.05 ps worst (FF, both modes) on the block, +9.08 ps after the ECO (estimates, as for setup) | as above |
+| static IR drop | 3% per rail | VDD 1.72%, VSS 1.62% at 36 feed points each; 1.72% and 1.61% after the ECO (an estimate: the SRAM power is the specified 3 mW a macro) | release run, sign-off |
 | DRC, LVS and routing | clean | clean: the router and the routed ECO's rule check report 0 violations; sign-off drc, lvs (metal traced to the cells' pins, the kit has no LVS deck) and routing pass | as above |
-| slew, capacitance | 0.32 ns at SS | met: worst 0.2853 ns at SS, 12.94 fF against 23.04 fF; 0.2842 ns after the ECO (estimates, as for setup) | as above |
-| clock tree: port-register skew, clock pin slew | 44.45 ps; 60 ps at TT | met (sign-off `clocks`): port-register skew 29.2 ps at SS, 24.5 ps at FF; clock pin slew 28.5 ps at TT | as above |
-| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | after the ECO 4.68% SLVT, 95.32% RVT (14.56% and 85.44% before it) | release run, `make eco-targets` |
-| leakage at the hot corner (SS, 100 C) | recovered by the ECO | standard cells 2,299 uW before, 1,277 uW after (-44.5%) | release run, `make eco-targets` |
+| slew, capacitance | 0.32 ns at SS | met: worst 0.2855 ns at SS, 11.41 fF against 23.04 fF; 0.2875 ns after the ECO (estimates, as for setup) | as above |
+| clock tree: port-register skew, clock pin slew | 44.45 ps; 60 ps at TT | met (sign-off `clocks`): port-register skew 42.8 ps at SS, 36.5 ps at FF; clock pin slew 50.9 ps at TT | as above |
+| Vt mix of standard cells | SLVT <= 28%, RVT >= 35% | after the ECO 4.51% SLVT, 95.49% RVT (12.80% and 87.20% before it) | release run, `make eco-targets` |
+| leakage at the hot corner (SS, 100 C) | recovered by the ECO | standard cells 1,996 uW before, 1,226 uW after (-38.6%) | release run, `make eco-targets` |
 | clean read latency | <= 8 cycles | 7 cycles | bench `test=latency` |
 | sequential read rate | 8 lines per 18 cycles | 18.0 cycles, held up to a read round trip of 73 cycles (18.27 at 74, 19.87 at 80) | bench `test=workload`, `test=round_trip` |
 | random read | 2 bursts a line | 2.0 bursts | bench `test=workload` |
 | corrected codewords | one per max(8, 72/P) = 18 cycles at P = 4 | 18.0 cycles | bench `test=workload` |
 | sequential write rate | 8 lines per 24 cycles | 24.0 cycles, write data 2 cycles after acceptance | bench `test=workload` |
 | key-equation iterations | one per cycle | 8 cycles for the 8 iterations of a codeword | `tests/unit/check_units.py` |
-| placed cells (an estimate) | about 48,000; the plan corrected to 125,000 to 130,000 at P = 4 | 114,131 synthesized (flat), 128,634 placed | release run, sign-off and `make own-checks` |
+| placed cells (an estimate) | about 48,000; the plan corrected to 125,000 to 130,000 at P = 4 | 114,204 synthesized (flat), 127,511 placed | release run, sign-off and `make own-checks` |
 | utilization of the L-shaped core | 46% at floorplan | 47.7% at the floorplan with scan flops | release run, `make own-checks` |
-| clock tree skew (own target) | 10% of the period (89 ps on `clk`) | **missed**: 124.6 ps at SS with extraction over 20,775 sinks (379.7 to 504.3 ps, mean 441.1 ps); release 1.0 had 85.3 ps. Cause and trials in `runs/clock_skew.rst` | release run, `scripts/clock_figures.tcl` |
-| bench | every run passes | 12 of 12 runs pass (16 of 16 items) | release run, sign-off |
+| clock tree skew (own target) | 10% of the period (89 ps on `clk`) | **missed**: 103.9 ps at SS with extraction over 20,778 sinks (352.3 to 456.1 ps, mean 392.6 ps); release 1.1 had 124.6 ps and release 1.0 85.3 ps, each from another placement. Cause and trials in `runs/clock_skew.rst` | release run, `scripts/clock_figures.tcl` |
+| bench | every run passes | 12 of 12 runs pass (16 of 16 items), the core reset run with 252 ring writes across pairs of pulses | release run, sign-off |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | release run, sign-off |
 | mutants | 85% caught | 27 of 30 (90%); control 20 of 20; survivors: the old-line descriptor queue's count reset, the search's zero-value rule, the solver's `slow_ready` reset | release run, sign-off |
-| scan | full scan, 16 chains, one domain each | 16 chains, 20,887 of 20,887 scan flops, a pattern shifted through every chain of the final netlist intact | release run, `make scan-shift` |
+| scan | full scan, 16 chains, one domain each | 16 chains, 20,892 of 20,892 scan flops, a pattern shifted through every chain of the final netlist intact | release run, `make scan-shift` |
 | no control output unknown after reset | four-state simulation (Icarus) | 600 idle cycles, 0 unknown samples, on RTL and on the final netlist | release run, `make xprop` |
 
 The size is the largest departure from the requirements' estimate. The
@@ -145,36 +170,41 @@ needs rumur (Debian package `rumur`).
 | `make model` | the Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `detail_place`, `cts`, `grt`, `route`, `final` | the flow by stage; a stage is redone when the content of its inputs changes |
 | `make views` | the hand-off views from the leakage ECO's database: GDS, LEF, Liberty at SS and FF (each from a session of its own), netlist, SPEF, both modes' SDC and the Vt-mix report, in `build/views` |
-| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Release 1.1's release run took 89 min to the routed database, then 55 min of final stage, the block's verdict 36 min later, the leakage ECO 113 min beside the block's sign-off run and the own checks, and the ECO's sign-off run 40 min beside the views: 297 min in all, in two parts (see Releases). Release 1.0's took 6 h 41 min to the block's verdict alone, its steps one after another. After the final stage, the block's sign-off run goes beside the leakage ECO and the own checks, and the ECO's sign-off run beside the views |
+| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Release 1.2's release run took 111 min to the routed database and 98 min of final stage (with its wide Vt passes); the block's verdict came 40 min later, beside the leakage ECO (27 min on four sessions), and the ECO's sign-off run and the views 36 min after the ECO, beside the views, in three parts (see Releases). After the final stage, the block's sign-off run goes beside the leakage ECO and the own checks, and the ECO's sign-off run beside the views |
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 | `make eco`, `make vt-mix`, `make eco-selftest` | the leakage-recovery ECO on a copy of the final database (SLVT to RVT in batches timed at SS and FF in both modes, with take-back), the Vt-mix report (cells, area and SS leakage by Vt), and the report's bad-input self-test |
 | `signoff run signoff/ibecc_route_eco.toml --only frozen --out DIR` | what the final stage's routed ECO changed against the database it started from, with its cells and nets (listed by the ECO) excepted |
 | `scripts/hold_change.py EARLIER LATER` | the change of each endpoint's hold slack between two stages' `*_hold_slacks*.tsv` files |
 
-The test command is `make ci`. It took 17 min 45 s on a clean clone of
-commit `6bd4b92` with an empty HOME, the flow on 8 threads, beside the
-release run's final stage, and 25 min 44 s at `62f5c81`, alone on the
-machine (runs table); the aim is 20 minutes. Synthesis and global placement of the full-size
+The test command is `make ci`. It took 18 min 16 s on a clean clone of
+commit `f0dfbb4` with an empty HOME, the flow on 8 threads, beside the
+release run's synthesis and placement, and 25 min 44 s at `62f5c81`,
+alone on the machine (runs table); the aim is 20 minutes. Synthesis and global placement of the full-size
 block are most of it.
 
 ## Open points
 
-- The clock tree skew on `clk` is 124.6 ps at SS over 20,775 sinks
-  against the project's 89 ps (release 1.0: 85.3 ps from another
-  placement). The registers behind the clock gates of the search, the
-  solver and the syndromes are the latest: each gate clocks 500 to 830
-  registers spread over most of the die through long upper nets, and the
-  tree builder's delay buffers pad that branch. Three trials at the tree
-  stage (taking out late delay buffers, moving long-wire buffers, a copy
-  of each gate per region) did not bring it under the target
-  (`runs/clock_skew.rst`). The sign-off clock checks pass.
-- The release run was stopped once by the machine: its final stage's
-  router session was killed for memory while another run's sign-off
-  worked beside it, and `make signoff` was started again in the same
-  clone and build folder, where it redid the final stage and went on.
-  The time of a run from synthesis to the last verdict without that stop
-  is the sum given in the runs table, not one measured span.
+- The clock tree skew on `clk` is 103.9 ps at SS over 20,778 sinks
+  against the project's 89 ps (release 1.1: 124.6 ps, release 1.0: 85.3
+  ps, each from another placement). The registers behind the clock gates
+  of the search, the solver and the syndromes were the latest on release
+  1.1's database: each gate
+  clocks 500 to 830 registers spread over most of the die through long
+  upper nets, and the tree builder's delay buffers pad that branch. Three
+  trials at the tree stage (taking out late delay buffers, moving
+  long-wire buffers, a copy of each gate per region) did not bring it
+  under the target (`runs/clock_skew.rst`). The sign-off clock checks
+  pass; the port-register skew, 42.8 ps at SS against 44.45 ps, leaves
+  1.7 ps.
+- The release run was started again twice in the same clone and build
+  folder, at later commits that changed only the final stage and the
+  leakage ECO's session count; the stages before them were kept, since
+  their inputs were unchanged. No run of `make signoff` on a clean
+  checkout of `b031080` in one piece has been made.
+- Setup after the final stage is +8.88 ps at SS, less than release 1.1's
+  +14.6 ps: the tree stage of this placement read -26.9 ps, and the wide
+  Vt passes closed it on the routed database.
 - The east end of the south band stays without standard cells: densities
   that fill it cost 5 to 24 times the TNS at global placement.
 - The scan chains are ordered on the placement made before global
