@@ -626,7 +626,7 @@ reset, even one shorter than a clock cycle. The clock must run during the
 reset and for at least 6 cycles after release.
 
 The core leaves reset only once the ring clock domain has acknowledged the
-core reset. At the 1st ``clk`` edge after a fall of ``rst_n`` the core sends
+core reset, except next to a ring reset as below. At the 1st ``clk`` edge after a fall of ``rst_n`` the core sends
 the ring domain a request, and the ring domain answers it at the 2nd
 ``ring_clk`` edge after that ``clk`` edge, by which time its own
 synchronizer has registered the reset. The core's release edges count from
@@ -645,7 +645,20 @@ answered sends its request at the 3rd ``clk`` edge after the ``ring_clk``
 edge that answered the previous one. While the ring reset holds in the core
 domain, from the 2nd ``clk`` edge after the fall of ``ring_rst_n`` to the
 4th after its rise, no answer is needed and the release counts from the rise
-of ``rst_n``.
+of ``rst_n`` or, when it is later, from the 1st ``clk`` edge after the fall
+of ``ring_rst_n``.
+
+The ring reset also clears the handshake at the 3rd ``clk`` edge after the
+fall of ``ring_rst_n``, and the clearing counts as a request sent at that
+edge: the ring domain answers it like any other, and the rule of one request
+on its way applies to it. For a fall of ``rst_n`` whose 1st ``clk`` edge
+comes before the 3rd ``clk`` edge after the ``ring_clk`` edge that answers
+the clearing, the release comes no earlier than the count from the rise of
+``rst_n`` and no later than the count that these rules give. Such a release can come
+before the ring domain has registered that fall, or one ``ring_clk`` cycle
+or two later than a request sent at the fall's 1st ``clk`` edge would
+give. No port opens before the 6th ``clk`` edge after the rise of
+``rst_n`` in either case.
 
 For a pulse shorter than two cycles, the first asserted row and the first
 released row cover the same edges. A transfer can then complete at the 1st

@@ -727,7 +727,11 @@ the return through a ``sync_cell`` on ``clk``. A flag that the assertion
 clears is set once the return matches the request, and the core stays in
 reset while the flag is clear. One toggle is on its way at a time; an
 assertion that comes while one is on its way is sent once it has returned.
-A ring reset seen on ``clk`` clears the handshake and sets the flag. Without
+A ring reset seen on ``clk`` clears the handshake and sets the flag, so a
+core reset that waits for its answer is released from then on. The clearing
+returns through the two ``sync_cell`` like a request, and a core reset that
+asserts before it has returned is released between its own count and the
+count after that return (*ibecc interface*, Resets). Without
 the handshake, after a pulse shorter than about two ``ring_clk`` cycles or
 one that falls while the ring domain still holds its view of an earlier
 pulse, the ring node would raise a request that the core serves after its
