@@ -626,14 +626,14 @@ reset, even one shorter than a clock cycle. The clock must run during the
 reset and for at least 6 cycles after release.
 
 The core leaves reset only once the ring clock domain has acknowledged the
-core reset, except next to a ring reset as below. At the 1st ``clk`` edge after a fall of ``rst_n`` the core sends
-the ring domain a request, and the ring domain answers it at the 2nd
-``ring_clk`` edge after that ``clk`` edge, by which time its own
-synchronizer has registered the reset. The core's release edges count from
-the rise of ``rst_n`` or, when it is later, from the first ``clk`` edge
-after that answering ``ring_clk`` edge. The later start applies to pulses
-shorter than about two ``ring_clk`` cycles, and ``ring_clk`` must run during
-a core reset.
+core reset, except next to a ring reset as below. At the 1st ``clk`` edge
+after a fall of ``rst_n`` the core sends the ring domain a request, and the
+ring domain answers it at the 2nd ``ring_clk`` edge after that ``clk`` edge,
+by which time its own synchronizer has registered the reset. The core's
+release edges count from the rise of ``rst_n`` or, when it is later, from
+the first ``clk`` edge after that answering ``ring_clk`` edge. The later
+start applies to pulses shorter than about two ``ring_clk`` cycles, and
+``ring_clk`` must run during a core reset.
 
 Each fall of ``rst_n`` after the 3rd ``clk`` edge after the previous rise
 needs an answer of its own, also one that comes while the ring domain still
@@ -653,12 +653,12 @@ fall of ``ring_rst_n``, and the clearing counts as a request sent at that
 edge: the ring domain answers it like any other, and the rule of one request
 on its way applies to it. For a fall of ``rst_n`` whose 1st ``clk`` edge
 comes before the 3rd ``clk`` edge after the ``ring_clk`` edge that answers
-the clearing, the release comes no earlier than the count from the rise of
-``rst_n`` and no later than the count that these rules give. Such a release can come
-before the ring domain has registered that fall, or one ``ring_clk`` cycle
-or two later than a request sent at the fall's 1st ``clk`` edge would
-give. No port opens before the 6th ``clk`` edge after the rise of
-``rst_n`` in either case.
+the clearing, and for a later fall whose request waits for the answer to
+such a fall's request, the release comes no earlier than the count from the
+rise of ``rst_n`` and no later than the count that these rules give. Such a
+release can come before the ring domain has registered that fall, or later
+than a request sent at the fall's 1st ``clk`` edge would give. No port opens
+before the 6th ``clk`` edge after the rise of ``rst_n`` in either case.
 
 For a pulse shorter than two cycles, the first asserted row and the first
 released row cover the same edges. A transfer can then complete at the 1st

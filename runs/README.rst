@@ -432,3 +432,12 @@ figure.
      - \-
      - passed in 1,233 s
      - \-
+   * - scratch simulation of ``reset_control`` alone (Icarus): three timed cases and a randomized sweep of core and ring reset pulses against a model of the Resets section's rules
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - first draft of the rules: 12 releases of 13,016 outside them; committed wording: 0 of 43,889 (20,000 scenarios)
+     - `reset_release_rules.rst`
