@@ -441,3 +441,21 @@ figure.
      - \-
      - first draft of the rules: 12 releases of 13,016 outside them; committed wording: 0 of 43,889 (20,000 scenarios)
      - `reset_release_rules.rst`
+   * - ``.ci/run`` on a clean clone of ``c1eb4cd``, empty HOME, beside the release run's synthesis and placement
+     - global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,314 s
+     - \-
+   * - release run of release 1.3: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``c1eb4cd`` with an empty build folder and the lock beside it, in one piece
+     - final database, leakage ECO, views, own checks and both sign-off runs; 9 min synthesis, 31 min to the tree stage, 54 min to global routing, 98 min to the routed database (detailed routing 43 min 35 s on 12 threads, peak 39.9 GB), final stage 67 min; block's verdict 33 min after it, ECO 18 min beside it, ECO's sign-off run 36 min beside the views; 3 h 43 min in all
+     - +8.88 (sign-off); +9.04 after the ECO
+     - 0.0
+     - +9.05 at FF in both modes (sign-off); +9.08 after the ECO
+     - 0
+     - 0 after detailed routing; routed ECO 0 after 5 rounds (192 nets) and 1 round (6 nets); sign-off ``routing`` and ``drc`` pass on both
+     - 114,204 synthesized and 127,511 placed cells; SIGNOFF PASS for ``ibecc`` (28 checks) and ``ibecc_eco`` (29); own checks 6 of 7, ``clock_tree_clk`` 103.9 ps against 89 ps; ECO 10,571 swaps, SLVT 12.80% to 4.51%, leakage 1,996 to 1,226 uW (-38.6%); every figure equal to release 1.2's run, ``runs/signoff.csv`` unchanged
+     - `reset_release_rules.rst`

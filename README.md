@@ -11,8 +11,9 @@ L: a 2:1 rectangle with its north-east quarter notched out for the scheduler.
 
 ![routed layout, M3 to M7](runs/routed.png)
 
-*The routed block of release 1.2 (its release run, at `b031080`), layers
-M3 to M7 from its GDS, drawn by `scripts/gds_picture.py`. The logic fills
+*The routed block of release 1.3 (its release run, at `c1eb4cd`), layers
+M3 to M7 from its GDS, drawn by `scripts/gds_picture.py`; the picture is
+the same, byte for byte, as that of release 1.2's run. The logic fills
 the west rectangle and the middle of the south band; the SRAM macros sit
 along the south edge, and the east end of the south band holds only the
 power grid.*
@@ -24,6 +25,7 @@ power grid.*
 | 1.0 | `526c8df` | SIGNOFF PASS for `ibecc` and `ibecc_eco` | first signed-off release: flow and leakage ECO of `44934a3`; the commits after it change only the README, `runs/` and `doc/` |
 | 1.1 | `237b661` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (125 ps against 89 ps, in `signoff/pending`) | RTL: a ring write answered "write ignored" after a short core reset is no longer applied, and no write response waits for RREADY; the final stage ends with a routed ECO (delay cells and buffers on the routed database, only their nets routed); hold +8.94 ps at FF on both databases against +0.13 ps; the commits after it change only the README, `runs/` and `doc/` |
 | 1.2 | `b031080` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (104 ps against 89 ps, in `signoff/pending`) | RTL: the core leaves reset only once the ring domain has acknowledged each assertion of `rst_n`, so a second core reset pulse that falls while the ring domain still holds its view of the first neither lets a ring write answered "write ignored" be applied nor opens the ports before the count of *ibecc interface*, Resets; final stage: wide Vt passes and an obstruction for a component across the edge of the routed ECO's window; leakage ECO on four sessions; the commits after it change only the README, `runs/` and `doc/` |
+| 1.3 | `c1eb4cd` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (104 ps against 89 ps, in `signoff/pending`) | documents only: *ibecc interface*, Resets, and the specification give the core's release count next to a ring reset; RTL, bench, flow and figures are release 1.2's; its release run is the first of this design in one piece on a clean checkout; the commits after it change only the README, `runs/` and `doc/` |
 
 Release 1.0 was signed off on the release run described in
 `runs/closure_slew.rst`. A later run of `make signoff` on a clean checkout
@@ -91,9 +93,32 @@ count, and `make signoff` started again: the block's verdict came 40 min later, 
 (27 min, 10,571 swaps) and then its sign-off run (36 min) beside the views. `make signoff` ends with
 an error, from the own check `clock_tree_clk` alone.
 
+Release 1.3 changes only the documents (`runs/reset_release_rules.rst`).
+Next to a ring reset, the core's release did not follow the count that
+*ibecc interface*, Resets, gave: a core reset that waits for its answer
+when the ring reset comes is released from the 1st `clk` edge after the
+fall of `ring_rst_n` at the latest, and the ring reset's clearing of the
+handshake returns through the same synchronizers as a request, so a core
+reset shortly after it can be released earlier or later than the text
+said, never before the count from its own rise. The Resets section and
+the specification now state that. A randomized simulation of
+`reset_control` alone put 0 of 43,889 releases outside the new text (12 of
+13,016 outside a first draft of it).
+
+Its release run: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+`c1eb4cd` with an empty build folder and the lock beside it, in one piece:
+9 min synthesis, 31 min to the tree stage, 54 min to global routing, 98
+min to the routed database (detailed routing 43 min 35 s on 12 threads,
+peak 39.9 GB), 67 min of final stage, the block's verdict 33 min after it
+beside the leakage ECO (18 min, 10,571 swaps), and the ECO's sign-off run
+(36 min) beside the views; 3 h 43 min in all. Every figure of the two
+sign-off reports and of the own checks equals release 1.2's, and
+`runs/signoff.csv` came out unchanged. `make signoff` ends with an error,
+from the own check `clock_tree_clk` alone.
+
 ## Status
 
-Release 1.2 is **signed off**: its release run gives SIGNOFF PASS for the
+Release 1.3 is **signed off**: its release run gives SIGNOFF PASS for the
 block (`ibecc`, 28 checks passed) and for the leakage-recovery ECO's
 database (`ibecc_eco`, 29 passed, `frozen` among them: no port, cell
 place, clock tree or wire changed). Setup, hold, slew, clocks, IR drop,
@@ -102,8 +127,8 @@ and hold keeps the block's own 6 ps at FF in both modes on both. One own
 target is missed: the clock tree skew on `clk` (`clock_tree_clk`, 104 ps
 against 89 ps), so `make signoff` ends with an error from the own checks
 after both verdicts. It stands in `signoff/pending` with its cause, beside
-`timing_at_placement`. The figures below are release 1.2's, from its
-release run, unless a row says otherwise.
+`timing_at_placement`. The figures below are from release 1.3's release
+run, unless a row says otherwise; they equal release 1.2's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -170,7 +195,7 @@ needs rumur (Debian package `rumur`).
 | `make model` | the Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `detail_place`, `cts`, `grt`, `route`, `final` | the flow by stage; a stage is redone when the content of its inputs changes |
 | `make views` | the hand-off views from the leakage ECO's database: GDS, LEF, Liberty at SS and FF (each from a session of its own), netlist, SPEF, both modes' SDC and the Vt-mix report, in `build/views` |
-| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Release 1.2's release run took 111 min to the routed database and 98 min of final stage (with its wide Vt passes); the block's verdict came 40 min later, beside the leakage ECO (27 min on four sessions), and the ECO's sign-off run and the views 36 min after the ECO, beside the views, in three parts (see Releases). After the final stage, the block's sign-off run goes beside the leakage ECO and the own checks, and the ECO's sign-off run beside the views |
+| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Release 1.3's release run took 98 min to the routed database and 67 min of final stage; the block's verdict came 33 min later, beside the leakage ECO (18 min on four sessions), and the ECO's sign-off run 36 min after the ECO, beside the views: 3 h 43 min in all. After the final stage, the block's sign-off run goes beside the leakage ECO and the own checks, and the ECO's sign-off run beside the views |
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 | `make eco`, `make vt-mix`, `make eco-selftest` | the leakage-recovery ECO on a copy of the final database (SLVT to RVT in batches timed at SS and FF in both modes, with take-back), the Vt-mix report (cells, area and SS leakage by Vt), and the report's bad-input self-test |
@@ -197,11 +222,15 @@ block are most of it.
   under the target (`runs/clock_skew.rst`). The sign-off clock checks
   pass; the port-register skew, 42.8 ps at SS against 44.45 ps, leaves
   1.7 ps.
-- The release run was started again twice in the same clone and build
-  folder, at later commits that changed only the final stage and the
-  leakage ECO's session count; the stages before them were kept, since
-  their inputs were unchanged. No run of `make signoff` on a clean
-  checkout of `b031080` in one piece has been made.
+- The core reset's release next to a ring reset (*ibecc interface*,
+  Resets) was checked by a scratch simulation of `reset_control` alone
+  (`runs/reset_release_rules.rst`), not kept in the repository; the
+  top-level bench has no case for these sequences.
+- The detailed placement stage's hash takes in the checkout's path (the
+  resizer hook is passed by absolute path), so a checkout in another
+  folder runs the flow again from detailed placement even when no input
+  changed. The result is the same: release 1.3's run gave release 1.2's
+  figures.
 - Setup after the final stage is +8.88 ps at SS, less than release 1.1's
   +14.6 ps: the tree stage of this placement read -26.9 ps, and the wide
   Vt passes closed it on the routed database.
