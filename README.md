@@ -112,7 +112,8 @@ min to the routed database (detailed routing 43 min 35 s on 12 threads,
 peak 39.9 GB), 67 min of final stage, the block's verdict 33 min after it
 beside the leakage ECO (18 min, 10,571 swaps), and the ECO's sign-off run
 (36 min) beside the views; 3 h 43 min in all. Every figure of the two
-sign-off reports and of the own checks equals release 1.2's, and
+sign-off reports and of the own checks equals release 1.2's, except the
+bench's simulation time, and
 `runs/signoff.csv` came out unchanged. `make signoff` ends with an error,
 from the own check `clock_tree_clk` alone.
 
