@@ -459,3 +459,12 @@ figure.
      - 0 after detailed routing; routed ECO 0 after 5 rounds (192 nets) and 1 round (6 nets); sign-off ``routing`` and ``drc`` pass on both
      - 114,204 synthesized and 127,511 placed cells; SIGNOFF PASS for ``ibecc`` (28 checks) and ``ibecc_eco`` (29); own checks 6 of 7, ``clock_tree_clk`` 103.9 ps against 89 ps; ECO 10,571 swaps, SLVT 12.80% to 4.51%, leakage 1,996 to 1,226 uW (-38.6%); every figure equal to release 1.2's run except the bench's simulation time, ``runs/signoff.csv`` unchanged
      - `reset_release_rules.rst`
+   * - ``.ci/run`` on a clean clone of ``96c1edf``, empty HOME, alone on the machine
+     - global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,211 s
+     - \-
