@@ -167,7 +167,12 @@ so DFI read data is never refused. The scheduler announces each returning
 burst with its tag two cycles ahead of the first beat. This warning lets the
 reorder buffer fetch the stored beats of a line before its last beat
 arrives. The assembler reads one beat a cycle and keeps the shared beat of
-the previous line in a register.
+the previous line in a register. The register holds the last beat of the
+last line with data that the assembler finished, so a line whose first beat
+is that beat takes it from the register also when the line enters after the
+assembler has been idle, for instance waiting for an R buffer credit, or has
+passed refused reads in between. After an old line of a partial write, the
+register holds that line's last beat, which no host line shares.
 
 A host line enters the assembler only when it holds a credit for one line of
 the R buffer. Lines held back by RREADY therefore wait in their reorder
@@ -1273,7 +1278,14 @@ this document and *ibecc interface*. Its runs are selected as ``test=NAME``.
        and a design that staged the write at once would fail it.
    * - ``latency``
      - Clean read latency for k = 0 to 7 with back-to-back and split
-       bursts.
+       bursts. For k = 1 to 7, line k - 1 and five single-beat FIXED reads
+       take the six R buffer credits while RREADY is low, so line k enters
+       the idle assembler with all its beats stored. After RREADY rises,
+       its first R beat must come one cycle sooner than that of line k of a
+       group whose line k - 1 was not read, since its first beat is taken
+       from the register, and at the same cycle for k = 4, which shares no
+       beat. With a FIXED read between the two lines the count must not
+       change (``+test=shared_beat`` alone).
    * - ``narrow_wrap``
      - Narrow reads and writes of every size, WRAP bursts at both half-line
        offsets and visiting a line twice, and FIXED bursts. Single-beat

@@ -3285,6 +3285,93 @@ module ibecc_tb;
     check_dram("round_trip");
   endtask
 
+  // SHARED BEAT AFTER A CREDIT WAIT
+  // Line k of a group starts with the last beat of line k - 1 for k = 1 to 3 and 5 to 7: a line
+  // touches beats 0 to 2 of its burst pair for k < 4 and beats 1 to 3 for k >= 4 (Address remap).
+  // The assembler keeps that beat of the last line it finished in a register, also across an idle
+  // spell and across refused reads, and reads the other beats from the banks, one a cycle (Read
+  // path). Five single-beat FIXED reads and line k - 1 take the six R buffer credits while RREADY is
+  // low, so line k waits for a credit and enters the idle assembler with all its beats stored.
+  // Once RREADY rises, the run counts the cycles from the first R beat to the first beat of line
+  // k, and holds the count against that of line k of a group whose line k - 1 was not read: one
+  // cycle fewer where a beat is shared, the same count for k = 4. A FIXED read between the two
+  // lines, which the assembler passes as a line of zeros, changes nothing: four FIXED reads, line
+  // k - 1 and one FIXED read then come first, seven beats as before.
+  task automatic shared_beat_run(bit [27:0] previous, bit [27:0] line, bit fixed_between, string what,
+                                 output longint offset);
+    txn t;
+    int waited;
+    offset = -1;
+    rready_low = 1'b1;
+    for (int n = 0; n < (fixed_between ? 4 : 5); n++)
+      issue(shadow::make(1'b0, {28'(4000 + n), 6'd0}, 0, 5, FIXED));
+    read_line(previous);
+    if (fixed_between) issue(shadow::make(1'b0, {28'(4008), 6'd0}, 0, 5, FIXED));
+    t = shadow::make(1'b0, {line, 6'd0}, 1, 5, INCR);
+    issue(t);
+    // The requests leave the remap stages some cycles after AR, so the wait starts 60 cycles on.
+    waited = 0;
+    while (ar_q.size() && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(60);
+    while ((rd_q.size() || rd_beats.size() || sch_req_valid) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 1000) begin
+      fail($sformatf("%s: read data not returned within 1000 cycles while RREADY is low", what));
+      rready_low = 1'b0;
+      settle(what);
+      return;
+    end
+    cycles(10);
+    r_times.delete();
+    record_r = 1'b1;
+    rready_low = 1'b0;
+    wait_done(t, what, 500);
+    record_r = 1'b0;
+    if (r_times.size() != 9) fail($sformatf("%s: %0d R beats recorded, expected 9", what, r_times.size()));
+    else offset = t.first_valid_cycle - r_times[0];
+    settle(what);
+  endtask
+
+  task automatic test_shared_beat();
+    longint shared;
+    longint fresh;
+    longint fixed;
+    longint expected;
+    bit [27:0] group;
+    int misses;
+    shadow::preload_random(2048, 7 * 32);
+    scheduler_fast();
+    host_relaxed();
+    misses = 0;
+    for (int k = 1; k < 8; k++) begin
+      group = 28'(2048 + 32 * (k - 1));
+      shared_beat_run(group + 28'(k - 1), group + 28'(k), 1'b0, $sformatf("shared beat, k %0d", k), shared);
+      shared_beat_run(group + 28'(8 + k - 1), group + 28'(16 + k), 1'b0, $sformatf("no shared beat, k %0d", k),
+                      fresh);
+      shared_beat_run(group + 28'(24 + k - 1), group + 28'(24 + k), 1'b1, $sformatf("FIXED read between, k %0d", k),
+                      fixed);
+      expected = fresh - (k == 4 ? 0 : 1);
+      note($sformatf("shared beat, k %0d: line k %0d cycles after the first R beat, %0d where line k - 1 was not read, %0d with a FIXED read between",
+                     k, shared, fresh, fixed));
+      // The seven beats ahead of line k take cycles 0 to 6 at the earliest.
+      if (shared <= 7 || fresh <= 7 || fixed <= 7) begin
+        fail($sformatf("shared beat, k %0d: line k %0d, %0d and %0d cycles after the first R beat, so R did not wait for it in each run and the case measures nothing",
+                       k, shared, fresh, fixed));
+        misses++;
+      end else if (shared != expected || fixed != expected) begin
+        fail($sformatf("shared beat, k %0d: line k %0d cycles after the first R beat, %0d with a FIXED read between, expected %0d (%0d where line k - 1 was not read)",
+                       k, shared, fixed, expected, fresh));
+        misses++;
+      end
+    end
+    note($sformatf("shared beat: %0d of 7 positions missed", misses));
+  endtask
+
   // LATENCY
 
   task automatic test_latency();
@@ -3338,6 +3425,7 @@ module ibecc_tb;
     figure("clean_read_latency", real'(worst));
     if (worst > 8) fail($sformatf("clean read latency %0d cycles, more than 8", worst));
     settle("latency");
+    test_shared_beat();
   endtask
 
   // MAIN
@@ -3398,6 +3486,7 @@ module ibecc_tb;
       "pulse_writes": test_pulse_writes();
       "pulse_pairs": test_pulse_pairs();
       "rready_stall": test_rready_stall();
+      "shared_beat": test_shared_beat();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
