@@ -468,3 +468,30 @@ figure.
      - \-
      - passed in 1,211 s
      - \-
+   * - scratch bench runs of ``1ac1d07`` on the RTL and with ``last_tag <= head_tag[2];`` of ``rob_assembler`` emptied, port traces compared; the new ``shared_beat`` case on both
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - old bench: every run passes on the fault, port traces differ in 5 of 15 runs; new case: passes on the RTL, fails on the fault at k = 2, 3, 5, 6, 7
+     - `shared_beat.rst`
+   * - ``signoff --only lock,design,bench,coverage`` and ``--only mutants`` (4 jobs each) on the bench of ``c6beee6``; ``--only design,bench`` on a copy with the statement emptied
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - PASS, figures unchanged; mutants 27 of 30, the same survivors; on the fault ``bench`` fails in ``test=latency``
+     - `shared_beat.rst`
+   * - ``.ci/run`` on a clean clone of ``c6beee6``, empty HOME, beside the release run's synthesis and placement
+     - global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,277 s
+     - \-
