@@ -495,3 +495,12 @@ figure.
      - \-
      - passed in 1,277 s
      - \-
+   * - release run of release 1.4: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``c6beee6`` with an empty build folder and the lock beside it; the ECO's sign-off run killed by the kernel for memory beside the block's and run again alone by ``make signoff-eco SIGNOFF_FLAGS=--record`` in the same clone and build folder
+     - final database, leakage ECO, views, own checks and both sign-off runs; 6 min synthesis, 24 min to the tree stage, 49 min to global routing, 93 min to the routed database (detailed routing 43 min 33 s on 12 threads, peak 39.1 GiB), final stage 71 min; block's verdict 45 min after it, ECO 27 min and the views beside it; ECO's sign-off run killed 6 min in (a sign-off process at 14 GB), run again alone: 41 min, peak 19.7 GB
+     - +8.88 (sign-off); +9.04 after the ECO
+     - 0.0
+     - +9.05 at FF in both modes (sign-off); +9.08 after the ECO
+     - 0
+     - 0 after detailed routing; routed ECO 0 after 5 rounds (192 nets) and 1 round (6 nets), 96 cells; sign-off ``routing`` and ``drc`` pass on both
+     - 114,204 synthesized and 127,511 placed cells; SIGNOFF PASS for ``ibecc`` (28 checks) and ``ibecc_eco`` (29); own checks 6 of 7, ``clock_tree_clk`` 103.9 ps against 89 ps; ECO 10,571 swaps, SLVT 12.80% to 4.51%, leakage 1,996 to 1,226 uW (-38.6%); setup, hold, IR drop, clock skew and slew, cells, coverage, mutants, own checks and the ECO's figures equal to release 1.3's run; ``runs/signoff.csv`` and the layout picture unchanged
+     - `shared_beat.rst`

@@ -11,9 +11,10 @@ L: a 2:1 rectangle with its north-east quarter notched out for the scheduler.
 
 ![routed layout, M3 to M7](runs/routed.png)
 
-*The routed block of release 1.3 (its release run, at `c1eb4cd`), layers
+*The routed block of release 1.4 (its release run, at `c6beee6`), layers
 M3 to M7 from its GDS, drawn by `scripts/gds_picture.py`; the picture is
-the same, byte for byte, as that of release 1.2's run. The logic fills
+the same, byte for byte, as those of the release runs of releases 1.2
+and 1.3. The logic fills
 the west rectangle and the middle of the south band; the SRAM macros sit
 along the south edge, and the east end of the south band holds only the
 power grid.*
@@ -26,6 +27,7 @@ power grid.*
 | 1.1 | `237b661` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (125 ps against 89 ps, in `signoff/pending`) | RTL: a ring write answered "write ignored" after a short core reset is no longer applied, and no write response waits for RREADY; the final stage ends with a routed ECO (delay cells and buffers on the routed database, only their nets routed); hold +8.94 ps at FF on both databases against +0.13 ps; the commits after it change only the README, `runs/` and `doc/` |
 | 1.2 | `b031080` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (104 ps against 89 ps, in `signoff/pending`) | RTL: the core leaves reset only once the ring domain has acknowledged each assertion of `rst_n`, so a second core reset pulse that falls while the ring domain still holds its view of the first neither lets a ring write answered "write ignored" be applied nor opens the ports before the count of *ibecc interface*, Resets; final stage: wide Vt passes and an obstruction for a component across the edge of the routed ECO's window; leakage ECO on four sessions; the commits after it change only the README, `runs/` and `doc/` |
 | 1.3 | `c1eb4cd` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (104 ps against 89 ps, in `signoff/pending`) | documents only: *ibecc interface*, Resets, and the specification give the core's release count next to a ring reset; RTL, bench, flow and figures are release 1.2's; its release run is the first of this design in one piece on a clean checkout; the commits after it change only the README, `runs/` and `doc/` |
+| 1.4 | `c6beee6` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (104 ps against 89 ps, in `signoff/pending`) | bench only: the latency run holds the first beat that a line shares with the line before when it enters the idle assembler after an R buffer credit wait (`+test=shared_beat`); the specification's Read path and bench table say when that beat is reused; RTL, flow and figures are release 1.3's; the commits after it change only the README, `runs/` and `doc/` |
 
 Release 1.0 was signed off on the release run described in
 `runs/closure_slew.rst`. A later run of `make signoff` on a clean checkout
@@ -117,9 +119,34 @@ bench's simulation time, and
 `runs/signoff.csv` came out unchanged. `make signoff` ends with an error,
 from the own check `clock_tree_clk` alone.
 
+Release 1.4 changes only the bench and the specification
+(`runs/shared_beat.rst`). A fault that left the assembler's last-beat tag
+register never loaded passed every bench run: a line that enters the
+assembler after it has been idle then reads its shared first beat again
+from the banks, and leaves one cycle later, which no run measured. The
+latency run now ends with a case that measures that cycle: it fails on
+the fault and passes on the RTL. The specification's Read path says when
+the register's beat is reused.
+
+Its release run: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+`c6beee6` with an empty build folder and the lock beside it: 6 min
+synthesis, 24 min to the tree stage, 49 min to global routing, 93 min to
+the routed database (detailed routing 43 min 33 s on 12 threads, peak
+39.1 GiB), 71 min of final stage, the block's verdict 45 min after it,
+beside the leakage ECO (27 min, 10,571 swaps) and the views. The ECO's
+sign-off run, started beside the block's, was killed by the kernel for
+memory 6 min in (one sign-off process at 14 GB), and `make` ended with
+that and the own check `clock_tree_clk`. `make signoff-eco
+SIGNOFF_FLAGS=--record`, run alone in the same clone and build folder,
+kept every stage and the ECO (their inputs unchanged) and gave the ECO's
+verdict in 41 min (peak 19.7 GB). The figures compared with release
+1.3's (setup, hold, IR drop, clock skew and slew, cells, coverage,
+mutants, the own checks and the ECO's swaps, Vt mix and leakage) are
+equal, and `runs/signoff.csv` and the layout picture came out unchanged.
+
 ## Status
 
-Release 1.3 is **signed off**: its release run gives SIGNOFF PASS for the
+Release 1.4 is **signed off**: its release run gives SIGNOFF PASS for the
 block (`ibecc`, 28 checks passed) and for the leakage-recovery ECO's
 database (`ibecc_eco`, 29 passed, `frozen` among them: no port, cell
 place, clock tree or wire changed). Setup, hold, slew, clocks, IR drop,
@@ -128,8 +155,8 @@ and hold keeps the block's own 6 ps at FF in both modes on both. One own
 target is missed: the clock tree skew on `clk` (`clock_tree_clk`, 104 ps
 against 89 ps), so `make signoff` ends with an error from the own checks
 after both verdicts. It stands in `signoff/pending` with its cause, beside
-`timing_at_placement`. The figures below are from release 1.3's release
-run, unless a row says otherwise; they equal release 1.2's.
+`timing_at_placement`. The figures below are from release 1.4's release
+run, unless a row says otherwise; they equal those of releases 1.2 and 1.3.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -196,7 +223,7 @@ needs rumur (Debian package `rumur`).
 | `make model` | the Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `detail_place`, `cts`, `grt`, `route`, `final` | the flow by stage; a stage is redone when the content of its inputs changes |
 | `make views` | the hand-off views from the leakage ECO's database: GDS, LEF, Liberty at SS and FF (each from a session of its own), netlist, SPEF, both modes' SDC and the Vt-mix report, in `build/views` |
-| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Release 1.3's release run took 98 min to the routed database and 67 min of final stage; the block's verdict came 33 min later, beside the leakage ECO (18 min on four sessions), and the ECO's sign-off run 36 min after the ECO, beside the views: 3 h 43 min in all. After the final stage, the block's sign-off run goes beside the leakage ECO and the own checks, and the ECO's sign-off run beside the views |
+| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Release 1.4's release run took 93 min to the routed database and 71 min of final stage; the block's verdict came 45 min later, beside the leakage ECO (27 min on four sessions) and the views. After the final stage, the block's sign-off run goes beside the leakage ECO and the own checks, and the ECO's sign-off run beside the views and the block's sign-off run: on that run the two sign-off runs together went over the machine's 48 GB and the ECO's was killed (open points) |
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 | `make eco`, `make vt-mix`, `make eco-selftest` | the leakage-recovery ECO on a copy of the final database (SLVT to RVT in batches timed at SS and FF in both modes, with take-back), the Vt-mix report (cells, area and SS leakage by Vt), and the report's bad-input self-test |
@@ -232,6 +259,16 @@ block are most of it.
   folder runs the flow again from detailed placement even when no input
   changed. The result is the same: release 1.3's run gave release 1.2's
   figures.
+- `make signoff` lets the ECO's sign-off run start while the block's
+  is still running. On release 1.4's run, on a machine of 48 GB, the
+  kernel killed the ECO's run for memory 6 min in, and it was run again
+  alone (`make signoff-eco`). Release 1.3's run, with the same overlap,
+  was not killed.
+- The bench's shared-beat case holds the register's beat after an R
+  buffer credit wait only. A line whose first beat is the last beat of
+  an old line of a partial write (which no host line shares) has no
+  case, nor has a refused read before a sharing line; the case runs at
+  one scheduler latency.
 - Setup after the final stage is +8.88 ps at SS, less than release 1.1's
   +14.6 ps: the tree stage of this placement read -26.9 ps, and the wide
   Vt passes closed it on the routed database.
