@@ -636,29 +636,34 @@ start applies to pulses shorter than about two ``ring_clk`` cycles, and
 ``ring_clk`` must run during a core reset.
 
 Each fall of ``rst_n`` after the 3rd ``clk`` edge after the previous rise
-needs an answer of its own, also one that comes while the ring domain still
-holds its view of an earlier pulse. A fall at or before that edge continues
-the earlier reset: the release then counts from the new rise or, when it is
-later, from the earlier pulse's answer. One request is on its way at a time.
-A fall whose 1st ``clk`` edge comes before the previous request has been
-answered sends its request at the 3rd ``clk`` edge after the ``ring_clk``
-edge that answered the previous one. While the ring reset holds in the core
-domain, from the 2nd ``clk`` edge after the fall of ``ring_rst_n`` to the
-4th after its rise, no answer is needed and the release counts from the rise
-of ``rst_n`` or, when it is later, from the 1st ``clk`` edge after the fall
-of ``ring_rst_n``.
+needs an answer of its own or shares a waiting request, also when it comes
+while the ring domain still holds its view of an earlier pulse. A fall at or
+before that edge continues the earlier reset: the release then counts from
+the new rise or, when it is later, from the earlier pulse's answer. One
+request is on its way at a time. A fall whose 1st ``clk`` edge comes before
+the previous request has been answered has its request wait, and the request
+is sent at the 3rd ``clk`` edge after the ``ring_clk`` edge that answered
+the previous one. Falls whose 1st ``clk`` edge comes while a request waits,
+or at the edge that sends it, share that request, and its answer starts the
+count for each of them. While the ring reset holds in the core domain, from
+the 2nd ``clk`` edge after the fall of ``ring_rst_n`` to the 4th after its
+rise, no answer is needed and the release counts from the rise of ``rst_n``
+or, when it is later, from the 1st ``clk`` edge after the fall of
+``ring_rst_n``.
 
 The ring reset also clears the handshake at the 3rd ``clk`` edge after the
 fall of ``ring_rst_n``, and the clearing counts as a request sent at that
 edge: the ring domain answers it like any other, and the rule of one request
 on its way applies to it. For a fall of ``rst_n`` whose 1st ``clk`` edge
 comes before the 3rd ``clk`` edge after the ``ring_clk`` edge that answers
-the clearing, and for a later fall whose request waits for the answer to
-such a fall's request, the release comes no earlier than the count from the
-rise of ``rst_n`` and no later than the count that these rules give. Such a
-release can come before the ring domain has registered that fall, or later
-than a request sent at the fall's 1st ``clk`` edge would give. No port opens
-before the 6th ``clk`` edge after the rise of ``rst_n`` in either case.
+the clearing, and for each later fall whose request waits for, or shares,
+the request of a fall that this sentence covers, the release comes no
+earlier than the count from the rise of ``rst_n`` and no later than the
+count that these rules give with a request of its own for each of these
+falls. Such a release can come before the ring domain has registered that
+fall, or later than a request sent at the fall's 1st ``clk`` edge would
+give. No port opens before the 6th ``clk`` edge after the rise of ``rst_n``
+in either case.
 
 For a pulse shorter than two cycles, the first asserted row and the first
 released row cover the same edges. A transfer can then complete at the 1st

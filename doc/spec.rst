@@ -730,18 +730,21 @@ the ring domain returns it through a ``sync_cell`` on ``ring_clk``, by which
 time its own synchronizer has registered the reset, and the core reads the
 return through a ``sync_cell`` on ``clk``. A flag that the assertion clears
 is set once the return matches the request, and the core stays in reset
-while the flag is clear. One toggle is on its way at a time; an assertion
-that comes while one is on its way is sent once it has returned. A ring
-reset seen on ``clk`` clears the handshake and sets the flag, so a core
-reset that waits for its answer is released from then on. The clearing
-returns through the two ``sync_cell`` like a request. A core reset that
-asserts before it has returned, or whose request waits behind such a reset's
-request, is released between its own count and the count after that return
-(*ibecc interface*, Resets). Without the handshake, after a pulse shorter
-than about two ``ring_clk`` cycles or one that falls while the ring domain
-still holds its view of an earlier pulse, the ring node would raise a
-request that the core serves after its own reset, and then answer that
-request with the reset error.
+while the flag is clear. One toggle is on its way at a time. An assertion
+that comes while one is on its way is held in a pending bit and sent once
+the return has been read, and the assertions that come while it is held, or
+at the edge that sends it, share that toggle. A ring reset seen on ``clk``
+clears the handshake and sets the flag, so a core reset that waits for its
+answer is released from then on. The clearing returns through the two
+``sync_cell`` like a request, behind any toggle still on its way. A core
+reset that asserts before the clearing has returned can therefore be
+released earlier or later than a toggle sent at its first edge would give,
+and so can each later one whose toggle waits for, or shares, the toggle of a
+reset that this sentence covers. *ibecc interface*, Resets, gives the range.
+Without the handshake, after a pulse shorter than about two ``ring_clk``
+cycles or one that falls while the ring domain still holds its view of an
+earlier pulse, the ring node would raise a request that the core serves
+after its own reset, and then answer that request with the reset error.
 
 No ASAP7 scan flop has an asynchronous reset, so every unit uses synchronous
 reset behind the synchronizers. Data registers have no reset.

@@ -69,13 +69,13 @@ module reset_control
   // At the first edge at which the synchronizer reads a new assertion, the
   // core toggles ack_request; the ring domain returns it through two
   // ring_clk flops, by which time its own synchronizer, asserted at the fall,
-  // has registered the reset. Each new assertion needs its own return,
-  // also one that comes while the ring domain's view of an earlier pulse is
-  // still high. A fall before the 3rd edge after a rise finds core_sync_q low
-  // and continues the reset: rst_n was then high for less than one ring_clk
-  // cycle, so the ring domain's view has no gap either.
+  // has registered the reset. Each new assertion needs a toggle sent at or
+  // after its first edge, also one that comes while the ring domain's view of
+  // an earlier pulse is still high. A fall before the 3rd edge after a rise
+  // finds core_sync_q low and continues the reset: rst_n was then high for
+  // less than one ring_clk cycle, so the ring domain's view has no gap either.
   // One toggle is on its way at a time, since the ring side would miss two
-  // toggles between its edges; a new assertion waits in ack_pending.
+  // toggles between its edges. Assertions that wait in ack_pending share one.
   // While the ring reset is seen on clk the core side is cleared and no
   // return is needed: the ring node takes a request only from the 5th
   // ring_clk edge after its own release, some 20 ns after this one, when its
