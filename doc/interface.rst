@@ -647,23 +647,24 @@ the previous one. Falls whose 1st ``clk`` edge comes while a request waits,
 or at the edge that sends it, share that request, and its answer starts the
 count for each of them. While the ring reset holds in the core domain, from
 the 2nd ``clk`` edge after the fall of ``ring_rst_n`` to the 4th after its
-rise, no answer is needed and the release counts from the rise of ``rst_n``
-or, when it is later, from the 1st ``clk`` edge after the fall of
-``ring_rst_n``.
+rise, a fall whose 1st ``clk`` edge comes in that time sends no request, no
+answer is needed, and the release counts from the rise of ``rst_n`` or, when
+it is later, from the 1st ``clk`` edge after the fall of ``ring_rst_n``.
 
 The ring reset also clears the handshake at the 3rd ``clk`` edge after the
 fall of ``ring_rst_n``, and the clearing counts as a request sent at that
 edge: the ring domain answers it like any other, and the rule of one request
-on its way applies to it. For a fall of ``rst_n`` whose 1st ``clk`` edge
-comes before the 3rd ``clk`` edge after the ``ring_clk`` edge that answers
-the clearing, and for each later fall whose request waits for, or shares,
-the request of a fall that this sentence covers, the release comes no
-earlier than the count from the rise of ``rst_n`` and no later than the
-count that these rules give with a request of its own for each of these
-falls. Such a release can come before the ring domain has registered that
-fall, or later than a request sent at the fall's 1st ``clk`` edge would
-give. No port opens before the 6th ``clk`` edge after the rise of ``rst_n``
-in either case.
+on its way applies to it. The falls that follow the clearing closely are
+covered by a range. A fall of ``rst_n`` whose 1st ``clk`` edge comes before
+the 3rd ``clk`` edge after the ``ring_clk`` edge that answers the clearing
+is covered, and so is each later fall whose request, with a request of its
+own for each covered fall, waits for the request of a covered fall. For a
+covered fall the release comes no earlier than the count from the rise of
+``rst_n`` and no later than the count that these rules give with a request
+of its own for each covered fall. Such a release can come before the ring
+domain has registered that fall, or later than a request sent at the fall's
+1st ``clk`` edge would give. No port opens before the 6th ``clk`` edge after
+the rise of ``rst_n`` in either case.
 
 For a pulse shorter than two cycles, the first asserted row and the first
 released row cover the same edges. A transfer can then complete at the 1st

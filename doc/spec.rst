@@ -739,12 +739,12 @@ answer is released from then on. The clearing returns through the two
 ``sync_cell`` like a request, behind any toggle still on its way. A core
 reset that asserts before the clearing has returned can therefore be
 released earlier or later than a toggle sent at its first edge would give,
-and so can each later one whose toggle waits for, or shares, the toggle of a
-reset that this sentence covers. *ibecc interface*, Resets, gives the range.
-Without the handshake, after a pulse shorter than about two ``ring_clk``
-cycles or one that falls while the ring domain still holds its view of an
-earlier pulse, the ring node would raise a request that the core serves
-after its own reset, and then answer that request with the reset error.
+and so can some later ones. *ibecc interface*, Resets, says which and gives
+the range. Without the handshake, after a pulse shorter than about two
+``ring_clk`` cycles or one that falls while the ring domain still holds its
+view of an earlier pulse, the ring node would raise a request that the core
+serves after its own reset, and then answer that request with the reset
+error.
 
 No ASAP7 scan flop has an asynchronous reset, so every unit uses synchronous
 reset behind the synchronizers. Data registers have no reset.
