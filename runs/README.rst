@@ -513,3 +513,12 @@ figure.
      - \-
      - passed in 1,390 s
      - \-
+   * - release run of release 1.5: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``c0cce6d`` with an empty build folder and the lock beside it, in one piece
+     - final database, leakage ECO, views, own checks and both sign-off runs; 7 min synthesis, 30 min to the tree stage, 56 min to global routing, 101 min to the routed database (detailed routing 44 min 20 s on 12 threads, peak 39.0 GiB), final stage 67 min; block's verdict 35 min after it, ECO 17 min and the views beside it; ECO's sign-off run 38 min, 11 min of it beside the block's, memory in use at most 44.8 GB (sampled every 30 s); 3 h 49 min in all
+     - +8.88 (sign-off); +9.04 after the ECO
+     - 0.0
+     - +9.05 at FF in both modes (sign-off); +9.08 after the ECO
+     - 0
+     - 0 after detailed routing; routed ECO 0 after 5 rounds (192 nets) and 1 round (6 nets), 96 cells; sign-off ``routing`` and ``drc`` pass on both
+     - 114,204 synthesized and 127,511 placed cells (synthesized netlist equal to release 1.4's but for the checkout path); SIGNOFF PASS for ``ibecc`` (28 checks) and ``ibecc_eco`` (29); own checks 6 of 7, ``clock_tree_clk`` 103.9 ps against 89 ps; ECO 10,571 swaps, SLVT 12.80% to 4.51%, leakage 1,996 to 1,226 uW (-38.6%); every figure equal to release 1.4's run; ``runs/signoff.csv`` and the layout picture unchanged
+     - `reset_sharing.rst`

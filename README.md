@@ -11,10 +11,10 @@ L: a 2:1 rectangle with its north-east quarter notched out for the scheduler.
 
 ![routed layout, M3 to M7](runs/routed.png)
 
-*The routed block of release 1.4 (its release run, at `c6beee6`), layers
+*The routed block of release 1.5 (its release run, at `c0cce6d`), layers
 M3 to M7 from its GDS, drawn by `scripts/gds_picture.py`; the picture is
 the same, byte for byte, as those of the release runs of releases 1.2
-and 1.3. The logic fills
+to 1.4. The logic fills
 the west rectangle and the middle of the south band; the SRAM macros sit
 along the south edge, and the east end of the south band holds only the
 power grid.*
@@ -28,6 +28,7 @@ power grid.*
 | 1.2 | `b031080` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (104 ps against 89 ps, in `signoff/pending`) | RTL: the core leaves reset only once the ring domain has acknowledged each assertion of `rst_n`, so a second core reset pulse that falls while the ring domain still holds its view of the first neither lets a ring write answered "write ignored" be applied nor opens the ports before the count of *ibecc interface*, Resets; final stage: wide Vt passes and an obstruction for a component across the edge of the routed ECO's window; leakage ECO on four sessions; the commits after it change only the README, `runs/` and `doc/` |
 | 1.3 | `c1eb4cd` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (104 ps against 89 ps, in `signoff/pending`) | documents only: *ibecc interface*, Resets, and the specification give the core's release count next to a ring reset; RTL, bench, flow and figures are release 1.2's; its release run is the first of this design in one piece on a clean checkout; the commits after it change only the README, `runs/` and `doc/` |
 | 1.4 | `c6beee6` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (104 ps against 89 ps, in `signoff/pending`) | bench only: the latency run holds the first beat that a line shares with the line before when it enters the idle assembler after an R buffer credit wait (`+test=shared_beat`); the specification's Read path and bench table say when that beat is reused; RTL, flow and figures are release 1.3's; the commits after it change only the README, `runs/` and `doc/` |
+| 1.5 | `c0cce6d` | SIGNOFF PASS for `ibecc` and `ibecc_eco`; own check `clock_tree_clk` missed (104 ps against 89 ps, in `signoff/pending`) | documents only: *ibecc interface*, Resets, and the specification say that core reset falls whose 1st `clk` edge comes while a request waits, or at the edge that sends it, share that request, and the range next to a ring reset reaches later falls that wait for or share a covered fall's request; one comment of `reset_control` (no code line moved, the synthesized netlist equals release 1.4's but for the checkout path); RTL, bench, flow and figures are release 1.4's; the commit after it, `fb5714c`, states two readings of that text (documents only), and the later ones change only the README and `runs/` |
 
 Release 1.0 was signed off on the release run described in
 `runs/closure_slew.rst`. A later run of `make signoff` on a clean checkout
@@ -144,9 +145,37 @@ verdict in 41 min (peak 19.7 GB). The figures compared with release
 mutants, the own checks and the ECO's swaps, Vt mix and leakage) are
 equal, and `runs/signoff.csv` and the layout picture came out unchanged.
 
+Release 1.5 changes only the documents and one comment
+(`runs/reset_sharing.rst`). For three or more core reset pulses in close
+succession, the Resets section gave each fall a request of its own. The
+design lets falls whose 1st `clk` edge comes while a request waits, or at
+the edge that sends it, share that request, and next to a ring reset a
+later fall could wait for a fall that the range covered only because it
+waited itself. The Resets section and the specification now state both.
+A randomized simulation of `reset_control` alone against a model of the
+text then put 99 of 253,022 releases outside the text read literally, and
+none with two readings: a fall whose 1st `clk` edge comes while the ring
+reset holds in the core domain sends no request, and the falls that the
+range covers are found in the count with a request of its own for each.
+The commit after the release, `fb5714c`, states both readings in the
+Resets section.
+
+Its release run: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+`c0cce6d` with an empty build folder and the lock beside it, in one piece:
+7 min synthesis, 30 min to the tree stage, 56 min to global routing, 101
+min to the routed database (detailed routing 44 min 20 s on 12 threads,
+peak 39.0 GiB), 67 min of final stage, the block's verdict 35 min after
+it beside the leakage ECO (17 min, 10,571 swaps), and the ECO's sign-off
+run (38 min) beside the views; 3 h 49 min in all. The two sign-off runs
+overlapped for 11 min, and the memory in use, sampled every 30 s, peaked
+at 44.8 GB of the machine's 48 GB; neither run was killed. Every figure of
+the two sign-off reports and of the own checks equals release 1.4's, and
+`runs/signoff.csv` and the layout picture came out unchanged. `make
+signoff` ends with an error, from the own check `clock_tree_clk` alone.
+
 ## Status
 
-Release 1.4 is **signed off**: its release run gives SIGNOFF PASS for the
+Release 1.5 is **signed off**: its release run gives SIGNOFF PASS for the
 block (`ibecc`, 28 checks passed) and for the leakage-recovery ECO's
 database (`ibecc_eco`, 29 passed, `frozen` among them: no port, cell
 place, clock tree or wire changed). Setup, hold, slew, clocks, IR drop,
@@ -155,8 +184,8 @@ and hold keeps the block's own 6 ps at FF in both modes on both. One own
 target is missed: the clock tree skew on `clk` (`clock_tree_clk`, 104 ps
 against 89 ps), so `make signoff` ends with an error from the own checks
 after both verdicts. It stands in `signoff/pending` with its cause, beside
-`timing_at_placement`. The figures below are from release 1.4's release
-run, unless a row says otherwise; they equal those of releases 1.2 and 1.3.
+`timing_at_placement`. The figures below are from release 1.5's release
+run, unless a row says otherwise; they equal those of releases 1.2 to 1.4.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -223,7 +252,7 @@ needs rumur (Debian package `rumur`).
 | `make model` | the Murphi protocol models, outside CI |
 | `make synth`, `floorplan`, `place`, `detail_place`, `cts`, `grt`, `route`, `final` | the flow by stage; a stage is redone when the content of its inputs changes |
 | `make views` | the hand-off views from the leakage ECO's database: GDS, LEF, Liberty at SS and FF (each from a session of its own), netlist, SPEF, both modes' SDC and the Vt-mix report, in `build/views` |
-| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Release 1.4's release run took 93 min to the routed database and 71 min of final stage; the block's verdict came 45 min later, beside the leakage ECO (27 min on four sessions) and the views. After the final stage, the block's sign-off run goes beside the leakage ECO and the own checks, and the ECO's sign-off run beside the views and the block's sign-off run: on that run the two sign-off runs together went over the machine's 48 GB and the ECO's was killed (open points) |
+| `make signoff` | the whole flow, the leakage-recovery ECO, the views, `signoff run` and the own checks (cells, utilization, clock tree skew and insertion delay, write rate, Vt mix, scan shift, four-state reset), the ECO's Vt-mix targets and `signoff run signoff/ibecc_eco.toml`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Release 1.5's release run took 101 min to the routed database and 67 min of final stage; the block's verdict came 35 min later, beside the leakage ECO (17 min on four sessions), and the ECO's verdict 27 min after that, 3 h 49 min in all. After the final stage, the block's sign-off run goes beside the leakage ECO and the own checks, and the ECO's sign-off run beside the views and the block's sign-off run: on release 1.4's run the two sign-off runs together went over the machine's 48 GB and the ECO's was killed (open points) |
 | `scripts/timing_triage.py DB --out PREFIX` | failing setup endpoints of a database grouped by unit, with the worst path between each pair of units |
 | `make own-checks-selftest` | runs each own check on its bad input, where it must fail |
 | `make eco`, `make vt-mix`, `make eco-selftest` | the leakage-recovery ECO on a copy of the final database (SLVT to RVT in batches timed at SS and FF in both modes, with take-back), the Vt-mix report (cells, area and SS leakage by Vt), and the report's bad-input self-test |
@@ -250,10 +279,14 @@ block are most of it.
   under the target (`runs/clock_skew.rst`). The sign-off clock checks
   pass; the port-register skew, 42.8 ps at SS against 44.45 ps, leaves
   1.7 ps.
-- The core reset's release next to a ring reset (*ibecc interface*,
-  Resets) was checked by a scratch simulation of `reset_control` alone
-  (`runs/reset_release_rules.rst`), not kept in the repository; the
-  top-level bench has no case for these sequences.
+- The core reset's release after pulses in close succession and next to
+  a ring reset (*ibecc interface*, Resets) was checked by scratch
+  simulations of `reset_control` alone (`runs/reset_release_rules.rst`,
+  `runs/reset_sharing.rst`), not kept in the repository, at one pair of
+  clock periods and with `scan_mode` low; the top-level bench has no case
+  for these sequences. The text in release 1.5 needs two readings that the
+  commit after it states; no release run has been made of that commit,
+  which changes only documents.
 - The detailed placement stage's hash takes in the checkout's path (the
   resizer hook is passed by absolute path), so a checkout in another
   folder runs the flow again from detailed placement even when no input
@@ -262,8 +295,9 @@ block are most of it.
 - `make signoff` lets the ECO's sign-off run start while the block's
   is still running. On release 1.4's run, on a machine of 48 GB, the
   kernel killed the ECO's run for memory 6 min in, and it was run again
-  alone (`make signoff-eco`). Release 1.3's run, with the same overlap,
-  was not killed.
+  alone (`make signoff-eco`). The runs of releases 1.3 and 1.5, with the
+  same overlap, were not killed; on release 1.5's the memory in use
+  peaked at 44.8 GB.
 - The bench's shared-beat case holds the register's beat after an R
   buffer credit wait only. A line whose first beat is the last beat of
   an old line of a partial write (which no host line shares) has no
