@@ -522,3 +522,12 @@ figure.
      - 0 after detailed routing; routed ECO 0 after 5 rounds (192 nets) and 1 round (6 nets), 96 cells; sign-off ``routing`` and ``drc`` pass on both
      - 114,204 synthesized and 127,511 placed cells (synthesized netlist equal to release 1.4's but for the checkout path); SIGNOFF PASS for ``ibecc`` (28 checks) and ``ibecc_eco`` (29); own checks 6 of 7, ``clock_tree_clk`` 103.9 ps against 89 ps; ECO 10,571 swaps, SLVT 12.80% to 4.51%, leakage 1,996 to 1,226 uW (-38.6%); every figure equal to release 1.4's run; ``runs/signoff.csv`` and the layout picture unchanged
      - `reset_sharing.rst`
+   * - ``.ci/run`` on a clean clone of ``ce3cba9``, empty HOME, alone on the machine
+     - global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,400 s
+     - \-
